@@ -1,0 +1,451 @@
+Interface
+=========
+
+This note gives what is seen at the ports and registers of ``gemm_unit`` and
+``gemm_tile``. A testbench can be written from it and from the number formats
+in the specification (:doc:`specification`). Times are in cycles of the clock
+that owns the port.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 680 ps, enters at the northeast corner
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, as ``rst_n``
+   * - ``act_in_valid``
+     - in
+     - 1
+     - clk
+     - activation beat offered
+   * - ``act_in_ready``
+     - out
+     - 1
+     - clk
+     - activation beat accepted when high with ``act_in_valid``
+   * - ``act_in_data``
+     - in
+     - 256
+     - clk
+     - two activation rows, row ``2i`` in bits 127:0, row ``2i+1`` in
+       bits 255:128
+   * - ``wgt_in_valid``
+     - in
+     - 1
+     - clk
+     - weight beat offered
+   * - ``wgt_in_ready``
+     - out
+     - 1
+     - clk
+     - weight beat accepted when high with ``wgt_in_valid``
+   * - ``wgt_in_data``
+     - in
+     - 128
+     - clk
+     - one 16-deep weight column
+   * - ``res_out_valid``
+     - out
+     - 1
+     - clk
+     - result beat offered
+   * - ``res_out_ready``
+     - in
+     - 1
+     - clk
+     - result beat taken when high with ``res_out_valid``
+   * - ``res_out_data``
+     - out
+     - 128
+     - clk
+     - eight BF16 results
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data, valid in the cycle that completes a read
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - transfer completes in a cycle with ``apb_psel``, ``apb_penable`` and
+       ``apb_pready`` high
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - error response, valid with ``apb_pready``
+   * - ``done``
+     - out
+     - 1
+     - pclk
+     - level, equal to ``STATUS.DONE``
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - held high in every test mode, low in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10
+     - clk, pclk
+     - scan chains 0 to 7 and 8 on ``clk``, chain 9 on ``pclk``
+
+``scan_en`` and ``test_mode`` are low in function and self-test. Chains 0 to 7
+each pass through one tile (chain ``i`` through ``u_tile<i>``).
+
+Operand transfers
+-----------------
+
+A beat is taken on a rising edge of ``clk`` where both ``valid`` and ``ready``
+are high. ``ready`` may rise and fall in any cycle and does not wait for
+``valid``. A source must hold ``valid`` and the data until the beat is taken.
+
+The activation and weight ports are separate streams. Each carries the
+operands of accepted jobs in the order in which the jobs were started, and the
+blocks of a job in order. For a job of ``M`` rows and ``B`` blocks:
+
+- the activation port carries, for each block ``b = 0 .. B-1``, ``M/2`` beats,
+  beat ``i`` holding rows ``2i`` and ``2i+1`` of that block;
+- the weight port carries, for each block, 32 beats, beat ``j`` holding
+  column ``j`` (byte ``k`` of the beat is element ``k`` of the column).
+
+Byte ``k`` of an activation row is element ``k`` of the row's 16-element slice
+of block ``b``. Element ``k`` of column ``j`` multiplies element ``k`` of every
+row of the same block.
+
+``act_in_ready`` is high only while all of the following hold:
+
+- the core is out of reset and no self-test runs;
+- a job whose configuration has reached the core (running or pending) still
+  expects activation beats;
+- the activation bank that takes that job's next block is empty or is being
+  filled with that block.
+
+``wgt_in_ready`` follows the same rules for weights. A bank is closed when it
+holds one whole block, that is ``M/2`` activation beats or 32 weight beats, so
+beats of two jobs never share a bank. A bank is freed once the feeder (or the
+weight loader) has read its last row (or column). Beats offered before the
+job's start write has reached the core wait with ``ready`` low.
+
+Results
+-------
+
+After the last block of a job, the drain sends ``M`` rows of 32 results, four
+beats a row, rows in order ``0 .. M-1``. Beat ``q`` of a row holds columns
+``8q .. 8q+7``, column ``8q+i`` in bits ``16i+15 .. 16i``, each a BF16 value.
+``res_out_valid`` stays high and ``res_out_data`` stays stable until the beat
+is taken. ``res_out_ready`` low stalls the drain for as long as it is low, and
+no result is lost or repeated.
+
+Registers
+---------
+
+Every register is 32 bits wide at a word address. Reads of an unlisted
+address return 0 with ``apb_pslverr`` high. Writes to an unlisted or read-only
+address are ignored and answered with ``apb_pslverr`` high. Bits not listed
+read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 68
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C47_0010 (K = 16) or 0x4C47_0008 (K = 8). Bits 7:0 give K.
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - bit 0 ``START`` (write 1 to start a job with ``JOB_*``), bit 1
+       ``SELFTEST`` (write 1 to start a self-test). Writing both bits at once
+       is refused. Reads 0.
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - bit 0 ``BUSY``, bit 1 ``PENDING``, bit 2 ``DONE`` (W1C), bit 3
+       ``CORE_RESET``, bit 4 ``SELFTEST_RUN``, bit 5 ``NAN_SEEN`` (W1C), bit 6
+       ``SELFTEST_FAIL``, bit 7 ``SELFTEST_VALID``
+   * - 0x00C
+     - ``JOB_ROWS``
+     - RW
+     - bits 9:0 ``M``, rows of the job, even, 2 to 512 (0 encodes 512 is not
+       used: 0 and odd values are refused at the start write)
+   * - 0x010
+     - ``JOB_BLOCKS``
+     - RW
+     - bits 6:0 ``B``, blocks of the job, 1 to 64 (0 and values over 64 are
+       refused at the start write)
+   * - 0x014
+     - ``JOB_FORMAT``
+     - RW
+     - bit 0 activation format, bit 1 weight format (0 E4M3, 1 E5M2)
+   * - 0x018
+     - ``SELFTEST_RESULT``
+     - RO
+     - bits 19:0, one fail bit a macro, in the order of the memory table in
+       the specification (0 to 3 activations, 4 and 5 weights, 6 to 17
+       accumulators, 18 and 19 row exponents). Valid when
+       ``STATUS.SELFTEST_VALID`` is 1.
+
+``JOB_ROWS``, ``JOB_BLOCKS`` and ``JOB_FORMAT`` reset to 2, 1 and 0.
+
+Status bits
+~~~~~~~~~~~
+
+- ``BUSY`` is 1 while any job or self-test that was accepted has not ended, and
+  while the core reports itself active (see APB reset alone). It is set by the
+  accepted start write itself.
+- ``PENDING`` is 1 while a second job waits behind a running one.
+- ``DONE`` is set when a job or a self-test ends, and cleared by writing 1. A
+  write of 1 to ``DONE`` in the same cycle as an end event leaves it set.
+- ``CORE_RESET`` is 1 while the core domain is in reset, from the assertion of
+  ``rst_n`` (asynchronously) until four ``pclk`` edges after its release.
+- ``SELFTEST_RUN`` is 1 while an accepted self-test has not ended.
+- ``NAN_SEEN`` is set at the end of a job in which any operand was a NaN or an
+  infinity, and cleared by writing 1.
+- ``SELFTEST_FAIL`` is the OR of ``SELFTEST_RESULT``. ``SELFTEST_VALID`` is set
+  at the end of a self-test and cleared at the start of the next one.
+
+Starting work
+-------------
+
+A write of ``CTRL.START = 1`` is accepted when:
+
+- ``CORE_RESET`` is 0, no self-test is in flight, ``JOB_ROWS`` and
+  ``JOB_BLOCKS`` hold legal values, and
+- either no job is in flight and the core is idle, or exactly one job is in
+  flight (it then becomes the pending job).
+
+A write of ``CTRL.SELFTEST = 1`` is accepted when ``CORE_RESET`` and ``BUSY``
+are 0. Any other start write is refused: it completes with ``apb_pslverr``
+high and changes nothing.
+
+An accepted start copies ``JOB_*`` into a held configuration that crosses to
+the core with a four-phase request and acknowledge. While an earlier request
+is still being acknowledged, a start write waits with ``apb_pready`` low until
+the handshake is idle (at most about six ``pclk`` cycles plus four ``clk``
+cycles), and is then accepted or refused by the rules above. Software may
+change ``JOB_*`` as soon as the start write has completed.
+
+Each accepted job and self-test ends exactly once with one end event, which
+sets ``DONE``. A job ends when its last result beat has been taken. A
+self-test ends when its last read has been compared.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - case
+     - outcome
+   * - start while one job runs
+     - accepted as the pending job. Its configuration crosses at once and its
+       operands are taken as soon as banks are free. ``BUSY`` stays 1 until
+       both jobs end. ``DONE`` is set at each end.
+   * - start while two jobs are in flight
+     - refused with ``apb_pslverr``
+   * - job start and self-test start in back-to-back writes
+     - the first accepted write makes ``BUSY`` 1, so the second is refused
+   * - self-test start while a job runs, is pending or is draining
+     - refused
+   * - start or self-test start while ``CORE_RESET`` is 1
+     - refused
+   * - APB access while the core is in reset
+     - answered normally, registers keep their values, starts are refused
+   * - south beats for a bank that compute reads
+     - not taken (``ready`` low) until the feeder or loader frees the bank
+   * - south beats of the next job during a drain
+     - taken into free banks, and the next job's first weight block is loaded
+       into the tiles' shadow registers; its compute starts when the drain has
+       read every row
+   * - south beats offered during a self-test
+     - not taken, both ``ready`` outputs are low for the whole test
+   * - write of 1 to ``DONE`` with an end event in the same cycle
+     - ``DONE`` stays 1
+
+Resets
+------
+
+``rst_n`` and ``presetn`` may be asserted at any time, for any length, and
+independently. Each is asserted asynchronously and released through its own
+two-stage synchronizer.
+
+Core reset alone (``rst_n``):
+
+- ``act_in_ready``, ``wgt_in_ready`` and ``res_out_valid`` fall as soon as
+  ``rst_n`` falls, so no transfer completes on the first edge of the reset,
+  and they stay low until the synchronizer releases.
+- The running and the pending job are aborted, with no end event and no
+  ``DONE``. Every bank is marked empty, so beats taken for the aborted jobs are
+  dropped. A self-test in progress is aborted in the same way.
+- ``CORE_RESET`` is 1 from the assertion until four ``pclk`` edges after the
+  release, however short the reset pulse. In that time the APB side drops any
+  request and clears every job and self-test in flight, so ``BUSY`` and
+  ``PENDING`` read 0 once ``CORE_RESET`` falls.
+- After its reset, the core accepts a request only after it has seen the
+  request low, so a request raised before the reset never starts work.
+- APB keeps answering, and the registers keep their values.
+
+APB reset alone (``presetn``):
+
+- ``apb_pready`` is low from the assertion until the synchronizer releases, so
+  no APB transfer completes while the registers are being reset.
+- Every register returns to its reset value and ``DONE`` is 0.
+- A running job and a pending job continue. Their end events still set
+  ``DONE``. While the core reports any job in flight, ``BUSY`` reads 1 and
+  every start is refused.
+
+Neither reset alone ever starts a job or a self-test, and neither sets
+``DONE``. The first transfer after a reset ends may come in the first cycle in
+which ``ready`` (or ``apb_pready``) is high again.
+
+Self-test
+---------
+
+A self-test runs March C- over all 20 macros in parallel at core speed (the
+reference document on BIST and memory self-test, section on memory BIST and
+its March C- table). It takes 10 x 256 operations a macro plus a few cycles of
+pipeline, about 2,600 ``clk`` cycles. Data are all zeros and all ones across
+the whole word. ``SELFTEST_RESULT`` bit ``m`` is 1 when any read of macro
+``m`` returned a word other than the one expected.
+
+A self-test destroys every stored operand and sum. Every bank is marked empty
+after it.
+
+Tile ports
+----------
+
+The tile has no reset of its own to synchronize. ``rst_n`` is synchronous
+and comes from a register at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``bc_valid``
+     - in
+     - 1
+     - a row is broadcast this cycle
+   * - ``bc_swap``
+     - in
+     - 1
+     - high for one cycle, the cycle before the first row of a block is
+       driven. The shadow weights and exponents become active at the edge
+       that captures that row, so it and every later row use them
+   * - ``bc_sign``
+     - in
+     - 16
+     - sign of each activation element
+   * - ``bc_mag``
+     - in
+     - 128
+     - 8-bit magnitude of each element, element ``k`` in bits ``8k+7 .. 8k``
+   * - ``bc_exp``
+     - in
+     - 5
+     - the row's exponent
+   * - ``wf_valid``
+     - in
+     - 1
+     - a weight column is written into the shadow registers
+   * - ``wf_col``
+     - in
+     - 2
+     - which of the tile's four columns
+   * - ``wf_sign``, ``wf_mag``, ``wf_exp``
+     - in
+     - 16, 128, 5
+     - the column's signs, magnitudes and exponent
+   * - ``ps_valid``
+     - out
+     - 1
+     - partials of a row, two cycles after the row was captured
+   * - ``ps_sum``
+     - out
+     - 84
+     - four 21-bit two's-complement partials, column ``c`` in bits
+       ``21c+20 .. 21c``
+   * - ``ps_exp``
+     - out
+     - 24
+     - four 6-bit combined exponents, column ``c`` in bits ``6c+5 .. 6c``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - the tile's two scan chains
+
+Tile ``t`` holds output columns ``4t .. 4t+3``. The broadcast inputs are
+captured by the tile's input registers in the cycle they are driven. The fill
+inputs are registered at the tile's edge and written into the shadow registers
+one cycle later. The top keeps at least three cycles between the last
+``wf_valid`` of a block and the ``bc_swap`` that makes it active, and sends no
+``wf_valid`` for the next block before that swap.

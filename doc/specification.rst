@@ -1,0 +1,363 @@
+Leola-GEMM specification
+========================
+
+Leola-GEMM is one GEMM unit of the NPU, hardened as an ASAP7 macro that runs at
+1.47 GHz (680 ps) at SS, 0.63 V, 100 C. It multiplies a block of FP8
+activations by a block of stationary FP8 weights and accumulates the products
+in SRAM, 32 output columns wide and up to 512 rows deep. Operands are turned
+into a sign and an 8-bit magnitude with a shared exponent before they reach the
+multipliers, so the array is integer logic. During the compute phase of a job
+the unit performs 32 x K multiply-accumulates every cycle, with K = 16.
+
+Ports, registers and the outcome of requests that meet are given in
+:doc:`interface`. Floorplan, clocking and power are derived in :doc:`flow`.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - holds
+   * - tile
+     - ``gemm_tile``
+     - 8, ``u_tile0`` to ``u_tile7``
+     - four stationary weight columns with shadow copies, 4 x K multipliers,
+       column reduction
+   * - top
+     - ``gemm_unit``
+     - 1
+     - feeder, weight loader, accumulator, drain, control, APB, self-test
+       engine, 20 SRAM macros
+
+The tile is a hardened partition with its own sign-off. The top instantiates it
+eight times with no parameter override. K is ``gemm_pkg::K``.
+
+Computation
+-----------
+
+A job computes ``C = A x W`` where ``A`` has ``M`` rows and ``16B`` columns and
+``W`` has ``16B`` rows and 32 columns. Block ``b`` is the slice of depth 16
+that starts at ``16b``. For every row ``r``, column ``c`` and block ``b`` the
+tile column forms one partial over the 16 elements of the block, and the
+accumulator adds the partials of all blocks into the row's sums. ``M`` is even,
+from 2 to 512, and ``B`` is from 1 to 64. Software pads an odd ``M`` with a
+zero row.
+
+Number formats
+--------------
+
+Each job sets the format of its activations and of its weights apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - fields
+     - bias
+     - special values
+   * - E4M3
+     - sign, 4-bit exponent, 3-bit mantissa
+     - 7
+     - exponent 15 with mantissa 7 is NaN, there is no infinity
+   * - E5M2
+     - sign, 5-bit exponent, 2-bit mantissa
+     - 15
+     - exponent 31 is infinity (mantissa 0) or NaN
+
+Exponents are rebased to the E5M2 scale, so one datapath serves both formats:
+
+- E4M3: ``x = f + 8`` for ``f >= 1``, and ``x = 9`` for a subnormal (``f = 0``).
+- E5M2: ``x = f`` for ``f >= 1``, and ``x = 1`` for a subnormal.
+
+The significand ``s`` is the mantissa with its implicit bit, left-aligned in
+8 bits: ``{1, m, 0000}`` for E4M3 and ``{1, m, 00000}`` for E5M2, with a 0 in
+place of the implicit bit for a subnormal. An element's value is then
+``(-1)^sign x s x 2^(x - 22)``.
+
+A NaN or an infinity is taken as zero (``s = 0``) and sets the job's NaN flag
+(``STATUS.NAN_SEEN`` at the end of the job). An element with ``s = 0`` takes
+no part in the maximum below.
+
+Conversion
+~~~~~~~~~~
+
+A group is one activation row (16 elements) or one weight column (16
+elements). Its exponent ``G`` is the largest ``x`` among its elements with
+``s > 0``, or 0 if there is none. Each element becomes a sign and a magnitude
+
+``mag = s >> (G - x)``
+
+truncating, with every bit shifted out when ``G - x >= 8``. The sign is kept
+even when the magnitude is 0. An element with ``s = 0`` has magnitude 0.
+
+Tile products
+~~~~~~~~~~~~~
+
+For a row with exponent ``Ga`` and a column with exponent ``Gw`` the tile
+forms the partial
+
+``P = sum over k of (-1)^(sa_k xor sw_k) x maga_k x magw_k``
+
+as a 21-bit two's-complement number (``|P| <= 16 x 255 x 255``), and the
+combined exponent ``e = Ga + Gw`` (6 bits). The partial stands for
+``P x 2^(e - 44)``.
+
+Accumulator
+~~~~~~~~~~~
+
+A row holds an exponent ``X`` (8 bits) and 32 sums ``S[c]`` of 24 bits in
+two's complement. The row stands for ``S[c] x 2^(X - 44)``.
+
+For a row of block ``b`` the block exponent is ``E = Ga + Wmax``, where
+``Wmax`` is the largest ``Gw`` of the block's 32 columns. Then:
+
+- on the job's first block, ``X' = E`` and the old sums are taken as 0;
+- on a later block, ``X' = max(X, E)``.
+
+Each lane forms, in 25 bits,
+
+``T[c] = (S[c] >>> (X' - X)) + (P[c] >>> (X' - e[c]))``
+
+where ``>>>`` is an arithmetic shift (floor), and a shift of 24 or more places
+gives 0 for a value at or above zero and -1 for a negative value. If any
+``T[c]`` of the row lies outside ``-2^23 .. 2^23 - 1``, every lane of the row
+is shifted, ``S'[c] = T[c] >>> 1``, and ``X'`` increases by 1. Otherwise
+``S'[c] = T[c]``. One place always suffices, because ``|P| < 2^20``. The row
+is then written back with ``X'`` and ``S'``.
+
+With ``B <= 64`` the exponent never leaves 8 bits: ``E <= 60`` and ``X`` grows
+by at most one a block beyond the largest ``E``.
+
+Drain
+~~~~~
+
+Each sum becomes a BF16 value, round to nearest, ties to even. A sum of 0
+gives ``0x0000``. Otherwise, with ``p`` the position of the leading one of
+``|S|`` (0 to 23), the BF16 exponent field is ``p + X + 83`` (bias 127), and
+the 7 bits below the leading one form the mantissa, rounded by the bits below
+them. A carry out of the mantissa increments the exponent. The sign bit is 1
+for a negative sum. With ``X <= 124`` the exponent field stays between 83 and
+231, so no overflow, infinity or subnormal can occur.
+
+Data flow
+---------
+
+Activations arrive from the south as 256-bit beats (two rows) and are written
+into the activation bank that is being filled. Weights arrive from the south as
+128-bit beats, one column a beat, and are written into the weight bank being
+filled. A bank holds one block of one job (``M`` rows, or 32 columns). Blocks
+use the two banks of each store in turn, continuing from job to job. After a
+reset or a self-test both banks are empty and the next block goes to bank 0.
+
+The weight loader reads one column a cycle from a full weight bank, converts
+it and writes it into the shadow registers of one tile column over the 128-bit
+fill bus, so a block takes 32 cycles. It also forms ``Wmax`` of the block. It
+starts on the next block as soon as the current block has swapped and the next
+weight bank is full.
+
+The feeder reads one activation row a cycle, converts it and broadcasts it to
+all eight tiles. The first row of a block carries the swap flag, which copies
+shadow to active registers in every tile. ``Wmax`` and the column exponents
+switch with the same flag and travel with the row, so rows of the old block
+still in flight keep the old block's values.
+
+A block is issued when its activation bank is full, its weights are in the
+shadow registers, and every row of the previous block has been issued. Rows
+then go out one a cycle with no gap. Row ``r`` is only issued on an edge of
+the same parity as ``r``, so the row parity and the bank parity of the
+accumulator follow the edge parity.
+
+After the last block of a job the drain reads each row, converts the 32 sums
+to BF16 and sends them north, 8 values a beat, four beats a row.
+
+Pipeline
+--------
+
+Edges count from the activation SRAM read. The latency is fixed and there is
+no stall. A bubble is a cleared valid bit. Stage names are part of the
+register names, so timing reports can be grouped by stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - unit
+     - work
+   * - 0
+     - F0
+     - feeder
+     - activation SRAM read captured
+   * - 1
+     - F1
+     - feeder
+     - SRAM word registered, row half selected
+   * - 2
+     - F2
+     - feeder
+     - row exponent, offsets and shifted magnitudes, captured by the eight
+       tile input registers; row exponent read captured (X0)
+   * - 3
+     - T1
+     - tile
+     - partial products and the first half of the column reduction
+   * - 4
+     - T2
+     - tile
+     - rest of the reduction and the final add, partial and combined exponent
+       registered at the tile output. ``X'`` and ``X' - X`` registered. Row
+       sums read captured (A0)
+   * - 5
+     - A1
+     - accumulator
+     - read sums shifted by ``X' - X`` and registered. Partials carried across
+       the spine and shifted by ``X' - e``
+   * - 6
+     - A2
+     - accumulator
+     - lanes added, lane overflow flags registered
+   * - 7
+     - A3
+     - accumulator
+     - row overflow formed across the band, rescale applied at the SRAM
+       inputs, sums and exponent write captured
+
+Activation read to accumulator write takes 7 cycles (the requirements allow
+16). The sums store is written 3 edges after it is read and the exponent store
+5 edges after, both odd, so the bank that is read at an edge is never the bank
+that is written.
+
+A row never returns to the accumulator while its earlier update is in flight.
+Blocks start at least 32 edges apart, because the loader needs 32 cycles for
+the next block, and a block issues each row once. The minimum distance between
+two reads of one row is therefore 32 edges against the 3 that a write needs,
+so the accumulator has no forwarding. The testbench asserts this distance.
+
+Throughput and overhead
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``M >= 32``, blocks follow one another with no gap and the unit performs
+32 x K multiply-accumulates a cycle. A block of fewer than 32 rows waits for
+the loader. Between jobs the drain takes 4 cycles a row. The next job's
+configuration crosses and its first weight block loads during the drain, so
+the per-job overhead is the drain (``4M`` cycles), the 7-cycle latency, and
+the cycles to load its first block when that could not overlap.
+
+Memories
+--------
+
+All SRAMs are ASAP7 fakeram macros behind the wrapper ``gemm_sram``, which adds
+the self-test multiplexer and comparator. Their timing view is typical only,
+so every figure that rests on it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - store
+     - macro
+     - instances
+     - organisation
+   * - 0 to 3
+     - activations
+     - fakeram_256x128
+     - ``u_act_sram0`` to ``3``
+     - banks 0 and 1 of two macros each (0 and 1, 2 and 3), 256 x 256 bits,
+       two rows an address, so row ``r`` lies at address ``r >> 1`` in the
+       macro for half ``r & 1``
+   * - 4, 5
+     - weights
+     - fakeram_256x128
+     - ``u_wgt_sram0``, ``1``
+     - one macro a bank, column ``j`` at address ``j``
+   * - 6 to 17
+     - accumulators
+     - fakeram_256x128
+     - ``u_acc_sram0`` to ``11``
+     - even-row bank 0 to 5, odd-row bank 6 to 11, row ``r`` at address
+       ``r >> 1``. Lane ``c`` is bits ``24c+23 .. 24c`` of the 768-bit word,
+       and macro ``j`` of a bank holds bits ``128j+127 .. 128j``
+   * - 18, 19
+     - row exponents
+     - fakeram7_256x32
+     - ``u_exp_sram0``, ``1``
+     - even and odd rows, ``X`` in bits 7:0 of the word at ``r >> 1``
+
+For IR analysis each active macro draws 3 mW. The SRAM inputs need 50 ps of
+hold at every corner.
+
+Control and self-test
+---------------------
+
+Control sits behind an APB3 slave on ``pclk``. The registers and start rules
+are in :doc:`interface`. Starts and ends cross between the domains as follows.
+
+- Start: a four-phase request and acknowledge. The APB side raises the request
+  with the held configuration. The core captures the configuration (qualified
+  by the synchronized request) while its own acknowledge is low, then raises
+  the acknowledge. The APB side drops the request on the acknowledge or on
+  ``CORE_RESET``.
+- End: the core counts ended jobs and self-tests in a two-bit Gray counter,
+  synchronized into the APB domain. Each change is one end event. The
+  self-test result and the job's NaN flag are held stable in the core from
+  before the count changes until the next start, and are captured by the APB
+  side on the event.
+- Core active: a level from the core, high while it holds a running or
+  pending job or a self-test, synchronized into the APB domain for ``BUSY``.
+- Core in reset: a reset synchronizer clocked by ``pclk`` and cleared
+  asynchronously by ``rst_n`` gives ``CORE_RESET``, so even a short core reset
+  is seen.
+
+The self-test engine runs the six elements of March C- over all 20 macros in
+parallel at core speed. Address and control go out through an equal number of
+register stages to every wrapper, and each wrapper compares its own read data
+with the expected word and keeps a sticky fail bit. During a self-test
+``act_in_ready`` and ``wgt_in_ready`` are low.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - notes
+   * - ``clk``
+     - 0.68 ns
+     - core, enters at the northeast corner
+   * - ``pclk``
+     - 10 ns
+     - APB, asynchronous to ``clk``
+
+In scan shift both clocks run at 5 ns (200 MHz). Setup uncertainty is 20 ps
+and hold uncertainty 8 ps in every mode, with 5% OCV on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - what is timed
+   * - ``func``
+     - jobs, with the SRAM inputs on the functional path
+   * - ``mbist``
+     - the self-test paths into every SRAM at core speed
+   * - ``shift``
+     - scan shift at 200 MHz, with ``scan_en`` and ``test_mode`` high
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+two-stage synchronizer in each domain. All other flops reset synchronously,
+because the ASAP7 scan flop has no asynchronous reset. Every clock gate is
+enabled while its domain is in reset, so that the reset reaches the flops
+behind it. The ready and valid outputs are gated by the synchronizer output,
+which falls as soon as the reset is asserted.
+
+Clock gating is used for the weight registers, pipeline stages, accumulator
+lanes and the self-test engine. Every gate is the ASAP7 ICG behind the wrapper
+``gemm_icg``, with its test enable on ``scan_en``. Full scan replaces every
+flop but the synchronizers. Chains are per clock domain, so no lockup latch is
+needed.
