@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below came
+with a concrete failing case worked through the plan. A second reading of the
+plan added the cases R1 to R5. All of them were fixed in the specification
+before the RTL was written. The last column names the test or run that covers
+the case. Bench runs are named by their plusargs (see ``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Top utilization. With the SRAMs in bands along the north and south
+       edges, about 32,400 um2 stayed free for about 5,000 um2 of cells, so
+       the top reached 15% against the 62% target, and 43% even with no
+       channels.
+     - serious
+     - SRAMs in one spine between the two tile rows. The outline is derived
+       from the macro rows and the free-area sum, and utilization counts cells
+       over the area left free by macros and halos.
+     - top trial placement and the floorplan check (``make check-floorplan``)
+   * - 2
+     - One-cycle accumulate. Exponent fan-out, max and subtract, a five-level
+       shift, a 25-bit add and a 32-lane OR in one stage came to about 830 ps
+       against about 620 ps available.
+     - serious
+     - The exponent store is read two edges before the sums, so ``X'`` and
+       ``X' - X`` are registered ahead. The old-sum shift moves onto the SRAM
+       read (A1), A2 keeps the add and the lane flags, and the row OR and the
+       rescale go into A3.
+     - top placed timing at SS and the stage-balance script
+   * - 3
+     - Stage balance. Stages that were only wires (broadcast, tile input,
+       partial hop) sat 300 ps below the critical stage, against 100 ps
+       allowed.
+     - serious
+     - Fewer, full stages. The feeder's last stage drives the tile input
+       registers directly, the tile has two stages, and the partial hop is
+       folded into the accumulate. Latency 7.
+     - stage-balance script at placement and at sign-off
+   * - 4
+     - A reset of one domain alone starts a job. With a toggle synchronizer a
+       core reset mid-job cleared the core's copy while the APB toggle stayed
+       set, so the job restarted. An APB reset flipped it the other way.
+     - serious
+     - Four-phase request and acknowledge, dropped on core-in-reset. Neither
+       reset alone starts work or sets ``DONE``.
+     - bench run with each reset alone mid-job
+   * - 5
+     - Transfer on the first edge of a reset. A ready output from a
+       synchronously reset flop stayed high for one edge after ``rst_n`` fell,
+       so the NoC counted a beat that the bank dropped.
+     - serious
+     - ``act_in_ready``, ``wgt_in_ready`` and ``res_out_valid`` are gated by
+       the synchronizer output, which falls at once. Clock gates are enabled
+       in reset.
+     - bench run with a reset in mid-traffic on every port
+   * - 6
+     - Job and self-test both accepted. Busy came back from the core about
+       20 ns after a start, so a second start of the other kind was accepted
+       and the self-test took the SRAMs mid-job.
+     - serious
+     - Busy is set in the APB domain by the accepted start write itself.
+     - bench run with back-to-back start writes of both kinds
+   * - 7
+     - Self-test during south traffic. Beats taken during the test were
+       dropped, and March C- left zeros in banks still marked full, so the
+       next job computed on zeros.
+     - serious
+     - Readies low during a self-test, every bank marked empty after it, start
+       refused while a drain is pending, contents stated as destroyed.
+     - bench run with south traffic offered during a self-test
+   * - 8
+     - Forwarding can never fire. Blocks start at least 32 edges apart, so a
+       row never returns inside the accumulator's read-to-write window, and
+       the planned forwarding logic was unreachable.
+     - moderate
+     - No forwarding at K = 16. The minimum return distance is stated and
+       asserted.
+     - assertion in the accumulator, bench run with M = 2 over many blocks
+   * - 9
+     - Block exponent in flight. The largest weight exponent of the next block
+       was ready during the current block, so its later rows would align with
+       the wrong exponent.
+     - moderate
+     - Every weight-derived exponent switches with the swap flag and travels
+       with the row.
+     - bench run with back-to-back blocks of different weight exponent ranges
+   * - 10
+     - Throughput over back-to-back jobs. Drain and restart left about 48% of
+       the peak rate over jobs of 512 rows.
+     - moderate
+     - A pending job, whose configuration crosses and whose first weight block
+       loads during the drain. The datasheet states the per-job overhead, and
+       the peak rate is stated for the compute phase.
+     - workload run, ``FIGURE macs_per_cycle`` and ``FIGURE b2b_macs_per_cycle``
+   * - 11
+     - SRAM hold. 50 ps of hold at about 2,560 SRAM input pins would take
+       about 12,800 hold buffers, missing from the top's count.
+     - moderate
+     - SRAM clock pins clocked early in the tree, and the count taken at the
+       first placement.
+     - top placement and clock tree run, cell count by type
+   * - R1
+     - After an APB reset alone during job A, busy read 0, so a new job or a
+       self-test was accepted while A still ran and overwrote its
+       configuration or its sums.
+     - serious
+     - ``BUSY`` also follows a synchronized core-active level, and starts are
+       refused while the core reports work. The end of a job that survived an
+       APB reset sets ``DONE``.
+     - bench run with an APB reset mid-job and starts during it
+   * - R2
+     - A short core reset between two ``pclk`` edges restarted a job whose
+       request was still high, or was never seen by the APB side, which left
+       busy set for ever.
+     - serious
+     - ``CORE_RESET`` comes from a ``pclk`` synchronizer that ``rst_n`` clears
+       asynchronously, so every pulse is seen for at least four ``pclk``
+       edges. The core takes a request only after it has seen the request low
+       since its reset.
+     - bench run with a 3 ns core reset just after a start write
+   * - R3
+     - The pending job could not be submitted, because a start while busy was
+       refused. Exempting it left busy cleared by the first job's end while
+       the second ran, so a self-test was accepted in mid-job.
+     - serious
+     - One job start is accepted while one job runs and becomes the pending
+       job. ``BUSY`` counts every job in flight, and each job sets ``DONE``.
+     - bench run with back-to-back job starts
+   * - R4
+     - No rule said when a partly filled bank passes to compute. Beats of two
+       jobs could share a bank, or beats sent before the start write could not
+       be counted.
+     - serious
+     - Ready stays low until a running or pending job's configuration has
+       crossed. A bank holds one block of one job and closes when that block
+       is complete.
+     - bench run with two jobs' beats back to back and beats sent before the
+       start
+   * - R5
+     - APB writes completed while the APB logic was in reset, and job starts
+       written during a core reset completed with a good response and then
+       vanished.
+     - serious
+     - ``apb_pready`` is gated by the ``pclk`` reset synchronizer output.
+       Starts are refused with ``apb_pslverr`` while ``CORE_RESET`` is 1.
+     - bench run with APB accesses during each reset
