@@ -1,0 +1,120 @@
+// SRAM macro with the self-test multiplexer and read comparator.
+module gemm_sram #(
+  parameter int WIDTH = 128
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             ce,
+  input  logic             we,
+  input  logic [7:0]       addr,
+  input  logic [WIDTH-1:0] wdata,
+  output logic [WIDTH-1:0] rdata,
+
+  input  logic             bist_on,
+  input  logic             bist_ce,
+  input  logic             bist_we,
+  input  logic [7:0]       bist_addr,
+  input  logic             bist_wdata,
+  input  logic             bist_check,
+  input  logic             bist_expect,
+  input  logic             bist_clear,
+  output logic             bist_fail
+);
+
+  // SELF-TEST INPUT REGISTERS
+  logic       m2_on_q;
+  logic       m2_ce_q;
+  logic       m2_we_q;
+  logic       m2_check_q;
+  logic       m2_clear_q;
+  logic [7:0] m2_addr_q;
+  logic       m2_wdata_q;
+  logic       m2_expect_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m2_on_q <= 1'b0;
+      m2_ce_q <= 1'b0;
+      m2_we_q <= 1'b0;
+      m2_check_q <= 1'b0;
+      m2_clear_q <= 1'b0;
+    end else begin
+      m2_on_q <= bist_on;
+      m2_ce_q <= bist_ce;
+      m2_we_q <= bist_we;
+      m2_check_q <= bist_check;
+      m2_clear_q <= bist_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m2_addr_q <= bist_addr;
+    m2_wdata_q <= bist_wdata;
+    m2_expect_q <= bist_expect;
+  end
+
+  // MACRO
+  logic             macro_ce;
+  logic             macro_we;
+  logic [7:0]       macro_addr;
+  logic [WIDTH-1:0] macro_wdata;
+
+  assign macro_ce = m2_on_q ? m2_ce_q : ce;
+  assign macro_we = m2_on_q ? m2_we_q : we;
+  assign macro_addr = m2_on_q ? m2_addr_q : addr;
+  assign macro_wdata = m2_on_q ? {WIDTH{m2_wdata_q}} : wdata;
+
+  if (WIDTH == 32) begin : g_narrow
+    fakeram7_256x32 u_macro (
+      .clk     (clk),
+      .ce_in   (macro_ce),
+      .we_in   (macro_we),
+      .addr_in (macro_addr),
+      .wd_in   (macro_wdata),
+      .rd_out  (rdata)
+    );
+  end else begin : g_wide
+    fakeram_256x128 u_macro (
+      .clk     (clk),
+      .ce_in   (macro_ce),
+      .we_in   (macro_we),
+      .addr_in (macro_addr),
+      .wd_in   (macro_wdata),
+      .rd_out  (rdata)
+    );
+  end
+
+  // READ COMPARE
+  // The expected word is all zeros or all ones, so an OR and an AND tree replace
+  // a wide XOR against a replicated bit straight after the macro output.
+  logic m3_check_q;
+  logic m3_expect_q;
+  logic m4_fail_q;
+  logic mismatch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      m3_check_q <= 1'b0;
+    else
+      m3_check_q <= m2_check_q;
+  end
+
+  always_ff @(posedge clk) begin
+    m3_expect_q <= m2_expect_q;
+  end
+
+  assign mismatch = m3_expect_q ? ~&rdata : |rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      m4_fail_q <= 1'b0;
+    else if (m2_clear_q)
+      m4_fail_q <= 1'b0;
+    else if (m3_check_q && mismatch)
+      m4_fail_q <= 1'b1;
+  end
+
+  assign bist_fail = m4_fail_q;
+
+endmodule
