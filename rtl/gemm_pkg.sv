@@ -6,7 +6,6 @@ package gemm_pkg;
   localparam int TILES = 8;
   localparam int TILE_COLUMNS = 4;
   localparam int LANES = TILES * TILE_COLUMNS;  // output columns
-  localparam int COLUMNS = LANES;             // weight columns of a block
 
   // NUMBER WIDTHS
   localparam int MAG_WIDTH = 8;               // converted operand magnitude
@@ -34,7 +33,6 @@ package gemm_pkg;
   localparam int ACT_BEAT_WIDTH = 2 * K * 8;
   localparam int WGT_BEAT_WIDTH = K * 8;
   localparam int RESULT_LANES = 8;            // results in one output beat
-  localparam int RESULT_BEATS = LANES / RESULT_LANES;
 
   // PIPELINE
   localparam int LATENCY = 7;                 // activation read to accumulator write, in edges

@@ -1,0 +1,285 @@
+// Reads a finished job's rows and sends them north as BF16 beats, stalling on res_out_ready.
+module gemm_drain
+  import gemm_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+
+  // JOB
+  input  logic                            start,
+  input  logic [ROW_COUNT_WIDTH-1:0]      rows,
+  output logic                            busy,          // from start until the last beat is taken
+  output logic                            reading,       // until every row has left the stores
+  output logic                            last_taken,
+
+  // STORE READS
+  output logic [2*ACC_MACROS-1:0]         drain_acc_ce,
+  output logic [1:0]                      drain_exp_ce,
+  output logic [SRAM_ADDR_WIDTH-1:0]      drain_addr,
+  input  logic [2*ACC_WORD_WIDTH-1:0]     acc_rdata,
+  input  logic [2*ROW_EXP_WIDTH-1:0]      exp_rdata,
+
+  // RESULTS
+  output logic                            res_valid,
+  input  logic                            res_out_ready,
+  output logic [SRAM_WIDTH-1:0]           res_out_data
+);
+
+  localparam int BEAT_SUM_WIDTH = RESULT_LANES * SUM_WIDTH;
+  localparam logic [ROW_EXP_WIDTH-1:0] BF16_EXP_OFFSET = 8'd83;  // 127 - 44
+
+  logic                          hold;
+
+  // REQUESTS, ONE BEAT A CYCLE
+  logic                          busy_q;
+  logic                          reading_q;
+  logic                          request_active_q;
+  logic [ROW_INDEX_WIDTH-1:0]    request_row_q;
+  logic [1:0]                    request_beat_q;
+  logic [ROW_INDEX_WIDTH-1:0]    last_row_q;
+  logic                          request_last;
+
+  assign request_last = (request_row_q == last_row_q) && (request_beat_q == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_active_q <= 1'b0;
+      request_row_q <= '0;
+      request_beat_q <= '0;
+    end else if (start) begin
+      request_active_q <= 1'b1;
+      request_row_q <= '0;
+      request_beat_q <= '0;
+    end else if (request_active_q && !hold) begin
+      request_active_q <= !request_last;
+      request_beat_q <= request_beat_q + 1'b1;
+      if (request_beat_q == 2'd3) begin
+        request_row_q <= request_row_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      last_row_q <= ROW_INDEX_WIDTH'(rows - 1'b1);
+    end
+  end
+
+  // PRESENTED READ
+  // The macro output lasts one cycle, so a stalled beat is read again at the same address.
+  logic                          d0_valid_q;
+  logic                          d0_last_q;
+  logic [ROW_INDEX_WIDTH-1:0]    d0_row_q;
+  logic [1:0]                    d0_beat_q;
+  logic                          read_valid;
+  logic                          read_last;
+  logic [ROW_INDEX_WIDTH-1:0]    read_row;
+  logic [1:0]                    read_beat;
+
+  assign read_valid = hold ? d0_valid_q : request_active_q;
+  assign read_last = hold ? d0_last_q : request_last;
+  assign read_row = hold ? d0_row_q : request_row_q;
+  assign read_beat = hold ? d0_beat_q : request_beat_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d0_valid_q <= 1'b0;
+    end else begin
+      d0_valid_q <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d0_last_q <= read_last;
+    d0_row_q <= read_row;
+    d0_beat_q <= read_beat;
+  end
+
+  // Beat q holds lanes 8q to 8q+7, which lie in macros 0 and 1, 1 and 2, 3 and 4, or 4 and 5.
+  logic [ACC_MACROS-1:0]         read_macros;
+
+  always_comb begin
+    case (read_beat)
+      2'd0: read_macros = 6'b000011;
+      2'd1: read_macros = 6'b000110;
+      2'd2: read_macros = 6'b011000;
+      default: read_macros = 6'b110000;
+    endcase
+  end
+
+  always_comb begin
+    drain_acc_ce = '0;
+    drain_exp_ce = '0;
+    if (read_valid) begin
+      drain_acc_ce[read_row[0]*ACC_MACROS +: ACC_MACROS] = read_macros;
+      drain_exp_ce[read_row[0]] = 1'b1;
+    end
+  end
+
+  assign drain_addr = read_row[ROW_INDEX_WIDTH-1:1];
+
+  // D1: BEAT CAPTURED
+  logic                          d1_valid_q;
+  logic                          d1_last_q;
+  logic [BEAT_SUM_WIDTH-1:0]     d1_sum_q;
+  logic [ROW_EXP_WIDTH-1:0]      d1_exp_q;
+  logic                          d0_gclk;
+  logic [ACC_WORD_WIDTH-1:0]     d0_word;
+
+  assign d0_word = acc_rdata[d0_row_q[0]*ACC_WORD_WIDTH +: ACC_WORD_WIDTH];
+
+  gemm_icg u_icg_d1 (
+    .clk     (clk),
+    .en      ((d0_valid_q & ~hold) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (d0_gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d1_valid_q <= 1'b0;
+      d1_last_q <= 1'b0;
+    end else if (!hold) begin
+      d1_valid_q <= d0_valid_q;
+      d1_last_q <= d0_valid_q & d0_last_q;
+    end
+  end
+
+  always_ff @(posedge d0_gclk) begin
+    d1_sum_q <= d0_word[d0_beat_q*BEAT_SUM_WIDTH +: BEAT_SUM_WIDTH];
+    d1_exp_q <= exp_rdata[d0_row_q[0]*ROW_EXP_WIDTH +: ROW_EXP_WIDTH];
+  end
+
+  // D2 AND D3: CONVERSION
+  logic                          d2_valid_q;
+  logic                          d2_last_q;
+  logic [ROW_EXP_WIDTH-1:0]      d2_exp_bias_q;
+  logic [SRAM_WIDTH-1:0]         d2_result;
+  logic                          d1_gclk;
+
+  gemm_icg u_icg_d2 (
+    .clk     (clk),
+    .en      ((d1_valid_q & ~hold) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (d1_gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d2_valid_q <= 1'b0;
+      d2_last_q <= 1'b0;
+    end else if (!hold) begin
+      d2_valid_q <= d1_valid_q;
+      d2_last_q <= d1_last_q;
+    end
+  end
+
+  always_ff @(posedge d1_gclk) begin
+    d2_exp_bias_q <= d1_exp_q + BF16_EXP_OFFSET;
+  end
+
+  for (genvar i = 0; i < RESULT_LANES; i++) begin : g_lane
+    gemm_bf16 u_bf16 (
+      .clk      (d1_gclk),
+      .sum      (d1_sum_q[i*SUM_WIDTH +: SUM_WIDTH]),
+      .exp_bias (d2_exp_bias_q),
+      .result   (d2_result[i*BF16_WIDTH +: BF16_WIDTH])
+    );
+  end
+
+  // OUTPUT REGISTER AND SKID
+  // The skid register turns the stall into a registered hold for everything behind it.
+  logic                          res_valid_q;
+  logic                          res_last_q;
+  logic [SRAM_WIDTH-1:0]         res_data_q;
+  logic                          skid_valid_q;
+  logic                          skid_last_q;
+  logic [SRAM_WIDTH-1:0]         skid_data_q;
+  logic                          taken;
+  logic                          res_load;
+  logic                          skid_load;
+  logic                          res_gclk;
+  logic                          skid_gclk;
+
+  assign hold = skid_valid_q;
+  assign taken = res_valid_q & res_out_ready;
+  assign res_load = skid_valid_q ? taken : (d2_valid_q & (taken | ~res_valid_q));
+  assign skid_load = ~skid_valid_q & d2_valid_q & res_valid_q & ~taken;
+
+  gemm_icg u_icg_res (
+    .clk     (clk),
+    .en      (res_load | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (res_gclk)
+  );
+
+  gemm_icg u_icg_skid (
+    .clk     (clk),
+    .en      (skid_load | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (skid_gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid_q <= 1'b0;
+      res_last_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      skid_last_q <= 1'b0;
+    end else begin
+      if (res_load) begin
+        res_valid_q <= 1'b1;
+        res_last_q <= skid_valid_q ? skid_last_q : d2_last_q;
+      end else if (taken) begin
+        res_valid_q <= 1'b0;
+        res_last_q <= 1'b0;
+      end
+      if (skid_load) begin
+        skid_valid_q <= 1'b1;
+        skid_last_q <= d2_last_q;
+      end else if (taken) begin
+        skid_valid_q <= 1'b0;
+        skid_last_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge res_gclk) begin
+    res_data_q <= skid_valid_q ? skid_data_q : d2_result;
+  end
+
+  always_ff @(posedge skid_gclk) begin
+    skid_data_q <= d2_result;
+  end
+
+  assign res_valid = res_valid_q;
+  assign res_out_data = res_data_q;
+  assign last_taken = taken & res_last_q;
+
+  // JOB STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+      reading_q <= 1'b0;
+    end else begin
+      if (start) begin
+        busy_q <= 1'b1;
+      end else if (last_taken) begin
+        busy_q <= 1'b0;
+      end
+      if (start) begin
+        reading_q <= 1'b1;
+      end else if (d0_valid_q && d0_last_q && !hold) begin
+        reading_q <= 1'b0;
+      end
+    end
+  end
+
+  assign busy = busy_q;
+  assign reading = reading_q;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy_q);
+
+endmodule

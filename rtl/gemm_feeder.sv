@@ -1,0 +1,225 @@
+// Writes activation beats into their bank, then reads, converts and broadcasts one row a cycle.
+module gemm_feeder
+  import gemm_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+
+  // SOUTH BEATS
+  input  logic                            act_fire,
+  input  logic                            act_fill_bank,
+  input  logic [SRAM_ADDR_WIDTH-1:0]      act_fill_addr,
+  input  logic [ACT_BEAT_WIDTH-1:0]       act_in_data,
+
+  // ROW ISSUE
+  input  logic                            issue_valid,
+  input  logic [ROW_INDEX_WIDTH-1:0]      issue_row,
+  input  logic                            issue_bank,
+  input  logic                            issue_swap,
+  input  logic                            issue_first,
+  input  logic [GROUP_EXP_WIDTH-1:0]      issue_weight_max,
+  input  logic                            issue_slot,
+  input  logic                            issue_format,
+
+  // ACTIVATION STORE, MACRO 2 * BANK + HALF
+  output logic [3:0]                      act_ce,
+  output logic [3:0]                      act_we,
+  output logic [2*SRAM_ADDR_WIDTH-1:0]    act_addr,
+  output logic [ACT_BEAT_WIDTH-1:0]       act_wdata,
+  input  logic [4*SRAM_WIDTH-1:0]         act_rdata,
+
+  // BROADCAST TO THE TILES
+  output logic                            bc_valid,
+  output logic                            bc_swap,
+  output logic [K-1:0]                    bc_sign,
+  output logic [K*MAG_WIDTH-1:0]          bc_mag,
+  output logic [GROUP_EXP_WIDTH-1:0]      bc_exp,
+
+  // ROW TO THE ACCUMULATOR
+  output logic                            f1_valid,
+  output logic [ROW_INDEX_WIDTH-1:0]      f1_row,
+  output logic                            f1_first,
+  output logic                            f2_valid,
+  output logic [ROW_INDEX_WIDTH-1:0]      f2_row,
+  output logic                            f2_first,
+  output logic [GROUP_EXP_WIDTH-1:0]      f2_row_exp,
+  output logic [GROUP_EXP_WIDTH-1:0]      f2_weight_max,
+
+  // SPECIAL VALUES
+  output logic                            nan_seen,
+  output logic                            nan_slot
+);
+
+  // SOUTH INPUT REGISTER
+  logic                          s1_valid_q;
+  logic                          s1_bank_q;
+  logic [SRAM_ADDR_WIDTH-1:0]    s1_addr_q;
+  logic [ACT_BEAT_WIDTH-1:0]     s1_data_q;
+  logic                          s1_gclk;
+
+  gemm_icg u_icg_s1 (
+    .clk     (clk),
+    .en      (act_fire | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (s1_gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid_q <= 1'b0;
+    end else begin
+      s1_valid_q <= act_fire;
+    end
+  end
+
+  always_ff @(posedge s1_gclk) begin
+    s1_bank_q <= act_fill_bank;
+    s1_addr_q <= act_fill_addr;
+    s1_data_q <= act_in_data;
+  end
+
+  // STORE PORTS
+  // A bank is written only while empty and read only while full, so the two never meet.
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    logic write;
+    logic read;
+
+    assign write = s1_valid_q & (s1_bank_q == 1'(m / 2));
+    assign read = issue_valid & (issue_bank == 1'(m / 2)) & (issue_row[0] == 1'(m % 2));
+    assign act_ce[m] = write | read;
+    assign act_we[m] = write;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    assign act_addr[b*SRAM_ADDR_WIDTH +: SRAM_ADDR_WIDTH] = (s1_valid_q && s1_bank_q == 1'(b)) ? s1_addr_q : issue_row[ROW_INDEX_WIDTH-1:1];
+  end
+
+  assign act_wdata = s1_data_q;
+
+  // F0: READ CAPTURED
+  logic                          f0_valid_q;
+  logic [ROW_INDEX_WIDTH-1:0]    f0_row_q;
+  logic                          f0_bank_q;
+  logic                          f0_swap_q;
+  logic                          f0_first_q;
+  logic [GROUP_EXP_WIDTH-1:0]    f0_weight_max_q;
+  logic                          f0_slot_q;
+  logic                          f0_format_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f0_valid_q <= 1'b0;
+      f0_swap_q <= 1'b0;
+    end else begin
+      f0_valid_q <= issue_valid;
+      f0_swap_q <= issue_valid & issue_swap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f0_row_q <= issue_row;
+    f0_bank_q <= issue_bank;
+    f0_first_q <= issue_first;
+    f0_weight_max_q <= issue_weight_max;
+    f0_slot_q <= issue_slot;
+    f0_format_q <= issue_format;
+  end
+
+  assign bc_swap = f0_swap_q;
+
+  // F1: ROW HALF SELECTED
+  logic                          f1_valid_q;
+  logic [ROW_INDEX_WIDTH-1:0]    f1_row_q;
+  logic                          f1_first_q;
+  logic [GROUP_EXP_WIDTH-1:0]    f1_weight_max_q;
+  logic                          f1_slot_q;
+  logic                          f1_format_q;
+  logic [SRAM_WIDTH-1:0]         f1_word_q;
+  logic                          f0_gclk;
+
+  gemm_icg u_icg_f1 (
+    .clk     (clk),
+    .en      (f0_valid_q | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (f0_gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f1_valid_q <= 1'b0;
+    end else begin
+      f1_valid_q <= f0_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f1_row_q <= f0_row_q;
+    f1_first_q <= f0_first_q;
+    f1_weight_max_q <= f0_weight_max_q;
+    f1_slot_q <= f0_slot_q;
+    f1_format_q <= f0_format_q;
+  end
+
+  always_ff @(posedge f0_gclk) begin
+    f1_word_q <= act_rdata[{f0_bank_q, f0_row_q[0]}*SRAM_WIDTH +: SRAM_WIDTH];
+  end
+
+  assign f1_valid = f1_valid_q;
+  assign f1_row = f1_row_q;
+  assign f1_first = f1_first_q;
+
+  // F2: CONVERSION DRIVEN TO THE TILE INPUT REGISTERS
+  logic [GROUP_EXP_WIDTH-1:0]    f1_row_exp;
+  logic                          f1_special;
+
+  gemm_fp8_group u_convert (
+    .format    (f1_format_q),
+    .data      (f1_word_q),
+    .sign      (bc_sign),
+    .mag       (bc_mag),
+    .group_exp (f1_row_exp),
+    .special   (f1_special)
+  );
+
+  assign bc_valid = f1_valid_q;
+  assign bc_exp = f1_row_exp;
+
+  logic                          f2_valid_q;
+  logic [ROW_INDEX_WIDTH-1:0]    f2_row_q;
+  logic                          f2_first_q;
+  logic [GROUP_EXP_WIDTH-1:0]    f2_row_exp_q;
+  logic [GROUP_EXP_WIDTH-1:0]    f2_weight_max_q;
+  logic                          f2_special_q;
+  logic                          f2_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f2_valid_q <= 1'b0;
+      f2_special_q <= 1'b0;
+    end else begin
+      f2_valid_q <= f1_valid_q;
+      f2_special_q <= f1_valid_q & f1_special;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f2_row_q <= f1_row_q;
+    f2_first_q <= f1_first_q;
+    f2_row_exp_q <= f1_row_exp;
+    f2_weight_max_q <= f1_weight_max_q;
+    f2_slot_q <= f1_slot_q;
+  end
+
+  assign f2_valid = f2_valid_q;
+  assign f2_row = f2_row_q;
+  assign f2_first = f2_first_q;
+  assign f2_row_exp = f2_row_exp_q;
+  assign f2_weight_max = f2_weight_max_q;
+  assign nan_seen = f2_special_q;
+  assign nan_slot = f2_slot_q;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) (s1_valid_q && issue_valid) |-> (s1_bank_q != issue_bank));
+
+endmodule
