@@ -1,0 +1,3 @@
+proc hook_constraints {} {
+    set_effort normal
+}

@@ -1,0 +1,62 @@
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# LIBRARIES
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+foreach lef $::env(SYNTH_LEFS) {
+    read_lef $lef
+}
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+
+# SOURCES
+set read_options [list -top $top]
+foreach module $::env(SYNTH_BLACKBOX) {
+    lappend read_options -blackbox $module
+}
+read_rtl {*}$read_options {*}$::env(SYNTH_FILES)
+
+# Synchronizers stay modules, so that the scan swap can find and leave out their flops.
+set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP)
+
+# REGISTERS
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+link_design
+set gates [get_cells -hier -filter {ref_name =~ ICG*}]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+write_netlist $out/$top.v
+write_hints $out/hints
+write_register_record $out/registers.tsv
+
+# REPORTS
+report_results > $out/results.txt
+report_estimate > $out/estimate.txt
+report_cell_usage -flat > $out/cells.txt
+report_checks -path_count 20 > $out/paths.txt
+
+# SYNCHRONIZER INSTANCES
+set netlist [open $out/$top.v]
+set text [read $netlist]
+close $netlist
+set names {}
+foreach {line module name} [regexp -all -inline -line {^\s*((?:gemm_sync|gemm_rst_sync)\S*)\s+(\S+)\s*\(} $text] {
+    lappend names [string trimleft $name \\]
+}
+set listing [open $out/synchronizers.txt w]
+puts $listing [join [lsort -unique $names] \n]
+close $listing
