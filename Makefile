@@ -1,0 +1,127 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/platform.mk
+include tools/tools.mk
+
+BUILD := build/flow
+STAGES := 2_floorplan 3_scan 4_tap 5_pdn 6_place 7_stitch 8_detail 9_repair 10_cts 11_groute 12_droute
+PLACED := 9_repair
+VIEW_STAGE ?= $(PLACED)
+FLOW_DONT_USE := SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* *x1p*_ASAP7*
+export FLOW_DONT_USE VIEW_STAGE
+
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+TILE_RTL ?= $(call design_files,gemm_tile)
+UNIT_RTL ?= $(call design_files,gemm_unit)
+
+.PHONY: all synth-tile synth-top place-tile place-top route-tile route-top views-tile \
+        early early-tile early-top check-floorplan check-floorplan-cases pictures ci-flow clean-flow FORCE
+
+all: place-tile place-top
+
+# CONTENT STAMPS
+# A stamp holds a hash of its inputs' content and is rewritten only when that changes,
+# so a stage reruns on new content and never on a fresh checkout's file dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# SYNTHESIS
+$(BUILD)/gemm_tile/1_synth.hash: FORCE
+	$(call stamp,$(TILE_RTL) constraints/gemm_tile/*.sdc tools/synth.tcl tools/tools.mk flow/platform.mk,$(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE))
+
+$(BUILD)/gemm_tile/1_synth/gemm_tile.v: $(BUILD)/gemm_tile/1_synth.hash
+	$(call synthesize,gemm_tile,$(@D),$(TILE_RTL),constraints/gemm_tile/func.sdc,)
+
+$(BUILD)/gemm_unit/1_synth.hash: FORCE
+	$(call stamp,$(UNIT_RTL) constraints/gemm_unit/*.sdc tools/synth.tcl tools/tools.mk flow/platform.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE))
+
+$(BUILD)/gemm_unit/1_synth/gemm_unit.v: $(BUILD)/gemm_unit/1_synth.hash
+	$(call synthesize,gemm_unit,$(@D),$(filter-out %/gemm_tile.sv,$(UNIT_RTL)),constraints/gemm_unit/func.sdc,gemm_tile)
+
+synth-tile: $(BUILD)/gemm_tile/1_synth/gemm_tile.v
+synth-top: $(BUILD)/gemm_unit/1_synth/gemm_unit.v
+
+# LAYOUT STAGES
+STAGE_STEPS := 1_synth:2_floorplan 2_floorplan:3_scan 3_scan:4_tap 4_tap:5_pdn 5_pdn:6_place \
+               6_place:7_stitch 7_stitch:8_detail 8_detail:9_repair 9_repair:10_cts 10_cts:11_groute 11_groute:12_droute
+block_script_2_floorplan := floorplan.tcl
+block_script_5_pdn := power.tcl
+block_script_10_cts := clock.tcl
+stage_name = $(shell echo $(1) | sed 's/^[0-9]*_//')
+FLOW_COMMON := flow/lib/run.tcl flow/lib/procs.tcl tools/pnr_hooks.tcl tools/tools.mk flow/platform.mk
+
+# $(call stage_rules,LEVEL,PREVIOUS,STAGE,MORE_INPUTS)
+define stage_rules
+$(BUILD)/$(1)/$(3).hash: $(BUILD)/$(1)/$(2).hash FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(2).hash $(FLOW_COMMON) flow/lib/$(call stage_name,$(3)).tcl flow/$(1)/setup.tcl $(addprefix flow/$(1)/,$(block_script_$(3))) constraints/$(1)/*.sdc $(4),$(FLOW_DONT_USE) $(SLOW_LIBS) $(FAST_LIBS))
+
+$(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).hash $(if $(filter 1_synth,$(2)),$(BUILD)/$(1)/1_synth/$(1).v,$(BUILD)/$(1)/$(2).odb)
+	$$(call pnr_stage,$(1),$(3))
+endef
+
+TILE_VIEWS := $(BUILD)/gemm_tile/views/gemm_tile.lef $(BUILD)/gemm_tile/views/gemm_tile_slow.lib $(BUILD)/gemm_tile/views/gemm_tile_fast.lib
+$(foreach step,$(STAGE_STEPS),$(eval $(call stage_rules,gemm_tile,$(word 1,$(subst :, ,$(step))),$(word 2,$(subst :, ,$(step))),)))
+$(foreach step,$(STAGE_STEPS),$(eval $(call stage_rules,gemm_unit,$(word 1,$(subst :, ,$(step))),$(word 2,$(subst :, ,$(step))),$(BUILD)/gemm_tile/views.hash)))
+
+# TILE VIEWS
+$(BUILD)/gemm_tile/views.hash: $(BUILD)/gemm_tile/$(VIEW_STAGE).hash FORCE
+	$(call stamp,$(BUILD)/gemm_tile/$(VIEW_STAGE).hash flow/lib/views.tcl $(FLOW_COMMON),$(VIEW_STAGE))
+
+$(BUILD)/gemm_tile/views/gemm_tile.lef: $(BUILD)/gemm_tile/views.hash $(BUILD)/gemm_tile/$(VIEW_STAGE).odb
+	mkdir -p $(@D)
+	FLOW_CORNER=slow $(call pnr_stage,gemm_tile,views)
+	FLOW_CORNER=fast $(call pnr_stage,gemm_tile,views)
+
+$(BUILD)/gemm_tile/views/gemm_tile_%.lib: $(BUILD)/gemm_tile/views/gemm_tile.lef
+	@test -f $@
+
+$(BUILD)/gemm_unit/2_floorplan.odb: $(TILE_VIEWS)
+
+# TARGETS
+synth-tile: $(BUILD)/gemm_tile/1_synth/gemm_tile.v
+synth-top: $(BUILD)/gemm_unit/1_synth/gemm_unit.v
+place-tile: $(BUILD)/gemm_tile/$(PLACED).odb
+place-top: $(BUILD)/gemm_unit/$(PLACED).odb
+views-tile: $(TILE_VIEWS)
+route-tile: $(BUILD)/gemm_tile/12_droute.odb
+route-top: $(BUILD)/gemm_unit/12_droute.odb
+
+# EARLY SIGN-OFF
+early: early-tile early-top
+
+early-tile: $(BUILD)/gemm_tile/$(PLACED).odb
+	signoff run signoff/gemm_tile.toml --early $(BUILD)/gemm_tile/$(PLACED).def
+
+early-top: $(BUILD)/gemm_unit/$(PLACED).odb
+	signoff run signoff/gemm_unit.toml --early $(BUILD)/gemm_unit/$(PLACED).def
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_LEFS := $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+check-floorplan: $(BUILD)/gemm_tile/$(PLACED).odb $(BUILD)/gemm_unit/$(PLACED).odb
+	python3 scripts/check_floorplan.py gemm_tile $(BUILD)/gemm_tile/$(PLACED).def --setup flow/gemm_tile/setup.tcl $(CHECK_LEFS)
+	python3 scripts/check_floorplan.py gemm_unit $(BUILD)/gemm_unit/$(PLACED).def --setup flow/gemm_unit/setup.tcl \
+	  $(CHECK_LEFS) --lef $(BUILD)/gemm_tile/views/gemm_tile.lef
+
+# The check must fail on the bad floorplan kept among the test cases.
+check-floorplan-cases:
+	! python3 scripts/check_floorplan.py gemm_unit tests/cases/floorplan_bad.def --setup tests/cases/floorplan_bad_setup.tcl \
+	  $(CHECK_LEFS) --lef tests/cases/floorplan_bad_tile.lef > $(BUILD)/floorplan_bad.log
+	grep -q "^FAIL  " $(BUILD)/floorplan_bad.log && cat $(BUILD)/floorplan_bad.log
+
+# PICTURES
+pictures: $(BUILD)/gemm_tile/$(PLACED).odb $(BUILD)/gemm_unit/$(PLACED).odb
+	for level in gemm_tile gemm_unit; do \
+	  QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$$level openroad -no_init -no_splash -exit flow/lib/picture.tcl; done
+
+# CONTINUOUS INTEGRATION
+ci-flow: place-tile place-top check-floorplan check-floorplan-cases early
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

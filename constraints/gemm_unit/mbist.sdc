@@ -1,0 +1,2 @@
+set mode mbist
+source [file join [file dirname [info script]] unit.sdc]

@@ -1,0 +1,39 @@
+set netlist $build/1_synth/gemm_tile.v
+set synchronizers $build/1_synth/synchronizers.txt
+set sdc_file constraints/gemm_tile/func.sdc
+set block_libs {}
+set block_lefs {}
+
+# OUTLINE
+set site asap7sc7p5t
+set die_width 78.84
+set die_height 64.8
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list 1.08 0.54 [expr {$die_width - 1.08}] [expr {$die_height - 2.16}]]
+
+# PINS
+set pin_layer M5
+set pin_depth 0.4
+
+# ROWS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_row_halo 0
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.72
+set cell_pad 0
+set setup_margin 0
+set slvt_share 0.33
+set flow_dont_use $::env(FLOW_DONT_USE)
+
+# SCAN
+set scan_chains {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}}
+
+# CLOCK TREE AND ROUTING
+set hold_margin 10
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1}
+set top_routing_layer M6
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

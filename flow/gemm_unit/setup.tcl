@@ -1,0 +1,48 @@
+set netlist $build/1_synth/gemm_unit.v
+set synchronizers $build/1_synth/synchronizers.txt
+set sdc_file constraints/gemm_unit/func.sdc
+set tile_views build/flow/gemm_tile/views
+set block_libs [list slow $tile_views/gemm_tile_slow.lib fast $tile_views/gemm_tile_fast.lib]
+set block_lefs [list $tile_views/gemm_tile.lef]
+set site asap7sc7p5t
+
+# OUTLINE
+# The die follows from the tile outline, the SRAM spine and these gaps, all derived in
+# the flow notes. The floorplan script computes die and core from them.
+set edge_gap 2.16               ;# die edge to the tile rows
+set strip_height 9.72           ;# spine edge to the tile rows, for the tile pin fan-out
+set tile_channel 8.64           ;# between tile columns
+set sram_channel 6.48           ;# between the pin edges of a macro pair
+set sram_gap 0.54               ;# between the backs of neighbouring pairs
+set group_gap 12.96             ;# between the accumulator groups and the middle macros
+set west_width 38.88            ;# APB, control, synchronizers and self-test
+set east_width 12.96            ;# clock entry
+set macro_halo 1.08
+
+# PINS
+set vertical_pin_layer M7
+set horizontal_pin_layer M6
+
+# ROWS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_row_halo $macro_halo
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.70
+set cell_pad 0
+set setup_margin 0
+set slvt_share 0.33
+set flow_dont_use $::env(FLOW_DONT_USE)
+
+# SCAN
+# Chains 0 to 7 run through the tiles and are joined in the netlist.
+set scan_chains {clk {{scan_in[8] scan_out[8]}} pclk {{scan_in[9] scan_out[9]}}}
+
+# CLOCK TREE AND ROUTING
+set hold_margin 10
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set top_routing_layer M7
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

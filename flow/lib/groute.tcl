@@ -1,0 +1,23 @@
+load_stage $previous
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $flow_dont_use
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/$stage.congestion.rpt
+estimate_parasitics -global_routing
+repair_setup global_routing
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage $stage
+
+save_stage $stage
+write_guides $build/$stage.guide

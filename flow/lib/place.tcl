@@ -1,0 +1,11 @@
+load_stage $previous
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $flow_dont_use
+global_placement -timing_driven -density $place_density -pad_left $cell_pad -pad_right $cell_pad
+estimate_parasitics -placement
+repair_design
+report_stage $stage
+
+save_stage $stage

@@ -1,0 +1,140 @@
+proc run_hook {name} {
+    if {[llength [info commands ::hook_$name]]} {
+        ::hook_$name
+    }
+}
+
+proc read_libraries {} {
+    set corners {slow fast}
+    if {[info exists ::env(FLOW_CORNER)]} {
+        set corners $::env(FLOW_CORNER)
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+        foreach {view lib} $::block_libs {
+            if {$view eq $corner} {
+                read_liberty -corner $corner $lib
+            }
+        }
+    }
+}
+
+proc read_physical {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::block_lefs] {
+        read_lef $lef
+    }
+}
+
+proc read_constraints {} {
+    set ::flow_scan_free 1
+    read_sdc $::sdc_file
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    run_hook constraints
+}
+
+proc load_stage {name} {
+    read_db $::build/$name.odb
+    read_constraints
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+    puts "saved $name"
+}
+
+proc report_stage {name} {
+    set out $::build/reports/$name
+    file mkdir $::build/reports
+    report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 -group_path_count 5 > $out.setup.rpt
+    report_checks -path_delay min -format full_clock_expanded -digits 1 -group_path_count 5 > $out.hold.rpt
+    set summary [open $out.summary w]
+    puts $summary "wns [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold_wns [sta::worst_slack -min] hold_tns [sta::total_negative_slack -min]"
+    puts $summary "utilization [format %.4f [design_utilization]] cells [llength [[ord::get_db_block] getInsts]]"
+    close $summary
+    report_cell_usage > $out.cells.rpt
+}
+
+proc design_utilization {} {
+    set block [ord::get_db_block]
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} continue
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    }
+    set free_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set free_area [expr {$free_area + [$box dx] * double([$box dy])}]
+    }
+    expr {$cell_area / $free_area}
+}
+
+proc masters_of_class {class} {
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] eq $class} {
+                lappend found [$master getName]
+            }
+        }
+    }
+    return $found
+}
+
+proc macros_of_master {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $name} {
+            lappend found $inst
+        }
+    }
+    lsort -command compare_names $found
+}
+
+proc compare_names {a b} {
+    string compare -dictionary [$a getName] [$b getName]
+}
+
+# Swaps the SLVT cells with the most setup slack to their LVT twins until SLVT cells are
+# at most the given share of the logic cells.
+proc limit_slvt {share} {
+    set cells [get_cells -filter {ref_name =~ *_ASAP7_75t_*}]
+    set slvt [get_cells -filter {ref_name =~ *_ASAP7_75t_SL}]
+    set logic [llength [lsearch -all -inline -not -regexp [lmap cell $cells {get_property $cell ref_name}] {^(TAPCELL|FILLER|DECAP)}]]
+    set excess [expr {[llength $slvt] - int(floor($share * $logic))}]
+    puts "SLVT cells [llength $slvt] of $logic, [expr {max(0, $excess)}] to swap"
+    if {$excess <= 0} {
+        return
+    }
+    set ranked {}
+    foreach cell $slvt {
+        set worst 1e30
+        foreach pin [get_pins -of_objects $cell -filter {direction == output}] {
+            set worst [expr {min($worst, [get_property $pin slack_max])}]
+        }
+        lappend ranked [list $worst [get_full_name $cell] [get_property $cell ref_name]]
+    }
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+        lassign $entry slack name master
+        [$block findInst $name] swapMaster [$db findMaster [regsub {_SL$} $master _L]]
+    }
+}
+
+# Setup repair that keeps the SLVT share under the cap: a free pass, the cut back to the
+# cap, and a second pass without SLVT that mends what the cut cost.
+proc repair_setup {{parasitics placement}} {
+    repair_timing -setup -setup_margin $::setup_margin
+    limit_slvt $::slvt_share
+    set_dont_use *_ASAP7_75t_SL
+    estimate_parasitics -$parasitics
+    repair_timing -setup -setup_margin $::setup_margin
+    unset_dont_use *_ASAP7_75t_SL
+}

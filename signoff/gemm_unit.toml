@@ -1,0 +1,43 @@
+include = "signoff/gemm_unit.limits.toml"
+design = "designs/gemm_unit.json"
+
+[files]
+synth = "build/flow/gemm_unit/1_synth/gemm_unit.v"
+def = "build/flow/gemm_unit/12_droute.def"
+gds = "build/flow/gemm_unit/gemm_unit.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gemm_unit/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/gemm_unit/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemm_unit/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "gemm_tile"
+lef = "build/flow/gemm_tile/views/gemm_tile.lef"
+gds = "build/flow/gemm_tile/gemm_tile.gds"
+lib = { slow = "build/flow/gemm_tile/views/gemm_tile_slow.lib", fast = "build/flow/gemm_tile/views/gemm_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "mbist"]
+reason = "asynchronous resets from outside pins, released through two-stage reset synchronizers"
