@@ -23,7 +23,10 @@ module gemm_tile_column
   localparam int WIDTH = PART_WIDTH - 1;      // unsigned tree width, enough for K up to 16
   localparam int PRODUCT_ROWS = K * MAG_WIDTH;
   localparam int COUNT_WIDTH = 5;             // negative products, up to 16
-  localparam int T1_LEVELS = 7;               // 3:2 levels before the T1 registers
+  localparam int T1_LEVELS = 6;               // 3:2 levels before the T1 registers
+
+  typedef logic [PRODUCT_ROWS-1:0][WIDTH-1:0] masks_t;
+  typedef logic [PRODUCT_ROWS-1:0][7:0]       order_t;
 
   function automatic int rows_after(int levels);
     int count;
@@ -43,9 +46,101 @@ module gemm_tile_column
     return base;
   endfunction
 
-  localparam int PARTS = rows_after(T1_LEVELS);
-  localparam int TREE_ROWS = level_base(T1_LEVELS + 1);
-  localparam int T1_BITS = PART_EXP_WIDTH + COUNT_WIDTH + PARTS * WIDTH;
+  function automatic int lowest_bit(logic [WIDTH-1:0] mask);
+    for (int position = 0; position < WIDTH; position++) begin
+      if (mask[position]) begin
+        return position;
+      end
+    end
+    return WIDTH;
+  endfunction
+
+  function automatic int highest_bit(logic [WIDTH-1:0] mask);
+    for (int position = WIDTH - 1; position >= 0; position--) begin
+      if (mask[position]) begin
+        return position;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Rows of a level by their lowest and then highest live bit, so that a triple
+  // mostly lines up bit for bit.
+  function automatic order_t order_of(masks_t masks, int count);
+    order_t order;
+    logic [PRODUCT_ROWS-1:0] taken;
+    order = '0;
+    taken = '0;
+    for (int position = 0; position < count; position++) begin
+      int best;
+      best = -1;
+      for (int row = 0; row < count; row++) begin
+        if (!taken[row]) begin
+          if (best < 0
+              || lowest_bit(masks[row]) < lowest_bit(masks[best])
+              || (lowest_bit(masks[row]) == lowest_bit(masks[best])
+                  && highest_bit(masks[row]) < highest_bit(masks[best]))) begin
+            best = row;
+          end
+        end
+      end
+      taken[best] = 1'b1;
+      order[position] = 8'(best);
+    end
+    return order;
+  endfunction
+
+  // Bits of each row of a level that can be 1.
+  function automatic masks_t masks_at(int level);
+    masks_t masks;
+    masks_t next;
+    order_t order;
+    int     count;
+    masks = '0;
+    for (int j = 0; j < MAG_WIDTH; j++) begin
+      for (int k = 0; k < K; k++) begin
+        masks[j*K + k] = WIDTH'({MAG_WIDTH{1'b1}}) << j;
+      end
+    end
+    count = PRODUCT_ROWS;
+    for (int step = 0; step < level; step++) begin
+      order = order_of(masks, count);
+      next = '0;
+      for (int triple = 0; triple < count / 3; triple++) begin
+        logic [WIDTH-1:0] a;
+        logic [WIDTH-1:0] b;
+        logic [WIDTH-1:0] c;
+        a = masks[order[3*triple]];
+        b = masks[order[3*triple + 1]];
+        c = masks[order[3*triple + 2]];
+        next[2*triple] = a | b | c;
+        next[2*triple + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+      for (int rest = 3 * (count / 3); rest < count; rest++) begin
+        next[2 * (count / 3) + rest - 3 * (count / 3)] = masks[order[rest]];
+      end
+      masks = next;
+      count = rows_after(step + 1);
+    end
+    return masks;
+  endfunction
+
+  function automatic int live_bits(masks_t masks, int count);
+    int total;
+    total = 0;
+    for (int row = 0; row < count; row++) begin
+      for (int position = 0; position < WIDTH; position++) begin
+        total += int'(masks[row][position]);
+      end
+    end
+    return total;
+  endfunction
+
+  localparam int     PARTS = rows_after(T1_LEVELS);
+  localparam int     TREE_ROWS = level_base(T1_LEVELS + 1);
+  localparam masks_t LIVE = masks_at(T1_LEVELS);
+  localparam int     LIVE_BITS = live_bits(LIVE, PARTS);
+  localparam int     T1_BITS = PART_EXP_WIDTH + COUNT_WIDTH + LIVE_BITS;
 
   // SHADOW AND ACTIVE WEIGHTS
   logic [WEIGHT_BITS-1:0] fill_word;
@@ -120,7 +215,6 @@ module gemm_tile_column
   end
 
   // CARRY-SAVE TREE, FIRST LEVELS
-  // Rows are ordered by offset, so most triples of the first level line up bit for bit.
   logic [TREE_ROWS-1:0][WIDTH-1:0] tree;
 
   assign tree[PRODUCT_ROWS-1:0] = products;
@@ -130,29 +224,48 @@ module gemm_tile_column
     localparam int NEXT = level_base(level + 1);
     localparam int COUNT = rows_after(level);
     localparam int TRIPLES = COUNT / 3;
+    localparam order_t ORDER = order_of(masks_at(level), COUNT);
 
     for (genvar triple = 0; triple < TRIPLES; triple++) begin : compress
       logic [WIDTH-1:0] a;
       logic [WIDTH-1:0] b;
       logic [WIDTH-1:0] c;
 
-      assign a = tree[BASE + 3*triple];
-      assign b = tree[BASE + 3*triple + 1];
-      assign c = tree[BASE + 3*triple + 2];
-      assign tree[NEXT + triple] = a ^ b ^ c;
-      assign tree[NEXT + TRIPLES + triple] = ((a & b) | (a & c) | (b & c)) << 1;
+      assign a = tree[BASE + int'(ORDER[3*triple])];
+      assign b = tree[BASE + int'(ORDER[3*triple + 1])];
+      assign c = tree[BASE + int'(ORDER[3*triple + 2])];
+      assign tree[NEXT + 2*triple] = a ^ b ^ c;
+      assign tree[NEXT + 2*triple + 1] = ((a & b) | (a & c) | (b & c)) << 1;
     end
 
     for (genvar rest = 0; rest < COUNT % 3; rest++) begin : pass
-      assign tree[NEXT + 2*TRIPLES + rest] = tree[BASE + 3*TRIPLES + rest];
+      assign tree[NEXT + 2*TRIPLES + rest] = tree[BASE + int'(ORDER[3*TRIPLES + rest])];
     end
   end
 
   // T1 REGISTERS
-  logic [T1_BITS-1:0] t1_data;
-  logic [T1_BITS-1:0] t1_word;
+  // Only the bits of the reduced rows that can be 1 are registered.
+  logic [PARTS-1:0][WIDTH-1:0] parts;
+  logic [LIVE_BITS-1:0]        live;
+  logic [T1_BITS-1:0]          t1_data;
+  logic [T1_BITS-1:0]          t1_word;
 
-  assign t1_data = {PART_EXP_WIDTH'(row_exp) + PART_EXP_WIDTH'(weight_exp), negatives, tree[TREE_ROWS-1 -: PARTS]};
+  assign parts = tree[TREE_ROWS-1 -: PARTS];
+
+  always_comb begin
+    int index;
+    index = 0;
+    for (int part = 0; part < PARTS; part++) begin
+      for (int position = 0; position < WIDTH; position++) begin
+        if (LIVE[part][position]) begin
+          live[index] = parts[part][position];
+          index++;
+        end
+      end
+    end
+  end
+
+  assign t1_data = {PART_EXP_WIDTH'(row_exp) + PART_EXP_WIDTH'(weight_exp), negatives, live};
 
   for (genvar group = 0; group * GROUP < T1_BITS; group++) begin : t1_group
     localparam int LOW = group * GROUP;
@@ -177,9 +290,24 @@ module gemm_tile_column
 
   logic [PART_EXP_WIDTH-1:0]   t1_exp;
   logic [COUNT_WIDTH-1:0]      t1_negatives;
+  logic [LIVE_BITS-1:0]        t1_live;
   logic [PARTS-1:0][WIDTH-1:0] t1_parts;
 
-  assign {t1_exp, t1_negatives, t1_parts} = t1_word;
+  assign {t1_exp, t1_negatives, t1_live} = t1_word;
+
+  always_comb begin
+    int index;
+    index = 0;
+    t1_parts = '0;
+    for (int part = 0; part < PARTS; part++) begin
+      for (int position = 0; position < WIDTH; position++) begin
+        if (LIVE[part][position]) begin
+          t1_parts[part][position] = t1_live[index];
+          index++;
+        end
+      end
+    end
+  end
 
   // FINAL SUM
   logic [PART_WIDTH-1:0] total;
