@@ -2,12 +2,12 @@
 module gemm_tile_column
   import gemm_pkg::*;
 (
-  input  logic           clk,
-  input  logic           scan_en,
-  input  logic           fill_enable,
-  input  logic           swap_enable,
-  input  logic           t1_enable,
-  input  logic           t2_enable,
+  input  logic                         clk,
+  input  logic                         scan_en,
+  input  logic                         fill_enable,
+  input  logic                         swap_enable,
+  input  logic                         t1_enable,
+  input  logic                         t2_enable,
   input  logic [K-1:0]                 fill_sign,
   input  logic [K*MAG_WIDTH-1:0]       fill_mag,
   input  logic [GROUP_EXP_WIDTH-1:0]   fill_exp,
@@ -192,9 +192,9 @@ module gemm_tile_column
   // A negative product enters the tree with every partial-product bit inverted,
   // which adds 255 x 255 to its value. T2 takes 65025 back for each negative
   // product, so a zero magnitude with either sign contributes exactly 0.
-  logic [K-1:0]               negative;
-  logic [K*MAG_WIDTH-1:0]     flipped;
-  logic [COUNT_WIDTH-1:0]     negatives;
+  logic [K-1:0]                       negative;
+  logic [K*MAG_WIDTH-1:0]             flipped;
+  logic [COUNT_WIDTH-1:0]             negatives;
   logic [PRODUCT_ROWS-1:0][WIDTH-1:0] products;
 
   always_comb begin
