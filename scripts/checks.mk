@@ -1,0 +1,122 @@
+include tools/checks_tools.mk
+
+CHECK_BUILD := build/checks
+FLOW_BUILD := $(or $(BUILD),build/flow)
+CHECK_LEVELS := gemm_tile gemm_unit
+CHECK_STAGE ?= $(or $(PLACED),9_repair)
+SCAN_STAGE ?= 7_stitch
+CHECK_SEED ?= 1
+RESET_RTL ?= rtl
+SIM_MODELS := --kit $(PLATFORM_DIR) --models $(CHECK_BUILD)/models
+SYNTH_NETLISTS_gemm_tile := $(FLOW_BUILD)/gemm_tile/1_synth/gemm_tile.v
+SYNTH_NETLISTS_gemm_unit := $(FLOW_BUILD)/gemm_unit/1_synth/gemm_unit.v $(SYNTH_NETLISTS_gemm_tile)
+SCAN_BLOCKS_gemm_unit := --block gemm_tile=$(CHECK_BUILD)/gemm_tile/scan_chains.tsv
+SCAN_NETLISTS_gemm_unit := $(CHECK_BUILD)/gemm_tile/scan_netlist.v
+
+# The checks read what the flow has built and never start a flow stage, so run them
+# after the placement or stitch they judge. A missing database or netlist fails.
+.PHONY: checks check-stages check-fanout check-slvt check-reset check-reset-netlist check-scan check-cases
+
+checks: check-stages check-fanout check-slvt check-reset check-reset-netlist check-scan
+
+# STAGE BALANCE
+check-stages:
+	@for level in $(CHECK_LEVELS); do \
+	  mkdir -p $(CHECK_BUILD)/$$level; rm -f $(CHECK_BUILD)/$$level/stages.tsv; \
+	  CHECK_LEVEL=$$level CHECK_STAGE=$(CHECK_STAGE) CHECK_OUT=$(CHECK_BUILD)/$$level/stages.tsv \
+	  $(call check_layout,scripts/stage_paths.tcl,$(CHECK_BUILD)/$$level/stages.log) \
+	  || grep -h "^FAIL" $(CHECK_BUILD)/$$level/stages.log; \
+	done; true
+	@python3 scripts/stage_balance.py $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/$(level)/stages.tsv)
+
+# REGISTER FAN-OUT AND SLVT SHARE
+check-fanout: $(addprefix check-fanout-,$(CHECK_LEVELS))
+check-slvt: $(addprefix check-slvt-,$(CHECK_LEVELS))
+
+check-fanout-%:
+	@mkdir -p $(CHECK_BUILD)/$*
+	@CHECK_LEVEL=$* CHECK_STAGE=$(CHECK_STAGE) $(call check_layout,scripts/register_fanout.tcl,$(CHECK_BUILD)/$*/fanout.log); \
+	python3 scripts/verdict.py register_fanout $(CHECK_BUILD)/$*/fanout.log $$? --show '^ *([0-9]+|sinks)  '
+
+check-slvt-%:
+	@mkdir -p $(CHECK_BUILD)/$*
+	@CHECK_LEVEL=$* CHECK_STAGE=$(CHECK_STAGE) $(call check_layout,scripts/slvt_share.tcl,$(CHECK_BUILD)/$*/slvt.log); \
+	python3 scripts/verdict.py slvt_share $(CHECK_BUILD)/$*/slvt.log $$? --show '^(flavour|R|L|SL) '
+
+# FOUR-STATE RESET
+# $(call reset_check,LEVEL,NAME,SOURCE_OPTIONS)
+define reset_check
+python3 scripts/sim_files.py $(1) scripts/reset_$(subst gemm_,,$(1))_tb.sv $(CHECK_BUILD)/$(1)/$(2).f $(SIM_MODELS) $(3)
+$(call check_simulate,$(CHECK_BUILD)/$(1)/$(2).f,reset_$(subst gemm_,,$(1))_tb,$(CHECK_SEED),$(CHECK_BUILD)/$(1)/$(2).log); \
+python3 scripts/verdict.py reset_$(1) $(CHECK_BUILD)/$(1)/$(2).log $$?
+endef
+
+check-reset: $(addprefix check-reset-,$(CHECK_LEVELS))
+check-reset-netlist: $(addprefix check-reset-netlist-,$(CHECK_LEVELS))
+
+check-reset-%:
+	@$(call reset_check,$*,reset_rtl,--rtl $(RESET_RTL))
+
+check-reset-netlist-%:
+	@$(call reset_check,$*,reset_netlist,$(addprefix --netlist ,$(SYNTH_NETLISTS_$*)))
+
+# SCAN SHIFT
+# The top's chains pass through the tiles, so the tile is traced first and its netlist
+# stands in for the hard macro.
+check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
+scan-trace-gemm_unit: scan-trace-gemm_tile
+
+scan-trace-%:
+	@mkdir -p $(CHECK_BUILD)/$*
+	@rm -f $(CHECK_BUILD)/$*/scan_chains.tsv $(CHECK_BUILD)/$*/scan_netlist.v $(CHECK_BUILD)/$*/scan_tb.sv
+	@CHECK_LEVEL=$* CHECK_STAGE=$(SCAN_STAGE) CHECK_OUT=$(CHECK_BUILD)/$*/scan_chains.tsv \
+	  CHECK_NETLIST=$(CHECK_BUILD)/$*/scan_netlist.v \
+	  $(call check_layout,scripts/scan_chains.tcl,$(CHECK_BUILD)/$*/scan_chains.log); \
+	python3 scripts/verdict.py scan_chains $(CHECK_BUILD)/$*/scan_chains.log $$?
+	@python3 scripts/scan_bench.py $* $(CHECK_BUILD)/$*/scan_chains.tsv $(CHECK_BUILD)/$*/scan_netlist.v \
+	  $(CHECK_BUILD)/$*/scan_tb.sv $(SCAN_BLOCKS_$*) --stitch-log $(FLOW_BUILD)/$*/7_stitch.log
+
+check-scan-%: scan-trace-%
+	@python3 scripts/sim_files.py $* $(CHECK_BUILD)/$*/scan_tb.sv $(CHECK_BUILD)/$*/scan.f $(SIM_MODELS) \
+	  $(addprefix --netlist ,$(CHECK_BUILD)/$*/scan_netlist.v $(SCAN_NETLISTS_$*))
+	@$(call check_simulate,$(CHECK_BUILD)/$*/scan.f,scan_tb,$(CHECK_SEED),$(CHECK_BUILD)/$*/scan.log); \
+	python3 scripts/verdict.py scan_shift $(CHECK_BUILD)/$*/scan.log $$? --show '^chain [0-9]+:'
+
+# FAILING CASES
+# Each check must fail on its case in tests/cases, and for the fault planted there, so a
+# check that merely cannot run does not count.
+CASE_BUILD := $(CHECK_BUILD)/cases
+CASE_DB := $(FLOW_BUILD)/gemm_tile/$(CHECK_STAGE).odb
+
+# $(call expect_failure,NAME,LOG,REASON)
+define expect_failure
+grep -q "^FAIL $(1).*$(2)" $(3) || { echo "the $(1) case did not fail on its fault"; tail -5 $(3); exit 1; }; \
+grep "^FAIL $(1)" $(3)
+endef
+
+check-cases: scan-trace-gemm_tile
+	@mkdir -p $(CASE_BUILD)
+	@! python3 scripts/stage_balance.py tests/cases/stage_unbalanced_tile.tsv tests/cases/stage_unbalanced_top.tsv \
+	  > $(CASE_BUILD)/stage.log
+	@$(call expect_failure,stage_balance,spread [0-9.]* ps,$(CASE_BUILD)/stage.log)
+	@CASE_IN=$(CASE_DB) CASE_OUT=$(CASE_BUILD)/fanout_bad.odb \
+	  $(call check_layout,tests/cases/fanout_bad.tcl,$(CASE_BUILD)/fanout_bad.log)
+	@! CHECK_LEVEL=gemm_tile CHECK_STAGE=fanout_bad CHECK_DB=$(CASE_BUILD)/fanout_bad.odb \
+	  $(call check_layout,scripts/register_fanout.tcl,$(CASE_BUILD)/fanout.log)
+	@$(call expect_failure,register_fanout,[1-9][0-9]* over 32,$(CASE_BUILD)/fanout.log)
+	@CASE_IN=$(CASE_DB) CASE_OUT=$(CASE_BUILD)/slvt_bad.odb \
+	  $(call check_layout,tests/cases/slvt_bad.tcl,$(CASE_BUILD)/slvt_bad.log)
+	@! CHECK_LEVEL=gemm_tile CHECK_STAGE=slvt_bad CHECK_DB=$(CASE_BUILD)/slvt_bad.odb \
+	  $(call check_layout,scripts/slvt_share.tcl,$(CASE_BUILD)/slvt.log)
+	@$(call expect_failure,slvt_share,share [0-9.]*,$(CASE_BUILD)/slvt.log)
+	@python3 tests/cases/reset_unreset.py $(CASE_BUILD)/reset_rtl > /dev/null
+	@python3 scripts/sim_files.py gemm_unit scripts/reset_unit_tb.sv $(CASE_BUILD)/reset.f $(SIM_MODELS) \
+	  --rtl $(CASE_BUILD)/reset_rtl
+	@! $(call check_simulate,$(CASE_BUILD)/reset.f,reset_unit_tb,$(CHECK_SEED),$(CASE_BUILD)/reset.log)
+	@$(call expect_failure,reset_gemm_unit,samples unknown,$(CASE_BUILD)/reset.log)
+	@python3 tests/cases/scan_broken.py $(CHECK_BUILD)/gemm_tile/scan_netlist.v $(CASE_BUILD)/scan_broken.v > /dev/null
+	@python3 scripts/sim_files.py gemm_tile $(CHECK_BUILD)/gemm_tile/scan_tb.sv $(CASE_BUILD)/scan.f $(SIM_MODELS) \
+	  --netlist $(CASE_BUILD)/scan_broken.v
+	@! $(call check_simulate,$(CASE_BUILD)/scan.f,scan_tb,$(CHECK_SEED),$(CASE_BUILD)/scan.log)
+	@$(call expect_failure,scan_shift,do not shift,$(CASE_BUILD)/scan.log)
+	@echo "PASS check_cases: each of the five checks fails on its case"
