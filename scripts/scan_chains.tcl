@@ -95,10 +95,15 @@ foreach port [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] 
         set master [[$inst getMaster] getName]
         set name [$inst getName]
         set pin [[$object getMTerm] getName]
-        if {[dict exists $visited $name]} {
-            give_up "$name is reached twice, the second time from $port"
+        # A hard macro holds several chains, so it is passed once for each scan output.
+        set key $name
+        if {[[$inst getMaster] isBlock]} {
+            set key $name/$pin
         }
-        dict set visited $name $port
+        if {[dict exists $visited $key]} {
+            give_up "$key is reached twice, the second time from $port"
+        }
+        dict set visited $key $port
         if {[regexp {^SDF([HL])} $master -> edge]} {
             if {$pin ne "QN"} {
                 give_up "chain to $port leaves $name at $pin"
