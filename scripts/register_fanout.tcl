@@ -8,23 +8,34 @@ set limit 32
 
 # WATCHED REGISTERS
 # Broadcast, clock-gate enable and weight-swap registers of the RTL, by level. Each
-# pattern must find a register, so that a renamed one is not silently dropped.
+# pattern must find a register, so that a renamed one is not silently dropped. All
+# F1 registers of the feeder and all W2 registers of the loader feed the tiles.
 set patterns(gemm_tile) {
-    {^t0_(valid|swap)_q}
+    {^t0_valid_q}
+    {^t0_swap_q}
     {^t0_row_(sign|mag|exp)_q}
-    {^t0_fill(_sign|_mag|_exp)?_q}
-    {^t[12]_valid_q}
+    {^t0_fill_q}
+    {^t0_fill_(sign|mag|exp)_q}
+    {^t1_valid_q}
+    {^t2_valid_q}
 }
 set patterns(gemm_unit) {
-    {^u_feeder\.f0_(valid|swap)_q}
-    {^u_feeder\.f1_(valid|format|word)_q}
-    {^u_loader\.w[01]_valid_q}
-    {^u_loader\.w2_(valid|col|sign|mag|exp)_q}
+    {^u_feeder\.f0_valid_q}
+    {^u_feeder\.f0_swap_q}
+    {^u_feeder\.f1_\w+_q}
+    {^u_loader\.w0_valid_q}
+    {^u_loader\.w1_valid_q}
+    {^u_loader\.w2_\w+_q}
     {^u_accumulator\.t1_valid_q}
-    {^u_accumulator\.(t2|a1)_group_valid_q}
-    {^u_accumulator\..*\.t2_(new_exp_copy|sum_shift|keep)_q}
-    {^u_drain\.d[01]_valid_q}
-    {^u_control\.u_mbist\.(run|done)_q}
+    {^u_accumulator\.t2_group_valid_q}
+    {^u_accumulator\.a1_group_valid_q}
+    {^u_accumulator\..*\.t2_new_exp_copy_q}
+    {^u_accumulator\..*\.t2_sum_shift_q}
+    {^u_accumulator\..*\.t2_keep_q}
+    {^u_drain\.d0_valid_q}
+    {^u_drain\.d1_valid_q}
+    {^u_control\.u_mbist\.run_q}
+    {^u_control\.u_mbist\.done_q}
     {^u_control\.u_mbist\.m1_}
 }
 
