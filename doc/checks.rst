@@ -122,15 +122,20 @@ output port on that net, so a buffer counts as one sink, whatever it drives.
    * - level
      - watched registers
    * - tile
-     - ``t0_valid_q``, ``t0_swap_q``, ``t0_row_*``, ``t0_fill*`` input
-       registers, ``t1_valid_q`` and ``t2_valid_q`` (clock-gate enables)
-   * - top
-     - feeder ``f0_valid_q``, ``f0_swap_q``, ``f1_valid_q``, ``f1_format_q``,
-       ``f1_word_q``; loader ``w0_valid_q``, ``w1_valid_q`` and the fill bus
-       ``w2_*``; accumulator ``t1_valid_q``, ``t2_group_valid_q``,
-       ``a1_group_valid_q`` and the lane copies ``t2_new_exp_copy_q``,
-       ``t2_sum_shift_q``, ``t2_keep_q``; drain ``d0_valid_q``,
-       ``d1_valid_q``; self-test ``run_q``, ``done_q`` and ``m1_*``
+     - input registers ``t0_valid_q``, ``t0_swap_q``, ``t0_row_*`` and
+       ``t0_fill*``, and the gate enables ``t1_valid_q`` and ``t2_valid_q``
+   * - top, feeder
+     - ``f0_valid_q``, ``f0_swap_q`` and all ``f1_*`` registers, which feed
+       the broadcast to the tiles
+   * - top, loader
+     - ``w0_valid_q``, ``w1_valid_q`` and all ``w2_*`` registers of the fill
+       bus
+   * - top, accumulator
+     - ``t1_valid_q``, ``t2_group_valid_q``, ``a1_group_valid_q`` and the lane
+       copies ``t2_new_exp_copy_q``, ``t2_sum_shift_q`` and ``t2_keep_q``
+   * - top, drain and self-test
+     - ``d0_valid_q``, ``d1_valid_q``, ``run_q``, ``done_q`` and the ``m1_*``
+       registers that go to all 20 SRAM wrappers
 
 Each name pattern must find at least one register, so a renamed register fails
 the check instead of dropping out of it. The ten worst nets are printed. Run
@@ -232,7 +237,7 @@ cannot run does not count.
        watched, worst 43 sinks, 1 over 32``
    * - SLVT share
      - the placed tile with all logic cells swapped to their SLVT twins
-     - ``FAIL slvt_share gemm_tile slvt_bad: SLVT 25098 of 25098 cells, share
+     - ``FAIL slvt_share gemm_tile slvt_bad: SLVT 25188 of 25188 cells, share
        1.000, limit 0.35``
    * - four-state reset
      - an RTL copy with ``res_valid_q`` of the drain left unreset
@@ -246,89 +251,249 @@ cannot run does not count.
 First figures
 -------------
 
-These were measured on the tile that the flow placed from the design sources
-of commit ``01a364a``, with flow settings that were not yet committed, and with
-the checks of commit ``e35cba3``. The databases
-are identified by their SHA-256 prefix: ``9_repair.odb`` 582c9459,
-``7_stitch.odb`` b89a2894, tile netlist 7488d127, top netlist ebf44347. The
-top had been synthesized but not placed, so the top checks that read a
-database failed for want of one, and the figures of the top are still open.
+These were measured at 01:50 on the databases that the flow had just built,
+the tile at 01:45 and the top at 01:48, with the checks of commit ``600ef11``.
+The working tree then held changes to the feeder, the conversion, the loader
+and the package and to the flow settings that were not yet committed, and the
+databases were built from that tree. They are identified by the SHA-256 prefix
+of the files.
 
-The stage table of the tile at ``9_repair`` (ideal clocks, placement estimate)
-is below.
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256 prefix
+   * - ``gemm_tile/7_stitch.odb``
+     - 6cefb8d4
+   * - ``gemm_tile/9_repair.odb``
+     - 8c23f7cc
+   * - ``gemm_unit/7_stitch.odb``
+     - aee79ef2
+   * - ``gemm_unit/9_repair.odb``
+     - b6f2ed32
+   * - ``gemm_tile/1_synth/gemm_tile.v``
+     - b6225321
+   * - ``gemm_unit/1_synth/gemm_unit.v``
+     - 5d9ea40d
+
+Stage balance
+~~~~~~~~~~~~~
+
+The merged table at ``9_repair`` (ideal clocks, placement estimate) is below.
+The worst row of each stage is the one that counts, and the tile's F2 row and
+the top's T1 row are shown for completeness.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
+     - level
      - slack (ps)
      - arrival (ps)
      - endpoint
      - startpoint
+   * - F0
+     - top
+     - 342.4
+     - 276.8
+     - ``u_feeder.f0_swap_q``
+     - ``u_sequencer.issue_valid_q``
+   * - F1
+     - top
+     - -20.5
+     - 644.5
+     - ``u_feeder.f1_present_q[1]``
+     - ``u_feeder.f0_row_q[0]``
    * - F2
-     - 142.4
-     - 491.5
-     - ``t0_row_mag_q[121]``
-     - port ``bc_mag[121]`` (430 ps budget)
+     - top
+     - -44.7
+     - 631.7
+     - pin ``u_tile7/bc_mag[125]``
+     - ``u_feeder.f1_present_q[24]``
+   * - (F2)
+     - tile
+     - 142.8
+     - 491.2
+     - ``t0_row_mag_q[60]``
+     - port ``bc_mag[60]`` (430 ps budget)
    * - T1
-     - 24.0
-     - 593.3
-     - ``col[2].u_column.t1_group[0].t1_data_q[8]``
-     - ``col[2].u_column.weight_group[3].t0_active_q[104]``
+     - tile
+     - 23.3
+     - 605.4
+     - ``col[2].u_column.t1_group[1].t1_data_q[34]``
+     - ``t0_row_sign_q[1]``
+   * - (T1)
+     - top
+     - 210.2
+     - 396.5
+     - ``u_accumulator.t1_block_exp_q[4]``
+     - ``u_feeder.f2_row_exp_q[0]``
    * - T2
-     - 27.7
-     - 608.3
-     - ``col[0].u_column.t2_sum_q[20]``
-     - ``col[0].u_column.t1_group[3].t1_data_q[114]``
+     - top
+     - -22.1
+     - 641.5
+     - ``u_accumulator.g_group[2].g_lane[2].t2_sum_shift_q[4]``
+     - ``u_accumulator.t1_block_exp_q[5]``
+   * - (T2)
+     - tile
+     - 28.3
+     - 598.3
+     - ``col[3].u_column.t2_sum_q[19]``
+     - ``col[3].u_column.t1_group[0].t1_data_q[0]``
+   * - A1
+     - top
+     - -15.1
+     - 627.6
+     - ``u_accumulator.g_group[5].g_lane[0].a1_part_q[3]``
+     - pin ``u_tile5/ps_exp[3]``
+   * - A2
+     - top
+     - -30.0
+     - 660.0
+     - ``u_accumulator.g_group[2].g_lane[2].a2_lane_overflow_q``
+     - ``u_accumulator.g_group[2].g_lane[2].a1_old_q[0]``
+   * - A3
+     - top
+     - 28.5
+     - 581.5
+     - pin ``u_acc_sram4.g_wide.u_macro/wd_in[11]``
+     - ``u_accumulator.g_group[5].g_lane[2].a2_lane_overflow_q``
 
-The verdict was ``FAIL``, because F0, F1, A1, A2 and A3 have no timed path
-without the top. T1 and T2 lie within 4 ps of each other.
+The verdict was ``FAIL``, with a spread of 387.1 ps between F2 and F0. F0
+holds only the ``f0_*`` copies of the issue registers, so its worst path ends
+342.4 ps early. Without F0 the other seven stages lie within 73.2 ps of each
+other. As a cross-check outside the script, the worst path into the address
+and enable pins of the activation macros, which launch the read at edge 0,
+has 126.4 ps of slack, so F0 would still miss the bar if those pins were
+counted. The stage check therefore fails on the design as placed, and the
+cause is the F0 stage, not the spread of the full stages.
 
-The fan-out check watched 306 register outputs of the tile at ``9_repair``,
-none over 32 (``PASS``). The worst ten are these.
+Register fan-out
+~~~~~~~~~~~~~~~~
+
+Both levels pass at ``9_repair``. The tile has 306 watched register outputs
+with at most 14 sinks, and the top 669 with at most 8.
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks
-     - register
-   * - 16
-     - ``t0_row_mag_q[26]``
+   * - tile sinks
+     - tile register
+     - top sinks
+     - top register
+   * - 14
+     - ``t0_row_mag_q[34]``
+     - 8
+     - ``u_accumulator.g_group[0].g_lane[0].t2_sum_shift_q[1]``
    * - 13
-     - ``t0_row_mag_q[116]``
-   * - 11
-     - ``t0_row_mag_q[79]``
+     - ``t0_row_mag_q[37]``
+     - 8
+     - ``u_accumulator.g_group[2].g_lane[0].t2_sum_shift_q[1]``
    * - 10
-     - ``t0_row_mag_q[119]``
+     - ``t0_row_mag_q[26]``
+     - 8
+     - ``u_accumulator.g_group[5].g_lane[1].t2_sum_shift_q[1]``
    * - 10
-     - ``t0_row_mag_q[32]``
+     - ``t0_row_mag_q[75]``
+     - 7
+     - ``u_accumulator.g_group[0].g_lane[2].t2_sum_shift_q[0]``
    * - 9
      - ``t0_row_exp_q[0]``
+     - 7
+     - ``u_accumulator.g_group[6].g_lane[3].t2_sum_shift_q[1]``
    * - 9
      - ``t0_row_exp_q[1]``
+     - 6
+     - ``u_accumulator.g_group[0].g_lane[0].t2_sum_shift_q[0]``
    * - 9
      - ``t0_row_exp_q[2]``
+     - 6
+     - ``u_accumulator.g_group[0].g_lane[3].t2_sum_shift_q[1]``
    * - 9
      - ``t0_row_exp_q[3]``
+     - 6
+     - ``u_accumulator.g_group[1].t2_new_exp_copy_q[2]``
    * - 9
-     - ``t0_row_mag_q[73]``
+     - ``t0_row_mag_q[100]``
+     - 6
+     - ``u_accumulator.g_group[1].t2_new_exp_copy_q[6]``
+   * - 9
+     - ``t0_row_mag_q[60]``
+     - 6
+     - ``u_accumulator.g_group[2].g_lane[3].t2_sum_shift_q[0]``
 
-The tile at ``9_repair`` holds 7,518 SLVT cells of 25,098, a share of 0.300
-(``PASS``), with 3,430 RVT and 14,150 LVT cells.
+In the synthesized top, before layout, 12 copies of ``t2_sum_shift_q`` drove 33
+or 34 sinks. The placement repair buffered them, which is what the bar asks
+for.
 
-The tile at ``7_stitch`` has two chains of 1,049 flops each. Both invert,
-both shift with a latency of 1,049 cycles, the walking one came out after 1,049
-cycles and no bit differed (``PASS``). The same held at ``9_repair``, where the links carry 163
-buffers and 164 inverters.
+SLVT share
+~~~~~~~~~~
 
-The four-state reset check passed on the RTL and on the synthesized netlists
-of both levels, with 824 ``clk`` and 56 ``pclk`` samples at the top and 204
-``clk`` samples at the tile.
+.. list-table::
+   :header-rows: 1
 
-A trial of the fan-out check on the synthesized top, read into a database
-without placement, found 12 copies of ``t2_sum_shift_q`` with 33 or 34 sinks.
-That netlist has no layout buffers yet, so it is no verdict, but the top's
-placed database will show whether repair splits these nets.
+   * - level
+     - RVT
+     - LVT
+     - SLVT
+     - share
+   * - tile
+     - 3,376
+     - 14,054
+     - 7,758
+     - 0.308
+   * - top
+     - 24,242
+     - 15,671
+     - 14,908
+     - 0.272
+
+Both pass at ``9_repair``.
+
+Scan chains
+~~~~~~~~~~~
+
+All chains shift at ``7_stitch`` (``PASS`` at both levels). The walking one came
+out of each chain after exactly its latency, and no bit differed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - flops
+     - latency (cycles)
+     - inverts
+   * - tile
+     - 0, 1
+     - 1,049 each
+     - 1,049
+     - yes
+   * - top
+     - 0 to 7, one tile each
+     - 2,098 each
+     - 2,098
+     - no
+   * - top
+     - 8 (``clk``)
+     - 5,002
+     - 5,002
+     - no
+   * - top
+     - 9 (``pclk``)
+     - 66
+     - 66
+     - no
+
+At the tile's ``9_repair`` the links also carry 163 buffers and 164 inverters,
+and the chains still shift.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The check passed on the RTL of the working tree and on the synthesized
+netlists of both levels, with 824 ``clk`` and 56 ``pclk`` samples at the top
+and 204 ``clk`` samples at the tile.
 
 Limits
 ------
