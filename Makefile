@@ -41,7 +41,7 @@ $(BUILD)/gemm_unit/1_synth.hash: FORCE
 	$(call stamp,$(UNIT_RTL) constraints/gemm_unit/*.sdc tools/synth.tcl tools/tools.mk flow/platform.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE))
 
 $(BUILD)/gemm_unit/1_synth/gemm_unit.v: $(BUILD)/gemm_unit/1_synth.hash
-	$(call synthesize,gemm_unit,$(@D),$(filter-out %/gemm_tile.sv,$(UNIT_RTL)),constraints/gemm_unit/func.sdc,gemm_tile)
+	$(call synthesize,gemm_unit,$(@D),$(UNIT_RTL),constraints/gemm_unit/func.sdc,gemm_tile)
 
 synth-tile: $(BUILD)/gemm_tile/1_synth/gemm_tile.v
 synth-top: $(BUILD)/gemm_unit/1_synth/gemm_unit.v
@@ -114,9 +114,11 @@ check-floorplan-cases:
 	grep -q "^FAIL  " $(BUILD)/floorplan_bad.log && cat $(BUILD)/floorplan_bad.log
 
 # PICTURES
-pictures: $(BUILD)/gemm_tile/$(PLACED).odb $(BUILD)/gemm_unit/$(PLACED).odb
+PICTURE_STAGE ?= $(PLACED)
+pictures: $(BUILD)/gemm_tile/$(PICTURE_STAGE).odb $(BUILD)/gemm_unit/$(PICTURE_STAGE).odb
 	for level in gemm_tile gemm_unit; do \
-	  QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$$level openroad -no_init -no_splash -exit flow/lib/picture.tcl; done
+	  QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$$level FLOW_STAGE=$(PICTURE_STAGE) \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$$level/picture.log 2>&1 || exit 1; done
 
 # CONTINUOUS INTEGRATION
 ci-flow: place-tile place-top check-floorplan check-floorplan-cases early

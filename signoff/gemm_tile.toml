@@ -19,3 +19,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "bc_*"
+input_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "wf_*"
+input_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ps_*"
+output_ns = [0.0, 0.510]
+load_ff = 8.0
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.200]
+load_ff = 8.0

@@ -21,7 +21,7 @@ set_timing_derate -late 1.05
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
-} elseif {[info exists flow_scan_free] && $flow_scan_free} {
+} elseif {[info exists ::flow_scan_free] && $::flow_scan_free} {
     set_case_analysis 0 [get_ports test_mode]
 } else {
     set_case_analysis 0 [get_ports scan_en]
@@ -32,6 +32,9 @@ if {$mode eq "shift"} {
 set data_inputs [get_ports {rst_n bc_* wf_* scan_in[*]}]
 set data_outputs [get_ports {ps_* scan_out[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+if {![info exists ::views_without_clock_driver]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 8 $data_outputs
 
 source /opt/signoff/sdc.tcl
@@ -42,15 +45,15 @@ set_input_delay {*}$tile_edge -max 430 [get_ports bc_*]
 set_input_delay {*}$tile_edge -min 0 [get_ports bc_*]
 
 # WEIGHT FILL
-set_input_delay {*}$tile_edge -max 300 [get_ports wf_*]
+set_input_delay {*}$tile_edge -max 350 [get_ports wf_*]
 set_input_delay {*}$tile_edge -min 0 [get_ports wf_*]
 
 # PARTIALS
-set_output_delay {*}$tile_edge -max 150 [get_ports ps_*]
+set_output_delay {*}$tile_edge -max 510 [get_ports ps_*]
 set_output_delay {*}$tile_edge -min 0 [get_ports ps_*]
 
 # RESET
-set_input_delay {*}$tile_edge -max 300 [get_ports rst_n]
+set_input_delay {*}$tile_edge -max 350 [get_ports rst_n]
 set_input_delay {*}$tile_edge -min 0 [get_ports rst_n]
 
 # SCAN CHAINS

@@ -27,7 +27,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
-} elseif {[info exists flow_scan_free] && $flow_scan_free} {
+} elseif {[info exists ::flow_scan_free] && $::flow_scan_free} {
     set_case_analysis 0 [get_ports test_mode]
 } else {
     set_case_analysis 0 [get_ports scan_en]

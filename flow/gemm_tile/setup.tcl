@@ -6,8 +6,8 @@ set block_lefs {}
 
 # OUTLINE
 set site asap7sc7p5t
-set die_width 78.84
-set die_height 64.8
+set die_width 84.888
+set die_height 65.07
 set die_area [list 0 0 $die_width $die_height]
 set core_area [list 1.08 0.54 [expr {$die_width - 1.08}] [expr {$die_height - 2.16}]]
 

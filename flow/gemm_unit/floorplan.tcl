@@ -23,10 +23,10 @@ set pair_width [expr {2 * $sram_width + $sram_channel}]
 set west_pairs {{acc 0 acc 6} {acc 1 acc 7} {acc 2 acc 8}}
 set middle_pairs {{act 0 act 1} {act 2 act 3} {wgt 0 wgt 1}}
 set east_pairs {{acc 3 acc 9} {acc 4 acc 10} {acc 5 acc 11}}
-set spine_width [expr {9 * $pair_width + 8 * $sram_gap + 2 * $group_gap + $exp_width + $sram_channel}]
+set spine_width [expr {9 * $pair_width + $exp_width + $sram_channel}]
 set tile_row_width [expr {4 * $tile_width + 3 * $tile_channel}]
 
-set die_width [snap [expr {max($west_width + $spine_width + $east_width, $tile_row_width + 2 * $edge_gap)}]]
+set die_width [snap [expr {max($spine_width + 2 * $macro_halo, $tile_row_width + 2 * $edge_gap)}]]
 set die_height [snap [expr {2 * ($edge_gap + $tile_height + $strip_height) + $sram_height}] 0.27]
 set spine_y [snap [expr {$edge_gap + $tile_height + $strip_height}] 0.27]
 set north_tile_y [snap [expr {$spine_y + $sram_height + $strip_height}] 0.27]
@@ -55,25 +55,25 @@ proc place_sram {store index x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
+# Neighbouring pairs stand back to back, since their backs carry no pins.
 proc place_pairs {pairs x} {
-    global sram_width sram_channel sram_gap spine_y
+    global sram_width sram_channel spine_y
     foreach pair $pairs {
         lassign $pair west_store west_index east_store east_index
         place_sram $west_store $west_index $x $spine_y MY
         place_sram $east_store $east_index [expr {$x + $sram_width + $sram_channel}] $spine_y R0
-        set x [expr {$x + 2 * $sram_width + $sram_channel + $sram_gap}]
+        set x [expr {$x + 2 * $sram_width + $sram_channel}]
     }
-    expr {$x - $sram_gap}
+    return $x
 }
 
-set x [snap [expr {($die_width - $spine_width) / 2 + ($west_width - $east_width) / 2}]]
+set x [snap [expr {($die_width - $spine_width) / 2}]]
 set x [place_pairs $west_pairs $x]
-set x [snap [expr {$x + $group_gap}]]
 set x [place_pairs $middle_pairs $x]
-set x [snap [expr {$x + $sram_channel}]]
+set x [expr {$x + $sram_channel}]
 place_sram exp 0 $x $spine_y R0
 place_sram exp 1 $x [expr {$spine_y + $exp_height}] R0
-set x [snap [expr {$x + $exp_width + $group_gap}]]
+set x [expr {$x + $exp_width}]
 place_pairs $east_pairs $x
 
 # TILES

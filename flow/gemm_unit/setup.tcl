@@ -10,13 +10,9 @@ set site asap7sc7p5t
 # The die follows from the tile outline, the SRAM spine and these gaps, all derived in
 # the flow notes. The floorplan script computes die and core from them.
 set edge_gap 2.16               ;# die edge to the tile rows
-set strip_height 9.72           ;# spine edge to the tile rows, for the tile pin fan-out
+set strip_height 9.18           ;# spine edge to the tile rows, for the tile pin fan-out
 set tile_channel 8.64           ;# between tile columns
-set sram_channel 6.48           ;# between the pin edges of a macro pair
-set sram_gap 0.54               ;# between the backs of neighbouring pairs
-set group_gap 12.96             ;# between the accumulator groups and the middle macros
-set west_width 38.88            ;# APB, control, synchronizers and self-test
-set east_width 12.96            ;# clock entry
+set sram_channel 4.32           ;# between the pin edges of a macro pair
 set macro_halo 1.08
 
 # PINS

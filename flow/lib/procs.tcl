@@ -88,17 +88,14 @@ proc masters_of_class {class} {
 }
 
 proc macros_of_master {name} {
+    set block [ord::get_db_block]
     set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $name} {
-            lappend found $inst
+            lappend found [$inst getName]
         }
     }
-    lsort -command compare_names $found
-}
-
-proc compare_names {a b} {
-    string compare -dictionary [$a getName] [$b getName]
+    lmap instance [lsort -dictionary $found] {$block findInst $instance}
 }
 
 # Swaps the SLVT cells with the most setup slack to their LVT twins until SLVT cells are

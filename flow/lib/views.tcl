@@ -1,3 +1,5 @@
+# The timing model would count the clock port's driving cell into every arc.
+set ::views_without_clock_driver 1
 load_stage $::env(VIEW_STAGE)
 
 # ABSTRACT AND TIMING VIEWS

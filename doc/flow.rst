@@ -1,0 +1,263 @@
+Physical design flow
+====================
+
+The unit is built in two levels. The compute tile ``gemm_tile`` is hardened on
+its own and placed eight times in the top ``gemm_unit``, which holds the
+feeder, loader, accumulator, drain, control, self-test engine and the twenty
+SRAM macros. Both levels are synthesized at the slow corner (SS, 0.63 V,
+100 C) with LVT, RVT and SLVT cells mixed, and laid out by the same staged
+flow. The tools and their command lines are listed in the tool notes of the
+``tools`` folder.
+
+Floorplan and outline
+---------------------
+
+The floorplan follows the data flow of the specification (Specification,
+sections Pipeline and Memories). The SRAMs form a spine across the middle of
+the die, with a row of four tiles on each side. Every tile turns its pin edge
+to the spine, so the broadcast row and the partials only cross the narrow
+strip between spine and tile.
+
+Tile
+~~~~
+
+The first synthesis of the tile gave 22,432 cells, 2,098 of them registers,
+and 3,400 um2 of cell area. Scan flops and placement repair bring the placed
+cell area to about 3,500 um2. We size the core for 68 % after placement, so
+that the clock tree and the hold buffers end near the 70 % of the
+specification:
+
+- core area: 3,500 / 0.68 = about 5,150 um2;
+- core width: the four tiles of a row span the spine, so
+  (352.5 - 3 x 4.32) / 4 = 84.9 um, less 1.08 um of margin each side, gives
+  82.73 um;
+- core height: 5,150 / 82.73 = 62.3 um, rounded up to whole rows (62.37 um);
+- die: 84.888 x 65.07 um, with 0.54 um under the first row and 2.16 um above
+  the last for the pins.
+
+All signal pins are on the north edge (M5), with ``clk`` at its middle. The
+top mirrors the north row, so every tile shows this edge to the spine.
+
+Top
+~~~
+
+The spine is one row of macros, 84 um tall:
+
+- the eighteen ``fakeram_256x128`` macros stand in mirrored pairs. The west
+  macro of a pair is mirrored so its pins face east, the east macro keeps its
+  pins on the west edge, and the two pin edges share a 4.32 um channel.
+  Neighbouring pairs stand back to back, since their backs carry no pins;
+- the two ``fakeram7_256x32`` macros are stacked in one column beside the
+  middle pairs;
+- from west to east: the accumulator pairs (0, 6), (1, 7) and (2, 8), the
+  activation pairs (0, 1) and (2, 3), the weight pair (0, 1), the exponent
+  column, and the accumulator pairs (3, 9), (4, 10) and (5, 11). An
+  accumulator macro ``j`` holds bits 128j to 128j + 127 of the 768-bit row,
+  so the west group holds the lanes of tiles 0 to 3 and lies under their
+  columns, and the east group those of tiles 4 to 7.
+
+Spine width: 9 x (2 x 16.72 + 4.32) + 8.36 + 4.32 = 352.5 um.
+
+Tile ``t`` stands in column ``t / 2``, the even tiles in the south row and the
+odd ones, mirrored, in the north row. The outline follows from the rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - die edge to tile row
+     - 2.16
+   * - tile
+     - 84.888 x 65.07
+   * - strip between tile row and spine
+     - 7.56
+   * - spine
+     - 84.0
+   * - channel between tile columns
+     - 6.48
+   * - macro halo (no rows)
+     - 1.08
+   * - die width, 4 x 84.888 + 3 x 6.48 + 2 x 2.16
+     - 363.31
+   * - die height, 2 x (2.16 + 65.07 + 7.56) + 84
+     - 233.82
+
+Utilization at the top is the standard-cell area over the rows that macros
+and their halos leave free. The first cut, with 4.32 um strips and channels,
+left 4,100 um2 of rows for 4,545 um2 of cells after the scan swap. The
+strips and the tile channels were widened to the sizes above, which leave
+about 7,800 um2 of rows, for about 62 % once repair has added its cells. The
+figure is measured by the floorplan check after each placement (Runs).
+
+Pins: activations and weights enter at the middle of the south edge and
+results leave at the middle of the north edge, on M7, which crosses the tiles
+(they block M1 to M6). APB, resets, ``done`` and the test pins are on the
+west edge beside the spine, on M6. ``clk`` enters on M7 at the northeast
+corner.
+
+Clocking plan
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (func, mbist)
+     - period (shift)
+     - entry
+   * - ``clk``
+     - 680 ps
+     - 5 ns
+     - northeast corner of the top, middle of the north edge of the tile
+   * - ``pclk``
+     - 10 ns
+     - 5 ns
+     - west edge of the top
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps in every mode, with 5 %
+derates early and late on cells and nets and 10 % on the SRAM macros, which
+have a typical view only.
+
+- Tile: one tree from the clock pin, wires on M5 and M6, BUFx4 to BUFx12. The
+  tree is priced on M5 (``set_wire_rc -clock -layer M5``), since the platform's
+  default clock wire is three times as resistive.
+- Top: the tree starts at the northeast pin and feeds the eight tile clock
+  pins (at the middle of each tile's spine edge) and the top's registers.
+  The SRAM clock pins come off the clock net while the tree is built and go
+  back on a branch of their own near the root. The macros are then clocked
+  early, which pays their 50 ps of input hold with skew rather than with a
+  delay cell on each of about 5,300 input pins.
+- Every register of a port path is timed against the mean clock arrival of
+  the registers (``at_mean_arrival``), so the constraints are read again once
+  the tree is built.
+- ``pclk`` reaches only the APB side of the control block, a few hundred
+  registers at the west end, and gets its own small tree.
+
+The insertion delay (at most 640 ps) and skew (at most 120 ps) are measured
+flat over both levels once both trees exist. This has not been run yet.
+
+Power grid plan
+---------------
+
+Tile: M1 and M2 rails under every row, M5 straps (0.12 um wide, 2.16 um
+pitch) and M6 straps (0.288 um wide, 4.32 um pitch). The M6 straps are the
+tile's supply pins.
+
+Top:
+
+- M1 and M2 rails in the strips and channels;
+- M5 straps, 0.12 um wide at a 10.8 um pitch, join the rails to the mesh. The
+  strips and channels are too narrow to be crossed by an M8 or M9 strap of
+  both nets, and the first grid without M5 left rails unconnected there
+  (PDN-0179). Over the SRAMs the same straps reach the macros' M4 pins;
+- M8 and M9 straps, 1.6 um wide at a 12.5 um pitch, over the whole die. The M9
+  straps are the supply pins, fed from a bump grid of 50 um for each rail;
+- the tiles' M6 straps are reached from M9 by via stacks (M6 to M9).
+
+The static drop limits are 0.5 % inside the tile and 2.5 % at the top, shared
+out from the 3 % of the specification. The drop has not been analysed yet.
+
+Port budgets
+------------
+
+The top's budgets come from the specification (300 ps at the core-domain
+inputs, 340 ps at its outputs, 4 ns at APB) and count from the mean clock
+arrival at the registers. The tile's budgets are the project's own and follow
+from the top's pipeline (Specification, section Pipeline):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile ports
+     - budget
+     - derivation
+   * - ``bc_*``
+     - input 430 ps
+     - the feeder's F2 stage forms the row's exponent, offsets and shifted
+       magnitudes and drives the tile input registers directly across the
+       strip. About 250 ps of logic, 45 ps of clock to output and 100 ps of
+       wire and buffers over up to 180 um, with 5 % derate, end at about
+       430 ps. The tile keeps 680 - 430 - 20 = 230 ps from pin to register
+   * - ``wf_*``
+     - input 350 ps
+     - the loader's output registers at the middle of the spine drive the
+       tile's fill registers over up to 180 um of spine, about 300 ps with
+       derate, rounded up
+   * - ``ps_*``
+     - output 510 ps
+     - the partials leave the T2 registers. The tile may take 150 ps from its
+       clock to the pin (680 - 20 - 510), which leaves 510 ps for the hop
+       across the strip and the alignment in the accumulator's A stage
+   * - ``rst_n``
+     - input 350 ps
+     - a top register fans out to all eight tiles through a buffer tree
+   * - ``scan_in``, ``scan_out``
+     - 200 ps each way
+     - short hops between tile and top, timed at the functional period too
+
+Minimum delays are 0 on every port. The driving cell is BUFx4 on every data
+input and the load 8 fF on every output (about 50 um of top wire). The clock
+port has no driving cell, so that the tile's timing views do not count one
+into every arc.
+
+Scan
+----
+
+Synthesis maps every register to a plain flop (the scan flops are barred).
+After the floorplan, each DFFHQN or DFFLQN is rebuilt as the SDFH or SDFL of
+the same drive and threshold, under the same name, with its scan enable on
+``scan_en``. Synchronizer flops stay plain: synthesis keeps the
+``gemm_sync`` and ``gemm_rst_sync`` modules and lists their instances, and
+the swap skips every flop inside them. After global placement the flops of
+each clock are ordered along a snake over the rows and cut into that clock's
+chains: two in the tile, and chain 8 (``clk``) and chain 9 (``pclk``) at the
+top. Falling-edge flops, if any, close a chain. No chain mixes clocks, so no
+lockup latch is needed.
+
+Threshold voltages
+------------------
+
+SLVT cells may be at most 35 % of the cells of each level. Synthesis keeps
+the share low through the leakage price of its layout estimate. Setup repair
+first runs with every threshold, then swaps the SLVT cells with the most
+slack to their LVT twins until the share is 33 %, and runs again without
+SLVT to mend what the swap cost.
+
+Stages
+------
+
+Each stage reads the database of the one before and writes a database and a
+DEF under ``build/flow/LEVEL``. A stage runs again only when the content of
+its inputs changes (the scripts, the constraints, the settings and the stage
+before), which make tracks with a hash of that content.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1_synth
+     - synthesis; the top takes the tile as a black box
+   * - 2_floorplan
+     - die, rows, tracks, macros by query, pins by edge
+   * - 3_scan
+     - scan flop swap
+   * - 4_tap
+     - tap and end cells, rows cut around macros
+   * - 5_pdn
+     - power grid
+   * - 6_place
+     - timing-driven global placement, electrical repair
+   * - 7_stitch
+     - scan stitch by location
+   * - 8_detail
+     - detailed placement
+   * - 9_repair
+     - setup repair, placed DEF
+   * - 10_cts
+     - clock tree, setup and hold repair
+   * - 11_groute, 12_droute
+     - global and detailed routing
+   * - views
+     - the tile's abstract and its timing views, one corner a session
