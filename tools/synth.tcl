@@ -36,7 +36,10 @@ if {[llength $gates]} {
 }
 
 # CONSTRAINTS
+# Port budgets count from the mean clock arrival at the registers, so the estimate of
+# the clock tree is taken off the ports by a zero network latency.
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+set_clock_latency 0 [all_clocks]
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 write_netlist $out/$top.v
