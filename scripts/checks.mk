@@ -1,15 +1,15 @@
 include tools/checks_tools.mk
 
 CHECK_BUILD := build/checks
-FLOW_BUILD := $(or $(BUILD),build/flow)
+FLOW_BUILD = $(or $(BUILD),build/flow)
 CHECK_LEVELS := gemm_tile gemm_unit
 CHECK_STAGE ?= $(or $(PLACED),9_repair)
 SCAN_STAGE ?= 7_stitch
 CHECK_SEED ?= 1
 RESET_RTL ?= rtl
-SIM_MODELS := --kit $(PLATFORM_DIR) --models $(CHECK_BUILD)/models
-SYNTH_NETLISTS_gemm_tile := $(FLOW_BUILD)/gemm_tile/1_synth/gemm_tile.v
-SYNTH_NETLISTS_gemm_unit := $(FLOW_BUILD)/gemm_unit/1_synth/gemm_unit.v $(SYNTH_NETLISTS_gemm_tile)
+SIM_MODELS = --kit $(PLATFORM_DIR) --models $(CHECK_BUILD)/models
+SYNTH_NETLISTS_gemm_tile = $(FLOW_BUILD)/gemm_tile/1_synth/gemm_tile.v
+SYNTH_NETLISTS_gemm_unit = $(FLOW_BUILD)/gemm_unit/1_synth/gemm_unit.v $(SYNTH_NETLISTS_gemm_tile)
 SCAN_BLOCKS_gemm_unit := --block gemm_tile=$(CHECK_BUILD)/gemm_tile/scan_chains.tsv
 SCAN_NETLISTS_gemm_unit := $(CHECK_BUILD)/gemm_tile/scan_netlist.v
 
@@ -86,7 +86,7 @@ check-scan-%: scan-trace-%
 # Each check must fail on its case in tests/cases, and for the fault planted there, so a
 # check that merely cannot run does not count.
 CASE_BUILD := $(CHECK_BUILD)/cases
-CASE_DB := $(FLOW_BUILD)/gemm_tile/$(CHECK_STAGE).odb
+CASE_DB = $(FLOW_BUILD)/gemm_tile/$(CHECK_STAGE).odb
 
 # $(call expect_failure,NAME,LOG,REASON)
 define expect_failure

@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -14,6 +15,13 @@ FLAVOURS = ["L", "SL"]
 
 class Failure(Exception):
     pass
+
+
+# Copies are written whole and then renamed, so parallel runs never read half a file.
+def write(path, text):
+    partial = path.with_name(f"{path.name}.{os.getpid()}")
+    partial.write_text(text)
+    os.replace(partial, path)
 
 
 # MODELS
@@ -31,7 +39,7 @@ def cell_models(kit, folder):
         text = re.sub(r"^primitive\b.*?^endprimitive\b", "", source.read_text(), flags=re.S | re.M)
         for flavour in FLAVOURS:
             copy = folder / name.replace("_RVT_", f"_{flavour}VT_")
-            copy.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
+            write(copy, re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
             paths.append(copy)
 
     # Taps and fill in a netlist written from a layout need empty modules.
@@ -51,7 +59,7 @@ def sram_models(kit, folder, macros):
         if count != 1:
             raise Failure(f"the write of {source} is not the one this copy corrects")
         copy = folder / f"{macro}.v"
-        copy.write_text(text)
+        write(copy, text)
         paths.append(copy)
     return paths
 
