@@ -1,4 +1,4 @@
-// Four-state reset check of gemm_tile: the partial valid must be known once reset is applied.
+// Four-state reset check of the partial valid of gemm_tile.
 `timescale 1ns/1ps
 
 module reset_tile_tb;

@@ -1,4 +1,4 @@
-// Four-state reset check of gemm_unit: control outputs must be known once reset is applied.
+// Four-state reset check of the control outputs of gemm_unit.
 `timescale 1ns/1ps
 
 module reset_unit_tb;

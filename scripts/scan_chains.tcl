@@ -68,7 +68,7 @@ proc driver {net} {
 # A chain element is a scan flop (its edge and clock port), a buffer or inverter on
 # a link, or a hard macro passed from one of its scan outputs to the scan input of
 # the same index.
-set channel [open $output w]
+set channel [open $output.part w]
 puts $channel [join {chain scan_in scan_out element name detail clock} \t]
 set visited [dict create]
 set chains 0
@@ -135,6 +135,7 @@ foreach port [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] 
     incr chains
 }
 close $channel
+file rename -force $output.part $output
 
 # EVERY SCAN FLOP IN A CHAIN
 set flops 0
