@@ -252,7 +252,8 @@ First figures
 -------------
 
 These were measured at 01:50 on the databases that the flow had just built,
-the tile at 01:45 and the top at 01:48, with the checks of commit ``600ef11``.
+the tile at 01:45 and the top at 01:48. A second run on the same databases with
+the checks of commit ``0022b18`` gave the same figures.
 The working tree then held changes to the feeder, the conversion, the loader
 and the package and to the flow settings that were not yet committed, and the
 databases were built from that tree. They are identified by the SHA-256 prefix
