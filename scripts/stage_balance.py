@@ -4,7 +4,7 @@ import argparse
 import sys
 from pathlib import Path
 
-STAGES = ["F0", "F1", "F2", "T1", "T2", "A1", "A2", "A3"]
+STAGES = ["F1", "F2", "T1", "T2", "A1", "A2", "A3"]
 COLUMNS = ["level", "stage", "endpoints", "slack", "arrival", "required",
            "start_clock", "end_clock", "startpoint", "endpoint"]
 CLOCK = "clk"

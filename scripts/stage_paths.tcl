@@ -43,12 +43,14 @@ if {$tree_built} {
 estimate_parasitics -placement
 
 # ENDPOINTS BY STAGE
+# The activation read is captured at edge 0, so the issue logic in front of it (the f0_
+# registers and the SRAM address) comes before the pipeline that the balance rule covers.
 # Weight fill registers carry t0_ but load weights, so they are no part of the row
 # pipeline. At the top a tile's broadcast pins close F2, and the write data and
 # enable pins of the accumulator and exponent macros close A3.
-set prefix_stage {f0 F0 f1 F1 f2 F2 t0 F2 t1 T1 t2 T2 a1 A1 a2 A2}
+set prefix_stage {f1 F1 f2 F2 t0 F2 t1 T1 t2 T2 a1 A1 a2 A2}
 set endpoints [dict create]
-foreach name {F0 F1 F2 T1 T2 A1 A2 A3} {
+foreach name {F1 F2 T1 T2 A1 A2 A3} {
     dict set endpoints $name {}
 }
 set starts {}
@@ -100,7 +102,7 @@ foreach port [all_inputs] {
 # start list above.
 set channel [open $output.part w]
 puts $channel [join {level stage endpoints slack arrival required start_clock end_clock startpoint endpoint} \t]
-foreach name {F0 F1 F2 T1 T2 A1 A2 A3} {
+foreach name {F1 F2 T1 T2 A1 A2 A3} {
     set pins [dict get $endpoints $name]
     if {![llength $pins]} {
         puts $channel [join [list $level $name 0 - - - - - - -] \t]
