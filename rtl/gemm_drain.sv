@@ -8,7 +8,7 @@ module gemm_drain
 
   // JOB
   input  logic                            start,
-  input  logic [ROW_COUNT_WIDTH-1:0]      rows,
+  input  logic [ROW_INDEX_WIDTH-1:0]      last_row,
   output logic                            busy,          // from start until the last beat is taken
   output logic                            reading,       // until every row has left the stores
   output logic                            last_taken,
@@ -62,7 +62,7 @@ module gemm_drain
 
   always_ff @(posedge clk) begin
     if (start) begin
-      last_row_q <= ROW_INDEX_WIDTH'(rows - 1'b1);
+      last_row_q <= last_row;
     end
   end
 
@@ -122,7 +122,7 @@ module gemm_drain
   // D1: BEAT CAPTURED
   logic                          d1_valid_q;
   logic                          d1_last_q;
-  logic [BEAT_SUM_WIDTH-1:0]     d1_sum_q;
+  logic [BEAT_SUM_WIDTH-1:0]     d0_beat_sums;
   logic [ROW_EXP_WIDTH-1:0]      d1_exp_q;
   logic                          d0_gclk;
   logic [ACC_WORD_WIDTH-1:0]     d0_word;
@@ -146,8 +146,9 @@ module gemm_drain
     end
   end
 
+  assign d0_beat_sums = d0_word[d0_beat_q*BEAT_SUM_WIDTH +: BEAT_SUM_WIDTH];
+
   always_ff @(posedge d0_gclk) begin
-    d1_sum_q <= d0_word[d0_beat_q*BEAT_SUM_WIDTH +: BEAT_SUM_WIDTH];
     d1_exp_q <= exp_rdata[d0_row_q[0]*ROW_EXP_WIDTH +: ROW_EXP_WIDTH];
   end
 
@@ -181,8 +182,9 @@ module gemm_drain
 
   for (genvar i = 0; i < RESULT_LANES; i++) begin : g_lane
     gemm_bf16 u_bf16 (
-      .clk      (d1_gclk),
-      .sum      (d1_sum_q[i*SUM_WIDTH +: SUM_WIDTH]),
+      .d0_clk   (d0_gclk),
+      .d1_clk   (d1_gclk),
+      .sum      (d0_beat_sums[i*SUM_WIDTH +: SUM_WIDTH]),
       .exp_bias (d2_exp_bias_q),
       .result   (d2_result[i*BF16_WIDTH +: BF16_WIDTH])
     );

@@ -128,15 +128,39 @@ module gemm_feeder
 
   assign bc_swap = f0_swap_q;
 
-  // F1: ROW HALF SELECTED
+  // F1: ROW HALF SELECTED AND DECODED
   logic                          f1_valid_q;
   logic [ROW_INDEX_WIDTH-1:0]    f1_row_q;
   logic                          f1_first_q;
   logic [GROUP_EXP_WIDTH-1:0]    f1_weight_max_q;
   logic                          f1_slot_q;
-  logic                          f1_format_q;
-  logic [SRAM_WIDTH-1:0]         f1_word_q;
+  logic                          f1_special_q;
+  logic [K-1:0]                  f1_sign_q;
+  logic [K*GROUP_EXP_WIDTH-1:0]  f1_exp_q;
+  logic [K*SIG_WIDTH-1:0]        f1_sig_q;
+  logic [EXP_VALUES-1:0]         f1_present_q;
   logic                          f0_gclk;
+  logic [K-1:0]                  f0_sign;
+  logic [K*GROUP_EXP_WIDTH-1:0]  f0_exp;
+  logic [K*SIG_WIDTH-1:0]        f0_sig;
+  logic [EXP_VALUES-1:0]         f0_present;
+  logic                          f0_special;
+  logic [GROUP_EXP_WIDTH-1:0]    f1_row_exp;
+
+  gemm_fp8_group u_convert (
+    .format          (f0_format_q),
+    .data            (act_rdata[{f0_bank_q, f0_row_q[0]}*SRAM_WIDTH +: SRAM_WIDTH]),
+    .decoded_sign    (f0_sign),
+    .decoded_exp     (f0_exp),
+    .decoded_sig     (f0_sig),
+    .decoded_present (f0_present),
+    .special         (f0_special),
+    .align_exp       (f1_exp_q),
+    .align_sig       (f1_sig_q),
+    .align_present   (f1_present_q),
+    .mag             (bc_mag),
+    .group_exp       (f1_row_exp)
+  );
 
   gemm_icg u_icg_f1 (
     .clk     (clk),
@@ -148,8 +172,10 @@ module gemm_feeder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       f1_valid_q <= 1'b0;
+      f1_special_q <= 1'b0;
     end else begin
       f1_valid_q <= f0_valid_q;
+      f1_special_q <= f0_valid_q & f0_special;
     end
   end
 
@@ -158,31 +184,22 @@ module gemm_feeder
     f1_first_q <= f0_first_q;
     f1_weight_max_q <= f0_weight_max_q;
     f1_slot_q <= f0_slot_q;
-    f1_format_q <= f0_format_q;
   end
 
   always_ff @(posedge f0_gclk) begin
-    f1_word_q <= act_rdata[{f0_bank_q, f0_row_q[0]}*SRAM_WIDTH +: SRAM_WIDTH];
+    f1_sign_q <= f0_sign;
+    f1_exp_q <= f0_exp;
+    f1_sig_q <= f0_sig;
+    f1_present_q <= f0_present;
   end
 
   assign f1_valid = f1_valid_q;
   assign f1_row = f1_row_q;
   assign f1_first = f1_first_q;
 
-  // F2: CONVERSION DRIVEN TO THE TILE INPUT REGISTERS
-  logic [GROUP_EXP_WIDTH-1:0]    f1_row_exp;
-  logic                          f1_special;
-
-  gemm_fp8_group u_convert (
-    .format    (f1_format_q),
-    .data      (f1_word_q),
-    .sign      (bc_sign),
-    .mag       (bc_mag),
-    .group_exp (f1_row_exp),
-    .special   (f1_special)
-  );
-
+  // F2: ALIGNED ROW DRIVEN TO THE TILE INPUT REGISTERS
   assign bc_valid = f1_valid_q;
+  assign bc_sign = f1_sign_q;
   assign bc_exp = f1_row_exp;
 
   logic                          f2_valid_q;
@@ -190,16 +207,12 @@ module gemm_feeder
   logic                          f2_first_q;
   logic [GROUP_EXP_WIDTH-1:0]    f2_row_exp_q;
   logic [GROUP_EXP_WIDTH-1:0]    f2_weight_max_q;
-  logic                          f2_special_q;
-  logic                          f2_slot_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       f2_valid_q <= 1'b0;
-      f2_special_q <= 1'b0;
     end else begin
       f2_valid_q <= f1_valid_q;
-      f2_special_q <= f1_valid_q & f1_special;
     end
   end
 
@@ -208,7 +221,6 @@ module gemm_feeder
     f2_first_q <= f1_first_q;
     f2_row_exp_q <= f1_row_exp;
     f2_weight_max_q <= f1_weight_max_q;
-    f2_slot_q <= f1_slot_q;
   end
 
   assign f2_valid = f2_valid_q;
@@ -216,8 +228,8 @@ module gemm_feeder
   assign f2_first = f2_first_q;
   assign f2_row_exp = f2_row_exp_q;
   assign f2_weight_max = f2_weight_max_q;
-  assign nan_seen = f2_special_q;
-  assign nan_slot = f2_slot_q;
+  assign nan_seen = f1_special_q;
+  assign nan_slot = f1_slot_q;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) (s1_valid_q && issue_valid) |-> (s1_bank_q != issue_bank));

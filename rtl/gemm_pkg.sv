@@ -9,7 +9,9 @@ package gemm_pkg;
 
   // NUMBER WIDTHS
   localparam int MAG_WIDTH = 8;               // converted operand magnitude
+  localparam int SIG_WIDTH = 4;               // implicit bit and mantissa, left-aligned
   localparam int GROUP_EXP_WIDTH = 5;         // row or column exponent
+  localparam int EXP_VALUES = 32;             // values of a rebased exponent
   localparam int PART_EXP_WIDTH = 6;          // combined exponent of a partial
   localparam int PART_WIDTH = 21;             // tile partial, two's complement
   localparam int SUM_WIDTH = 24;              // accumulator sum, two's complement

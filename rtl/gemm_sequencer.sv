@@ -52,7 +52,7 @@ module gemm_sequencer
 
   // DRAIN
   output logic                            drain_start,
-  output logic [ROW_COUNT_WIDTH-1:0]      drain_rows,
+  output logic [ROW_INDEX_WIDTH-1:0]      drain_last_row,
   input  logic                            drain_busy,
   input  logic                            drain_reading,
   input  logic                            drain_last_taken
@@ -64,8 +64,8 @@ module gemm_sequencer
   // A job stays in its slot until its last result beat is taken. Each consumer walks
   // the slots in job order and marks a slot done for itself when it has finished it.
   logic [1:0]                    slot_valid_q;
-  logic [ROW_COUNT_WIDTH-1:0]    slot_rows_q [2];
-  logic [BLOCK_COUNT_WIDTH-1:0]  slot_blocks_q [2];
+  logic [ROW_INDEX_WIDTH-1:0]    slot_last_row_q [2];    // M - 1
+  logic [BLOCK_INDEX_WIDTH-1:0]  slot_last_block_q [2];  // B - 1
   logic [1:0]                    slot_act_fmt_q;
   logic [1:0]                    slot_wgt_fmt_q;
   logic [1:0]                    slot_nan_q;
@@ -89,8 +89,8 @@ module gemm_sequencer
   logic                          act_block_last;
 
   assign act_fire = act_in_valid & act_ready_q;
-  assign act_beat_last = act_beat_q == SRAM_ADDR_WIDTH'((slot_rows_q[act_slot_q] >> 1) - 1'b1);
-  assign act_block_last = act_block_q == BLOCK_INDEX_WIDTH'(slot_blocks_q[act_slot_q] - 1'b1);
+  assign act_beat_last = act_beat_q == slot_last_row_q[act_slot_q][ROW_INDEX_WIDTH-1:1];
+  assign act_block_last = act_block_q == slot_last_block_q[act_slot_q];
 
   // WEIGHT FILL
   logic                          wgt_slot_q;
@@ -102,7 +102,7 @@ module gemm_sequencer
   logic                          wgt_block_last;
 
   assign wgt_fire = wgt_in_valid & wgt_ready_q;
-  assign wgt_block_last = wgt_block_q == BLOCK_INDEX_WIDTH'(slot_blocks_q[wgt_slot_q] - 1'b1);
+  assign wgt_block_last = wgt_block_q == slot_last_block_q[wgt_slot_q];
 
   // BLOCK LOAD
   logic                          load_slot_q;
@@ -114,7 +114,7 @@ module gemm_sequencer
   logic [GROUP_EXP_WIDTH-1:0]    shadow_weight_max_q;
   logic                          load_block_last;
 
-  assign load_block_last = load_block_q == BLOCK_INDEX_WIDTH'(slot_blocks_q[load_slot_q] - 1'b1);
+  assign load_block_last = load_block_q == slot_last_block_q[load_slot_q];
   assign load_start = slot_valid_q[load_slot_q] & ~slot_load_done_q[load_slot_q] & ~loading_q & ~shadow_full_q & wgt_full_q[load_bank_q];
   assign load_bank = load_bank_q;
   assign load_format = slot_wgt_fmt_q[load_slot_q];
@@ -148,8 +148,8 @@ module gemm_sequencer
                      & ((issue_block_q != '0) | accumulator_free);
   assign issue_now = block_start | issuing_q;
   assign issue_this_row = block_start ? '0 : issue_next_row_q;
-  assign issue_row_last = issue_this_row == ROW_INDEX_WIDTH'(slot_rows_q[issue_slot_q] - 1'b1);
-  assign issue_block_last = issue_block_q == BLOCK_INDEX_WIDTH'(slot_blocks_q[issue_slot_q] - 1'b1);
+  assign issue_row_last = issue_this_row == slot_last_row_q[issue_slot_q];
+  assign issue_block_last = issue_block_q == slot_last_block_q[issue_slot_q];
 
   // DRAIN START
   // The drain waits until the job's last row has been written, LATENCY edges after its issue.
@@ -163,7 +163,7 @@ module gemm_sequencer
 
   assign accumulator_free = ~flush_active_q & ~drain_reading;
   assign drain_start = flush_active_q & (flush_count_q == '0) & ~drain_busy;
-  assign drain_rows = slot_rows_q[flush_slot_q];
+  assign drain_last_row = slot_last_row_q[flush_slot_q];
 
   // NEXT STATE
   logic [1:0]                    slot_valid_d;
@@ -187,7 +187,8 @@ module gemm_sequencer
     if (job_start) begin
       slot_valid_d[tail] = 1'b1;
     end
-    if (drain_last_taken) begin
+    // The slot is freed a cycle after the last beat, so res_out_ready stops at the drain.
+    if (job_end_q) begin
       slot_valid_d[head_q] = 1'b0;
       head_d = ~head_q;
     end
@@ -307,8 +308,8 @@ module gemm_sequencer
 
   always_ff @(posedge clk) begin
     if (job_start) begin
-      slot_rows_q[tail] <= job_rows;
-      slot_blocks_q[tail] <= job_blocks;
+      slot_last_row_q[tail] <= ROW_INDEX_WIDTH'(job_rows - 1'b1);
+      slot_last_block_q[tail] <= BLOCK_INDEX_WIDTH'(job_blocks - 1'b1);
       slot_act_fmt_q[tail] <= job_act_fmt;
       slot_wgt_fmt_q[tail] <= job_wgt_fmt;
     end

@@ -138,7 +138,7 @@ module gemm_unit
   logic                          feed_nan;
   logic                          feed_nan_slot;
   logic                          drain_start;
-  logic [ROW_COUNT_WIDTH-1:0]    drain_rows;
+  logic [ROW_INDEX_WIDTH-1:0]    drain_last_row;
   logic                          drain_busy;
   logic                          drain_reading;
   logic                          drain_last_taken;
@@ -184,7 +184,7 @@ module gemm_unit
     .feed_nan         (feed_nan),
     .feed_nan_slot    (feed_nan_slot),
     .drain_start      (drain_start),
-    .drain_rows       (drain_rows),
+    .drain_last_row   (drain_last_row),
     .drain_busy       (drain_busy),
     .drain_reading    (drain_reading),
     .drain_last_taken (drain_last_taken)
@@ -532,7 +532,7 @@ module gemm_unit
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .start         (drain_start),
-    .rows          (drain_rows),
+    .last_row      (drain_last_row),
     .busy          (drain_busy),
     .reading       (drain_reading),
     .last_taken    (drain_last_taken),
