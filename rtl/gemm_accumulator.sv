@@ -57,13 +57,15 @@ module gemm_accumulator
   logic                        a1_valid_q;
   logic [ROW_INDEX_WIDTH-1:0]  a1_row_q;
   logic [ROW_EXP_WIDTH-1:0]    a1_new_exp_q;
-  logic                        a2_valid_q;
-  logic [ROW_INDEX_WIDTH-1:0]  a2_row_q;
+  logic [SRAM_ADDR_WIDTH-1:0]  a2_addr_q;        // row >> 1
   logic [ROW_EXP_WIDTH-1:0]    a2_new_exp_q;
   logic [ROW_EXP_WIDTH-1:0]    a2_inc_exp_q;     // X' + 1 for a rescaled row
 
+  logic [GROUPS-1:0]           t1_group_first_q; // copies a tile, for fan-out
   logic [GROUPS-1:0]           t2_group_valid_q; // lane clock enables, one a tile
   logic [GROUPS-1:0]           a1_group_valid_q;
+  logic [1:0]                  t1_read_q;        // sums read, by bank
+  logic [1:0]                  a2_write_q;       // sums and exponent written, by bank
 
   logic [ROW_EXP_WIDTH-1:0]    t1_stored_exp;
   logic [ROW_EXP_WIDTH-1:0]    t1_new_exp;
@@ -79,14 +81,18 @@ module gemm_accumulator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t1_valid_q <= 1'b0;
+      t1_read_q <= '0;
     end else begin
       t1_valid_q <= f2_valid;
+      t1_read_q[0] <= f2_valid & ~f2_first & ~f2_row[0];
+      t1_read_q[1] <= f2_valid & ~f2_first & f2_row[0];
     end
   end
 
   always_ff @(posedge clk) begin
     t1_row_q <= f2_row;
     t1_first_q <= f2_first;
+    t1_group_first_q <= {GROUPS{f2_first}};
     t1_row_exp_q <= t1_stored_exp;
     t1_block_exp_q <= PART_EXP_WIDTH'(f2_row_exp) + PART_EXP_WIDTH'(f2_weight_max);
   end
@@ -110,13 +116,14 @@ module gemm_accumulator
       t2_group_valid_q <= '0;
       a1_valid_q <= 1'b0;
       a1_group_valid_q <= '0;
-      a2_valid_q <= 1'b0;
+      a2_write_q <= '0;
     end else begin
       t2_valid_q <= t1_valid_q;
       t2_group_valid_q <= {GROUPS{t1_valid_q}};
       a1_valid_q <= t2_valid_q;
       a1_group_valid_q <= t2_group_valid_q;
-      a2_valid_q <= a1_valid_q;
+      a2_write_q[0] <= a1_valid_q & ~a1_row_q[0];
+      a2_write_q[1] <= a1_valid_q & a1_row_q[0];
     end
   end
 
@@ -125,7 +132,7 @@ module gemm_accumulator
     t2_new_exp_q <= t1_new_exp;
     a1_row_q <= t2_row_q;
     a1_new_exp_q <= t2_new_exp_q;
-    a2_row_q <= a1_row_q;
+    a2_addr_q <= a1_row_q[ROW_INDEX_WIDTH-1:1];
     a2_new_exp_q <= a1_new_exp_q;
     a2_inc_exp_q <= a1_new_exp_q + 1'b1;
   end
@@ -180,7 +187,7 @@ module gemm_accumulator
 
       always_ff @(posedge t1_gclk) begin
         t2_sum_shift_q <= t1_sum_shift;
-        t2_keep_q <= ~t1_first_q;
+        t2_keep_q <= ~t1_group_first_q[g];
       end
 
       // A1: old sum shifted by X' - X, partial shifted by X' - e
@@ -219,15 +226,15 @@ module gemm_accumulator
     logic write;
     logic read;
 
-    assign write = a2_valid_q & (a2_row_q[0] == 1'(b));
-    assign read = t1_valid_q & ~t1_first_q & (t1_row_q[0] == 1'(b));
+    assign write = a2_write_q[b];
+    assign read = t1_read_q[b];
     assign acc_ce[b*ACC_MACROS +: ACC_MACROS] = {ACC_MACROS{write | read}} | drain_acc_ce[b*ACC_MACROS +: ACC_MACROS];
     assign acc_we[b*ACC_MACROS +: ACC_MACROS] = {ACC_MACROS{write}};
 
     always_comb begin
       acc_addr[b*SRAM_ADDR_WIDTH +: SRAM_ADDR_WIDTH] = drain_addr;
       if (write) begin
-        acc_addr[b*SRAM_ADDR_WIDTH +: SRAM_ADDR_WIDTH] = a2_row_q[ROW_INDEX_WIDTH-1:1];
+        acc_addr[b*SRAM_ADDR_WIDTH +: SRAM_ADDR_WIDTH] = a2_addr_q;
       end else if (read) begin
         acc_addr[b*SRAM_ADDR_WIDTH +: SRAM_ADDR_WIDTH] = t1_row_q[ROW_INDEX_WIDTH-1:1];
       end
@@ -239,7 +246,7 @@ module gemm_accumulator
     logic write;
     logic read;
 
-    assign write = a2_valid_q & (a2_row_q[0] == 1'(b));
+    assign write = a2_write_q[b];
     assign read = f1_valid & ~f1_first & (f1_row[0] == 1'(b));
     assign exp_ce[b] = write | read | drain_exp_ce[b];
     assign exp_we[b] = write;
@@ -247,7 +254,7 @@ module gemm_accumulator
     always_comb begin
       exp_addr[b*SRAM_ADDR_WIDTH +: SRAM_ADDR_WIDTH] = drain_addr;
       if (write) begin
-        exp_addr[b*SRAM_ADDR_WIDTH +: SRAM_ADDR_WIDTH] = a2_row_q[ROW_INDEX_WIDTH-1:1];
+        exp_addr[b*SRAM_ADDR_WIDTH +: SRAM_ADDR_WIDTH] = a2_addr_q;
       end else if (read) begin
         exp_addr[b*SRAM_ADDR_WIDTH +: SRAM_ADDR_WIDTH] = f1_row[ROW_INDEX_WIDTH-1:1];
       end
@@ -263,9 +270,9 @@ module gemm_accumulator
       f1_valid |-> !($past(f1_valid, distance) && $past(f1_row, distance) == f1_row));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (a2_valid_q && t1_valid_q) |-> (a2_row_q[0] != t1_row_q[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) (a2_valid_q && f1_valid) |-> (a2_row_q[0] != f1_row[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) (drain_acc_ce != '0 || drain_exp_ce != '0) |-> !(f1_valid || t1_valid_q || a2_valid_q));
+  assert property (@(posedge clk) disable iff (!rst_n) t1_valid_q |-> !a2_write_q[t1_row_q[0]]);
+  assert property (@(posedge clk) disable iff (!rst_n) f1_valid |-> !a2_write_q[f1_row[0]]);
+  assert property (@(posedge clk) disable iff (!rst_n) (drain_acc_ce != '0 || drain_exp_ce != '0) |-> !(f1_valid || t1_valid_q || a2_write_q != '0));
   assert property (@(posedge clk) disable iff (!rst_n) ps_valid == {TILES{t2_valid_q}});
 
 endmodule

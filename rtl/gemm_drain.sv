@@ -248,7 +248,11 @@ module gemm_drain
   end
 
   always_ff @(posedge res_gclk) begin
-    res_data_q <= skid_valid_q ? skid_data_q : d2_result;
+    if (!rst_n) begin
+      res_data_q <= '0;
+    end else begin
+      res_data_q <= skid_valid_q ? skid_data_q : d2_result;
+    end
   end
 
   always_ff @(posedge skid_gclk) begin

@@ -933,4 +933,9 @@ module gemm_unit
   // SCAN
   assign scan_out[9:8] = '0;
 
+  // CHECKS
+  // The tile writes a shadow column two edges after its wf_valid and swaps the edge after
+  // bc_swap, so three quiet cycles keep the last column of a block out of the swap.
+  assert property (@(posedge clk) disable iff (!core_rst_n) bc_swap |-> !$past(|wf_valid, 1) && !$past(|wf_valid, 2) && !$past(|wf_valid, 3));
+
 endmodule
