@@ -122,37 +122,11 @@ module gemm_loader
     w0_col_q <= read_col_q;
   end
 
-  // W1: COLUMN DECODED
+  // W1: COLUMN REGISTERED
   logic                          w1_valid_q;
   logic [4:0]                    w1_col_q;
-  logic                          w1_special_q;
-  logic [K-1:0]                  w1_sign_q;
-  logic [K*GROUP_EXP_WIDTH-1:0]  w1_exp_q;
-  logic [K*SIG_WIDTH-1:0]        w1_sig_q;
-  logic [EXP_VALUES-1:0]         w1_present_q;
+  logic [WGT_BEAT_WIDTH-1:0]     w1_word_q;
   logic                          w0_gclk;
-  logic [K-1:0]                  w0_sign;
-  logic [K*GROUP_EXP_WIDTH-1:0]  w0_exp;
-  logic [K*SIG_WIDTH-1:0]        w0_sig;
-  logic [EXP_VALUES-1:0]         w0_present;
-  logic                          w0_special;
-  logic [K*MAG_WIDTH-1:0]        w1_mag;
-  logic [GROUP_EXP_WIDTH-1:0]    w1_exp;
-
-  gemm_fp8_group u_convert (
-    .format          (read_format_q),
-    .data            (wgt_rdata[w0_bank_q*SRAM_WIDTH +: SRAM_WIDTH]),
-    .decoded_sign    (w0_sign),
-    .decoded_exp     (w0_exp),
-    .decoded_sig     (w0_sig),
-    .decoded_present (w0_present),
-    .special         (w0_special),
-    .align_exp       (w1_exp_q),
-    .align_sig       (w1_sig_q),
-    .align_present   (w1_present_q),
-    .mag             (w1_mag),
-    .group_exp       (w1_exp)
-  );
 
   gemm_icg u_icg_w1 (
     .clk     (clk),
@@ -164,10 +138,8 @@ module gemm_loader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w1_valid_q <= 1'b0;
-      w1_special_q <= 1'b0;
     end else begin
       w1_valid_q <= w0_valid_q;
-      w1_special_q <= w0_valid_q & w0_special;
     end
   end
 
@@ -176,21 +148,40 @@ module gemm_loader
   end
 
   always_ff @(posedge w0_gclk) begin
-    w1_sign_q <= w0_sign;
-    w1_exp_q <= w0_exp;
-    w1_sig_q <= w0_sig;
-    w1_present_q <= w0_present;
+    w1_word_q <= wgt_rdata[w0_bank_q*SRAM_WIDTH +: SRAM_WIDTH];
   end
 
-  // W2: ALIGNED COLUMN ON THE FILL BUS
-  logic [TILES-1:0]              w2_valid_q;
-  logic                          w2_last_q;
-  logic [1:0]                    w2_col_q;
+  // W2: COLUMN DECODED
+  logic                          w2_valid_q;
+  logic [4:0]                    w2_col_q;
+  logic                          w2_special_q;
   logic [K-1:0]                  w2_sign_q;
-  logic [K*MAG_WIDTH-1:0]        w2_mag_q;
-  logic [GROUP_EXP_WIDTH-1:0]    w2_exp_q;
-  logic [GROUP_EXP_WIDTH-1:0]    w2_weight_max_q;
+  logic [K*GROUP_EXP_WIDTH-1:0]  w2_exp_q;
+  logic [K*SIG_WIDTH-1:0]        w2_sig_q;
+  logic [EXP_VALUES-1:0]         w2_present_q;
   logic                          w1_gclk;
+  logic [K-1:0]                  w1_sign;
+  logic [K*GROUP_EXP_WIDTH-1:0]  w1_exp;
+  logic [K*SIG_WIDTH-1:0]        w1_sig;
+  logic [EXP_VALUES-1:0]         w1_present;
+  logic                          w1_special;
+  logic [K*MAG_WIDTH-1:0]        w2_mag;
+  logic [GROUP_EXP_WIDTH-1:0]    w2_group_exp;
+
+  gemm_fp8_group u_convert (
+    .format          (read_format_q),
+    .data            (w1_word_q),
+    .decoded_sign    (w1_sign),
+    .decoded_exp     (w1_exp),
+    .decoded_sig     (w1_sig),
+    .decoded_present (w1_present),
+    .special         (w1_special),
+    .align_exp       (w2_exp_q),
+    .align_sig       (w2_sig_q),
+    .align_present   (w2_present_q),
+    .mag             (w2_mag),
+    .group_exp       (w2_group_exp)
+  );
 
   gemm_icg u_icg_w2 (
     .clk     (clk),
@@ -201,33 +192,71 @@ module gemm_loader
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w2_valid_q <= '0;
-      w2_last_q <= 1'b0;
+      w2_valid_q <= 1'b0;
+      w2_special_q <= 1'b0;
     end else begin
-      for (int t = 0; t < TILES; t++) begin
-        w2_valid_q[t] <= w1_valid_q & (w1_col_q[4:2] == 3'(t));
-      end
-      w2_last_q <= w1_valid_q & (w1_col_q == 5'd31);
+      w2_valid_q <= w1_valid_q;
+      w2_special_q <= w1_valid_q & w1_special;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    w2_col_q <= w1_col_q;
   end
 
   always_ff @(posedge w1_gclk) begin
-    w2_col_q <= w1_col_q[1:0];
-    w2_sign_q <= w1_sign_q;
-    w2_mag_q <= w1_mag;
+    w2_sign_q <= w1_sign;
     w2_exp_q <= w1_exp;
-    if (w1_col_q == '0 || w1_exp > w2_weight_max_q) begin
-      w2_weight_max_q <= w1_exp;
+    w2_sig_q <= w1_sig;
+    w2_present_q <= w1_present;
+  end
+
+  // W3: ALIGNED COLUMN ON THE FILL BUS
+  logic [TILES-1:0]              w3_valid_q;
+  logic                          w3_last_q;
+  logic [1:0]                    w3_col_q;
+  logic [K-1:0]                  w3_sign_q;
+  logic [K*MAG_WIDTH-1:0]        w3_mag_q;
+  logic [GROUP_EXP_WIDTH-1:0]    w3_exp_q;
+  logic [GROUP_EXP_WIDTH-1:0]    w3_weight_max_q;
+  logic                          w2_gclk;
+
+  gemm_icg u_icg_w3 (
+    .clk     (clk),
+    .en      (w2_valid_q | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (w2_gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w3_valid_q <= '0;
+      w3_last_q <= 1'b0;
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        w3_valid_q[t] <= w2_valid_q & (w2_col_q[4:2] == 3'(t));
+      end
+      w3_last_q <= w2_valid_q & (w2_col_q == 5'd31);
     end
   end
 
-  assign wf_valid = w2_valid_q;
-  assign wf_col = w2_col_q;
-  assign wf_sign = w2_sign_q;
-  assign wf_mag = w2_mag_q;
-  assign wf_exp = w2_exp_q;
-  assign weight_max = w2_weight_max_q;
-  assign nan_seen = w1_special_q;
+  always_ff @(posedge w2_gclk) begin
+    w3_col_q <= w2_col_q[1:0];
+    w3_sign_q <= w2_sign_q;
+    w3_mag_q <= w2_mag;
+    w3_exp_q <= w2_group_exp;
+    if (w2_col_q == '0 || w2_group_exp > w3_weight_max_q) begin
+      w3_weight_max_q <= w2_group_exp;
+    end
+  end
+
+  assign wf_valid = w3_valid_q;
+  assign wf_col = w3_col_q;
+  assign wf_sign = w3_sign_q;
+  assign wf_mag = w3_mag_q;
+  assign wf_exp = w3_exp_q;
+  assign weight_max = w3_weight_max_q;
+  assign nan_seen = w2_special_q;
 
   // SWAP GAP
   // The tile writes its shadow two edges after wf_valid, so the swap waits three more cycles.
@@ -237,7 +266,7 @@ module gemm_loader
     if (!rst_n) begin
       gap_q <= '0;
     end else begin
-      gap_q <= {gap_q[0], w2_last_q};
+      gap_q <= {gap_q[0], w3_last_q};
     end
   end
 

@@ -115,7 +115,6 @@ module gemm_sequencer
   logic                          load_block_last;
 
   assign load_block_last = load_block_q == slot_last_block_q[load_slot_q];
-  assign load_start = slot_valid_q[load_slot_q] & ~slot_load_done_q[load_slot_q] & ~loading_q & ~shadow_full_q & wgt_full_q[load_bank_q];
   assign load_bank = load_bank_q;
   assign load_format = slot_wgt_fmt_q[load_slot_q];
 
@@ -150,6 +149,11 @@ module gemm_sequencer
   assign issue_this_row = block_start ? '0 : issue_next_row_q;
   assign issue_row_last = issue_this_row == slot_last_row_q[issue_slot_q];
   assign issue_block_last = issue_block_q == slot_last_block_q[issue_slot_q];
+
+  // A load may start in the cycle that ends the previous one or swaps it in, so that
+  // back-to-back blocks keep a period of 38 cycles.
+  assign load_start = slot_valid_q[load_slot_q] & ~slot_load_done_q[load_slot_q] & wgt_full_q[load_bank_q]
+                    & (~loading_q | load_done) & (block_start | ~shadow_ready);
 
   // DRAIN START
   // The drain waits until the job's last row has been written, LATENCY edges after its issue.
@@ -373,7 +377,7 @@ module gemm_sequencer
           load_slot_q <= ~load_slot_q;
         end
       end
-      if (load_done) begin
+      if (load_done && !load_start) begin
         loading_q <= 1'b0;
       end
       if (block_start) begin
