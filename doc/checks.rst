@@ -128,7 +128,7 @@ output port on that net, so a buffer counts as one sink, whatever it drives.
      - ``f0_valid_q``, ``f0_swap_q`` and all ``f1_*`` registers, which feed
        the broadcast to the tiles
    * - top, loader
-     - ``w0_valid_q``, ``w1_valid_q`` and all ``w2_*`` registers of the fill
+     - ``w0_valid_q``, ``w1_valid_q``, all ``w2_*`` and all ``w3_*`` registers of the fill
        bus
    * - top, accumulator
      - ``t1_valid_q``, ``t2_group_valid_q``, ``a1_group_valid_q`` and the lane

@@ -232,17 +232,20 @@ Activation read to accumulator write takes 7 cycles (the requirements allow
 that is written.
 
 A row never returns to the accumulator while its earlier update is in flight.
-Blocks start at least 32 edges apart, because the loader needs 32 cycles for
-the next block, and a block issues each row once. The minimum distance between
-two reads of one row is therefore 32 edges against the 3 that a write needs,
-so the accumulator has no forwarding. The testbench asserts this distance.
+Blocks start at least 38 edges apart, and a block issues each row once. The
+loader needs 32 cycles for the next block's columns and starts only after the
+swap of the current block. Its pipeline, the tile's fill register and a
+three-cycle gap before the next swap add 4 cycles, and a block starts only on
+an even edge. The minimum distance between two reads of one row is therefore
+38 edges against the 3 that a write needs, so the accumulator has no
+forwarding. An assertion in the accumulator checks a distance of at least 8.
 
 Throughput and overhead
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``M >= 32``, blocks follow one another with no gap and the unit performs
-32 x K multiply-accumulates a cycle. A block of fewer than 32 rows waits for
-the loader. Between jobs the drain takes 4 cycles a row. The next job's
+With ``M >= 38``, blocks follow one another with no gap and the unit performs
+32 x K multiply-accumulates a cycle. A block of fewer rows waits for the
+loader, so ``M = 32`` runs at 32/38 of the peak rate. Between jobs the drain takes 4 cycles a row. The next job's
 configuration crosses and its first weight block loads during the drain, so
 the per-job overhead is the drain (``4M`` cycles), the 7-cycle latency, and
 the cycles to load its first block when that could not overlap.

@@ -26,6 +26,7 @@ set patterns(gemm_unit) {
     {^u_loader\.w0_valid_q}
     {^u_loader\.w1_valid_q}
     {^u_loader\.w2_\w+_q}
+    {^u_loader\.w3_\w+_q}
     {^u_accumulator\.t1_valid_q}
     {^u_accumulator\.t2_group_valid_q}
     {^u_accumulator\.a1_group_valid_q}
