@@ -82,6 +82,10 @@ $(BUILD)/gemm_tile/views/gemm_tile_%.lib: $(BUILD)/gemm_tile/views/gemm_tile.lef
 
 $(BUILD)/gemm_unit/2_floorplan.odb: $(TILE_VIEWS)
 
+# Sign-off also times the top at the typical corner, which the flow does not.
+$(BUILD)/gemm_tile/views/gemm_tile_typical.lib: $(BUILD)/gemm_tile/views/gemm_tile.lef
+	FLOW_CORNER=typical $(call pnr_stage,gemm_tile,views)
+
 # TARGETS
 synth-tile: $(BUILD)/gemm_tile/1_synth/gemm_tile.v
 synth-top: $(BUILD)/gemm_unit/1_synth/gemm_unit.v
@@ -97,7 +101,7 @@ early: early-tile early-top
 early-tile: $(BUILD)/gemm_tile/$(PLACED).odb
 	signoff run signoff/gemm_tile.toml --early $(BUILD)/gemm_tile/$(PLACED).def
 
-early-top: $(BUILD)/gemm_unit/$(PLACED).odb
+early-top: $(BUILD)/gemm_unit/$(PLACED).odb $(BUILD)/gemm_tile/views/gemm_tile_typical.lib
 	signoff run signoff/gemm_unit.toml --early $(BUILD)/gemm_unit/$(PLACED).def
 
 # FLOORPLAN AND SCAN CHECK

@@ -71,24 +71,32 @@ odd ones, mirrored, in the north row. The outline follows from the rows:
    * - tile
      - 84.888 x 65.07
    * - strip between tile row and spine
-     - 7.56
+     - 9.18
    * - spine
      - 84.0
    * - channel between tile columns
-     - 6.48
+     - 8.64
    * - macro halo (no rows)
      - 1.08
-   * - die width, 4 x 84.888 + 3 x 6.48 + 2 x 2.16
-     - 363.31
-   * - die height, 2 x (2.16 + 65.07 + 7.56) + 84
-     - 233.82
+   * - die width, 4 x 84.888 + 3 x 8.64 + 2 x 2.16
+     - 369.79
+   * - die height, 2 x (2.16 + 65.07 + 9.18) + 84, in whole rows
+     - 237.06
 
 Utilization at the top is the standard-cell area over the rows that macros
-and their halos leave free. The first cut, with 4.32 um strips and channels,
-left 4,100 um2 of rows for 4,545 um2 of cells after the scan swap. The
-strips and the tile channels were widened to the sizes above, which leave
-about 7,800 um2 of rows, for about 62 % once repair has added its cells. The
-figure is measured by the floorplan check after each placement (Runs).
+and their halos leave free. The top's cells come to about 3,830 um2 at
+synthesis and to 6,700 um2 after the scan swap and placement repair, which
+buffers the long wires between the spine ends and the middle. At 62 % they
+need about 10,900 um2 of rows. The strips and the tile channels set that
+figure, since the SRAM channels and the die ends are fixed by the macros:
+
+- with 4.32 um strips and tile channels the rows came to 4,100 um2, less than
+  the cells before repair;
+- with 7.56 um strips and 6.48 um channels, 8,290 um2 (80 %);
+- with 9.18 um strips and 8.64 um channels, 10,990 um2 (60 to 62 %).
+
+The last is the outline above. The floorplan check measures the figure after
+each placement (Runs).
 
 Pins: activations and weights enter at the middle of the south edge and
 results leave at the middle of the north edge, on M7, which crosses the tiles
@@ -125,14 +133,28 @@ have a typical view only.
 - Top: the tree starts at the northeast pin and feeds the eight tile clock
   pins (at the middle of each tile's spine edge) and the top's registers.
   The SRAM clock pins come off the clock net while the tree is built and go
-  back on a branch of their own near the root. The macros are then clocked
-  early, which pays their 50 ps of input hold with skew rather than with a
-  delay cell on each of about 5,300 input pins.
+  back on a branch of their own near the root (SRAM hold plan below).
 - Every register of a port path is timed against the mean clock arrival of
   the registers (``at_mean_arrival``), so the constraints are read again once
   the tree is built.
 - ``pclk`` reaches only the APB side of the control block, a few hundred
   registers at the west end, and gets its own small tree.
+
+SRAM hold plan
+~~~~~~~~~~~~~~
+
+The fakeram inputs need 50 ps of hold at every corner. The twenty macros
+have 2,568 input pins (18 x 138 and 2 x 42), and a delay cell on each would
+cost about 2,600 cells and their rows in the narrow channels. Instead the
+macros are clocked about 60 ps before the registers that drive them. Data
+launched at the registers' latency then reaches an SRAM pin at least a clock
+to output (about 45 ps) plus those 60 ps after the macro's edge. The same
+skew gives the SRAM read paths (F1, W1, A1 and the drain) 60 ps more, and
+takes 60 ps from the paths into the macros, which start at registers of the
+wrappers and have room. Hold repair then pads only what remains, with a
+margin of 10 ps. Placement with ideal clocks shows -2.4 ps of hold at
+worst; the branch is written (``flow/gemm_unit/clock.tcl``) but the top's
+tree has not been built yet.
 
 The insertion delay (at most 640 ps) and skew (at most 120 ps) are measured
 flat over both levels once both trees exist. This has not been run yet.
@@ -196,6 +218,10 @@ from the top's pipeline (Specification, section Pipeline):
      - 200 ps each way
      - short hops between tile and top, timed at the functional period too
 
+At the top, the scan ports carry data only in shift, where the tester is
+given 1 ns each way. In function and self-test they are held to the period
+alone, since the chains through the far tiles end 350 um from the west edge.
+
 Minimum delays are 0 on every port. The driving cell is BUFx4 on every data
 input and the load 8 fF on every output (about 50 um of top wire). The clock
 port has no driving cell, so that the tile's timing views do not count one
@@ -221,8 +247,10 @@ Threshold voltages
 SLVT cells may be at most 35 % of the cells of each level. Synthesis keeps
 the share low through the leakage price of its layout estimate. Setup repair
 first runs with every threshold, then swaps the SLVT cells with the most
-slack to their LVT twins until the share is 33 %, and runs again without
-SLVT to mend what the swap cost.
+slack to their LVT twins until the share is 33 %, and runs again with every
+cell's threshold held, to mend what the swap cost with sizes and buffers.
+Barring SLVT in that second pass is no help: the resizer then replaces the
+SLVT cells already placed, which lost 30 to 40 ps on the first top runs.
 
 Stages
 ------

@@ -7,6 +7,7 @@ VT_FLAVOURS := RVT LVT SLVT
 cell_libs = $(foreach vt,$(VT_FLAVOURS),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib.gz)) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call cell_libs,SS)
 FAST_LIBS := $(call cell_libs,FF)
+TYPICAL_LIBS := $(call cell_libs,TT)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
 
 # LEF
@@ -19,4 +20,4 @@ MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_256x32.lef
 # made the reduction trees miss the clock after placement.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* FAx1*
 
-export PLATFORM_DIR LIB_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export PLATFORM_DIR LIB_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS

@@ -75,6 +75,24 @@ density overflow. No run has reached routing, so there is no DRC count yet.
      - 0.10
      - -
      - 67.7 %
+   * - tile-7
+     - tile
+     - 9_repair
+     - +22.9
+     - 0
+     - -11.7
+     - 0.10
+     - -
+     - 67.7 %
+   * - tile-8
+     - tile
+     - 9_repair
+     - +24.7
+     - 0
+     - -11.7
+     - 0.10
+     - -
+     - 67.7 %
    * - top-1
      - top
      - 5_pdn (failed)
@@ -102,13 +120,131 @@ density overflow. No run has reached routing, so there is no DRC count yet.
      - 0.10
      - -
      - 80.4 %
+   * - top-4
+     - top
+     - 9_repair
+     - -32.2
+     - -1.39
+     - -2.4
+     - 0.10
+     - -
+     - 60.0 %
+   * - top-5
+     - top
+     - 9_repair
+     - -79.1
+     - -20.8
+     - +0.1
+     - 0.10
+     - -
+     - 61.7 %
+   * - top-6
+     - top
+     - 9_repair
+     - -39.2
+     - -3.05
+     - -10.3
+     - 0.10
+     - -
+     - 59.5 %
+   * - top-7
+     - top
+     - 9_repair
+     - -28.5
+     - -2.67
+     - -0.1
+     - 0.10
+     - -
+     - 59.6 %
+
+Tile-8 and top-7 are the current state: the committed RTL, the second
+repair pass with thresholds held, and the scan ports of the top held to the
+period in function. Both pass the floorplan and scan check.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - registers
+     - cells placed
+     - of which taps and end cells
+     - SLVT share
+   * - tile (each)
+     - 22,432
+     - 2,098
+     - 25,986
+     - 811
+     - 33.0 %
+   * - top (own)
+     - 32,017
+     - 5,112
+     - 66,192
+     - 13,196
+     - 31.8 %
+   * - unit, eight tiles and top
+     - 211,473
+     -
+     - 274,080
+     - 19,684
+     -
+
+The placed total, about 274,000 cells, lies nearer the 320,000 planned for
+K = 16 than the 190,000 of K = 8, so K stays 16. The top's synthesis count
+includes the twenty SRAM macros and the eight tile boxes.
+
+Cells at the top's placement (top-7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - count
+     - area (um2)
+   * - macros (8 tiles, 20 SRAMs)
+     - 28
+     - 70,172
+   * - tap and end cells
+     - 13,196
+     - 385
+   * - tie cells
+     - 9
+     - 0.4
+   * - repair buffers
+     - 20,506
+     - 1,873
+   * - repair inverters
+     - 179
+     - 8
+   * - other buffers and inverters
+     - 3,766
+     - 175
+   * - clock gates
+     - 34
+     - 9
+   * - flops (scan)
+     - 5,112
+     - 1,863
+   * - logic
+     - 23,362
+     - 2,621
+   * - total
+     - 66,192
+     - 77,107
+
+The repair buffers, a third of the top's cells, sit on the long wires from
+the spine ends to the middle and across the strips to the tiles.
 
 Records of the runs that decided something:
 
 - ``threshold_cap.rst``: tile-1 to tile-4, the SLVT cap and the full adder cell;
 - ``tile_outline.rst``: tile-4 to tile-6, the tile outline;
-- ``top_first_placement.rst``: top-1 to top-3, the top's grid, outline and
-  first placed timing.
+- ``top_first_placement.rst``: top-1 to top-4, the top's grid, outline and
+  first placed timing;
+- ``slvt_second_pass.rst``: top-5 and top-6, the second repair pass.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the placed
 levels.

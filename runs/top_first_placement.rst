@@ -72,6 +72,45 @@ target. The worst paths are in the RTL:
   ``u_loader.w1_present_q[1]``, 666 ps against 622 ps. The SRAM word is
   converted in the cycle it is read, where the feeder registers it first.
 
-Both are for the RTL to split. Top-4 widens the strips to 9.18 um and the
-tile channels to 8.64 um to bring utilization down. The clock tree, the SRAM
-clock branch and routing of the top have not been run.
+Both are for the RTL to split. Top-4 widened the strips to 9.18 um and the
+tile channels to 8.64 um (die 369.8 x 236.8 um). The rows grew to about
+10,990 um2, the cells came to 60 % of them, and the shorter detours brought
+placed timing to -32.2 ps WNS and -1.39 ns TNS, inside the -34 ps target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - strip (um)
+     - tile channel (um)
+     - rows (um2)
+     - util.
+     - WNS (ps)
+     - TNS (ns)
+   * - top-2
+     - 4.32
+     - 4.32
+     - 4,099
+     - (111 %)
+     - -
+     - -
+   * - top-3
+     - 7.56
+     - 6.48
+     - 8,288
+     - 80.4 %
+     - -44.7
+     - -4.87
+   * - top-4
+     - 9.18
+     - 8.64
+     - 10,991
+     - 60.0 %
+     - -32.2
+     - -1.39
+
+The worst paths of top-4 are an accumulator read into the wrapper's
+self-test comparator (``u_acc_sram2.g_wide.u_macro`` to
+``u_acc_sram2.m4_fail_q``, -32.2 ps), the feeder's F2 stage to
+``u_tile7`` (-31.1 ps) and the accumulator's A2 add (-30.6 ps). The clock
+tree, the SRAM clock branch and routing of the top have not been run.

@@ -28,7 +28,7 @@ name = "fakeram7_256x32"
 name = "gemm_tile"
 lef = "build/flow/gemm_tile/views/gemm_tile.lef"
 gds = "build/flow/gemm_tile/gemm_tile.gds"
-lib = { slow = "build/flow/gemm_tile/views/gemm_tile_slow.lib", fast = "build/flow/gemm_tile/views/gemm_tile_fast.lib" }
+lib = { slow = "build/flow/gemm_tile/views/gemm_tile_slow.lib", typical = "build/flow/gemm_tile/views/gemm_tile_typical.lib", fast = "build/flow/gemm_tile/views/gemm_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -64,16 +64,23 @@ set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # SCAN CHAINS
-# Chains 0 to 8 are clocked by clk and chain 9 by pclk.
+# Chains 0 to 8 are clocked by clk and chain 9 by pclk. The scan ports carry data only
+# in shift, where the tester takes 1 ns each way; in function and self-test they are
+# only held to the period, since the tile chains end far from the west edge.
+if {$mode eq "shift"} {
+    set scan_budget 1000
+} else {
+    set scan_budget 0
+}
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_input_delay {*}$core_edge -max 200 $core_scan_in
+set_input_delay {*}$core_edge -max $scan_budget $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 200 $core_scan_out
+set_output_delay {*}$core_edge -max $scan_budget $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
-set_input_delay {*}$apb_edge -max 200 [get_ports scan_in[9]]
+set_input_delay {*}$apb_edge -max $scan_budget [get_ports scan_in[9]]
 set_input_delay {*}$apb_edge -min 0 [get_ports scan_in[9]]
-set_output_delay {*}$apb_edge -max 200 [get_ports scan_out[9]]
+set_output_delay {*}$apb_edge -max $scan_budget [get_ports scan_out[9]]
 set_output_delay {*}$apb_edge -min 0 [get_ports scan_out[9]]
 
 # ASYNCHRONOUS RESETS

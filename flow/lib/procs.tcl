@@ -126,12 +126,14 @@ proc limit_slvt {share} {
 }
 
 # Setup repair that keeps the SLVT share under the cap: a free pass, the cut back to the
-# cap, and a second pass without SLVT that mends what the cut cost.
+# cap, and a second pass that keeps every cell's threshold and mends what the cut cost.
+# Barring SLVT instead would have the resizer replace the SLVT cells already placed.
 proc repair_setup {{parasitics placement}} {
     repair_timing -setup -setup_margin $::setup_margin
     limit_slvt $::slvt_share
-    set_dont_use *_ASAP7_75t_SL
     estimate_parasitics -$parasitics
-    repair_timing -setup -setup_margin $::setup_margin
-    unset_dont_use *_ASAP7_75t_SL
+    set_opt_config -keep_sizing_vt 1
+    repair_timing -setup -setup_margin $::setup_margin -skip_vt_swap
+    set_opt_config -keep_sizing_vt 0
+    limit_slvt $::slvt_share
 }
