@@ -219,8 +219,8 @@ from the top's pipeline (Specification, section Pipeline):
      - short hops between tile and top, timed at the functional period too
 
 At the top, the scan ports carry data only in shift, where the tester is
-given 1 ns each way. In function and self-test they are held to the period
-alone, since the chains through the far tiles end 350 um from the west edge.
+given 1 ns each way. In function and self-test they keep a token 100 ps,
+since the chains through the far tiles end 350 um from the west edge.
 
 Minimum delays are 0 on every port. The driving cell is BUFx4 on every data
 input and the load 8 fF on every output (about 50 um of top wire). The clock

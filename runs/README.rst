@@ -156,10 +156,21 @@ density overflow. No run has reached routing, so there is no DRC count yet.
      - 0.10
      - -
      - 59.6 %
+   * - top-8
+     - top
+     - 9_repair
+     - -58.9
+     - -4.65
+     - -5.1
+     - 0.10
+     - -
+     - 61.5 %
 
-Tile-8 and top-7 are the current state: the committed RTL, the second
-repair pass with thresholds held, and the scan ports of the top held to the
-period in function. Both pass the floorplan and scan check.
+Tile-8 and top-7 are the first runs with the second repair pass holding
+thresholds and the top's scan ports held to the period in function. Both
+pass the floorplan and scan check. Top-8 is the same flow on the RTL with
+the loader's weight column registered before decoding; it misses by 58.9 ps
+on the drain (``slvt_second_pass.rst``).
 
 Sizes
 -----

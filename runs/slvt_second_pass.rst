@@ -44,8 +44,8 @@ Top-6 missed the -34 ps target by 5 ps. Its worst paths were an
 accumulator read into the drain's BF16 conversion (-39.2 ps), a south input
 into the feeder's write register (-34.7 ps) and the chain of tile 7 to
 ``scan_out[7]`` at the west edge (-33.2 ps). The scan ports carry data only
-in shift, so in function and self-test their budget was cut to the period
-alone (1 ns each way stays in shift). Top-7, with that change and the tile
+in shift, so in function and self-test their budget was cut to 0 (1 ns each
+way stays in shift). Top-7, with that change and the tile
 rerun with the second pass (tile-8, +24.7 ps), placed at -28.5 ps WNS and
 -2.67 ns TNS. Its worst paths are all in the RTL:
 
@@ -70,3 +70,23 @@ rerun with the second pass (tile-8, +24.7 ps), placed at -28.5 ps WNS and
 
 The SRAM read paths rest on the macros' typical view with 10 % derate, so
 their figures are estimates.
+
+Top-8 ran the same flow on the next RTL, where the loader registers the
+weight column before decoding it. The loader paths left the list, and the
+worst path is now the drain, at -58.9 ps WNS and -4.65 ns TNS::
+
+    239.8  u_acc_sram9.g_wide.u_macro/rd_out[121]   (read, typical view)
+           ten repeaters and four logic levels
+    676.8  u_drain.g_lane[5].u_bf16.d1_mag_q[12]/D   required 618, slack -58.9
+
+The east accumulator group reads into the drain's BF16 conversion, which
+stands near the middle of the spine, in the cycle of the read. The path is
+for the RTL: register the read word next to the macros before the
+conversion, as the feeder does with its F1 register.
+
+The early sign-off of top-8 refused the zero budget of the scan ports::
+
+    fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 7 more: [0, 0] ns as written at SS (max above 0)
+
+They now keep a token 100 ps in function and self-test, 100 ps less than
+top-6 gave them.

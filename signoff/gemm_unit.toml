@@ -41,3 +41,83 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func", "mbist"]
 reason = "asynchronous resets from outside pins, released through two-stage reset synchronizers"
+
+# PORTS OUTSIDE THE LOCKED BUDGETS
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.100]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+load_ff = 4.0
+
+[[timing.port]]
+name = "act_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.340]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "wgt_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.340]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "res_out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.340]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "done"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

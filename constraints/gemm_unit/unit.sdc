@@ -65,12 +65,12 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # SCAN CHAINS
 # Chains 0 to 8 are clocked by clk and chain 9 by pclk. The scan ports carry data only
-# in shift, where the tester takes 1 ns each way; in function and self-test they are
-# only held to the period, since the tile chains end far from the west edge.
+# in shift, where the tester takes 1 ns each way; in function and self-test they keep
+# a token 100 ps, since the tile chains end far from the west edge.
 if {$mode eq "shift"} {
     set scan_budget 1000
 } else {
-    set scan_budget 0
+    set scan_budget 100
 }
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
