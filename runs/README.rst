@@ -6,7 +6,9 @@ constraints: scan flops and clock gates in, 5 % derate early and late, 20 ps
 of setup uncertainty, ideal clocks and wires estimated from the placement.
 Hold before the clock tree is only indicative. Figures that rest on the
 SRAMs' typical-only view are estimates. Overflow is the global placer's final
-density overflow. No run has reached routing, so there is no DRC count yet.
+density overflow; DRC is the router's own count. A routed run gives its
+figures after detailed routing, on extracted parasitics at the slow corner;
+``tile_route.rst`` has each stage.
 
 .. list-table::
    :header-rows: 1
@@ -86,13 +88,13 @@ density overflow. No run has reached routing, so there is no DRC count yet.
      - 67.7 %
    * - tile-8
      - tile
-     - 9_repair
-     - +24.7
-     - 0
-     - -11.7
+     - 12_droute
+     - -8.5
+     - -0.04
+     - +9.2
      - 0.10
-     - -
-     - 67.7 %
+     - 0
+     - 69.7 %
    * - top-1
      - top
      - 5_pdn (failed)
@@ -165,12 +167,23 @@ density overflow. No run has reached routing, so there is no DRC count yet.
      - 0.10
      - -
      - 61.5 %
+   * - top-9
+     - top
+     - 9_repair
+     - -50.8
+     - -3.61
+     - -5.8
+     - 0.10
+     - -
+     - 61.5 %
 
 Tile-8 and top-7 are the first runs with the second repair pass holding
 thresholds and the top's scan ports held to the period in function. Both
 pass the floorplan and scan check. Top-8 is the same flow on the RTL with
 the loader's weight column registered before decoding; it misses by 58.9 ps
-on the drain (``slvt_second_pass.rst``).
+on the drain (``slvt_second_pass.rst``). Top-9 adds the 100 ps scan port
+budget and passes the early sign-off of constraints and taps; the drain
+still sets its WNS (-50.8 ps).
 
 Sizes
 -----
@@ -255,7 +268,8 @@ Records of the runs that decided something:
 - ``tile_outline.rst``: tile-4 to tile-6, the tile outline;
 - ``top_first_placement.rst``: top-1 to top-4, the top's grid, outline and
   first placed timing;
-- ``slvt_second_pass.rst``: top-5 and top-6, the second repair pass.
+- ``slvt_second_pass.rst``: top-5 to top-9, the second repair pass;
+- ``tile_route.rst``: tile-8, clock tree and routing of the tile.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the placed
 levels.

@@ -36,4 +36,10 @@ set scan_chains {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}}
 set hold_margin 10
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1}
 set top_routing_layer M6
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Every threshold flavour needs its own fill, since implant layers may not meet.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

@@ -5,12 +5,16 @@ set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_guides $build/11_groute.guide
-set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
-detailed_route -output_drc $build/reports/$stage.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
+detailed_route -output_drc $build/reports/$stage.drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer $top_routing_layer -verbose 1
+
+# FILL
 filler_placement $fill_cells
 global_connect
 check_placement
+
+# ROUTED TIMING
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage $stage
 
 save_stage $stage

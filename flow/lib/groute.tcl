@@ -11,13 +11,14 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/$stage.congestion.rpt
 estimate_parasitics -global_routing
+
+# REPAIR
+global_route -start_incremental
 repair_setup global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage $stage
 
 save_stage $stage
-write_guides $build/$stage.guide
