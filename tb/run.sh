@@ -29,7 +29,7 @@ tb/gemm_tb.sv
 LIST
 
 # BUILD
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module gemm_tb \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module gemm_tb \
   -Mdir "$out/obj" -f "$out/gemm_tb.f" > "$out/logs/build.log" 2>&1 \
   || { tail -20 "$out/logs/build.log"; exit 1; }
 
