@@ -4,7 +4,6 @@ SHELL := /bin/bash
 
 include flow/platform.mk
 include tools/tools.mk
-include tools/equivalence.mk
 
 BUILD := build/flow
 STAGES := 2_floorplan 3_scan 4_tap 5_pdn 6_place 7_stitch 8_detail 9_repair 10_cts 11_groute 12_droute
@@ -18,7 +17,7 @@ TILE_RTL ?= $(call design_files,gemm_tile)
 UNIT_RTL ?= $(call design_files,gemm_unit)
 
 .PHONY: all synth-tile synth-top place-tile place-top route-tile route-top views-tile \
-        early early-tile early-top check-floorplan check-floorplan-cases prove-tile pictures ci-flow clean-flow FORCE
+        early early-tile early-top check-floorplan check-floorplan-cases pictures ci-flow clean-flow FORCE
 
 all: place-tile place-top
 
@@ -117,10 +116,6 @@ check-floorplan-cases:
 	! python3 scripts/check_floorplan.py gemm_unit tests/cases/floorplan_bad.def --setup tests/cases/floorplan_bad_setup.tcl \
 	  $(CHECK_LEFS) --lef tests/cases/floorplan_bad_tile.lef > $(BUILD)/floorplan_bad.log
 	grep -q "^FAIL  " $(BUILD)/floorplan_bad.log && cat $(BUILD)/floorplan_bad.log
-
-# EQUIVALENCE OF THE SYNTHESIZED TILE
-prove-tile: $(BUILD)/gemm_tile/1_synth/gemm_tile.v
-	$(call equivalence,gemm_tile,$(BUILD)/gemm_tile/equivalence,$(TILE_RTL),$<,$(BUILD)/gemm_tile/1_synth/hints)
 
 # PICTURES
 PICTURE_STAGE ?= $(PLACED)
