@@ -291,8 +291,8 @@ package gemm_bench_pkg;
     int     ready_burst = 0;    // hold each res_out_ready draw for up to this many cycles
     int     ready_left = 0;
     bit     result_gate = 0;    // forces res_out_ready low
-    int     gate_after_job = -1;
-    int     gate_after_beats = -1;
+    int     gate_after_job = -1;    // closes the gate after this job's last result beat,
+    int     gate_after_beats = -1;  // or after this many of its beats
     bit     selftest_window = 0;
     bit     result_waiting = 0;
     logic [127:0] result_held;
@@ -682,6 +682,13 @@ package gemm_bench_pkg;
       end
     endtask
 
+    realtime core_released_at = 0;
+
+    task release_core();
+      inputs.rst_n = 1;
+      core_released_at = $realtime;
+    endtask
+
     // Returns with the core reset asserted just before a rising edge.
     task core_reset_before_edge();
       @(posedge inputs.clk);
@@ -729,7 +736,7 @@ package gemm_bench_pkg;
     endfunction
 
     function void summary();
-      $display("simulated %0.1f us", $realtime / 1000.0);
+      $display("simulated %0.1f us, %0d result values mismatched", $realtime / 1000.0, mismatches);
       $display("%0d passed, %0d failed", phases_passed, phases_failed);
       if (phases_failed == 0 && total_errors == 0)
         $display("BENCH PASS");

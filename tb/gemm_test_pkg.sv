@@ -473,6 +473,27 @@ package gemm_test_pkg;
 
     // After a core reset: no job survives, and a fresh job whose beats wait
     // at the ports takes its first beat on the first edge with ready high.
+    // CORE_RESET falls on the fourth pclk edge after the release. A read that
+    // completes by the third edge must still see it high, and one that starts
+    // two cycles after the fourth must see it low.
+    task wait_core_reset_end(output logic [31:0] status);
+      for (int i = 0; i < 20; i++) begin
+        read_status(status);
+        if (status[CORE_RESET] === 1'b0) begin
+          if (apb_completed_at - core_released_at < 30.0)
+            fail($sformatf("CORE_RESET low %0.1f ns after the core reset release",
+                           apb_completed_at - core_released_at));
+          return;
+        end
+        if (apb_completed_at - core_released_at > 80.0) begin
+          fail($sformatf("CORE_RESET still high %0.1f ns after the core reset release",
+                         apb_completed_at - core_released_at));
+          return;
+        end
+      end
+      fail("CORE_RESET never fell");
+    endtask
+
     task after_core_reset(Job aborted);
       Job          next;
       logic [31:0] status;
@@ -482,7 +503,7 @@ package gemm_test_pkg;
       next.predict();
       offer(next);
 
-      wait_status(CORE_RESET, 0, 20, status);
+      wait_core_reset_end(status);
       if (status[BUSY] !== 1'b0 || status[PENDING] !== 1'b0 || status[DONE] !== 1'b0)
         fail($sformatf("STATUS %h after the core reset, expected BUSY, PENDING and DONE low", status));
       if (aborted != null && aborted.ended)
@@ -517,7 +538,7 @@ package gemm_test_pkg;
       write_start(probe, 0);
       write_selftest(0);
       #3.3;
-      inputs.rst_n = 1;
+      release_core();
       after_core_reset(first);
       phase_end();
 
@@ -534,7 +555,7 @@ package gemm_test_pkg;
       #0.21;
       inputs.rst_n = 0;
       #5.3;
-      inputs.rst_n = 1;
+      release_core();
       after_core_reset(first);
       phase_end();
 
@@ -547,7 +568,7 @@ package gemm_test_pkg;
         @(posedge inputs.clk);
       core_reset_before_edge();
       #4.1;
-      inputs.rst_n = 1;
+      release_core();
       after_core_reset(first);
       phase_end();
 
@@ -563,7 +584,7 @@ package gemm_test_pkg;
       #0.47;
       inputs.rst_n = 0;
       #3.0;
-      inputs.rst_n = 1;
+      release_core();
       after_core_reset(second);
       phase_end();
 
@@ -582,7 +603,7 @@ package gemm_test_pkg;
           #1.0;
           inputs.rst_n = 0;
           #3.0;
-          inputs.rst_n = 1;
+          release_core();
         end
       join
       read_status(status);
@@ -597,8 +618,8 @@ package gemm_test_pkg;
       #0.29;
       inputs.rst_n = 0;
       #5.0;
-      inputs.rst_n = 1;
-      wait_status(CORE_RESET, 0, 20, status);
+      release_core();
+      wait_core_reset_end(status);
       if (status[BUSY] !== 1'b0 || status[SELFTEST_RUN] !== 1'b0 || status[DONE] !== 1'b0
           || status[SELFTEST_VALID] !== 1'b0)
         fail($sformatf("STATUS %h after a core reset during the self-test", status));
