@@ -46,9 +46,34 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "gemm_tb",
+    "files": [
+      "tb/gemm_ports.sv",
+      "tb/gemm_model_pkg.sv",
+      "tb/gemm_bench_pkg.sv",
+      "tb/gemm_test_pkg.sv",
+      "tb/gemm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=formats",
+      "+test=blocks",
+      "+test=overflow",
+      "+test=special",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=starts",
+      "+test=selftest"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/gemm_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",

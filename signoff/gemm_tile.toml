@@ -6,6 +6,13 @@ synth = "build/flow/gemm_tile/1_synth/gemm_tile.v"
 def = "build/flow/gemm_tile/12_droute.def"
 gds = "build/flow/gemm_tile/gemm_tile.gds"
 
+# The tile is tested where it stands in the top's testbench, whose RTL holds the SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gemm_tile/func.sdc"]
