@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include flow/platform.mk
 include tools/tools.mk
+include tools/equiv.mk
 
 BUILD := build/flow
 STAGES := 2_floorplan 3_scan 4_tap 5_pdn 6_place 7_stitch 8_detail 9_repair 10_cts 11_groute 12_droute
@@ -17,7 +18,7 @@ TILE_RTL ?= $(call design_files,gemm_tile)
 UNIT_RTL ?= $(call design_files,gemm_unit)
 
 .PHONY: all synth-tile synth-top place-tile place-top route-tile route-top views-tile \
-        early early-tile early-top check-floorplan check-floorplan-cases pictures ci-flow clean-flow FORCE
+        early early-tile early-top check-floorplan check-floorplan-cases pictures ci ci-signoff ci-flow clean-flow FORCE
 
 all: place-tile place-top
 
@@ -127,7 +128,26 @@ pictures: $(BUILD)/gemm_tile/$(PICTURE_STAGE).odb $(BUILD)/gemm_unit/$(PICTURE_S
 # CONTINUOUS INTEGRATION
 ci-flow: place-tile place-top check-floorplan check-floorplan-cases early
 
+# The sign-off command's function checks run first, each in a folder of its own. The
+# flow then runs at full size, and the proofs and own checks read what it built, so
+# they follow it in one make call without -j.
+SIGNOFF_LEVELS := gemm_tile gemm_unit
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+ci-signoff:
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci-$$level -j 8 || exit 1; \
+	done
+
+ci:
+	$(MAKE) ci-signoff
+	$(MAKE) ci-flow
+	$(MAKE) equiv equiv-case
+	$(MAKE) checks check-cases
+
 clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include scripts/checks.mk
+include scripts/equiv.mk
