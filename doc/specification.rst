@@ -36,6 +36,12 @@ Levels
 The tile is a hardened partition with its own sign-off. The top instantiates it
 eight times with no parameter override. K is ``gemm_pkg::K``.
 
+K is 16. At this depth the trial synthesis gave 22,432 cells for the tile and
+32,693 for the top's own logic, and placement gave 25,986 instances for the
+tile and 68,890 for the top, about 277,000 in all with eight tiles. At K = 8
+the total would be about 175,000, further from the 320,000 that the
+requirements plan for.
+
 Computation
 -----------
 
