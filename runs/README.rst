@@ -269,7 +269,9 @@ Records of the runs that decided something:
 - ``top_first_placement.rst``: top-1 to top-4, the top's grid, outline and
   first placed timing;
 - ``slvt_second_pass.rst``: top-5 to top-9, the second repair pass;
-- ``tile_route.rst``: tile-8, clock tree and routing of the tile.
+- ``tile_route.rst``: tile-8, clock tree and routing of the tile;
+- ``top_clock_tree.rst``: top-10, the top against the routed tile's views and
+  its first clock trees.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the placed
 levels.
