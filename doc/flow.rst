@@ -131,13 +131,12 @@ have a typical view only.
   tree is priced on M5 (``set_wire_rc -clock -layer M5``), since the platform's
   default clock wire is three times as resistive.
 - Top: the tree starts at the northeast pin and feeds the eight tile clock
-  pins (at the middle of each tile's spine edge) and the top's registers.
-  The SRAM clock pins come off the clock net while the tree is built and go
-  back on a branch of their own near the root (SRAM hold plan below).
+  pins (at the middle of each tile's spine edge), the twenty SRAM clock pins
+  and the top's registers (SRAM hold plan below).
 - Every register of a port path is timed against the mean clock arrival of
   the registers (``at_mean_arrival``), so the constraints are read again once
   the tree is built.
-- ``pclk`` reaches only the APB side of the control block, a few hundred
+- ``pclk`` reaches only the APB side of the control block, 80
   registers at the west end, and gets its own small tree.
 
 SRAM hold plan
@@ -145,19 +144,53 @@ SRAM hold plan
 
 The fakeram inputs need 50 ps of hold at every corner. The twenty macros
 have 2,568 input pins (18 x 138 and 2 x 42), and a delay cell on each would
-cost about 2,600 cells and their rows in the narrow channels. Instead the
-macros are clocked about 60 ps before the registers that drive them. Data
+cost about 2,600 cells and their rows in the narrow channels. The plan is to
+clock the macros about 60 ps before the registers that drive them. Data
 launched at the registers' latency then reaches an SRAM pin at least a clock
 to output (about 45 ps) plus those 60 ps after the macro's edge. The same
 skew gives the SRAM read paths (F1, W1, A1 and the drain) 60 ps more, and
 takes 60 ps from the paths into the macros, which start at registers of the
-wrappers and have room. Hold repair then pads only what remains, with a
-margin of 10 ps. Placement with ideal clocks shows -2.4 ps of hold at
-worst; the branch is written (``flow/gemm_unit/clock.tcl``) but the top's
-tree has not been built yet.
+wrappers and have room.
 
-The insertion delay (at most 640 ps) and skew (at most 120 ps) are measured
-flat over both levels once both trees exist. This has not been run yet.
+Two ways of doing this with the tree builder failed (Runs, first clock tree
+of the top): hanging the SRAM pins on leaf buffers after the tree left them
+on long, loaded nets, 200 ps late, and separate macro branches unbalanced the
+gated registers. The flow therefore keeps the SRAMs as sinks of the one tree
+for now. Hold repair after that tree needed 1,582 cells over the whole top,
+which is far below the 2,600 feared, since most SRAM inputs come from
+registers of the wrappers placed in the channels beside the pins. The early
+branch with buffers placed at the pin channels remains the plan.
+
+Measured trees
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sinks
+     - clock buffers
+     - insertion (ps, slow)
+     - hold cells
+   * - tile
+     - 2,098 flops, 60 gates
+     - 207
+     - about 240
+     - 964
+   * - top
+     - 5,246 flops, 35 gates, 28 macros
+     - 540
+     - up to 560
+     - 1,582
+
+The top's tree clocks the tile pins with its own registers, although the
+tiles' registers sit 240 ps further down. The broadcast into the tiles then
+misses by up to 172 ps. The tile pins must be clocked about 200 ps earlier,
+by a trunk along the spine whose buffers the script places, as the
+architecture's clock plan has it.
+
+The insertion delay (at most 640 ps) and skew (at most 120 ps) are to be
+measured flat over both levels. This has not been run yet.
 
 Power grid plan
 ---------------
