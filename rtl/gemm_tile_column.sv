@@ -65,27 +65,23 @@ module gemm_tile_column
   endfunction
 
   // Rows of a level by their lowest and then highest live bit, so that a triple
-  // mostly lines up bit for bit.
+  // mostly lines up bit for bit. Rows with equal bits keep their order.
+  // Each row's key is worked out once and the rows are sorted by insertion,
+  // because slang stops a constant evaluation after a fixed number of steps.
   function automatic order_t order_of(masks_t masks, int count);
+    logic [PRODUCT_ROWS-1:0][15:0] key;
     order_t order;
-    logic [PRODUCT_ROWS-1:0] taken;
+    int     place;
     order = '0;
-    taken = '0;
-    for (int position = 0; position < count; position++) begin
-      int best;
-      best = -1;
-      for (int row = 0; row < count; row++) begin
-        if (!taken[row]) begin
-          if (best < 0
-              || lowest_bit(masks[row]) < lowest_bit(masks[best])
-              || (lowest_bit(masks[row]) == lowest_bit(masks[best])
-                  && highest_bit(masks[row]) < highest_bit(masks[best]))) begin
-            best = row;
-          end
-        end
+    for (int row = 0; row < count; row++) begin
+      key[row] = 16'((WIDTH + 1) * lowest_bit(masks[row]) + highest_bit(masks[row]) + 1);
+    end
+
+    for (int row = 0; row < count; row++) begin
+      for (place = row; place > 0 && key[order[place - 1]] > key[row]; place--) begin
+        order[place] = order[place - 1];
       end
-      taken[best] = 1'b1;
-      order[position] = 8'(best);
+      order[place] = 8'(row);
     end
     return order;
   endfunction
