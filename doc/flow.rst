@@ -38,6 +38,13 @@ specification:
 All signal pins are on the north edge (M5), with ``clk`` at its middle. The
 top mirrors the north row, so every tile shows this edge to the spine.
 
+The tile's signals stop at M5 and its M6 carries only the supply straps. Its
+abstract keeps M1 to M5 blocked and leaves M6 open between the straps, so the
+top can route across the tile rows on M6 (horizontal) and M7 (vertical).
+Without that, horizontal wires at the top had only the strips and the spine:
+5,582 nets had to cross the middle of the die where the router counted 3,715
+tracks (Runs, first clock tree of the top).
+
 Top
 ~~~
 
@@ -99,8 +106,7 @@ The last is the outline above. The floorplan check measures the figure after
 each placement (Runs).
 
 Pins: activations and weights enter at the middle of the south edge and
-results leave at the middle of the north edge, on M7, which crosses the tiles
-(they block M1 to M6). APB, resets, ``done`` and the test pins are on the
+results leave at the middle of the north edge, on M7, which crosses the tiles. APB, resets, ``done`` and the test pins are on the
 west edge beside the spine, on M6. ``clk`` enters on M7 at the northeast
 corner.
 

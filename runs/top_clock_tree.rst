@@ -69,3 +69,19 @@ own registers sit 240 ps further down. The plan for the next round:
 
 Not run: the fast corner, where hold is judged by sign-off, and the flat
 insertion and skew over both levels.
+
+Global route of top-10
+----------------------
+
+Global routing of top-10 failed on congestion at the middle of the die::
+
+    [WARNING GRT-1285] 5582 nets must cross the edge of the area from (175.6, 0.0) to (273.0, 237.1) um,
+    but at these settings the router counts 3715 tracks across it, so the route can't finish.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The tiles block M1 to M6 in their abstract, and M7 is vertical, so every
+horizontal wire of the top (the broadcast to eight tiles, the partials to the
+accumulator groups, the drain's reads) had to run in the strips or over the
+SRAMs on M6. The routed tile used no M6 for signals, so its signals now stop
+at M5, and its abstract drops the M6 obstruction: the top routes across the
+tile rows on M6 between the tile's supply straps.

@@ -13,6 +13,9 @@ set core_area [list 1.08 0.54 [expr {$die_width - 1.08}] [expr {$die_height - 2.
 
 # PINS
 set pin_layer M5
+
+# ABSTRACT
+set open_layers {M6}
 set pin_depth 0.4
 
 # ROWS
@@ -21,8 +24,10 @@ set tap_distance 25
 set macro_row_halo 0
 
 # PLACEMENT
-set signal_layers M2-M6
-set clock_layers M4-M6
+# Signals stop at M5, so that the top can route across the tile on M6 between its
+# supply straps.
+set signal_layers M2-M5
+set clock_layers M4-M5
 set place_density 0.72
 set cell_pad 0
 set setup_margin 0
@@ -34,8 +39,9 @@ set scan_chains {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}}
 
 # CLOCK TREE AND ROUTING
 set hold_margin 10
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1}
-set top_routing_layer M6
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1}
+set allow_congestion 0
+set top_routing_layer M5
 # Every threshold flavour needs its own fill, since implant layers may not meet.
 set fill_cells {}
 foreach flavour {R L SL} {

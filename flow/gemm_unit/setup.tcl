@@ -39,7 +39,10 @@ set scan_chains {clk {{scan_in[8] scan_out[8]}} pclk {{scan_in[9] scan_out[9]}}}
 
 # CLOCK TREE AND ROUTING
 set hold_margin 10
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
+# The first routes overflowed over the west SRAM group; the router goes on to detailed
+# routing so that the shorts and spacing faults can be counted.
+set allow_congestion 1
 set top_routing_layer M7
 # Every threshold flavour needs its own fill, since implant layers may not meet.
 set fill_cells {}

@@ -9,7 +9,11 @@ set_dont_use $flow_dont_use
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/$stage.congestion.rpt
+set congestion_options {}
+if {$allow_congestion} {
+    set congestion_options -allow_congestion
+}
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/$stage.congestion.rpt {*}$congestion_options
 estimate_parasitics -global_routing
 
 # REPAIR

@@ -137,3 +137,32 @@ proc repair_setup {{parasitics placement}} {
     set_opt_config -keep_sizing_vt 0
     limit_slvt $::slvt_share
 }
+
+# Takes the obstructions of the given layers out of an abstract LEF. The bloated
+# abstract covers a layer whole as soon as the block draws on it, also where only
+# supply straps stand, which are pins of their own.
+proc drop_obstructions {lef layers} {
+    set channel [open $lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set kept {}
+    set inside 0
+    set dropping 0
+    foreach line $lines {
+        set words [string trim $line]
+        if {$words eq "OBS"} {
+            set inside 1
+        } elseif {$inside && [string match "END*" $words]} {
+            set inside 0
+            set dropping 0
+        } elseif {$inside && [regexp {^LAYER\s+(\S+)} $words -> layer]} {
+            set dropping [expr {$layer in $layers}]
+        }
+        if {!$dropping} {
+            lappend kept $line
+        }
+    }
+    set channel [open $lef w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+}

@@ -11,5 +11,6 @@ estimate_parasitics -placement
 set corner $::env(FLOW_CORNER)
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/gemm_tile.lef
+    drop_obstructions $views/gemm_tile.lef $open_layers
 }
 write_timing_model -library_name gemm_tile_$corner $views/gemm_tile_$corner.lib
