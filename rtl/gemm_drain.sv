@@ -119,10 +119,12 @@ module gemm_drain
 
   assign drain_addr = read_row[ROW_INDEX_WIDTH-1:1];
 
-  // D1: BEAT CAPTURED
+  // D1: BEAT REGISTERED
+  // The read word is registered after the bank and beat select alone, because the
+  // macros deliver late in the cycle and the outer ones stand far from the conversion.
   logic                          d1_valid_q;
   logic                          d1_last_q;
-  logic [BEAT_SUM_WIDTH-1:0]     d0_beat_sums;
+  logic [BEAT_SUM_WIDTH-1:0]     d1_sums_q;
   logic [ROW_EXP_WIDTH-1:0]      d1_exp_q;
   logic                          d0_gclk;
   logic [ACC_WORD_WIDTH-1:0]     d0_word;
@@ -146,18 +148,21 @@ module gemm_drain
     end
   end
 
-  assign d0_beat_sums = d0_word[d0_beat_q*BEAT_SUM_WIDTH +: BEAT_SUM_WIDTH];
-
   always_ff @(posedge d0_gclk) begin
+    d1_sums_q <= d0_word[d0_beat_q*BEAT_SUM_WIDTH +: BEAT_SUM_WIDTH];
     d1_exp_q <= exp_rdata[d0_row_q[0]*ROW_EXP_WIDTH +: ROW_EXP_WIDTH];
   end
 
-  // D2 AND D3: CONVERSION
+  // D2 TO D4: CONVERSION
   logic                          d2_valid_q;
   logic                          d2_last_q;
-  logic [ROW_EXP_WIDTH-1:0]      d2_exp_bias_q;
-  logic [SRAM_WIDTH-1:0]         d2_result;
+  logic [ROW_EXP_WIDTH-1:0]      d2_exp_q;
   logic                          d1_gclk;
+  logic                          d3_valid_q;
+  logic                          d3_last_q;
+  logic [ROW_EXP_WIDTH-1:0]      d3_exp_bias_q;
+  logic                          d2_gclk;
+  logic [SRAM_WIDTH-1:0]         d3_result;
 
   gemm_icg u_icg_d2 (
     .clk     (clk),
@@ -166,27 +171,42 @@ module gemm_drain
     .gclk    (d1_gclk)
   );
 
+  gemm_icg u_icg_d3 (
+    .clk     (clk),
+    .en      ((d2_valid_q & ~hold) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (d2_gclk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d2_valid_q <= 1'b0;
       d2_last_q <= 1'b0;
+      d3_valid_q <= 1'b0;
+      d3_last_q <= 1'b0;
     end else if (!hold) begin
       d2_valid_q <= d1_valid_q;
       d2_last_q <= d1_last_q;
+      d3_valid_q <= d2_valid_q;
+      d3_last_q <= d2_last_q;
     end
   end
 
   always_ff @(posedge d1_gclk) begin
-    d2_exp_bias_q <= d1_exp_q + BF16_EXP_OFFSET;
+    d2_exp_q <= d1_exp_q;
+  end
+
+  always_ff @(posedge d2_gclk) begin
+    d3_exp_bias_q <= d2_exp_q + BF16_EXP_OFFSET;
   end
 
   for (genvar i = 0; i < RESULT_LANES; i++) begin : g_lane
     gemm_bf16 u_bf16 (
-      .d0_clk   (d0_gclk),
       .d1_clk   (d1_gclk),
-      .sum      (d0_beat_sums[i*SUM_WIDTH +: SUM_WIDTH]),
-      .exp_bias (d2_exp_bias_q),
-      .result   (d2_result[i*BF16_WIDTH +: BF16_WIDTH])
+      .d2_clk   (d2_gclk),
+      .sum      (d1_sums_q[i*SUM_WIDTH +: SUM_WIDTH]),
+      .exp_bias (d3_exp_bias_q),
+      .result   (d3_result[i*BF16_WIDTH +: BF16_WIDTH])
     );
   end
 
@@ -206,8 +226,8 @@ module gemm_drain
 
   assign hold = skid_valid_q;
   assign taken = res_valid_q & res_out_ready;
-  assign res_load = skid_valid_q ? taken : (d2_valid_q & (taken | ~res_valid_q));
-  assign skid_load = ~skid_valid_q & d2_valid_q & res_valid_q & ~taken;
+  assign res_load = skid_valid_q ? taken : (d3_valid_q & (taken | ~res_valid_q));
+  assign skid_load = ~skid_valid_q & d3_valid_q & res_valid_q & ~taken;
 
   gemm_icg u_icg_res (
     .clk     (clk),
@@ -232,14 +252,14 @@ module gemm_drain
     end else begin
       if (res_load) begin
         res_valid_q <= 1'b1;
-        res_last_q <= skid_valid_q ? skid_last_q : d2_last_q;
+        res_last_q <= skid_valid_q ? skid_last_q : d3_last_q;
       end else if (taken) begin
         res_valid_q <= 1'b0;
         res_last_q <= 1'b0;
       end
       if (skid_load) begin
         skid_valid_q <= 1'b1;
-        skid_last_q <= d2_last_q;
+        skid_last_q <= d3_last_q;
       end else if (taken) begin
         skid_valid_q <= 1'b0;
         skid_last_q <= 1'b0;
@@ -251,12 +271,12 @@ module gemm_drain
     if (!rst_n) begin
       res_data_q <= '0;
     end else begin
-      res_data_q <= skid_valid_q ? skid_data_q : d2_result;
+      res_data_q <= skid_valid_q ? skid_data_q : d3_result;
     end
   end
 
   always_ff @(posedge skid_gclk) begin
-    skid_data_q <= d2_result;
+    skid_data_q <= d3_result;
   end
 
   assign res_valid = res_valid_q;

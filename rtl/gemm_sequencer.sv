@@ -104,6 +104,23 @@ module gemm_sequencer
   assign wgt_fire = wgt_in_valid & wgt_ready_q;
   assign wgt_block_last = wgt_block_q == slot_last_block_q[wgt_slot_q];
 
+  // READY, BOTH OUTCOMES OF THE HANDSHAKE
+  // The valid inputs arrive late from the south edge, so the next ready is formed for a
+  // cycle that takes the last beat of a block and for any other cycle, and the
+  // handshake only selects between the two.
+  logic [1:0]                    act_full_kept;
+  logic [1:0]                    slot_act_done_kept;
+  logic                          act_turn;
+  logic                          act_turn_slot;
+  logic                          act_ready_stay;
+  logic                          act_ready_turn;
+  logic [1:0]                    wgt_full_kept;
+  logic [1:0]                    slot_wgt_done_kept;
+  logic                          wgt_turn;
+  logic                          wgt_turn_slot;
+  logic                          wgt_ready_stay;
+  logic                          wgt_ready_turn;
+
   // BLOCK LOAD
   logic                          load_slot_q;
   logic [BLOCK_INDEX_WIDTH-1:0]  load_block_q;
@@ -199,18 +216,30 @@ module gemm_sequencer
   end
 
   always_comb begin
+    act_full_kept = act_full_q;
+    slot_act_done_kept = slot_act_done_q;
+    if (job_start) begin
+      slot_act_done_kept[tail] = 1'b0;
+    end
+    if (issue_now && issue_row_last) begin
+      act_full_kept[issue_bank_q] = 1'b0;
+    end
+  end
+
+  assign act_turn = act_fire & act_beat_last;
+  assign act_turn_slot = act_slot_q ^ act_block_last;
+  assign act_ready_stay = ~selftest_active & slot_valid_d[act_slot_q] & ~slot_act_done_kept[act_slot_q]
+                        & ~act_full_kept[act_bank_q];
+  assign act_ready_turn = ~selftest_active & slot_valid_d[act_turn_slot] & ~slot_act_done_kept[act_turn_slot]
+                        & ~act_full_kept[~act_bank_q];
+
+  always_comb begin
     act_slot_d = act_slot_q;
     act_block_d = act_block_q;
     act_beat_d = act_beat_q;
     act_bank_d = act_bank_q;
-    act_full_d = act_full_q;
-    slot_act_done_d = slot_act_done_q;
-    if (job_start) begin
-      slot_act_done_d[tail] = 1'b0;
-    end
-    if (issue_now && issue_row_last) begin
-      act_full_d[issue_bank_q] = 1'b0;
-    end
+    act_full_d = act_full_kept;
+    slot_act_done_d = slot_act_done_kept;
     if (act_fire) begin
       act_beat_d = act_beat_q + 1'b1;
       if (act_beat_last) begin
@@ -233,18 +262,30 @@ module gemm_sequencer
   end
 
   always_comb begin
+    wgt_full_kept = wgt_full_q;
+    slot_wgt_done_kept = slot_wgt_done_q;
+    if (job_start) begin
+      slot_wgt_done_kept[tail] = 1'b0;
+    end
+    if (load_bank_free) begin
+      wgt_full_kept[~load_bank_q] = 1'b0;
+    end
+  end
+
+  assign wgt_turn = wgt_fire & (wgt_beat_q == 5'd31);
+  assign wgt_turn_slot = wgt_slot_q ^ wgt_block_last;
+  assign wgt_ready_stay = ~selftest_active & slot_valid_d[wgt_slot_q] & ~slot_wgt_done_kept[wgt_slot_q]
+                        & ~wgt_full_kept[wgt_bank_q];
+  assign wgt_ready_turn = ~selftest_active & slot_valid_d[wgt_turn_slot] & ~slot_wgt_done_kept[wgt_turn_slot]
+                        & ~wgt_full_kept[~wgt_bank_q];
+
+  always_comb begin
     wgt_slot_d = wgt_slot_q;
     wgt_block_d = wgt_block_q;
     wgt_beat_d = wgt_beat_q;
     wgt_bank_d = wgt_bank_q;
-    wgt_full_d = wgt_full_q;
-    slot_wgt_done_d = slot_wgt_done_q;
-    if (job_start) begin
-      slot_wgt_done_d[tail] = 1'b0;
-    end
-    if (load_bank_free) begin
-      wgt_full_d[~load_bank_q] = 1'b0;
-    end
+    wgt_full_d = wgt_full_kept;
+    slot_wgt_done_d = slot_wgt_done_kept;
     if (wgt_fire) begin
       wgt_beat_d = wgt_beat_q + 1'b1;
       if (wgt_beat_q == 5'd31) begin
@@ -340,13 +381,13 @@ module gemm_sequencer
       act_beat_q <= act_beat_d;
       act_bank_q <= act_bank_d;
       act_full_q <= act_full_d;
-      act_ready_q <= ~selftest_active & slot_valid_d[act_slot_d] & ~slot_act_done_d[act_slot_d] & ~act_full_d[act_bank_d];
+      act_ready_q <= act_turn ? act_ready_turn : act_ready_stay;
       wgt_slot_q <= wgt_slot_d;
       wgt_block_q <= wgt_block_d;
       wgt_beat_q <= wgt_beat_d;
       wgt_bank_q <= wgt_bank_d;
       wgt_full_q <= wgt_full_d;
-      wgt_ready_q <= ~selftest_active & slot_valid_d[wgt_slot_d] & ~slot_wgt_done_d[wgt_slot_d] & ~wgt_full_d[wgt_bank_d];
+      wgt_ready_q <= wgt_turn ? wgt_ready_turn : wgt_ready_stay;
     end
   end
 
