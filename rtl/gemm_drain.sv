@@ -108,13 +108,14 @@ module gemm_drain
     endcase
   end
 
-  always_comb begin
-    drain_acc_ce = '0;
-    drain_exp_ce = '0;
-    if (read_valid) begin
-      drain_acc_ce[read_row[0]*ACC_MACROS +: ACC_MACROS] = read_macros;
-      drain_exp_ce[read_row[0]] = 1'b1;
-    end
+  // Each bank gets its enables at a constant index. A part-select placed by the row
+  // bit was read by Yosys as a select with a negative offset for the odd bank.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_read
+    logic read;
+
+    assign read = read_valid && read_row[0] == 1'(bank);
+    assign drain_acc_ce[bank*ACC_MACROS +: ACC_MACROS] = {ACC_MACROS{read}} & read_macros;
+    assign drain_exp_ce[bank] = read;
   end
 
   assign drain_addr = read_row[ROW_INDEX_WIDTH-1:1];
