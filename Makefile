@@ -132,7 +132,7 @@ ci-flow: place-tile place-top check-floorplan check-floorplan-cases early
 # flow then runs at full size, and the proofs and own checks read what it built, so
 # they follow it in one make call without -j.
 SIGNOFF_LEVELS := gemm_tile gemm_unit
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 ci-signoff:
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci-$$level -j 8 || exit 1; \
