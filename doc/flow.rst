@@ -63,7 +63,10 @@ The spine is one row of macros, 84 um tall:
   so the west group holds the lanes of tiles 0 to 3 and lies under their
   columns, and the east group those of tiles 4 to 7.
 
-Spine width: 9 x (2 x 16.72 + 4.32) + 8.36 + 4.32 = 352.5 um.
+Spine width: 9 x (2 x 16.72 + 4.32) + 8.36 + 4.32 = 352.5 um. Every macro
+stands on a grid of 0.432 um across and 2.16 um up, common to the sites, the
+rows and the M4 and M5 tracks. Off that grid the router found no access to
+5,792 macro pins (DRT-0073), so the channels vary by up to 0.43 um.
 
 Tile ``t`` stands in column ``t / 2``, the even tiles in the south row and the
 odd ones, mirrored, in the north row. The outline follows from the rows:
@@ -87,8 +90,9 @@ odd ones, mirrored, in the north row. The outline follows from the rows:
      - 1.08
    * - die width, 4 x 84.888 + 3 x 8.64 + 2 x 2.16
      - 369.79
-   * - die height, 2 x (2.16 + 65.07 + 9.18) + 84, in whole rows
-     - 237.06
+   * - die height, 2 x (2.16 + 65.07 + 9.18) + 84, with the spine raised to
+       a multiple of 2.16 um
+     - 238.41
 
 Utilization at the top is the standard-cell area over the rows that macros
 and their halos leave free. The top's cells come to about 3,830 um2 at

@@ -6,7 +6,8 @@ constraints: scan flops and clock gates in, 5 % derate early and late, 20 ps
 of setup uncertainty, ideal clocks and wires estimated from the placement.
 Hold before the clock tree is only indicative. Figures that rest on the
 SRAMs' typical-only view are estimates. Overflow is the global placer's final
-density overflow; DRC is the router's own count. A routed run gives its
+density overflow; DRC is the router's own count. Top-10 gives its figures at
+the clock tree, where its global route failed. A routed run gives its
 figures after detailed routing, on extracted parasitics at the slow corner;
 ``tile_route.rst`` has each stage.
 
@@ -95,6 +96,24 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - 0
      - 69.7 %
+   * - tile-9
+     - tile
+     - 12_droute
+     - +6.0
+     - 0
+     - +9.5
+     - 0.10
+     - 0
+     - 70.9 %
+   * - tile-10
+     - tile
+     - 12_droute
+     - -9.3
+     - -0.15
+     - +9.8
+     - 0.10
+     - 0
+     - 69.3 %
    * - top-1
      - top
      - 5_pdn (failed)
@@ -176,6 +195,24 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - -
      - 61.5 %
+   * - top-10
+     - top
+     - 11_groute (failed)
+     - -172.4
+     - -123.0
+     - +6.1
+     - 0.10
+     - -
+     - 62.4 %
+   * - top-11
+     - top
+     - 12_droute
+     - -527.3
+     - -1,019
+     - -1.4
+     - 0.10
+     - 85,151
+     - 77.2 %
 
 Tile-8 and top-7 are the first runs with the second repair pass holding
 thresholds and the top's scan ports held to the period in function. Both
@@ -271,7 +308,11 @@ Records of the runs that decided something:
 - ``slvt_second_pass.rst``: top-5 to top-9, the second repair pass;
 - ``tile_route.rst``: tile-8, clock tree and routing of the tile;
 - ``top_clock_tree.rst``: top-10, the top against the routed tile's views and
-  its first clock trees.
+  its first clock trees;
+- ``top_routing.rst``: tile-9 and top-11, the tile's signals stopped at M5
+  and the first routing of the top;
+- ``tile_signoff.rst``: tile-9 and tile-10 through sign-off's timing and
+  layout groups (tile-10 at +0.6 ps setup and +9.4 ps hold there).
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the placed
 levels.

@@ -27,9 +27,11 @@ set spine_width [expr {9 * $pair_width + $exp_width + $sram_channel}]
 set tile_row_width [expr {4 * $tile_width + 3 * $tile_channel}]
 
 set die_width [snap [expr {max($spine_width + 2 * $macro_halo, $tile_row_width + 2 * $edge_gap)}]]
-set die_height [snap [expr {2 * ($edge_gap + $tile_height + $strip_height) + $sram_height}] 0.27]
-set spine_y [snap [expr {$edge_gap + $tile_height + $strip_height}] 0.27]
+# Macros sit on a grid common to the rows and the M4 and M5 tracks (2.16 um up,
+# 0.432 um across), or the router finds no access to their pins (DRT-0073).
+set spine_y [snap [expr {$edge_gap + $tile_height + $strip_height}] 2.16]
 set north_tile_y [snap [expr {$spine_y + $sram_height + $strip_height}] 0.27]
+set die_height [snap [expr {$north_tile_y + $tile_height + $edge_gap}] 0.27]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0.54 0.54 [expr {$die_width - 0.54}] [expr {$die_height - 0.54}]] -site $site
@@ -51,6 +53,7 @@ foreach master {fakeram_256x128 fakeram7_256x32} {
 proc place_sram {store index x y orientation} {
     global macros
     set inst [dict get $macros $store $index]
+    set x [snap $x 0.432]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
@@ -60,9 +63,11 @@ proc place_pairs {pairs x} {
     global sram_width sram_channel spine_y
     foreach pair $pairs {
         lassign $pair west_store west_index east_store east_index
-        place_sram $west_store $west_index $x $spine_y MY
-        place_sram $east_store $east_index [expr {$x + $sram_width + $sram_channel}] $spine_y R0
-        set x [expr {$x + 2 * $sram_width + $sram_channel}]
+        set west [snap $x 0.432]
+        set east [snap [expr {$west + $sram_width + $sram_channel}] 0.432]
+        place_sram $west_store $west_index $west $spine_y MY
+        place_sram $east_store $east_index $east $spine_y R0
+        set x [expr {$east + $sram_width}]
     }
     return $x
 }
@@ -70,7 +75,7 @@ proc place_pairs {pairs x} {
 set x [snap [expr {($die_width - $spine_width) / 2}]]
 set x [place_pairs $west_pairs $x]
 set x [place_pairs $middle_pairs $x]
-set x [expr {$x + $sram_channel}]
+set x [snap [expr {$x + $sram_channel}] 0.432]
 place_sram exp 0 $x $spine_y R0
 place_sram exp 1 $x [expr {$spine_y + $exp_height}] R0
 set x [expr {$x + $exp_width}]
@@ -82,7 +87,7 @@ place_pairs $east_pairs $x
 set tile_x0 [snap [expr {($die_width - $tile_row_width) / 2}]]
 for {set index 0} {$index < 8} {incr index} {
     set column [expr {$index / 2}]
-    set x [snap [expr {$tile_x0 + $column * ($tile_width + $tile_channel)}]]
+    set x [snap [expr {$tile_x0 + $column * ($tile_width + $tile_channel)}] 0.432]
     if {$index % 2} {
         set y $north_tile_y
         set orientation MX
