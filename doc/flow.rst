@@ -319,7 +319,8 @@ before), which make tracks with a hash of that content.
    * - 5_pdn
      - power grid
    * - 6_place
-     - timing-driven global placement, electrical repair
+     - a buffer on every input port, timing-driven global placement,
+       electrical repair
    * - 7_stitch
      - scan stitch by location
    * - 8_detail
@@ -327,8 +328,11 @@ before), which make tracks with a hash of that content.
    * - 9_repair
      - setup repair, placed DEF
    * - 10_cts
-     - clock tree, setup and hold repair
-   * - 11_groute, 12_droute
-     - global and detailed routing
+     - clock tree, constraints read again, setup and hold repair
+   * - 11_groute
+     - global routing, setup and hold repair on the routes
+   * - 12_droute
+     - detailed routing, fill of every threshold flavour, timing on
+       extracted parasitics
    * - views
      - the tile's abstract and its timing views, one corner a session
