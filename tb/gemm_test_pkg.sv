@@ -345,8 +345,69 @@ package gemm_test_pkg;
       phase_end();
     endtask
 
+    // Each job of the chain is held at its last result beat until the next one
+    // has taken its operands, so the next job loads and computes while the
+    // first is still in flight. After each end the results stop again, and
+    // STATUS shows that job's NAN_SEEN alone before the job after next starts.
+    task nan_chain(Job jobs[$]);
+      logic [31:0] status;
+      int          waited;
+
+      foreach (jobs[i])
+        jobs[i].predict();
+      start_job(jobs[0]);
+      if (jobs.size() > 1)
+        start_job(jobs[1]);
+
+      foreach (jobs[i]) begin
+        gate_after_job = jobs[i].id;
+        gate_after_beats = jobs[i].result_beats() - 1;
+        result_gate = 0;
+        waited = 0;
+        while (jobs[i].results_taken < gate_after_beats && waited < 20000) begin
+          @(posedge inputs.clk);
+          waited++;
+        end
+        if (i + 1 < jobs.size()) begin
+          while ((jobs[i + 1].act_taken < jobs[i + 1].act_beats()
+                  || jobs[i + 1].wgt_taken < jobs[i + 1].wgt_beats()) && waited < 20000) begin
+            @(posedge inputs.clk);
+            waited++;
+          end
+          idle(300);
+        end
+
+        gate_after_beats = -1;
+        result_gate = 0;
+        waited = 0;
+        while (!jobs[i].ended && waited < 20000) begin
+          @(posedge inputs.clk);
+          waited++;
+        end
+        if (!jobs[i].ended)
+          fail($sformatf("%s did not end", jobs[i].describe()));
+        wait_status(DONE, 1, 20, status);
+        if (status[NAN_SEEN] !== jobs[i].nan_seen)
+          fail($sformatf("NAN_SEEN is %b after job %0d, expected %b (STATUS %h)", status[NAN_SEEN],
+                         jobs[i].id, jobs[i].nan_seen, status));
+        if (status[BUSY] !== (i + 1 < jobs.size()) || status[PENDING] !== 1'b0)
+          fail($sformatf("STATUS %h after job %0d", status, jobs[i].id));
+        write_register(ADDR_STATUS, 32'h24);
+        read_status(status);
+        if (status[DONE] !== 1'b0 || status[NAN_SEEN] !== 1'b0)
+          fail($sformatf("DONE or NAN_SEEN did not clear after job %0d (STATUS %h)", jobs[i].id, status));
+        if (i + 2 < jobs.size())
+          start_job(jobs[i + 2]);
+      end
+
+      gate_after_job = -1;
+      result_gate = 0;
+      wait_status(BUSY, 0, 20, status);
+    endtask
+
     task test_special();
       Job job;
+      Job chain[$];
 
       phase_begin("nan_activation");
       job = new(16, 2, 0, 0);
@@ -389,6 +450,35 @@ package gemm_test_pkg;
       job.fill_act(DATA_SUBNORMAL);
       job.fill_wgt(DATA_GROUPED);
       run_job(job);
+      phase_end();
+
+      // NaN jobs and clean jobs alternate, and a NaN is seen only in the part
+      // of a job that runs while the job before it is still in flight.
+      phase_begin("nan_per_job");
+      chain.delete();
+      job = new(16, 2, 0, 0);
+      job.fill(DATA_GROUPED);
+      job.set_wgt(1, 9, 4, 8'h7f);
+      chain.push_back(job);
+      job = new(32, 2, 0, 0);
+      job.fill(DATA_GROUPED);
+      chain.push_back(job);
+      job = new(8, 1, 0, 1);
+      job.fill(DATA_GROUPED);
+      job.set_act(0, 0, 3, 8'hff);
+      chain.push_back(job);
+      job = new(16, 2, 1, 0);
+      job.fill(DATA_GROUPED);
+      job.set_wgt(0, 0, 0, 8'h7f);
+      chain.push_back(job);
+      job = new(8, 1, 1, 1);
+      job.fill(DATA_GROUPED);
+      job.set_wgt(0, 31, 15, 8'h7c);
+      chain.push_back(job);
+      job = new(8, 2, 0, 1);
+      job.fill(DATA_GROUPED);
+      chain.push_back(job);
+      nan_chain(chain);
       phase_end();
 
       phase_begin("zero_groups");
@@ -923,6 +1013,25 @@ package gemm_test_pkg;
       write_start(first);
       while (first.act_taken < first.act_beats() / 2)
         @(posedge inputs.clk);
+      configure(second);
+      write_start(second);
+      expect_end(first.nan_seen | second.nan_seen);
+      phase_end();
+
+      // A job of one block leaves the other activation bank free at its last
+      // beat, while the next job's beats already wait at the ports.
+      phase_begin("operands_before_start");
+      first = new(16, 1, 0, 1);
+      second = new(8, 2, 1, 0);
+      first.fill(DATA_GROUPED);
+      second.fill(DATA_GROUPED);
+      first.predict();
+      second.predict();
+      start_job(first);
+      offer(second);
+      while (first.act_taken < first.act_beats() || first.wgt_taken < first.wgt_beats())
+        @(posedge inputs.clk);
+      idle(200);
       configure(second);
       write_start(second);
       expect_end(first.nan_seen | second.nan_seen);
