@@ -313,6 +313,9 @@ Records of the runs that decided something:
   and the first routing of the top;
 - ``tile_signoff.rst``: tile-9 and tile-10 through sign-off's timing and
   layout groups (tile-10 at +0.6 ps setup and +9.4 ps hold there).
+- ``sizing.rst``: the column depth K from the trial synthesis;
+- ``drain_read_path.rst``: drain-1 and drain-2, private placements of the top
+  that took the drain's SRAM reads from -50.8 and -57.9 ps to +18.2 ps.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the placed
 levels.

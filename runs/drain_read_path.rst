@@ -1,5 +1,5 @@
-Drain read path (top-11)
-========================
+Drain read path (drain-1 and drain-2)
+=====================================
 
 The top placed at -50.8 ps WNS in the CI flow of commit 4073669, against the
 -34 ps that placement is allowed. The worst paths all ran from an
@@ -52,7 +52,7 @@ broadcast pins (-10.9 ps), the feeder's F1 registers (-9.1 ps), the
 wrapper (-8.0 ps). The D1 margin of the drain is small, and the SRAM figures
 rest on the macros' typical view, so they are estimates.
 
-Capture beside the macros (top-12)
+Capture beside the macros (drain-2)
 ----------------------------------
 
 The clean CI flow of commit 85ff865 placed the same path at -82.9 ps. The new
