@@ -53,7 +53,7 @@ wrapper (-8.0 ps). The D1 margin of the drain is small, and the SRAM figures
 rest on the macros' typical view, so they are estimates.
 
 Capture beside the macros (drain-2)
-----------------------------------
+-----------------------------------
 
 The clean CI flow of commit 85ff865 placed the same path at -82.9 ps. The new
 ``d1_sums_q`` now sat in the middle of the spine, and the read, the select and
