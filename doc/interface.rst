@@ -3,7 +3,7 @@ Interface
 
 This note gives what is seen at the ports and registers of ``gemm_unit`` and
 ``gemm_tile``. A testbench can be written from it and from the number formats
-in the specification (:doc:`specification`). Times are in cycles of the clock
+in the specification (sections Number formats and Computation). Times are in cycles of the clock
 that owns the port.
 
 Top ports

@@ -10,7 +10,8 @@ multipliers, so the array is integer logic. During the compute phase of a job
 the unit performs 32 x K multiply-accumulates every cycle, with K = 16.
 
 Ports, registers and the outcome of requests that meet are given in
-:doc:`interface`. Floorplan, clocking and power are derived in :doc:`flow`.
+the Interface document. Floorplan, clocking and power are derived in the
+Physical design flow notes.
 
 Levels
 ------
@@ -303,7 +304,7 @@ Control and self-test
 ---------------------
 
 Control sits behind an APB3 slave on ``pclk``. The registers and start rules
-are in :doc:`interface`. Starts and ends cross between the domains as follows.
+are in the Interface document. Starts and ends cross between the domains as follows.
 
 - Start: a four-phase request and acknowledge. The APB side raises the request
   with the held configuration. The core captures the configuration (qualified

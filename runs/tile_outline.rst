@@ -26,16 +26,19 @@ the committed RTL, came out at 67.7 % and +23.3 ps.
      - 27,610
      - 3,866
      - 81.2 %
+     - +24.0
    * - tile-5
      - 83.916 x 70.20
      - 25,964
      - 3,515
      - 63.7 %
+     - +18.6
    * - tile-6
      - 84.888 x 65.07
      - 25,999
      - 3,519
      - 67.7 %
+     - +23.3
 
 The RTL changed between tile-5 (2,610 registers) and tile-6 (2,098), so the
 two do not compare cell for cell. The clock tree, hold repair and routing of
