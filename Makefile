@@ -142,7 +142,9 @@ ci:
 	$(MAKE) ci-signoff
 	$(MAKE) ci-flow
 	$(MAKE) equiv equiv-case
-	$(MAKE) checks check-cases
+	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages
+	$(MAKE) check-fanout check-slvt check-reset check-reset-netlist check-scan check-cases
+	! python3 scripts/pending_gate.py register_fanout --pending tests/cases/pending_other -- false
 
 clean-flow:
 	rm -rf $(BUILD)

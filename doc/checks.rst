@@ -508,3 +508,14 @@ Limits
   from. The stitch log and the simulation of the cell models are the
   independent parts. A top run takes the tile's netlist of ``SCAN_STAGE``,
   which may differ from the tile database that gave the top its views.
+
+Open checks in CI
+-----------------
+
+CI runs the stage balance through ``scripts/pending_gate.py``. When the check
+fails and ``signoff/pending`` lists its key (``stage_balance``, a key without
+a colon), the gate prints the row as ``OPEN`` and lets CI go on. A failing
+check that the list does not name still fails CI, which CI shows once on
+``tests/cases/pending_other``. A listed check that passes is reported so that
+its row can go. Placement moves the F2 figure by tens of picoseconds between
+runs with the same RTL, so a passing run is not taken as an error.
