@@ -213,6 +213,33 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - 85,151
      - 77.2 %
+   * - top-12
+     - top
+     - 9_repair
+     - -80.9
+     - -16.3
+     - +2.8
+     - 0.10
+     - -
+     - 65.8 %
+   * - top-13
+     - top
+     - 9_repair
+     - -102.3
+     - -7.73
+     - +0.5
+     - 0.10
+     - -
+     - 63.8 %
+
+Top-12 and top-13 are the flow of continuous integration (``make ci-flow``)
+on the latest RTL, whose top has grown to 6,288 registers, against the
+placed tile's views. Top-12 took the input buffers as the placer chose them,
+hold delay cells, which slowed every tile input; top-13 uses BUFx2. Both
+pass the floorplan and scan check and the early sign-off. Their worst paths
+are the feeder's F2 stage into the far tile, ``u_feeder.f1_present_q[6]`` to
+``u_tile7/bc_mag[34]``, arriving at 652 ps where the tile's pins want it
+by about 560 ps: the F2 stage of the RTL is too long for the distance.
 
 Tile-8 and top-7 are the first runs with the second repair pass holding
 thresholds and the top's scan ports held to the period in function. Both
