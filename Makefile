@@ -153,3 +153,5 @@ FORCE:
 
 include scripts/checks.mk
 include scripts/equiv.mk
+
+include flow/gds.mk
