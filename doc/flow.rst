@@ -238,12 +238,14 @@ from the top's pipeline (Specification, section Pipeline):
      - budget
      - derivation
    * - ``bc_*``
-     - input 430 ps
+     - input 560 ps
      - the feeder's F2 stage forms the row's exponent, offsets and shifted
        magnitudes and drives the tile input registers directly across the
-       strip. About 250 ps of logic, 45 ps of clock to output and 100 ps of
-       wire and buffers over up to 180 um, with 5 % derate, end at about
-       430 ps. The tile keeps 680 - 430 - 20 = 230 ps from pin to register
+       strip and the spine. The placed top spent about 430 ps in logic and
+       220 ps in wire to the far tile, so the tile keeps only
+       680 - 560 - 20 = 100 ps from pin to register. Its operand pins sit on
+       the west part of its edge, and the west tiles are mirrored, so the
+       pins face the feeder at the middle of the spine
    * - ``wf_*``
      - input 350 ps
      - the loader's output registers at the middle of the spine drive the

@@ -222,14 +222,17 @@ def check_macros(design, masters, targets, report):
             width, height = height, width
         return component["x"], component["y"], component["x"] + width, component["y"] + height
 
-    # Tile rows face the spine
+    # Tile rows face the spine, operand pins face the middle
     wrong = []
+    middle_x = (die[0] + die[2]) / 2
     for name, component in tiles.items():
         north = component["y"] > middle_y
-        wanted = "FS" if north else "N"
+        west = box(component)[2] <= middle_x
+        wanted = {(True, True): "S", (True, False): "FS", (False, True): "FN", (False, False): "N"}[(north, west)]
         if component["orient"] != wanted:
             wrong.append(f"{name} {component['orient']}")
-    report.check(not wrong, "north tiles mirrored (FS), south tiles not (N)" + (f": {wrong}" if wrong else ""))
+    report.check(not wrong, "tiles turn their pin edge to the spine and their operand pins to the middle (S, FS north; FN, N south)"
+                 + (f": {wrong}" if wrong else ""))
 
     # Tile channels
     rows = defaultdict(list)

@@ -33,7 +33,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 0.430]
+input_ns = [0.0, 0.560]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

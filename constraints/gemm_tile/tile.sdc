@@ -41,7 +41,7 @@ source /opt/signoff/sdc.tcl
 set tile_edge [at_mean_arrival clk]
 
 # BROADCAST ROW
-set_input_delay {*}$tile_edge -max 430 [get_ports bc_*]
+set_input_delay {*}$tile_edge -max 560 [get_ports bc_*]
 set_input_delay {*}$tile_edge -min 0 [get_ports bc_*]
 
 # WEIGHT FILL

@@ -13,6 +13,7 @@ set core_area [list 1.08 0.54 [expr {$die_width - 1.08}] [expr {$die_height - 2.
 
 # PINS
 set pin_layer M5
+set operand_pin_span 48
 
 # ABSTRACT
 set open_layers {M6}

@@ -83,17 +83,20 @@ place_pairs $east_pairs $x
 
 # TILES
 # Tile t sits in column t / 2, the even one south and the odd one north. The north row
-# is mirrored so that every tile turns its pin edge to the spine.
+# is mirrored about the x axis so that every tile turns its pin edge to the spine, and
+# the two west columns about the y axis so that the broadcast and fill pins, on the
+# tile's west part, face the middle of the spine.
 set tile_x0 [snap [expr {($die_width - $tile_row_width) / 2}]]
 for {set index 0} {$index < 8} {incr index} {
     set column [expr {$index / 2}]
     set x [snap [expr {$tile_x0 + $column * ($tile_width + $tile_channel)}] 0.432]
+    set west [expr {$column < 2}]
     if {$index % 2} {
         set y $north_tile_y
-        set orientation MX
+        set orientation [expr {$west ? "R180" : "MX"}]
     } else {
         set y [snap $edge_gap 0.27]
-        set orientation R0
+        set orientation [expr {$west ? "MY" : "R0"}]
     }
     set found [lsearch -inline -all -regexp [lmap inst [macros_of_master gemm_tile] {$inst getName}] "u_tile$index\$"]
     if {[llength $found] != 1} {
