@@ -10,7 +10,10 @@ BUILD := build/flow
 STAGES := 2_floorplan 3_scan 4_tap 5_pdn 6_place 7_stitch 8_detail 9_repair 10_cts 11_groute 12_droute
 PLACED := 9_repair
 VIEW_STAGE ?= $(PLACED)
-FLOW_DONT_USE := SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* *x1p*_ASAP7*
+# Layout cells barred. Scan flops are not barred here: once the scan stage has swapped
+# every flop, repair may size them up (SDFHx1 to x4) where a register drives a wide load.
+# Synthesis keeps its own list (DONT_USE), which bars them.
+FLOW_DONT_USE := ICG* DFFHQx4* DFFLQx4* DHL* DLL* *x1p*_ASAP7*
 export FLOW_DONT_USE VIEW_STAGE
 
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -24,10 +27,12 @@ all: place-tile place-top
 
 # CONTENT STAMPS
 # A stamp holds a hash of its inputs' content and is rewritten only when that changes,
-# so a stage reruns on new content and never on a fresh checkout's file dates.
+# so a stage reruns on new content and never on a fresh checkout's file dates. A file
+# that cannot be read fails the stamp, and every hashed stamp is also a prerequisite,
+# so that it is written before it is read.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -58,7 +63,7 @@ FLOW_COMMON := flow/lib/run.tcl flow/lib/procs.tcl tools/pnr_hooks.tcl tools/too
 
 # $(call stage_rules,LEVEL,PREVIOUS,STAGE,MORE_INPUTS)
 define stage_rules
-$(BUILD)/$(1)/$(3).hash: $(BUILD)/$(1)/$(2).hash FORCE
+$(BUILD)/$(1)/$(3).hash: $(BUILD)/$(1)/$(2).hash $(4) FORCE
 	$$(call stamp,$(BUILD)/$(1)/$(2).hash $(FLOW_COMMON) flow/lib/$(call stage_name,$(3)).tcl flow/$(1)/setup.tcl $(addprefix flow/$(1)/,$(block_script_$(3))) constraints/$(1)/*.sdc $(4),$(FLOW_DONT_USE) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).hash $(if $(filter 1_synth,$(2)),$(BUILD)/$(1)/1_synth/$(1).v,$(BUILD)/$(1)/$(2).odb)
