@@ -114,6 +114,15 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - 0
      - 69.3 %
+   * - tile-11
+     - tile
+     - 12_droute
+     - -26.2
+     - -2.96
+     - -24.5
+     - 0.10
+     - 0
+     - 69.2 %
    * - top-1
      - top
      - 5_pdn (failed)
@@ -231,6 +240,21 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - -
      - 63.8 %
+   * - top-14
+     - top
+     - 9_repair
+     - -33.6
+     - -1.50
+     - +2.9
+     - 0.10
+     - -
+     - 63.0 %
+
+Top-14 and tile-11 (``scan_flop_drive.rst``) let placement repair size the
+scan flops up and keep the hold cells out of setup repair; the top's placed
+WNS comes within the 34 ps target, on an activation SRAM's read into the
+feeder. Tile-11 routed clean but misses at its ``bc_*`` ports once the tree
+is built.
 
 Top-12 and top-13 are the flow of continuous integration (``make ci-flow``)
 on the latest RTL, whose top has grown to 6,288 registers, against the
@@ -262,29 +286,29 @@ Sizes
      - of which taps and end cells
      - SLVT share
    * - tile (each)
-     - 22,432
+     - 22,374
      - 2,098
-     - 25,986
+     - 25,913
      - 811
      - 33.0 %
    * - top (own)
-     - 32,017
-     - 5,112
-     - 66,192
-     - 13,196
-     - 31.8 %
+     - 34,074
+     - 6,288
+     - 67,811
+     - 13,241
+     - 18.3 %
    * - unit, eight tiles and top
-     - 211,473
+     - 213,066
      -
-     - 274,080
-     - 19,684
+     - 275,115
+     - 19,729
      -
 
-The placed total, about 274,000 cells, lies nearer the 320,000 planned for
+Figures from tile-11 and top-14. The placed total, about 275,000 cells, lies nearer the 320,000 planned for
 K = 16 than the 190,000 of K = 8, so K stays 16. The top's synthesis count
 includes the twenty SRAM macros and the eight tile boxes.
 
-Cells at the top's placement (top-7):
+Cells at the top's placement (top-14, the flow's cell usage report):
 
 .. list-table::
    :header-rows: 1
@@ -296,32 +320,32 @@ Cells at the top's placement (top-7):
      - 28
      - 70,172
    * - tap and end cells
-     - 13,196
-     - 385
+     - 13,241
+     - 386
    * - tie cells
-     - 9
+     - 8
      - 0.4
    * - repair buffers
-     - 20,506
-     - 1,873
+     - 20,444
+     - 2,074
    * - repair inverters
-     - 179
-     - 8
+     - 93
+     - 4
    * - other buffers and inverters
-     - 3,766
-     - 175
+     - 4,166
+     - 192
    * - clock gates
-     - 34
-     - 9
+     - 43
+     - 11
    * - flops (scan)
-     - 5,112
-     - 1,863
+     - 6,288
+     - 2,322
    * - logic
-     - 23,362
-     - 2,621
+     - 23,500
+     - 2,584
    * - total
-     - 66,192
-     - 77,107
+     - 67,811
+     - 77,745
 
 The repair buffers, a third of the top's cells, sit on the long wires from
 the spine ends to the middle and across the strips to the tiles.
@@ -341,6 +365,9 @@ Records of the runs that decided something:
 - ``tile_signoff.rst``: tile-9 and tile-10 through sign-off's timing and
   layout groups (tile-10 at +0.6 ps setup and +9.4 ps hold there).
 - ``sizing.rst``: the column depth K from the trial synthesis;
+- ``scan_flop_drive.rst``: tile-11 and top-14, scan flops sized by repair,
+  hold cells kept out of setup repair, and the tile's port window once its
+  tree is built;
 - ``drain_read_path.rst``: drain-1 and drain-2, private placements of the top
   that took the drain's SRAM reads from -50.8 and -57.9 ps to +18.2 ps.
 

@@ -128,7 +128,10 @@ proc limit_slvt {share} {
 # Setup repair that keeps the SLVT share under the cap: a free pass, the cut back to the
 # cap, and a second pass that keeps every cell's threshold and mends what the cut cost.
 # Barring SLVT instead would have the resizer replace the SLVT cells already placed.
+# The hold buffers (HB*) are delay cells: setup repair must not take them for buffers,
+# as it did on the tile's inputs (HB1xp67, 66 ps). Hold repair gets them back.
 proc repair_setup {{parasitics placement}} {
+    set_dont_use HB*
     repair_timing -setup -setup_margin $::setup_margin
     limit_slvt $::slvt_share
     estimate_parasitics -$parasitics
@@ -136,6 +139,7 @@ proc repair_setup {{parasitics placement}} {
     repair_timing -setup -setup_margin $::setup_margin -skip_vt_swap
     set_opt_config -keep_sizing_vt 0
     limit_slvt $::slvt_share
+    unset_dont_use HB*
 }
 
 # Takes the obstructions of the given layers out of an abstract LEF. The bloated

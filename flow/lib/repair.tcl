@@ -3,6 +3,7 @@ load_stage $previous
 # TIMING REPAIR
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $flow_dont_use
+set_dont_use HB*
 estimate_parasitics -placement
 repair_design
 repair_setup
