@@ -9,7 +9,8 @@ include tools/equiv.mk
 BUILD := build/flow
 STAGES := 2_floorplan 3_scan 4_tap 5_pdn 6_place 7_stitch 8_detail 9_repair 10_cts 11_groute 12_droute
 PLACED := 9_repair
-VIEW_STAGE ?= $(PLACED)
+# The top reads the routed tile, whose views carry its clock tree and extracted wires.
+VIEW_STAGE ?= 12_droute
 # Layout cells barred. Scan flops are not barred here: once the scan stage has swapped
 # every flop, repair may size them up (SDFHx1 to x4) where a register drives a wide load.
 # Synthesis keeps its own list (DONT_USE), which bars them.

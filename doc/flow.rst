@@ -238,14 +238,18 @@ from the top's pipeline (Specification, section Pipeline):
      - budget
      - derivation
    * - ``bc_*``
-     - input 560 ps
+     - input 500 ps
      - the feeder's F2 stage forms the row's exponent, offsets and shifted
        magnitudes and drives the tile input registers directly across the
        strip and the spine. The placed top spent about 430 ps in logic and
        220 ps in wire to the far tile, so the tile keeps only
-       680 - 560 - 20 = 100 ps from pin to register. Its operand pins sit on
+       680 - 500 - 20 = 160 ps from pin to register. Its operand pins sit on
        the west part of its edge, and the west tiles are mirrored, so the
-       pins face the feeder at the middle of the spine
+       pins face the feeder at the middle of the spine. A budget of 560 ps
+       left no room once the tile's tree was built: the 5 % derates on a
+       220 ps tree put the input register 52 ps before the mean arrival for
+       setup and 21 ps after it for hold, so setup and hold could not both
+       be met (tile-11, Runs)
    * - ``wf_*``
      - input 350 ps
      - the loader's output registers at the middle of the spine drive the
@@ -267,10 +271,15 @@ At the top, the scan ports carry data only in shift, where the tester is
 given 1 ns each way. In function and self-test they keep a token 100 ps,
 since the chains through the far tiles end 350 um from the west edge.
 
-Minimum delays are 0 on every port. The driving cell is BUFx4 on every data
-input and the load 8 fF on every output (about 50 um of top wire). The clock
-port has no driving cell, so that the tile's timing views do not count one
-into every arc.
+The tile's row, fill and reset inputs come from the top's registers, so their
+minimum delay is 20 ps, the fastest clock to output of a top flop at FF. With
+0 the tile needed two hold buffers on every row input, which took 60 ps from
+the top's F2 stage and still missed hold at FF by 1.3 ps (tile-12, Runs).
+The flat timing across both levels checks that assumption. The other minimum
+delays are 0. The driving cell is BUFx4 on every
+input and the load 8 fF on every output (about 50 um of top wire). The
+tile's timing views are written without driving cells, so that the timing
+model does not count one into every arc.
 
 Scan
 ----

@@ -27,23 +27,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset bypass or clock mux for test mode to hold; the port keeps its scan interface equal to the top's, which routes test_mode to every tile"
+
 [[timing.port]]
 name = "clk"
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 0.560]
+input_ns = [0.020, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "wf_*"
-input_ns = [0.0, 0.350]
+input_ns = [0.020, 0.350]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.350]
+input_ns = [0.020, 0.350]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

@@ -31,8 +31,10 @@ if {$mode eq "shift"} {
 # ELECTRICAL
 set data_inputs [get_ports {rst_n bc_* wf_* scan_in[*]}]
 set data_outputs [get_ports {ps_* scan_out[*]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-if {![info exists ::views_without_clock_driver]} {
+# The timing views are written without driving cells, which the timing model would
+# otherwise count into every arc; the top drives the pins with its own cells.
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 8 $data_outputs
@@ -41,12 +43,14 @@ source /opt/signoff/sdc.tcl
 set tile_edge [at_mean_arrival clk]
 
 # BROADCAST ROW
-set_input_delay {*}$tile_edge -max 560 [get_ports bc_*]
-set_input_delay {*}$tile_edge -min 0 [get_ports bc_*]
+# The row and fill inputs and the reset come from the top's registers, so their
+# earliest change is a clock to output of 20 ps (fastest flop at FF).
+set_input_delay {*}$tile_edge -max 500 [get_ports bc_*]
+set_input_delay {*}$tile_edge -min 20 [get_ports bc_*]
 
 # WEIGHT FILL
 set_input_delay {*}$tile_edge -max 350 [get_ports wf_*]
-set_input_delay {*}$tile_edge -min 0 [get_ports wf_*]
+set_input_delay {*}$tile_edge -min 20 [get_ports wf_*]
 
 # PARTIALS
 set_output_delay {*}$tile_edge -max 510 [get_ports ps_*]
@@ -54,7 +58,7 @@ set_output_delay {*}$tile_edge -min 0 [get_ports ps_*]
 
 # RESET
 set_input_delay {*}$tile_edge -max 350 [get_ports rst_n]
-set_input_delay {*}$tile_edge -min 0 [get_ports rst_n]
+set_input_delay {*}$tile_edge -min 20 [get_ports rst_n]
 
 # SCAN CHAINS
 set_input_delay {*}$tile_edge -max 200 [get_ports scan_in[*]]
