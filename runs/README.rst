@@ -123,6 +123,24 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - 0
      - 69.2 %
+   * - tile-12
+     - tile
+     - 12_droute
+     - +0.6
+     - 0
+     - +2.9
+     - 0.10
+     - 0
+     - 70.4 %
+   * - tile-13
+     - tile
+     - 12_droute, sign-off
+     - +7.2
+     - 0
+     - +8.6
+     - 0.10
+     - 0
+     - 69.8 %
    * - top-1
      - top
      - 5_pdn (failed)
@@ -368,6 +386,8 @@ Records of the runs that decided something:
 - ``scan_flop_drive.rst``: tile-11 and top-14, scan flops sized by repair,
   hold cells kept out of setup repair, and the tile's port window once its
   tree is built;
+- ``tile_pass.rst``: tile-12 and tile-13, the row inputs' window and the
+  tile's whole sign-off run, which passes;
 - ``drain_read_path.rst``: drain-1 and drain-2, private placements of the top
   that took the drain's SRAM reads from -50.8 and -57.9 ps to +18.2 ps.
 

@@ -1,0 +1,19 @@
+name,figure,value
+gemm_tile,bench_b2b_macs_per_cycle,340.78
+gemm_tile,bench_column_depth,16
+gemm_tile,bench_cycles,18721
+gemm_tile,bench_macs_per_cycle,512
+gemm_tile,bench_steady_end_ns,2064.1
+gemm_tile,bench_steady_start_ns,671.5
+gemm_tile,cell_area_um2,3599.79
+gemm_tile,core_area_um2,5159.75
+gemm_tile,die_area_um2,5523.66
+gemm_tile,excepted_endpoints,0
+gemm_tile,exceptions,4
+gemm_tile,hold_slack_ns,0.006391
+gemm_tile,period_ns,0.68
+gemm_tile,power_mw,15.0217
+gemm_tile,setup_slack_ns,0.017341
+gemm_tile,synth_cells,22446
+gemm_tile,timed_endpoints,8734
+gemm_tile,wire_length_um,157806
