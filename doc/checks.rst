@@ -3,14 +3,17 @@ Design checks
 
 Leola-GEMM is signed off level by level, ``gemm_tile`` first and then
 ``gemm_unit`` with the tile as a hard macro. Sign-off measures timing, the
-netlists and the layout, and five targets of the design are measured by
+netlists and the layout, and eight targets of the design are measured by
 scripts of the project:
 
 - stage balance of the row pipeline,
 - fan-out of the broadcast, enable and weight-swap registers,
 - the SLVT share of each level,
 - known control outputs after a four-state reset,
-- scan shift through all chains.
+- scan shift through all chains,
+- setup and hold timed flat over both levels,
+- insertion delay and skew of ``clk`` over both levels,
+- the static IR drop of both levels summed.
 
 Each check prints a single verdict line, ``PASS name ...`` or ``FAIL name ...``,
 and exits non-zero on a failure. A check that cannot run (a missing database,
@@ -46,11 +49,21 @@ and the tool command lines in ``tools/checks_tools.mk``. All outputs go to
    * - ``check-scan``, ``check-scan-LEVEL``
      - scan shift through all chains
      - ``SCAN_STAGE`` database (default ``7_stitch``)
+   * - ``check-flat-timing``
+     - setup and hold, both levels flat
+     - ``FLAT_STAGE`` database of each level (default ``12_droute``)
+   * - ``check-flat-clock``
+     - insertion delay and skew, both levels flat
+     - as ``check-flat-timing``, slow corner only
+   * - ``check-ir-sum``
+     - static IR drop of both levels summed
+     - sign-off output folders ``IR_TILE`` and ``IR_TOP``
    * - ``check-cases``
      - each check on its failing case
      - ``tests/cases`` and the placed tile
    * - ``checks``
-     - all of the above but the cases
+     - the checks of the placed levels above, without the two flat checks,
+       the IR sum and the cases
      -
 
 Stage balance
@@ -101,7 +114,7 @@ when a stage has no timed path, or when a worst path is not timed within
 
 At the top the tile is a hard macro, so F2 ends at the tile pins with the setup
 time of the tile's Liberty, and T1 and T2 come from the tile's own database.
-The tile's own F2 row starts at its ports with the 430 ps input budget of the
+The tile's own F2 row starts at its ports with the 500 ps input budget of the
 tile constraints. It only sets the stage figure where it is worse than the
 top's path to the tile pins.
 
@@ -213,6 +226,116 @@ and its netlist from ``SCAN_STAGE`` stands in for the macro. Run
 ``make check-scan`` after ``7_stitch``, or with ``SCAN_STAGE`` set to a later
 stage.
 
+Flat timing
+-----------
+
+At the top each ``u_tileN`` is timed through the tile's Liberty view, so the
+top's own run leaves out the paths inside the tiles and takes the timing at
+the tile pins from a model. The flat check times the whole unit at once from
+both levels' netlists and extracted wires.
+
+``scripts/flat_timing.tcl`` runs four sessions. One a level copies the
+database of ``FLAT_STAGE`` to ``build/checks/flat`` first, since the flow may
+replace it during the run, writes the netlist without taps, decaps and fill,
+and extracts the routed wires with the kit's rules into a SPEF file.
+``FLAT_STAGE_gemm_tile`` and ``FLAT_STAGE_gemm_unit`` set one level's stage.
+One session a corner (slow and fast) then reads that corner's cell libraries
+and the SRAM libraries, but not the tile's Liberty, so that each ``u_tileN``
+links to the tile's netlist. It reads the top's SPEF once and the tile's SPEF
+once for each ``u_tileN`` (``read_spef -path``), then ``func.sdc`` with the
+clock tree taken as built (``::clock_tree_built``) and ``scan_en`` held low, and
+propagates all clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/checks/flat``
+     - content
+   * - ``LEVEL.v``, ``LEVEL.spef``
+     - netlist and extracted wires of each level
+   * - ``LEVEL.wires``
+     - stage and build time of the database, and whether its wires were
+       extracted clean, with faults or not at all
+   * - ``CORNER.tsv``
+     - worst and total negative slack for setup and hold with the worst
+       endpoint, drivers without parasitics, and at the slow corner the clock
+       figures
+   * - ``CORNER.setup.rpt``, ``CORNER.hold.rpt``
+     - the ten worst paths of each path group
+   * - ``slow.clock.rpt``
+     - clock latency report of ``clk``
+
+``scripts/flat_verdict.py`` judges the tables. ``flat_timing`` passes only if
+the setup and hold WNS are not negative at both corners and both levels were
+extracted without a layout fault. A stage without routed wires (before
+``12_droute``) gives the netlist alone, which can be timed while working but
+fails the check. A layout that the extraction refuses for opens or shorts is
+extracted again with its faults, for the same reason, and fails as well. The
+count of drivers without parasitics is printed for each corner.
+
+The wires are extracted once, from the one model of the kit's rules, so both
+corners see the same RC and couplings count as grounded capacitance. The
+SRAMs have a typical view only, which is read at both corners with the 10%
+derate of the unit constraints. Only the ``func`` mode is timed. The tile's
+Liberty view, the LEF and the DEF are not read. Run
+``make check-flat-timing`` once both levels are routed.
+
+Flat clock
+----------
+
+The insertion delay of ``clk`` may be at most 640 ps and its skew at most
+120 ps, over both levels. The slow session takes the late arrival of the
+rising edge of ``clk``, 5% derate included, at the clock pin of every
+register and SRAM of the flat design, the tile registers of all eight tiles
+among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - taken over
+     - limit
+   * - insertion delay
+     - latest arrival at any register or SRAM clock pin
+     - ``FLAT_INSERTION``, 640 ps
+   * - skew
+     - latest minus earliest arrival over the registers
+     - ``FLAT_SKEW``, 120 ps
+
+The SRAMs are left out of the skew, since the hold plan of the flow notes
+clocks them early on purpose. Clock gates are no sinks. Registers on the
+falling edge of ``clk`` and clock pins that have no arrival are counted and
+printed but left out. ``pclk`` is not measured. The verdict ``flat_clock``
+gives both figures and the pins that set them, and fails as well when a
+level's wires were not extracted clean. These figures differ from the sign-off
+command's clock latency and skew, which count each level's own registers
+alone. Run ``make check-flat-clock``,
+which shares the slow session with ``check-flat-timing`` in one make call.
+
+Summed IR drop
+--------------
+
+The static IR drop may take at most 3.0% of the supply over both levels
+(0.5% in the tile and 2.5% at the top). The sign-off command's ``ir`` check
+computes each level's drop at that level's own power, with the tile fed at
+its supply pins and, at the top, each tile drawing the power of the tile's own
+run. It writes the worst drop over the supply nets to ``report.json`` in its
+output folder, as the figure ``ir_drop_pct`` of the check ``ir``, with one
+item ``drop/NET`` a net.
+
+``scripts/ir_sum.py`` reads that figure from the folders ``IR_TILE`` and
+``IR_TOP`` (default ``build/signoff/gemm_tile`` and
+``build/signoff/gemm_unit``), names the worst net of each level, adds the two
+drops and fails above ``IR_LIMIT`` (3.0%). A missing folder, report, ``ir``
+check or figure fails, and so does a report of the other level. The check
+runs no sign-off, so the folders must come from sign-off runs that held the
+``ir`` check, for example
+``signoff run signoff/gemm_tile.toml --only ir --out build/checks/signoff-ir-tile``
+and ``make check-ir-sum IR_TILE=build/checks/signoff-ir-tile``. Each level's
+own limit is judged by the sign-off command, not here. The sum is a bound,
+since the worst point at the top need not feed the worst point in a tile.
+Current density and dynamic drop are not read.
+
 Failing cases
 -------------
 
@@ -247,6 +370,19 @@ cannot run does not count.
      - the tile's stitched netlist with the first scan input tied low
      - ``FAIL scan_shift gemm_tile netlist: 1 of 2 chains do not shift as
        traced``
+   * - flat timing
+     - made-up tables of both corners with 6.3 ps of hold violation at the
+       fast corner
+     - ``FAIL flat_timing: hold WNS -6.3 ps at fast``
+   * - flat clock
+     - the made-up slow table with 140 ps between the latest and the earliest
+       register
+     - ``FAIL flat_clock: insertion 612.0 ps (limit 640), skew 140.0 ps
+       (limit 120) at slow``
+   * - summed IR drop
+     - made-up sign-off reports with 0.41% in the tile and 2.72% at the top
+     - ``FAIL ir_sum: 0.410 % (gemm_tile) + 2.720 % (gemm_unit) = 3.130 %,
+       over 3 %``
 
 First figures
 -------------
@@ -487,6 +623,60 @@ The check passed on the RTL of the working tree and on the synthesized
 netlists of both levels, with 824 ``clk`` and 56 ``pclk`` samples at the top
 and 204 ``clk`` samples at the tile.
 
+Flat timing and clock
+~~~~~~~~~~~~~~~~~~~~~
+
+The flat checks were first run at 17:43 on the routed databases of the working
+tree, the tile's ``12_droute.odb`` of 17:27 (SHA-256 prefix ``60c15d74``) and
+the top's of 17:38 (``ec40ce6b``). Both failed. The top's extraction was
+refused because net ``_07839_`` touches another net on M4 between
+``u_exp_sram0`` and ``u_exp_sram1``, where the router left three of its five
+violations, so its wires were extracted with that fault. The two checks took
+22 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - worst at
+   * - setup WNS
+     - -127.6 ps
+     - +85.9 ps
+     - ``act_in_valid`` into the clock gate ``u_feeder.u_icg_s1`` (slow)
+   * - setup TNS
+     - -12,728.1 ps
+     - 0
+     -
+   * - hold WNS
+     - +12.9 ps
+     - +1.8 ps
+     - ``u_acc_sram11.g_wide.u_macro/ce_in`` (fast)
+   * - insertion delay
+     - 628.6 ps
+     -
+     - ``u_feeder.s1_data_q[64]``
+   * - skew
+     - 85.8 ps
+     -
+     - ``u_feeder.s1_data_q[64]`` against ``u_tile7/t0_fill_mag_q[88]``
+
+Among the setup paths, the broadcast into the tiles now shows with the tile's
+own input registers as endpoints, at -94.3 ps from
+``u_feeder.f1_present_q[22]`` to ``u_tile7/t0_row_mag_q[22]``. The top's own
+routed run, with the tile's Liberty view, gave -132.7 ps setup and +2.0 ps
+hold. Eight tie cells, one a tile, are the only drivers without parasitics.
+
+Summed IR drop
+~~~~~~~~~~~~~~
+
+The tile's ``ir`` check alone
+(``signoff run signoff/gemm_tile.toml --only ir``, 4 minutes 40 s) gave
+0.153% (1.07 mV) on ``VSS`` and 0.143% on ``VDD`` for the tile of 17:00. The
+top has had no sign-off run yet, so ``make check-ir-sum`` fails on the missing
+folder.
+
 Limits
 ------
 
@@ -504,6 +694,12 @@ Limits
   ``ps_valid`` stay low and the data outputs are never sampled. Only
   ``apb_prdata`` is, on two reads. The netlist run takes the synthesized
   netlists, which have no scan flops yet.
+- The flat checks time one mode with one RC model. Crosstalk, the shift and
+  self-test modes and the minimum RC are not covered. The top's wires are
+  extracted over the tile's abstract, so wires of the two levels do not see
+  each other.
+- The IR sum adds figures of two sign-off runs and cannot tell whether they
+  were made from the databases that the flat checks read.
 - The scan chains are traced in the same database that the netlist is written
   from. The stitch log and the simulation of the cell models are the
   independent parts. A top run takes the tile's netlist of ``SCAN_STAGE``,

@@ -82,6 +82,44 @@ check-scan-%: scan-trace-%
 	@$(call check_simulate,$(CHECK_BUILD)/$*/scan.f,scan_tb,$(CHECK_SEED),$(CHECK_BUILD)/$*/scan.log); \
 	python3 scripts/verdict.py scan_shift $(CHECK_BUILD)/$*/scan.log $$? --show '^chain [0-9]+:'
 
+# FLAT TIMING AND CLOCK
+# Each level's netlist and extracted wires are written first, then each corner is timed
+# flat. Both checks share the slow run when they are made in one call.
+FLAT_BUILD := $(CHECK_BUILD)/flat
+FLAT_STAGE ?= 12_droute
+FLAT_STAGE_gemm_tile ?= $(FLAT_STAGE)
+FLAT_STAGE_gemm_unit ?= $(FLAT_STAGE)
+FLAT_INSERTION ?= 640
+FLAT_SKEW ?= 120
+
+.PHONY: check-flat-timing check-flat-clock check-ir-sum flat-extract
+
+flat-extract:
+	@mkdir -p $(FLAT_BUILD)
+	@$(foreach level,$(CHECK_LEVELS),FLAT_STEP=extract CHECK_LEVEL=$(level) CHECK_STAGE=$(FLAT_STAGE_$(level)) \
+	  $(call check_layout,scripts/flat_timing.tcl,$(FLAT_BUILD)/extract_$(level).log) \
+	  || grep -h "^FAIL" $(FLAT_BUILD)/extract_$(level).log;) true
+
+flat-time-%: flat-extract
+	@rm -f $(FLAT_BUILD)/$*.tsv $(FLAT_BUILD)/$*.*.rpt
+	@FLAT_STEP=time FLAT_CORNER=$* $(call check_layout,scripts/flat_timing.tcl,$(FLAT_BUILD)/time_$*.log) \
+	  || grep -h "^FAIL" $(FLAT_BUILD)/time_$*.log; true
+
+check-flat-timing: flat-time-slow flat-time-fast
+	@python3 scripts/flat_verdict.py timing $(FLAT_BUILD)/slow.tsv $(FLAT_BUILD)/fast.tsv
+
+check-flat-clock: flat-time-slow
+	@python3 scripts/flat_verdict.py clock $(FLAT_BUILD)/slow.tsv --insertion $(FLAT_INSERTION) --skew $(FLAT_SKEW)
+
+# SUMMED STATIC IR DROP
+# The sign-off command's output folders of a run that held its ir check, one a level.
+IR_TILE ?= build/signoff/gemm_tile
+IR_TOP ?= build/signoff/gemm_unit
+IR_LIMIT ?= 3.0
+
+check-ir-sum:
+	@python3 scripts/ir_sum.py $(IR_TILE) $(IR_TOP) --limit $(IR_LIMIT)
+
 # FAILING CASES
 # Each check must fail on its case in tests/cases, and for the fault planted there, so a
 # check that merely cannot run does not count.
@@ -119,4 +157,11 @@ check-cases: scan-trace-gemm_tile
 	  --netlist $(CASE_BUILD)/scan_broken.v
 	@! $(call check_simulate,$(CASE_BUILD)/scan.f,scan_tb,$(CHECK_SEED),$(CASE_BUILD)/scan.log)
 	@$(call expect_failure,scan_shift,do not shift,$(CASE_BUILD)/scan.log)
-	@echo "PASS check_cases: each of the five checks fails on its case"
+	@! python3 scripts/flat_verdict.py timing tests/cases/flat_bad_slow.tsv tests/cases/flat_bad_fast.tsv \
+	  > $(CASE_BUILD)/flat_timing.log
+	@$(call expect_failure,flat_timing,hold WNS -[0-9.]* ps at fast,$(CASE_BUILD)/flat_timing.log)
+	@! python3 scripts/flat_verdict.py clock tests/cases/flat_bad_slow.tsv > $(CASE_BUILD)/flat_clock.log
+	@$(call expect_failure,flat_clock,skew [0-9.]* ps (limit 120),$(CASE_BUILD)/flat_clock.log)
+	@! python3 scripts/ir_sum.py tests/cases/ir_sum_tile tests/cases/ir_sum_top > $(CASE_BUILD)/ir_sum.log
+	@$(call expect_failure,ir_sum,= [0-9.]* %.*over 3 %,$(CASE_BUILD)/ir_sum.log)
+	@echo "PASS check_cases: each of the eight checks fails on its case"
