@@ -295,27 +295,11 @@ module gemm_drain
   logic                          taken;
   logic                          res_load;
   logic                          skid_load;
-  logic                          res_gclk;
-  logic                          skid_gclk;
 
   assign hold = skid_valid_q;
   assign taken = res_valid_q & res_out_ready;
   assign res_load = skid_valid_q ? taken : (d4_valid_q & (taken | ~res_valid_q));
   assign skid_load = ~skid_valid_q & d4_valid_q & res_valid_q & ~taken;
-
-  gemm_icg u_icg_res (
-    .clk     (clk),
-    .en      (res_load | ~rst_n),
-    .test_en (scan_en),
-    .gclk    (res_gclk)
-  );
-
-  gemm_icg u_icg_skid (
-    .clk     (clk),
-    .en      (skid_load | ~rst_n),
-    .test_en (scan_en),
-    .gclk    (skid_gclk)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,16 +325,20 @@ module gemm_drain
     end
   end
 
-  always_ff @(posedge res_gclk) begin
+  // The loads follow res_out_ready, so they enable the registers directly rather than
+  // through clock gates, whose clock pins sit early in the tree.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_data_q <= '0;
-    end else begin
+    end else if (res_load) begin
       res_data_q <= skid_valid_q ? skid_data_q : d4_result;
     end
   end
 
-  always_ff @(posedge skid_gclk) begin
-    skid_data_q <= d4_result;
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_data_q <= d4_result;
+    end
   end
 
   assign res_valid = res_valid_q;

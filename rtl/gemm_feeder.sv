@@ -56,14 +56,6 @@ module gemm_feeder
   logic                          s1_bank_q;
   logic [SRAM_ADDR_WIDTH-1:0]    s1_addr_q;
   logic [ACT_BEAT_WIDTH-1:0]     s1_data_q;
-  logic                          s1_gclk;
-
-  gemm_icg u_icg_s1 (
-    .clk     (clk),
-    .en      (act_fire | ~rst_n),
-    .test_en (scan_en),
-    .gclk    (s1_gclk)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,10 +65,14 @@ module gemm_feeder
     end
   end
 
-  always_ff @(posedge s1_gclk) begin
-    s1_bank_q <= act_fill_bank;
-    s1_addr_q <= act_fill_addr;
-    s1_data_q <= act_in_data;
+  // The handshake enables the capture directly: a clock gate would check it against
+  // the gate's clock pin, which the tree clocks well before the registers.
+  always_ff @(posedge clk) begin
+    if (act_fire) begin
+      s1_bank_q <= act_fill_bank;
+      s1_addr_q <= act_fill_addr;
+      s1_data_q <= act_in_data;
+    end
   end
 
   // STORE PORTS

@@ -41,14 +41,6 @@ module gemm_loader
   logic                          s1_bank_q;
   logic [4:0]                    s1_addr_q;
   logic [WGT_BEAT_WIDTH-1:0]     s1_data_q;
-  logic                          s1_gclk;
-
-  gemm_icg u_icg_s1 (
-    .clk     (clk),
-    .en      (wgt_fire | ~rst_n),
-    .test_en (scan_en),
-    .gclk    (s1_gclk)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,10 +50,13 @@ module gemm_loader
     end
   end
 
-  always_ff @(posedge s1_gclk) begin
-    s1_bank_q <= wgt_fill_bank;
-    s1_addr_q <= wgt_fill_addr;
-    s1_data_q <= wgt_in_data;
+  // The handshake enables the capture directly, as in the feeder.
+  always_ff @(posedge clk) begin
+    if (wgt_fire) begin
+      s1_bank_q <= wgt_fill_bank;
+      s1_addr_q <= wgt_fill_addr;
+      s1_data_q <= wgt_in_data;
+    end
   end
 
   // COLUMN READS
