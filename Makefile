@@ -22,7 +22,8 @@ TILE_RTL ?= $(call design_files,gemm_tile)
 UNIT_RTL ?= $(call design_files,gemm_unit)
 
 .PHONY: all synth-tile synth-top place-tile place-top route-tile route-top views-tile \
-        early early-tile early-top check-floorplan check-floorplan-cases pictures ci ci-signoff ci-flow clean-flow FORCE
+        early early-tile early-top check-floorplan check-floorplan-cases pictures ci ci-signoff ci-flow clean-flow FORCE \
+        check-route check-route-cases signoff
 
 all: place-tile place-top
 
@@ -131,14 +132,29 @@ pictures: $(BUILD)/gemm_tile/$(PICTURE_STAGE).odb $(BUILD)/gemm_unit/$(PICTURE_S
 	  QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$$level FLOW_STAGE=$(PICTURE_STAGE) \
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$$level/picture.log 2>&1 || exit 1; done
 
+# ROUTED LEVELS
+# Each routed level is held to no router violation, no unrouted net and no negative
+# slack at the flow's corners, unless signoff/pending lists the miss.
+check-route: $(BUILD)/gemm_tile/12_droute.odb $(BUILD)/gemm_unit/12_droute.odb
+	python3 scripts/route_gate.py gemm_tile --folder $(BUILD)/gemm_tile
+	python3 scripts/route_gate.py gemm_unit --folder $(BUILD)/gemm_unit
+
+check-route-cases:
+	! python3 scripts/route_gate.py route_bad --folder tests/cases/route_bad --pending tests/cases/pending_other \
+	  > $(BUILD)/route_bad.log
+	grep -q "^FAIL route_gate" $(BUILD)/route_bad.log && cat $(BUILD)/route_bad.log
+
 # CONTINUOUS INTEGRATION
-ci-flow: place-tile place-top check-floorplan check-floorplan-cases early
+# The flow runs through detailed routing at both levels; the early checks read the
+# placed databases.
+ci-flow: place-tile place-top check-floorplan check-floorplan-cases early route-tile route-top \
+         check-route check-route-cases
 
 # The sign-off command's function checks run first, each in a folder of its own. The
 # flow then runs at full size, and the proofs and own checks read what it built, so
-# they follow it in one make call without -j.
+# they follow it in one make call without -j. Coverage joined at the RTL freeze.
 SIGNOFF_LEVELS := gemm_tile gemm_unit
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ci-signoff:
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci-$$level -j 8 || exit 1; \
@@ -147,10 +163,35 @@ ci-signoff:
 ci:
 	$(MAKE) ci-signoff
 	$(MAKE) ci-flow
-	$(MAKE) equiv equiv-case
+	$(MAKE) equiv equiv-case EQUIV_STAGE=12_droute
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages
 	$(MAKE) check-fanout check-slvt check-reset check-reset-netlist check-scan check-cases
 	! python3 scripts/pending_gate.py register_fanout --pending tests/cases/pending_other -- false
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each, then the project's own checks on
+# the routed levels. Every part runs, and the target fails at the end if one failed.
+# Own checks listed in signoff/pending report OPEN and do not fail.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := check-floorplan check-floorplan-cases check-route check-route-cases check-fanout check-slvt \
+              check-reset check-reset-netlist check-scan check-cases equiv equiv-case
+signoff:
+	$(MAKE) gds-tile gds-top $(BUILD)/gemm_tile/views/gemm_tile_typical.lib
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$$level.log 2>&1 \
+	    || status=1; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	done; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check EQUIV_STAGE=12_droute || status=1; done; \
+	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages || status=1; \
+	python3 scripts/pending_gate.py flat_timing -- $(MAKE) check-flat-timing || status=1; \
+	python3 scripts/pending_gate.py flat_clock -- $(MAKE) check-flat-clock || status=1; \
+	python3 scripts/pending_gate.py ir_sum -- $(MAKE) check-ir-sum IR_TILE=$(SIGNOFF_OUT)/gemm_tile \
+	  IR_TOP=$(SIGNOFF_OUT)/gemm_unit || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -42,6 +42,31 @@ from = ["rst_n", "presetn"]
 modes = ["func", "mbist"]
 reason = "asynchronous resets from outside pins, released through two-stage reset synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb.req_q", "u_control.u_core.ack_q", "u_control.u_core.active_q", "u_control.u_core.count_q"]
+reason = "four-phase start request and acknowledge, core activity and the Gray-coded two-bit end count, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb.held_rows_q", "u_control.u_apb.held_blocks_q", "u_control.u_apb.held_format_q", "u_control.u_apb.held_selftest_q"]
+reason = "job settings held stable from the request's rise until its acknowledge; the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_core.nan_q", "u_control.u_core.selftest_q", "u_control.u_mbist.result_q"]
+reason = "end flags and the self-test result are written one cycle before the end count moves and held until the next end; the APB side takes them on the synchronized count"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so the byte address bits are unused, and no register field reaches above bit 9"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "read data bits that no register field and no bit of the identification word drives read as zero"
+
 # PORTS OUTSIDE THE LOCKED BUDGETS
 [[timing.port]]
 name = "rst_n"
@@ -110,14 +135,14 @@ load_ff = 4.0
 [[timing.port]]
 name = "apb_*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "done"
 modes = ["shift"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0

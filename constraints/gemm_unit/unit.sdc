@@ -22,14 +22,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # TEST
 # Scan enable and test mode are static pins: held low in function and self-test, high in shift.
-# The layout flow sets flow_scan_free to leave scan_en open, so that the scan data
-# inputs get hold repair at the functional period.
+# The layout flow sets flow_scan_free to leave both open, so that the scan data inputs
+# get hold repair at the functional period and test_mode, held constant, still gets its
+# buffer tree to the eight tiles (2.1 ns of slew unbuffered).
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
-} elseif {[info exists ::flow_scan_free] && $::flow_scan_free} {
-    set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 }
@@ -56,11 +55,14 @@ set_output_delay {*}$core_edge -max 340 [get_ports {res_out_valid res_out_data[*
 set_output_delay {*}$core_edge -min 0 [get_ports {res_out_valid res_out_data[*]}]
 
 # APB
+# The slave error follows the address within the cycle, so in shift, with its 5 ns clock,
+# the budgets stay at 40 % of the period each way as in function.
+set apb_budget [expr {$mode eq "shift" ? 2000 : 4000}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr done}]
-set_input_delay {*}$apb_edge -max 4000 $apb_inputs
+set_input_delay {*}$apb_edge -max $apb_budget $apb_inputs
 set_input_delay {*}$apb_edge -min 0 $apb_inputs
-set_output_delay {*}$apb_edge -max 4000 $apb_outputs
+set_output_delay {*}$apb_edge -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # SCAN CHAINS

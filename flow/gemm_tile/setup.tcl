@@ -25,6 +25,7 @@ set tap_distance 25
 set macro_row_halo 0
 
 # PLACEMENT
+set buffered_ports {-inputs}
 # Signals stop at M5, so that the top can route across the tile on M6 between its
 # supply straps.
 set signal_layers M2-M5
@@ -42,6 +43,7 @@ set scan_chains {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}}
 set hold_margin 10
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1}
 set allow_congestion 0
+set port_metal 0
 set top_routing_layer M5
 # Every threshold flavour needs its own fill, since implant layers may not meet.
 set fill_cells {}

@@ -30,7 +30,11 @@ set die_width [snap [expr {max($spine_width + 2 * $macro_halo, $tile_row_width +
 # Macros sit on a grid common to the rows and the M4 and M5 tracks (2.16 um up,
 # 0.432 um across), or the router finds no access to their pins (DRT-0073).
 set spine_y [snap [expr {$edge_gap + $tile_height + $strip_height}] 2.16]
-set north_tile_y [snap [expr {$spine_y + $sram_height + $strip_height}] 0.27]
+# The row exponent macros stand one above the other with a gap: abutted, the router ran
+# a wire along their common edge into both blockages.
+set exp_gap 2.16
+set spine_height [expr {max($sram_height, 2 * $exp_height + $exp_gap)}]
+set north_tile_y [snap [expr {$spine_y + $spine_height + $strip_height}] 0.27]
 set die_height [snap [expr {$north_tile_y + $tile_height + $edge_gap}] 0.27]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -77,7 +81,7 @@ set x [place_pairs $west_pairs $x]
 set x [place_pairs $middle_pairs $x]
 set x [snap [expr {$x + $sram_channel}] 0.432]
 place_sram exp 0 $x $spine_y R0
-place_sram exp 1 $x [expr {$spine_y + $exp_height}] R0
+place_sram exp 1 $x [expr {$spine_y + $exp_height + $exp_gap}] R0
 set x [expr {$x + $exp_width}]
 place_pairs $east_pairs $x
 
@@ -126,9 +130,9 @@ foreach term [$block getBTerms] {
     }
 }
 place_pin -pin_name clk -layer $vertical_pin_layer -location [list [expr {$die_width - 2.0}] $die_height] \
-    -pin_size {0.064 0.4} -force_to_die_boundary
+    -pin_size {0.032 0.4} -force_to_die_boundary
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$middle - 60}]-[expr {$middle + 60}]
 set_io_pin_constraint -pin_names $north_pins -region top:[expr {$middle - 40}]-[expr {$middle + 40}]
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$spine_y - $strip_height}]-[expr {$spine_y + $sram_height + $strip_height}]
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$spine_y - $strip_height}]-[expr {$spine_y + $spine_height + $strip_height}]
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 0.128 \
     -exclude right:*

@@ -25,6 +25,7 @@ set tap_distance 25
 set macro_row_halo $macro_halo
 
 # PLACEMENT
+set buffered_ports {-inputs -outputs}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.70
@@ -43,6 +44,7 @@ set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
 # The first routes overflowed over the west SRAM group; the router goes on to detailed
 # routing so that the shorts and spacing faults can be counted.
 set allow_congestion 1
+set port_metal 1
 set top_routing_layer M7
 # Every threshold flavour needs its own fill, since implant layers may not meet.
 set fill_cells {}
