@@ -48,14 +48,16 @@ tracks (Runs, first clock tree of the top).
 Top
 ~~~
 
-The spine is one row of macros, 84 um tall:
+The spine is one row of macros, 86.16 um tall:
 
 - the eighteen ``fakeram_256x128`` macros stand in mirrored pairs. The west
   macro of a pair is mirrored so its pins face east, the east macro keeps its
   pins on the west edge, and the two pin edges share a 4.32 um channel.
   Neighbouring pairs stand back to back, since their backs carry no pins;
 - the two ``fakeram7_256x32`` macros are stacked in one column beside the
-  middle pairs;
+  middle pairs, with 2.16 um between them. Abutted, the router ran a wire
+  along their common edge into both blockages (three router violations in
+  the first clean route of the top), so the spine is 2 x 42 + 2.16 um tall;
 - from west to east: the accumulator pairs (0, 6), (1, 7) and (2, 8), the
   activation pairs (0, 1) and (2, 3), the weight pair (0, 1), the exponent
   column, and the accumulator pairs (3, 9), (4, 10) and (5, 11). An
@@ -83,16 +85,16 @@ odd ones, mirrored, in the north row. The outline follows from the rows:
    * - strip between tile row and spine
      - 9.18
    * - spine
-     - 84.0
+     - 86.16
    * - channel between tile columns
      - 8.64
    * - macro halo (no rows)
      - 1.08
    * - die width, 4 x 84.888 + 3 x 8.64 + 2 x 2.16
      - 369.79
-   * - die height, 2 x (2.16 + 65.07 + 9.18) + 84, with the spine raised to
-       a multiple of 2.16 um
-     - 238.41
+   * - die height, 2 x (2.16 + 65.07 + 9.18) + 86.16, with the spine raised
+       to a multiple of 2.16 um
+     - 240.57
 
 Utilization at the top is the standard-cell area over the rows that macros
 and their halos leave free. The top's cells come to about 3,830 um2 at
@@ -166,7 +168,7 @@ Two ways of doing this with the tree builder failed (Runs, first clock tree
 of the top): hanging the SRAM pins on leaf buffers after the tree left them
 on long, loaded nets, 200 ps late, and separate macro branches unbalanced the
 gated registers. The flow therefore keeps the SRAMs as sinks of the one tree
-for now. Hold repair after that tree needed 1,582 cells over the whole top,
+for now. In top-10, hold repair after that tree needed 1,582 cells over the whole top,
 which is far below the 2,600 feared, since most SRAM inputs come from
 registers of the wrappers placed in the channels beside the pins. The early
 branch with buffers placed at the pin channels remains the plan.
@@ -187,20 +189,21 @@ Measured trees
      - 207
      - about 240
      - 964
-   * - top
-     - 5,246 flops, 35 gates, 28 macros
-     - 540
-     - up to 560
-     - 1,582
+   * - top (top-16)
+     - 6,288 flops, 39 gates, 28 macros, 8 tiles
+     - 677
+     - up to 631, flat
+     - 3,940
 
-The top's tree clocks the tile pins with its own registers, although the
-tiles' registers sit 240 ps further down. The broadcast into the tiles then
-misses by up to 172 ps. The tile pins must be clocked about 200 ps earlier,
-by a trunk along the spine whose buffers the script places, as the
-architecture's clock plan has it.
-
-The insertion delay (at most 640 ps) and skew (at most 120 ps) are to be
-measured flat over both levels. This has not been run yet.
+The tile's timing views come from the routed tile and carry its own
+insertion (about 220 ps at SS) as the clock tree path of its clock pin. The
+tree builder balances the tile pins against the top's registers by that
+figure, so the tile pins are clocked about 220 ps before the top's registers
+and the tiles' registers come out level with them. Measured flat over both
+levels in top-16 (``make check-flat-clock``), the latest register is clocked
+at 631.4 ps, against the 640 ps cap, and the registers of both levels spread
+over 58.1 ps, against 120 ps. The SRAMs are sinks of the same tree and are
+not clocked early yet.
 
 Power grid plan
 ---------------
@@ -216,12 +219,20 @@ Top:
   strips and channels are too narrow to be crossed by an M8 or M9 strap of
   both nets, and the first grid without M5 left rails unconnected there
   (PDN-0179). Over the SRAMs the same straps reach the macros' M4 pins;
-- M8 and M9 straps, 1.6 um wide at a 12.5 um pitch, over the whole die. The M9
-  straps are the supply pins, fed from a bump grid of 50 um for each rail;
-- the tiles' M6 straps are reached from M9 by via stacks (M6 to M9).
+- M8 and M9 straps, 0.544 um wide at a 6.25 um pitch, over the whole die.
+  The M9 straps are the supply pins. The via stacks down to M5 draw pads on
+  M6 and M7 as wide as the straps above, and the deck allows at most 640 nm
+  there, so straps of 1.6 um at 12.5 um broke M6.W.2 and M7.W.2 (top-15);
+- the tiles' M6 straps are reached from M9 by via stacks (M6 to M9). The V6
+  cuts of every stack stand 0.34 by 0.08 um apart, since the grid's default
+  arrays broke the 45 nm cut spacing (V6.S.1-2-3).
 
 The static drop limits are 0.5 % inside the tile and 2.5 % at the top, shared
-out from the 3 % of the specification. The drop has not been analysed yet.
+out from the 3 % of the specification. The sign-off command reads the drop
+from the top's M9 straps as ideal supplies: 0.140 % in the tile and 1.951 %
+at the top in the runs of tile-13 and top-16, 2.090 % summed
+(``make check-ir-sum``). Bump positions are not given, so the figure leaves
+out the drop in the package and on the way from a bump to the straps.
 
 Port budgets
 ------------

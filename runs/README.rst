@@ -267,6 +267,28 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - -
      - 63.0 %
+   * - top-15
+     - top
+     - 12_droute, sign-off
+     - -132.7
+     - -13.1
+     - +2.0
+     - 0.10
+     - 5
+     - 72.8 %
+   * - top-16
+     - top
+     - 12_droute, sign-off
+     - -61.2
+     - -12.8
+     - +8.4
+     - 0.10
+     - 0
+     - 67.1 %
+
+Top-15 and top-16 (``top_route.rst``) are the routed top against the routed
+tile's views. Top-16 routes with no router violation and its sign-off run
+is open only on setup (-64.9 ps) and four slew pins.
 
 Top-14 and tile-11 (``scan_flop_drive.rst``) let placement repair size the
 scan flops up and keep the hold cells out of setup repair; the top's placed
@@ -388,8 +410,10 @@ Records of the runs that decided something:
   tree is built;
 - ``tile_pass.rst``: tile-12 and tile-13, the row inputs' window and the
   tile's whole sign-off run, which passes;
+- ``top_route.rst``: top-15 and top-16, the routed top and its whole sign-off
+  runs;
 - ``drain_read_path.rst``: drain-1 and drain-2, private placements of the top
   that took the drain's SRAM reads from -50.8 and -57.9 ps to +18.2 ps.
 
-The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the placed
-levels.
+The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the routed
+levels of tile-13 and top-16 (``make pictures PICTURE_STAGE=12_droute``).
