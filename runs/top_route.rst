@@ -77,11 +77,18 @@ Top-16 carries the fixes:
      - not measured
      - -60.1, +3.2
 
-Top-16's sign-off run passed routing, DRC (185 of 925 windows), LVS,
-crossings, structure, clocks and the timing groups other than slack, and
-stayed open on setup (-64.9 ps on 666 endpoints, worst on the accumulator's
-A2 lane overflow), on 4 pins 12 ps over the slew limit, and on the IR drop,
-which is read from the M9 straps as ideal supplies.
+Top-16's whole run (``signoff run signoff/gemm_unit.toml --record``) passed
+routing, DRC (185 of 925 windows), LVS, crossings, structure, clocks, IR
+(1.95 %, read from the M9 straps as ideal supplies) and the timing groups
+other than slack. It stayed open on setup (-64.9 ps on 666 endpoints, worst
+on the accumulator's A2 lane overflow) and on 4 pins 12 ps over the slew
+limit. Its last line was ``SIGNOFF FAIL`` for two reasons that are not
+faults of the layout: the pending row of the IR drop, which now passes and
+was then removed, and ``levels``, which ran before the tile's own run on the
+same GDS had finished. Run again after it, on its own
+(``--only levels``), ``levels`` passed. An earlier whole run of top-16 is not
+counted: the RTL was edited while it ran, and five of its checks could not
+build the bench.
 
 Two further changes were tried on copies of top-16 and not taken:
 
