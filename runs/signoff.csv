@@ -32,7 +32,7 @@ gemm_unit,hold_slack_ns,0.004727
 gemm_unit,mac_rate_ratio,1
 gemm_unit,max_delays_ns,0.6
 gemm_unit,period_ns,0.68
-gemm_unit,power_mw,186.495
+gemm_unit,power_mw,306.668
 gemm_unit,setup_slack_ns,-0.064855
 gemm_unit,synth_cells,33866
 gemm_unit,timed_endpoints,53352

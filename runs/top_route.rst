@@ -100,3 +100,22 @@ Two further changes were tried on copies of top-16 and not taken:
   139.8 ps, now on ``res_out_ready`` into the drain's output register. The
   spread between runs of the same flow is of that order, so neither figure
   decides the RTL question, and the RTL stays as in 0551594.
+
+``make signoff`` at commit 5c86e01
+----------------------------------
+
+The whole target then ran on the built levels: the tile's run gave
+``SIGNOFF PASS gemm_tile`` with its record compared, and the top's gave
+``SIGNOFF FAIL`` on the record alone, with slack and electrical open as
+before::
+
+    fail power_mw: 306.67, recorded as 186.5 (within 3.73)
+
+The recorded power came from the ``--record`` run of the top, which started
+while the tile's own run was still going and took an unfinished tile power
+(the top counts each tile with its own run's power). The figure was recorded
+again from a power run alone (306.67 mW). Of the own checks, flat timing is
+open on setup (-60.1 ps) and every other check passed: floorplan and scan,
+route gate, fan-out, SLVT share, four-state reset, scan shift, stage balance
+(48.9 ps spread on top-16's placement), flat clock, summed IR drop, the
+routed netlists' equivalence and every failing case.
