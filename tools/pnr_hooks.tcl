@@ -1,3 +1,20 @@
 proc hook_constraints {} {
     set_effort normal
 }
+
+# ROUTED TIMING REPAIR
+# Rounds of repair on extracted wires, each routed and kept only if it gains. The top's
+# die is fixed by its macros and has room, so a point of the period may cost up to twenty
+# points of cell area. Slew and capacitance repair is left out: on the top it also
+# buffered 1,951 long nets over the tiles that no limit asks for, which took setup from
+# -61 to -253 ps in one trial.
+proc hook_routed_repair {} {
+    set_opt_config -area_per_period 20
+    repair_routed_timing -skip_design -hold_margin $::eco_hold_margin \
+        -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
+        -route_args $::eco_route_args
+}
+
+proc hook_drc_report {} {
+    drt::check_drc -output_file $::eco_drc_report
+}
