@@ -7,8 +7,12 @@ include tools/tools.mk
 include tools/equiv.mk
 
 BUILD := build/flow
-STAGES := 2_floorplan 3_scan 4_tap 5_pdn 6_place 7_stitch 8_detail 9_repair 10_cts 11_groute 12_droute
+STAGES := 2_floorplan 3_scan 4_tap 5_pdn 6_place 7_stitch 8_detail 9_repair 10_cts 11_groute 12_droute 13_eco
 PLACED := 9_repair
+# The top's routed timing is repaired once more on the routed database (13_eco). The
+# tile meets timing when routed and ends there.
+ROUTED_gemm_tile := 12_droute
+ROUTED_gemm_unit := 13_eco
 # The top reads the routed tile, whose views carry its clock tree and extracted wires.
 VIEW_STAGE ?= 12_droute
 # Layout cells barred. Scan flops are not barred here: once the scan stage has swapped
@@ -56,7 +60,8 @@ synth-top: $(BUILD)/gemm_unit/1_synth/gemm_unit.v
 
 # LAYOUT STAGES
 STAGE_STEPS := 1_synth:2_floorplan 2_floorplan:3_scan 3_scan:4_tap 4_tap:5_pdn 5_pdn:6_place \
-               6_place:7_stitch 7_stitch:8_detail 8_detail:9_repair 9_repair:10_cts 10_cts:11_groute 11_groute:12_droute
+               6_place:7_stitch 7_stitch:8_detail 8_detail:9_repair 9_repair:10_cts 10_cts:11_groute 11_groute:12_droute \
+               12_droute:13_eco
 block_script_2_floorplan := floorplan.tcl
 block_script_5_pdn := power.tcl
 block_script_10_cts := clock.tcl
@@ -100,8 +105,8 @@ synth-top: $(BUILD)/gemm_unit/1_synth/gemm_unit.v
 place-tile: $(BUILD)/gemm_tile/$(PLACED).odb
 place-top: $(BUILD)/gemm_unit/$(PLACED).odb
 views-tile: $(TILE_VIEWS)
-route-tile: $(BUILD)/gemm_tile/12_droute.odb
-route-top: $(BUILD)/gemm_unit/12_droute.odb
+route-tile: $(BUILD)/gemm_tile/$(ROUTED_gemm_tile).odb
+route-top: $(BUILD)/gemm_unit/$(ROUTED_gemm_unit).odb
 
 # EARLY SIGN-OFF
 early: early-tile early-top
@@ -126,18 +131,23 @@ check-floorplan-cases:
 	grep -q "^FAIL  " $(BUILD)/floorplan_bad.log && cat $(BUILD)/floorplan_bad.log
 
 # PICTURES
+# PICTURE_STAGE=routed takes each level's last stage.
 PICTURE_STAGE ?= $(PLACED)
-pictures: $(BUILD)/gemm_tile/$(PICTURE_STAGE).odb $(BUILD)/gemm_unit/$(PICTURE_STAGE).odb
-	for level in gemm_tile gemm_unit; do \
-	  QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$$level FLOW_STAGE=$(PICTURE_STAGE) \
-	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$$level/picture.log 2>&1 || exit 1; done
+picture_stage = $(if $(filter routed,$(PICTURE_STAGE)),$(ROUTED_$(1)),$(PICTURE_STAGE))
+define picture
+QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_STAGE=$(call picture_stage,$(1)) \
+  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+endef
+pictures: $(BUILD)/gemm_tile/$(call picture_stage,gemm_tile).odb $(BUILD)/gemm_unit/$(call picture_stage,gemm_unit).odb
+	$(call picture,gemm_tile)
+	$(call picture,gemm_unit)
 
 # ROUTED LEVELS
 # Each routed level is held to no router violation, no unrouted net and no negative
 # slack at the flow's corners, unless signoff/pending lists the miss.
-check-route: $(BUILD)/gemm_tile/12_droute.odb $(BUILD)/gemm_unit/12_droute.odb
-	python3 scripts/route_gate.py gemm_tile --folder $(BUILD)/gemm_tile
-	python3 scripts/route_gate.py gemm_unit --folder $(BUILD)/gemm_unit
+check-route: $(BUILD)/gemm_tile/$(ROUTED_gemm_tile).odb $(BUILD)/gemm_unit/$(ROUTED_gemm_unit).odb
+	python3 scripts/route_gate.py gemm_tile --folder $(BUILD)/gemm_tile --stage $(ROUTED_gemm_tile)
+	python3 scripts/route_gate.py gemm_unit --folder $(BUILD)/gemm_unit --stage $(ROUTED_gemm_unit)
 
 check-route-cases:
 	! python3 scripts/route_gate.py route_bad --folder tests/cases/route_bad --pending tests/cases/pending_other \
@@ -163,7 +173,7 @@ ci-signoff:
 ci:
 	$(MAKE) ci-signoff
 	$(MAKE) ci-flow
-	$(MAKE) equiv equiv-case EQUIV_STAGE=12_droute
+	$(MAKE) equiv equiv-case EQUIV_STAGE=routed
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages
 	$(MAKE) check-fanout check-slvt check-reset check-reset-netlist check-scan check-cases
 	! python3 scripts/pending_gate.py register_fanout --pending tests/cases/pending_other -- false
@@ -185,7 +195,7 @@ signoff:
 	    || status=1; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check EQUIV_STAGE=12_droute || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check EQUIV_STAGE=routed || status=1; done; \
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages || status=1; \
 	python3 scripts/pending_gate.py flat_timing -- $(MAKE) check-flat-timing || status=1; \
 	python3 scripts/pending_gate.py flat_clock -- $(MAKE) check-flat-clock || status=1; \

@@ -86,9 +86,9 @@ check-scan-%: scan-trace-%
 # Each level's netlist and extracted wires are written first, then each corner is timed
 # flat. Both checks share the slow run when they are made in one call.
 FLAT_BUILD := $(CHECK_BUILD)/flat
-FLAT_STAGE ?= 12_droute
-FLAT_STAGE_gemm_tile ?= $(FLAT_STAGE)
-FLAT_STAGE_gemm_unit ?= $(FLAT_STAGE)
+FLAT_STAGE ?= routed
+FLAT_STAGE_gemm_tile ?= $(if $(filter routed,$(FLAT_STAGE)),$(ROUTED_gemm_tile),$(FLAT_STAGE))
+FLAT_STAGE_gemm_unit ?= $(if $(filter routed,$(FLAT_STAGE)),$(ROUTED_gemm_unit),$(FLAT_STAGE))
 FLAT_INSERTION ?= 640
 FLAT_SKEW ?= 120
 

@@ -28,7 +28,7 @@ if {![file exists $database]} {
 set ::env(FLOW_CORNER) slow
 read_libraries
 read_db $database
-set stages {2_floorplan 3_scan 4_tap 5_pdn 6_place 7_stitch 8_detail 9_repair 10_cts 11_groute 12_droute}
+set stages {2_floorplan 3_scan 4_tap 5_pdn 6_place 7_stitch 8_detail 9_repair 10_cts 11_groute 12_droute 13_eco}
 set tree_built [expr {[lsearch -exact $stages $stage] >= [lsearch -exact $stages 10_cts]}]
 if {$tree_built} {
     set ::clock_tree_built 1

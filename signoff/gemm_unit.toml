@@ -3,7 +3,7 @@ design = "designs/gemm_unit.json"
 
 [files]
 synth = "build/flow/gemm_unit/1_synth/gemm_unit.v"
-def = "build/flow/gemm_unit/12_droute.def"
+def = "build/flow/gemm_unit/13_eco.def"
 gds = "build/flow/gemm_unit/gemm_unit.gds"
 
 [[mode]]

@@ -1,0 +1,115 @@
+load_stage $previous
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $flow_dont_use
+remove_fillers
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# SLEW AT HOLD CELLS
+# Hold cells are weak, and a few of them drive long scan wires to the 320 ps slew limit
+# and past it. Each hold cell over 80 % of the limit gets a buffer beside it that drives
+# the wire on.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set slow_holds {}
+foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]
+        && [get_property [get_pins [$inst getName]/Y] slew_max] > 256} {
+        lappend slow_holds $inst
+    }
+}
+set index 0
+foreach inst $slow_holds {
+    set net [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name slew_buffer_$index -net_name slew_net_$index
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr index
+}
+puts "hold cells given a slew buffer: $index"
+detailed_placement
+
+# HOLD CELLS ON LATE PATHS
+# Hold repair before routing works on estimated clock wires and both corners at once,
+# and pads port paths by 60 ps and more than extracted wires ask for. A hold cell on a
+# path that misses setup goes, nearest the endpoint first, if hold keeps 30 ps beyond
+# the cell's own delay; the margin covers the difference to one corner at a time.
+proc hold_cell_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+}
+
+set late_holds {}
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set output [get_pins [$inst getName]/Y]
+    if {[get_property $output slack_max] < 0} {
+        lappend late_holds [list [get_property $output arrival_max_rise] $inst]
+    }
+}
+set removed_holds 0
+foreach entry [lsort -real -decreasing -index 0 $late_holds] {
+    set inst [lindex $entry 1]
+    set input [hold_cell_input $inst]
+    set output [$inst findITerm Y]
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if {[llength [$out_net getBTerms]]} continue
+    set in_pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+    set out_pin [get_pins [$inst getName]/Y]
+    set delay [expr {max([get_property $out_pin arrival_min_rise] - [get_property $in_pin arrival_min_rise],
+                         [get_property $out_pin arrival_min_fall] - [get_property $in_pin arrival_min_fall])}]
+    if {[get_property $out_pin slack_min] - $delay < $hold_margin + 30} continue
+    set sinks {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    $input disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    if {[$in_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$in_net getWire]
+    }
+    incr removed_holds
+}
+puts "hold cells on late paths: [llength $late_holds], removed: $removed_holds"
+
+# TIMING REPAIR ON THE ROUTED DESIGN
+# Repair on extracted wires, with routing of what changed, is the tool's own step
+# (tools/pnr_hooks.tcl).
+foreach hook {routed_repair drc_report} {
+    if {![llength [info commands ::hook_$hook]]} {
+        error "no hook_$hook for this tool"
+    }
+}
+set ::eco_hold_margin $hold_margin
+set ::eco_route_args [list -bottom_routing_layer M2 -top_routing_layer $top_routing_layer]
+run_hook routed_repair
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+set ::eco_drc_report $build/reports/$stage.drc.rpt
+run_hook drc_report
+
+# ROUTED TIMING
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage $stage
+
+save_stage $stage
