@@ -15,9 +15,9 @@ SCAN_NETLISTS_gemm_unit := $(CHECK_BUILD)/gemm_tile/scan_netlist.v
 
 # The checks read what the flow has built and never start a flow stage, so run them
 # after the placement or stitch they judge. A missing database or netlist fails.
-.PHONY: checks check-stages check-fanout check-slvt check-reset check-reset-netlist check-scan check-cases
+.PHONY: checks check-stages check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan check-cases
 
-checks: check-stages check-fanout check-slvt check-reset check-reset-netlist check-scan
+checks: check-stages check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan
 
 # STAGE BALANCE
 check-stages:
@@ -37,6 +37,14 @@ check-fanout-%:
 	@mkdir -p $(CHECK_BUILD)/$*
 	@CHECK_LEVEL=$* CHECK_STAGE=$(CHECK_STAGE) $(call check_layout,scripts/register_fanout.tcl,$(CHECK_BUILD)/$*/fanout.log); \
 	python3 scripts/verdict.py register_fanout $(CHECK_BUILD)/$*/fanout.log $$? --show '^ *([0-9]+|sinks)  '
+
+# Copies of fan-out registers, top only: the slack of each copy as placed against that
+# of the single register it replaces.
+check-clones:
+	@mkdir -p $(CHECK_BUILD)/gemm_unit
+	@CHECK_LEVEL=gemm_unit CHECK_STAGE=$(CHECK_STAGE) CHECK_OUT=$(CHECK_BUILD)/gemm_unit/clones.tsv \
+	  $(call check_layout,scripts/clone_slack.tcl,$(CHECK_BUILD)/gemm_unit/clones.log); \
+	python3 scripts/verdict.py clone_slack $(CHECK_BUILD)/gemm_unit/clones.log $$? --show ' copies .* sinks '
 
 check-slvt-%:
 	@mkdir -p $(CHECK_BUILD)/$*
@@ -142,6 +150,11 @@ check-cases: scan-trace-gemm_tile
 	@! CHECK_LEVEL=gemm_tile CHECK_STAGE=fanout_bad CHECK_DB=$(CASE_BUILD)/fanout_bad.odb \
 	  $(call check_layout,scripts/register_fanout.tcl,$(CASE_BUILD)/fanout.log)
 	@$(call expect_failure,register_fanout,[1-9][0-9]* over 32,$(CASE_BUILD)/fanout.log)
+	@CASE_IN=$(FLOW_BUILD)/gemm_unit/$(CHECK_STAGE).odb CASE_OUT=$(CASE_BUILD)/clone_bad.odb \
+	  $(call check_layout,tests/cases/clone_bad.tcl,$(CASE_BUILD)/clone_bad.log)
+	@! CHECK_LEVEL=gemm_unit CHECK_STAGE=$(CHECK_STAGE) CHECK_DB=$(CASE_BUILD)/clone_bad.odb CHECK_OUT=$(CASE_BUILD)/clones.tsv \
+	  $(call check_layout,scripts/clone_slack.tcl,$(CASE_BUILD)/clones.log)
+	@$(call expect_failure,clone_slack,misses setup.*t2_group_valid,$(CASE_BUILD)/clones.log)
 	@CASE_IN=$(CASE_DB) CASE_OUT=$(CASE_BUILD)/slvt_bad.odb \
 	  $(call check_layout,tests/cases/slvt_bad.tcl,$(CASE_BUILD)/slvt_bad.log)
 	@! CHECK_LEVEL=gemm_tile CHECK_STAGE=slvt_bad CHECK_DB=$(CASE_BUILD)/slvt_bad.odb \
@@ -164,4 +177,4 @@ check-cases: scan-trace-gemm_tile
 	@$(call expect_failure,flat_clock,skew [0-9.]* ps (limit 120),$(CASE_BUILD)/flat_clock.log)
 	@! python3 scripts/ir_sum.py tests/cases/ir_sum_tile tests/cases/ir_sum_top > $(CASE_BUILD)/ir_sum.log
 	@$(call expect_failure,ir_sum,= [0-9.]* %.*over 3 %,$(CASE_BUILD)/ir_sum.log)
-	@echo "PASS check_cases: each of the eight checks fails on its case"
+	@echo "PASS check_cases: each of the nine checks fails on its case"
