@@ -3,14 +3,16 @@ proc hook_constraints {} {
 }
 
 # ROUTED TIMING REPAIR
-# Rounds of repair on extracted wires, each routed and kept only if it gains. The top's
-# die is fixed by its macros and has room, so a point of the period may cost up to twenty
-# points of cell area. Slew and capacitance repair is left out: on the top it also
-# buffered 1,951 long nets over the tiles that no limit asks for, which took setup from
-# -61 to -253 ps in one trial.
+# Rounds of repair on extracted wires, each routed and kept only if it gains, for any
+# gain: with the port buffers back the top started 76 ps short, where the repair stops
+# unless asked. The top's die is fixed by its macros and has room, so a point of the
+# period may cost up to twenty points of cell area. Slew and capacitance repair is left
+# out: on the top it also buffered 1,951 long nets over the tiles that no limit asks for,
+# which took setup from -61 to -253 ps in one trial. The buffers of the ports stay, as
+# sign-off requires.
 proc hook_routed_repair {} {
-    set_opt_config -area_per_period 20
-    repair_routed_timing -skip_design -hold_margin $::eco_hold_margin \
+    set_opt_config -area_per_period 20 -keep_port_buffers 1
+    repair_routed_timing -skip_design -all_gains -hold_margin $::eco_hold_margin \
         -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
         -route_args $::eco_route_args
 }
