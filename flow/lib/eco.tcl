@@ -7,12 +7,72 @@ set_dont_use $flow_dont_use
 remove_fillers
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# PORT BUFFERS
+# Placement repair took the buffer off a few ports, which then meet logic directly.
+# Each gets a buffer again, placed at its pin: a strong one for an input, which had
+# fanned out from the port, and a small one for an output. Hold cells count as buffers.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set input_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set output_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set index 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$term getName] in {clk pclk}} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set buffers 0
+    foreach iterm $iterms {
+        if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        }
+    }
+    if {$buffers == [llength $iterms] && ([$term getIoType] eq "INPUT" || $buffers == 1)} continue
+    set inner [odb::dbNet_create $block port_net_$index]
+    if {[$term getIoType] eq "INPUT"} {
+        set buffer [odb::dbInst_create $block $input_buffer port_buffer_$index]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        set buffer [odb::dbInst_create $block $output_buffer port_buffer_$index]
+        $term disconnect
+        $term connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        # The port's shape, drawn as metal of its net when routed, goes with the port.
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        foreach pin [$term getBPins] {
+            foreach shape [$pin getBoxes] {
+                set wire [odb::dbSWire_create $inner ROUTED]
+                odb::dbSBox_create $wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] STRIPE
+            }
+        }
+    }
+    set box [[lindex [$term getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "port [$term getName] gets [$buffer getName]"
+    incr index
+}
+puts "ports given a buffer: $index"
+
 # SLEW AT HOLD CELLS
 # Hold cells are weak, and a few of them drive long scan wires to the 320 ps slew limit
 # and past it. Each hold cell over 80 % of the limit gets a buffer beside it that drives
 # the wire on.
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 set slow_holds {}
 foreach inst [$block getInsts] {
     if {[string match HB* [[$inst getMaster] getName]]
