@@ -206,8 +206,11 @@ def main():
             layout.delete_cell(cell.cell_index())
 
     instances = sum(1 for _ in top.each_inst())
+    # No time stamps, so that the same layout streams to the same bytes.
     partial = os.path.splitext(args.out)[0] + ".partial.gds"
-    layout.write(partial)
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(partial, save)
     os.replace(partial, args.out)
     print(f"wrote {args.out}: {layout.cells()} cells, {instances} instances in {args.top}, {via_count} vias of the DEF checked")
 
