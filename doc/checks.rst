@@ -37,6 +37,9 @@ and the tool command lines in ``tools/checks_tools.mk``. All outputs go to
    * - ``check-fanout``, ``check-fanout-LEVEL``
      - register fan-out
      - ``CHECK_STAGE`` database
+   * - ``check-clones``
+     - slack of the register copies at the top, before and after copying
+     - ``CHECK_STAGE`` database of the top
    * - ``check-slvt``, ``check-slvt-LEVEL``
      - SLVT share
      - ``CHECK_STAGE`` database
@@ -153,6 +156,50 @@ output port on that net, so a buffer counts as one sink, whatever it drives.
 Each name pattern must find at least one register, so a renamed register fails
 the check instead of dropping out of it. The ten worst nets are printed. Run
 ``make check-fanout``.
+
+The RTL meets the limit by copying some registers, all in the accumulator:
+the group valid and first-block flags (one a tile), the new row exponent (one
+a group) and the sum shift and keep flags (one a lane).
+``scripts/clone_slack.tcl`` records, for each group of copies, the setup
+slack of each copy as placed and that of the single register it replaces,
+timed with all the group's loads moved onto the first copy and no new
+buffering. It fails when a copy misses setup or is slower than the single
+register. Run ``make check-clones``; the table is written to
+``build/checks/gemm_unit/clones.tsv``. On the placement of top-16 and top-17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copies
+     - groups
+     - sinks a group
+     - single register (ps)
+     - copies, worst to best (ps)
+   * - group valid, 8 a group
+     - 2
+     - 16 to 24
+     - -1,053 to -928
+     - +199.6 to +518.7
+   * - first block, 8
+     - 1
+     - 15
+     - -1,079
+     - +171.1 to +486.1
+   * - new row exponent, 8
+     - 8
+     - 14 to 31
+     - -1,662 to -1,015
+     - +40.3 to +170.9
+   * - sum shift, 32
+     - 5
+     - 102 to 182
+     - -3,340 to -1,796
+     - +64.4 to +398.0
+   * - keep, 4
+     - 8
+     - 9 to 12
+     - +33.7 to +256.5
+     - +205.6 to +391.0
 
 SLVT share
 ----------
@@ -358,6 +405,12 @@ cannot run does not count.
      - the placed tile with 40 more buffers on the ``t0_valid_q`` output net
      - ``FAIL register_fanout gemm_tile fanout_bad: 306 register outputs
        watched, worst 43 sinks, 1 over 32``
+   * - register copies
+     - the placed top with the first group valid copy moved to the die's far
+       corner
+     - ``FAIL clone_slack gemm_unit 9_repair: 24 groups of 6 families, 280
+       copies; a copy misses setup or is slower than the single register at
+       u_accumulator.t2_group_valid_q[*]``
    * - SLVT share
      - the placed tile with all logic cells swapped to their SLVT twins
      - ``FAIL slvt_share gemm_tile slvt_bad: SLVT 25188 of 25188 cells, share

@@ -167,11 +167,15 @@ wrappers and have room.
 Two ways of doing this with the tree builder failed (Runs, first clock tree
 of the top): hanging the SRAM pins on leaf buffers after the tree left them
 on long, loaded nets, 200 ps late, and separate macro branches unbalanced the
-gated registers. The flow therefore keeps the SRAMs as sinks of the one tree
-for now. In top-10, hold repair after that tree needed 1,582 cells over the whole top,
-which is far below the 2,600 feared, since most SRAM inputs come from
-registers of the wrappers placed in the channels beside the pins. The early
-branch with buffers placed at the pin channels remains the plan.
+gated registers. Eight later trials on the routed top (Runs, ECO stage and
+early SRAM clocks) clocked the SRAMs 40 to 80 ps early, by moving their leaf
+buffers up the tree or by giving the tree builder a latency for their pins,
+and each left setup 10 to 150 ps worse. The premise above fails for the
+accumulator's write data, which comes from the A2 sum registers through the
+A3 row rescale multiplexer and has no room to give: with the SRAMs clocked
+early, its worst input went from -47.6 to -92.2 ps. The SRAMs therefore
+remain sinks of the one tree, as in top-10, and their inputs meet hold with
+hold cells.
 
 Measured trees
 ~~~~~~~~~~~~~~
@@ -200,10 +204,10 @@ insertion (about 220 ps at SS) as the clock tree path of its clock pin. The
 tree builder balances the tile pins against the top's registers by that
 figure, so the tile pins are clocked about 220 ps before the top's registers
 and the tiles' registers come out level with them. Measured flat over both
-levels in top-16 (``make check-flat-clock``), the latest register is clocked
-at 631.4 ps, against the 640 ps cap, and the registers of both levels spread
-over 58.1 ps, against 120 ps. The SRAMs are sinks of the same tree and are
-not clocked early yet.
+levels in top-17 (``make check-flat-clock``), the latest register is clocked
+at 631.9 ps, against the 640 ps cap, and the registers of both levels spread
+over 58.2 ps, against 120 ps. The SRAMs are sinks of the same tree (SRAM
+hold plan above).
 
 Power grid plan
 ---------------
@@ -356,5 +360,9 @@ before), which make tracks with a hash of that content.
    * - 12_droute
      - detailed routing, fill of every threshold flavour, timing on
        extracted parasitics
+   * - 13_eco
+     - top only: a buffer behind each hold cell near the slew limit, hold
+       cells taken off late paths where extracted hold allows, rounds of
+       repair on extracted wires with routing of what changed, fill
    * - views
      - the tile's abstract and its timing views, one corner a session
