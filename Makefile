@@ -175,7 +175,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) equiv equiv-case EQUIV_STAGE=routed
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages
-	$(MAKE) check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan check-cases
+	$(MAKE) check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan check-cases report-sram-hold
 	! python3 scripts/pending_gate.py register_fanout --pending tests/cases/pending_other -- false
 
 # SIGN-OFF
@@ -185,7 +185,7 @@ ci:
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-floorplan check-floorplan-cases check-route check-route-cases check-fanout check-clones check-slvt \
-              check-reset check-reset-netlist check-scan check-cases equiv equiv-case
+              check-reset check-reset-netlist check-scan check-cases report-sram-hold equiv equiv-case
 signoff:
 	$(MAKE) gds-tile gds-top $(BUILD)/gemm_tile/views/gemm_tile_typical.lib
 	mkdir -p $(SIGNOFF_OUT)

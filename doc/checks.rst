@@ -54,13 +54,18 @@ and the tool command lines in ``tools/checks_tools.mk``. All outputs go to
      - ``SCAN_STAGE`` database (default ``7_stitch``)
    * - ``check-flat-timing``
      - setup and hold, both levels flat
-     - ``FLAT_STAGE`` database of each level (default ``12_droute``)
+     - ``FLAT_STAGE`` database of each level (default the routed stage,
+       ``12_droute`` and ``13_eco``)
    * - ``check-flat-clock``
      - insertion delay and skew, both levels flat
      - as ``check-flat-timing``, slow corner only
    * - ``check-ir-sum``
      - static IR drop of both levels summed
      - sign-off output folders ``IR_TILE`` and ``IR_TOP``
+   * - ``report-sram-hold``
+     - a report with no limit: hold cells behind each SRAM input, its hold
+       slack at FF, and the top's hold cells by master
+     - the routed top (``13_eco``)
    * - ``check-cases``
      - each check on its failing case
      - ``tests/cases`` and the placed tile
@@ -386,7 +391,7 @@ Current density and dynamic drop are not read.
 Failing cases
 -------------
 
-Each check was seen to fail on a planted fault. ``make check-cases`` rebuilds
+Each check, and the SRAM input hold report, was seen to fail on a planted fault. ``make check-cases`` rebuilds
 the cases under ``build/checks/cases`` and passes only if each check fails on
 its case with the figure of that fault in its verdict, so a case that merely
 cannot run does not count.
@@ -436,6 +441,10 @@ cannot run does not count.
      - made-up sign-off reports with 0.41% in the tile and 2.72% at the top
      - ``FAIL ir_sum: 0.410 % (gemm_tile) + 2.720 % (gemm_unit) = 3.130 %,
        over 3 %``
+   * - SRAM input hold (a report)
+     - the placed tile's database given as the top's
+     - ``FAIL sram_hold gemm_unit: no SRAM macro in
+       build/flow/gemm_tile/9_repair.odb``
 
 First figures
 -------------

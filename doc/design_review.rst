@@ -107,8 +107,11 @@ the case. Bench runs are named by their plusargs (see ``tb/README.rst``).
        about 12,800 hold buffers, missing from the top's count.
      - moderate
      - SRAM clock pins clocked early in the tree, and the count taken at the
-       first placement.
-     - top placement and clock tree run, cell count by type
+       first placement. Not applied: every early clock tried cost setup, and
+       the balanced tree meets the SRAM hold with 148 hold cells (flow notes,
+       SRAM hold plan).
+     - top placement and clock tree run, cell count by type;
+       ``make report-sram-hold`` on the routed top
    * - R1
      - After an APB reset alone during job A, busy read 0, so a new job or a
        self-test was accepted while A still ran and overwrote its

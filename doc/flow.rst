@@ -177,6 +177,18 @@ early, its worst input went from -47.6 to -92.2 ps. The SRAMs therefore
 remain sinks of the one tree, as in top-10, and their inputs meet hold with
 hold cells.
 
+What that costs was measured on the routed top-17 (``13_eco``) with
+``make report-sram-hold``, which walks back from every SRAM input through its
+buffers and reads its hold slack at FF with extracted wires: 99 of the 2,568
+inputs have hold cells behind them, 148 cells in all, and the worst input
+holds by +10.8 ps. The balanced tree puts the macros' edge level with the
+registers that drive them, so a register's clock to output and the wire give
+most of the 50 ps. The 2,600 delay cells (one an input) that the plan was
+made to avoid, and the estimate of about 12,800 hold buffers in the plan's
+review, did not arise: the SRAM inputs hold 148 of the top's 3,942 hold
+cells. This is a departure from the plan of record, kept because every early
+clock tried cost setup and the hold it was meant to buy is met without it.
+
 Measured trees
 ~~~~~~~~~~~~~~
 

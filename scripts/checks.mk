@@ -15,7 +15,7 @@ SCAN_NETLISTS_gemm_unit := $(CHECK_BUILD)/gemm_tile/scan_netlist.v
 
 # The checks read what the flow has built and never start a flow stage, so run them
 # after the placement or stitch they judge. A missing database or netlist fails.
-.PHONY: checks check-stages check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan check-cases
+.PHONY: report-sram-hold checks check-stages check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan check-cases
 
 checks: check-stages check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan
 
@@ -45,6 +45,16 @@ check-clones:
 	@CHECK_LEVEL=gemm_unit CHECK_STAGE=$(CHECK_STAGE) CHECK_OUT=$(CHECK_BUILD)/gemm_unit/clones.tsv \
 	  $(call check_layout,scripts/clone_slack.tcl,$(CHECK_BUILD)/gemm_unit/clones.log); \
 	python3 scripts/verdict.py clone_slack $(CHECK_BUILD)/gemm_unit/clones.log $$? --show ' copies .* sinks '
+
+# SRAM input hold on the routed top, a report with no limit: hold cells behind each SRAM
+# input and its hold slack at FF, and the top's hold cells by master.
+report-sram-hold:
+	@mkdir -p $(CHECK_BUILD)/gemm_unit
+	@CHECK_LEVEL=gemm_unit CHECK_STAGE=$(ROUTED_gemm_unit) CHECK_OUT=$(CHECK_BUILD)/gemm_unit/sram_hold.tsv \
+	  $(call check_layout,scripts/sram_hold.tcl,$(CHECK_BUILD)/gemm_unit/sram_hold.log) \
+	  || { tail -5 $(CHECK_BUILD)/gemm_unit/sram_hold.log; exit 1; }
+	@grep -A20 '^sram_hold ' $(CHECK_BUILD)/gemm_unit/sram_hold.log
+	@grep -q '^DONE sram_hold' $(CHECK_BUILD)/gemm_unit/sram_hold.log
 
 check-slvt-%:
 	@mkdir -p $(CHECK_BUILD)/$*
@@ -177,4 +187,7 @@ check-cases: scan-trace-gemm_tile
 	@$(call expect_failure,flat_clock,skew [0-9.]* ps (limit 120),$(CASE_BUILD)/flat_clock.log)
 	@! python3 scripts/ir_sum.py tests/cases/ir_sum_tile tests/cases/ir_sum_top > $(CASE_BUILD)/ir_sum.log
 	@$(call expect_failure,ir_sum,= [0-9.]* %.*over 3 %,$(CASE_BUILD)/ir_sum.log)
-	@echo "PASS check_cases: each of the nine checks fails on its case"
+	@! CHECK_LEVEL=gemm_unit CHECK_STAGE=$(CHECK_STAGE) CHECK_DB=$(CASE_DB) CHECK_OUT=$(CASE_BUILD)/sram_hold.tsv \
+	  $(call check_layout,scripts/sram_hold.tcl,$(CASE_BUILD)/sram_hold.log)
+	@$(call expect_failure,sram_hold,no SRAM macro,$(CASE_BUILD)/sram_hold.log)
+	@echo "PASS check_cases: each of the nine checks and the SRAM hold report fails on its case"
