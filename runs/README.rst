@@ -297,7 +297,8 @@ figures after detailed routing, on extracted parasitics at the slow corner;
 
 Top-17 (``top_eco.rst``) is top-16 repaired once more on its routed
 database in the new ECO stage. The same record has eight trials at clocking
-the SRAMs early (sram-1 to sram-8), none of which was kept.
+the SRAMs early (sram-1 to sram-8) and three with faster clock buffers
+(clk-1 to clk-3), none of which was kept.
 
 Top-15 and top-16 (``top_route.rst``) are the routed top against the routed
 tile's views. Top-16 routes with no router violation and its sign-off run
@@ -428,7 +429,8 @@ Records of the runs that decided something:
 - ``drain_read_path.rst``: drain-1 and drain-2, private placements of the top
   that took the drain's SRAM reads from -50.8 and -57.9 ps to +18.2 ps;
 - ``top_eco.rst``: top-17, the ECO stage on the routed top and its whole
-  sign-off run, and sram-1 to sram-8, the trials at early SRAM clocks.
+  sign-off run, sram-1 to sram-8, the trials at early SRAM clocks, and
+  clk-1 to clk-3, the trials with faster clock buffers.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the routed
 levels of tile-13 and top-17 (``make pictures PICTURE_STAGE=routed``).

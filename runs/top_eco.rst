@@ -140,8 +140,59 @@ overflow flags. With the SRAM clocks moved up on top-16's routed top
 -92.2 ps. The reads out of the SRAMs gained, but their hold fell by the
 same amount (-31.6 ps in sram-7 before repair), and every other change of
 the tree moved the registers beside it by 10 to 15 ps, which the port
-paths could not spare. The SRAMs therefore stay sinks of the one tree, and
-the item stays open.
+paths could not spare. The SRAMs therefore stay sinks of the one tree. What
+their hold costs there was measured on top-17 with ``make
+report-sram-hold``: 148 hold cells behind 99 of the 2,568 SRAM inputs, of
+the top's 3,942, and +10.8 ps of hold at FF on the worst input (flow notes,
+SRAM hold plan).
+
+Clock derate and the clock buffers (clk-1 to clk-3)
+----------------------------------------------------
+
+The top's registers are clocked at about 600 ps (5th to 95th percentile 592
+to 619 ps in top-17), since the tree builder sets them level with the
+tiles' registers: the tile pins at about 365 ps plus the tile's own tree.
+A top-to-top path shares only the first 220 ps of tree (three buffers from
+the pin), so the 5 % clock derates act on about 380 ps of each side. Read
+in a session on top-17's routed database with the slow corner and
+extracted wires (a probe, not a project script), the worst slack was
+-45.4 ps (TNS -11.9 ns); with the clock derates set to 1.0 it was -22.8 ps
+(TNS -0.96 ns), and with ideal clocks -21.4 ps. Half of the worst miss and
+most of the total are the clock derate on the long, early-parting tree.
+
+Three trials gave the trees faster buffers, with everything else as in
+top-17 (clk-1 and clk-2 from its placed top, clk-3 from the tile's tree on,
+so the top ran again on the new tile views), read the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock buffers
+     - top registers (ps)
+     - routed, after the ECO stage: WNS (ps), TNS (ns)
+     - same, clock derates at 1.0
+   * - clk-1
+     - LVT at the top
+     - not read
+     - -75.0, -16.0
+     - -52.4, -4.0
+   * - clk-2
+     - SLVT at the top
+     - 462 to 487 (tile pins at 236)
+     - -92.7, -9.0
+     - -49.7, -1.1
+   * - clk-3
+     - SLVT at both levels (the tile flow at +0.6 ps, from +7.2)
+     - not read
+     - -102.5, -21.2
+     - -88.0, -10.2
+
+The SLVT tree took the top's registers 130 ps earlier, but the repairs
+that follow came out elsewhere: in clk-2 the worst path was
+``act_in_valid`` into the south input registers, 55 ps before the mean
+clock arrival that its input delay counts from, with four hold cells of
+107 ps on it. None was kept.
 
 Sign-off runs
 -------------
