@@ -167,7 +167,12 @@ starts on the next block as soon as the current block has swapped and the next
 weight bank is full.
 
 The feeder reads one activation row a cycle, converts it and broadcasts it to
-all eight tiles. The first row of a block carries the swap flag, which copies
+all eight tiles. The align half of the conversion (F2) is built twice from two
+copies of the F1 registers, one for each tile row, so that each row's
+broadcast starts on its own side of the SRAM spine; both copies give the same
+values. The input registers of an activation or weight beat capture bank,
+address and data in every cycle, and the store is written only in the cycle
+after a transfer. The first row of a block carries the swap flag, which copies
 shadow to active registers in every tile. ``Wmax`` and the column exponents
 switch with the same flag and travel with the row, so rows of the old block
 still in flight keep the old block's values.

@@ -33,8 +33,10 @@ module gemm_feeder
   output logic                            bc_valid,
   output logic                            bc_swap,
   output logic [K-1:0]                    bc_sign,
-  output logic [K*MAG_WIDTH-1:0]          bc_mag,
+  output logic [K*MAG_WIDTH-1:0]          bc_mag,        // south tile row
   output logic [GROUP_EXP_WIDTH-1:0]      bc_exp,
+  output logic [K*MAG_WIDTH-1:0]          bc_mag_north,  // north tile row, same values
+  output logic [GROUP_EXP_WIDTH-1:0]      bc_exp_north,
 
   // ROW TO THE ACCUMULATOR
   output logic                            f1_valid,
@@ -65,14 +67,13 @@ module gemm_feeder
     end
   end
 
-  // The handshake enables the capture directly: a clock gate would check it against
-  // the gate's clock pin, which the tree clocks well before the registers.
+  // Bank, address and data are captured in every cycle and used only in the cycle after
+  // a transfer, when s1_valid_q writes them. The handshake then drives no enable of these
+  // 262 registers, whose buffer tree made it the second class of setup misses at the top.
   always_ff @(posedge clk) begin
-    if (act_fire) begin
-      s1_bank_q <= act_fill_bank;
-      s1_addr_q <= act_fill_addr;
-      s1_data_q <= act_in_data;
-    end
+    s1_bank_q <= act_fill_bank;
+    s1_addr_q <= act_fill_addr;
+    s1_data_q <= act_in_data;
   end
 
   // STORE PORTS
@@ -188,6 +189,36 @@ module gemm_feeder
     f1_sig_q <= f0_sig;
     f1_present_q <= f0_present;
   end
+
+  // NORTH COPY OF THE ALIGN HALF
+  // The tile rows lie either side of the SRAM spine. With one align half, its logic sat
+  // by one row and its outputs crossed the spine to the other, which made the broadcast
+  // into the far tiles the largest class of setup misses at the top. The north row gets
+  // registers and align logic of its own; the decode half of this copy drives nothing.
+  logic [K*GROUP_EXP_WIDTH-1:0]  f1_exp_north_q;
+  logic [K*SIG_WIDTH-1:0]        f1_sig_north_q;
+  logic [EXP_VALUES-1:0]         f1_present_north_q;
+
+  always_ff @(posedge f0_gclk) begin
+    f1_exp_north_q <= f0_exp;
+    f1_sig_north_q <= f0_sig;
+    f1_present_north_q <= f0_present;
+  end
+
+  gemm_fp8_group u_convert_north (
+    .format          (1'b0),
+    .data            ('0),
+    .decoded_sign    (),
+    .decoded_exp     (),
+    .decoded_sig     (),
+    .decoded_present (),
+    .special         (),
+    .align_exp       (f1_exp_north_q),
+    .align_sig       (f1_sig_north_q),
+    .align_present   (f1_present_north_q),
+    .mag             (bc_mag_north),
+    .group_exp       (bc_exp_north)
+  );
 
   assign f1_valid = f1_valid_q;
   assign f1_row = f1_row_q;

@@ -50,13 +50,11 @@ module gemm_loader
     end
   end
 
-  // The handshake enables the capture directly, as in the feeder.
+  // Captured in every cycle and written only after a transfer, as in the feeder.
   always_ff @(posedge clk) begin
-    if (wgt_fire) begin
-      s1_bank_q <= wgt_fill_bank;
-      s1_addr_q <= wgt_fill_addr;
-      s1_data_q <= wgt_in_data;
-    end
+    s1_bank_q <= wgt_fill_bank;
+    s1_addr_q <= wgt_fill_addr;
+    s1_data_q <= wgt_in_data;
   end
 
   // COLUMN READS

@@ -201,6 +201,8 @@ module gemm_unit
   logic [K-1:0]                  bc_sign;
   logic [K*MAG_WIDTH-1:0]        bc_mag;
   logic [GROUP_EXP_WIDTH-1:0]    bc_exp;
+  logic [K*MAG_WIDTH-1:0]        bc_mag_north;
+  logic [GROUP_EXP_WIDTH-1:0]    bc_exp_north;
   logic                          f1_valid;
   logic [ROW_INDEX_WIDTH-1:0]    f1_row;
   logic                          f1_first;
@@ -236,6 +238,8 @@ module gemm_unit
     .bc_sign          (bc_sign),
     .bc_mag           (bc_mag),
     .bc_exp           (bc_exp),
+    .bc_mag_north     (bc_mag_north),
+    .bc_exp_north     (bc_exp_north),
     .f1_valid         (f1_valid),
     .f1_row           (f1_row),
     .f1_first         (f1_first),
@@ -327,8 +331,8 @@ module gemm_unit
     .bc_valid  (bc_valid),
     .bc_swap   (bc_swap),
     .bc_sign   (bc_sign),
-    .bc_mag    (bc_mag),
-    .bc_exp    (bc_exp),
+    .bc_mag    (bc_mag_north),
+    .bc_exp    (bc_exp_north),
     .wf_valid  (wf_valid[1]),
     .wf_col    (wf_col),
     .wf_sign   (wf_sign),
@@ -371,8 +375,8 @@ module gemm_unit
     .bc_valid  (bc_valid),
     .bc_swap   (bc_swap),
     .bc_sign   (bc_sign),
-    .bc_mag    (bc_mag),
-    .bc_exp    (bc_exp),
+    .bc_mag    (bc_mag_north),
+    .bc_exp    (bc_exp_north),
     .wf_valid  (wf_valid[3]),
     .wf_col    (wf_col),
     .wf_sign   (wf_sign),
@@ -415,8 +419,8 @@ module gemm_unit
     .bc_valid  (bc_valid),
     .bc_swap   (bc_swap),
     .bc_sign   (bc_sign),
-    .bc_mag    (bc_mag),
-    .bc_exp    (bc_exp),
+    .bc_mag    (bc_mag_north),
+    .bc_exp    (bc_exp_north),
     .wf_valid  (wf_valid[5]),
     .wf_col    (wf_col),
     .wf_sign   (wf_sign),
@@ -459,8 +463,8 @@ module gemm_unit
     .bc_valid  (bc_valid),
     .bc_swap   (bc_swap),
     .bc_sign   (bc_sign),
-    .bc_mag    (bc_mag),
-    .bc_exp    (bc_exp),
+    .bc_mag    (bc_mag_north),
+    .bc_exp    (bc_exp_north),
     .wf_valid  (wf_valid[7]),
     .wf_col    (wf_col),
     .wf_sign   (wf_sign),
