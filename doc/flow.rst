@@ -341,6 +341,16 @@ DEF under ``build/flow/LEVEL``. A stage runs again only when the content of
 its inputs changes (the scripts, the constraints, the settings and the stage
 before), which make tracks with a hash of that content.
 
+A level's setup may name instances that start at a given point
+(``placement_hints``). They are held there through global placement and
+legalized with the other cells after it. The top uses one: the core reset
+synchronizer, whose output gates ``act_in_ready``, ``wgt_in_ready`` and
+``res_out_valid``, starts in the south strip at the mouth of the middle tile
+channel (185, 71 um). Left to the placer, it sat beside the APB block in the
+northwest, 304 um from the south ports, and ``act_in_ready`` missed by
+44.5 ps in top-17; from the hint's point the south ports are about 70 um
+away and the north ones about 170 um (top-18, ``runs/top_f2.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -357,8 +367,8 @@ before), which make tracks with a hash of that content.
    * - 5_pdn
      - power grid
    * - 6_place
-     - a buffer on every input port, timing-driven global placement,
-       electrical repair
+     - a buffer on every input port, placement hints, timing-driven global
+       placement, electrical repair
    * - 7_stitch
      - scan stitch by location
    * - 8_detail

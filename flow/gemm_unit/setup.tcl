@@ -34,6 +34,12 @@ set setup_margin 0
 set slvt_share 0.33
 set flow_dont_use $::env(FLOW_DONT_USE)
 
+# The core reset synchronizer gates act_in_ready, wgt_in_ready and res_out_valid, whose
+# output budgets leave about 300 ps. Left to the placer it sat by the APB block in the
+# northwest, 304 um from the south ports (top-17), so it starts in the south strip at the
+# mouth of the middle tile channel, under the south ports and 170 um from the north ones.
+set placement_hints {u_control.u_core_rst_sync/* 185.0 71.0}
+
 # SCAN
 # Chains 0 to 7 run through the tiles and are joined in the netlist.
 set scan_chains {clk {{scan_in[8] scan_out[8]}} pclk {{scan_in[9] scan_out[9]}}}
