@@ -45,6 +45,11 @@ set placement_hints {u_control.u_core_rst_sync/* 185.0 71.0}
 set scan_chains {clk {{scan_in[8] scan_out[8]}} pclk {{scan_in[9] scan_out[9]}}}
 
 # CLOCK TREE AND ROUTING
+# The drain's word gates serve registers along the whole spine (about 400 um of half
+# perimeter). Left where the placer put them, the tree below one of them came out at
+# 649.7 ps against the 640 ps cap (top-18); from the middle of their registers, the
+# latest register is at 633.1 ps (top-19).
+set gates_centred 1
 set hold_margin 10
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
 # The first routes overflowed over the west SRAM group; the router goes on to detailed
