@@ -6,6 +6,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $flow_dont_use
 remove_fillers
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Port budgets count from the registers' mean clock arrival, which moves once the wires
+# are extracted: the constraints are read again, so that the reference register is the
+# one that sign-off, reading extracted wires, would take.
+read_constraints
+set_propagated_clock [all_clocks]
 
 # PORT BUFFERS
 # Placement repair took the buffer off a few ports, which then meet logic directly.
@@ -170,6 +175,8 @@ run_hook drc_report
 
 # ROUTED TIMING
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage $stage
 
 save_stage $stage
