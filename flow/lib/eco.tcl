@@ -164,6 +164,17 @@ foreach hook {routed_repair drc_report} {
 }
 set ::eco_hold_margin $hold_margin
 set ::eco_route_args [list -bottom_routing_layer M2 -top_routing_layer $top_routing_layer]
+# The clock tree stays as the clock stage built it. Left free, the routed repair gave
+# late registers clock buffers of their own, which took 11 of them past the 640 ps cap
+# on insertion delay.
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
+        incr clock_nets
+    }
+}
+puts "clock nets kept as built: $clock_nets"
 run_hook routed_repair
 
 # FILL
