@@ -177,16 +177,16 @@ early, its worst input went from -47.6 to -92.2 ps. The SRAMs therefore
 remain sinks of the one tree, as in top-10, and their inputs meet hold with
 hold cells.
 
-What that costs was measured on the routed top-17 (``13_eco``) with
+What that costs was measured on the routed top (``13_eco``) with
 ``make report-sram-hold``, which walks back from every SRAM input through its
-buffers and reads its hold slack at FF with extracted wires: 99 of the 2,568
-inputs have hold cells behind them, 148 cells in all, and the worst input
-holds by +10.8 ps. The balanced tree puts the macros' edge level with the
+buffers and reads its hold slack at FF with extracted wires. In top-17, 99 of
+the 2,568 inputs had hold cells behind them, 148 cells in all, and the worst
+input held by +10.8 ps; in top-21, 176 inputs have 411 cells of the top's
+6,151, and the worst holds by +14.8 ps. The balanced tree puts the macros' edge level with the
 registers that drive them, so a register's clock to output and the wire give
 most of the 50 ps. The 2,600 delay cells (one an input) that the plan was
 made to avoid, and the estimate of about 12,800 hold buffers in the plan's
-review, did not arise: the SRAM inputs hold 148 of the top's 3,942 hold
-cells. This is a departure from the plan of record, kept because every early
+review, did not arise. This is a departure from the plan of record, kept because every early
 clock tried cost setup and the hold it was meant to buy is met without it.
 
 Measured trees
@@ -205,20 +205,31 @@ Measured trees
      - 207
      - about 240
      - 964
-   * - top (top-16)
-     - 6,288 flops, 39 gates, 28 macros, 8 tiles
-     - 677
-     - up to 631, flat
-     - 3,940
+   * - top (top-21)
+     - 6,411 sinks of ``clk`` (flops, 20 SRAMs, 8 tiles) behind 39 gates,
+       80 of ``pclk``
+     - 671
+     - up to 634, flat
+     - 6,151
 
 The tile's timing views come from the routed tile and carry its own
 insertion (about 220 ps at SS) as the clock tree path of its clock pin. The
 tree builder balances the tile pins against the top's registers by that
 figure, so the tile pins are clocked about 220 ps before the top's registers
 and the tiles' registers come out level with them. Measured flat over both
-levels in top-17 (``make check-flat-clock``), the latest register is clocked
-at 631.9 ps, against the 640 ps cap, and the registers of both levels spread
-over 58.2 ps, against 120 ps. The SRAMs are sinks of the same tree (SRAM
+levels in top-21 (``make check-flat-clock``), the latest register is clocked
+at 633.7 ps, against the 640 ps cap, and the registers of both levels spread
+over 62.1 ps, against 120 ps. The ECO stage leaves the clock nets alone:
+given them, its repair put clock buffers of their own on late registers and
+took 11 past the cap (top-20).
+
+Before the tree is built, each clock gate of the top moves to the middle of
+the box of the registers it drives (``gates_centred``). The drain's word
+gates serve registers along the whole spine, about 400 um of half perimeter;
+left where the placer put it, one stood at the west end and the tree below
+it reached 649.7 ps (top-18). A copy of each gate for each part of its
+registers was tried as well and made the tree worse (gate-1 in
+``runs/top_f2.rst``). The SRAMs are sinks of the same tree (SRAM
 hold plan above).
 
 Power grid plan
@@ -383,8 +394,9 @@ away and the north ones about 170 um (top-18, ``runs/top_f2.rst``).
      - detailed routing, fill of every threshold flavour, timing on
        extracted parasitics
    * - 13_eco
-     - top only: a buffer behind each hold cell near the slew limit, hold
-       cells taken off late paths where extracted hold allows, rounds of
-       repair on extracted wires with routing of what changed, fill
+     - top only: constraints read again on extracted wires, a buffer behind
+       each hold cell near the slew limit, hold cells taken off late paths
+       where extracted hold allows, rounds of repair on extracted wires with
+       routing of what changed, the clock nets left as built, fill
    * - views
      - the tile's abstract and its timing views, one corner a session

@@ -294,6 +294,50 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - 0
      - 67.2 %
+   * - top-18
+     - top
+     - 13_eco, sign-off
+     - -32.4
+     - -6.7
+     - +10.3
+     - 0.10
+     - 0
+     - 68.9 %
+   * - top-19
+     - top
+     - 13_eco, sign-off slack
+     - -25.0
+     - -5.2
+     - +10.1
+     - 0.10
+     - 0
+     - 69.0 %
+   * - top-20
+     - top
+     - 13_eco, sign-off slack
+     - -27.8
+     - -5.5
+     - +10.5
+     - 0.10
+     - 0
+     - 69.0 %
+   * - top-21
+     - top
+     - 13_eco, sign-off
+     - -26.0
+     - -5.3
+     - +10.5
+     - 0.10
+     - 0
+     - 69.0 %
+
+Top-18 to top-21 (``top_f2.rst``) follow the RTL changes after the freeze
+(a copy of the F2 align logic for the north tile row, input registers
+without an enable) and the core reset synchronizer placed by the south
+ports; top-19 moves the clock gates to the middle of their registers,
+top-20 reads the constraints again after extraction in the ECO stage, and
+top-21 keeps the clock tree out of the routed repair. Top-19 and top-20
+went through sign-off up to its slack item only.
 
 Top-17 (``top_eco.rst``) is top-16 repaired once more on its routed
 database in the new ECO stage. The same record has eight trials at clocking
@@ -431,6 +475,9 @@ Records of the runs that decided something:
 - ``top_eco.rst``: top-17, the ECO stage on the routed top and its whole
   sign-off run, sram-1 to sram-8, the trials at early SRAM clocks, and
   clk-1 to clk-3, the trials with faster clock buffers.
+- ``top_f2.rst``: top-18 to top-21, the north copy of F2, the reset
+  synchronizer's place, the clock gates, the ECO stage's constraints and
+  clock nets, and their sign-off runs.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the routed
-levels of tile-13 and top-17 (``make pictures PICTURE_STAGE=routed``).
+levels of tile-13 and top-21 (``make pictures PICTURE_STAGE=routed``).

@@ -23,17 +23,17 @@ gemm_unit,bench_cycles,18721
 gemm_unit,bench_macs_per_cycle,512
 gemm_unit,bench_steady_end_ns,2064.1
 gemm_unit,bench_steady_start_ns,671.5
-gemm_unit,cell_area_um2,8183.99
+gemm_unit,cell_area_um2,8405.65
 gemm_unit,core_area_um2,88302.8
 gemm_unit,die_area_um2,88960.9
 gemm_unit,excepted_endpoints,348
 gemm_unit,exceptions,10
-gemm_unit,hold_slack_ns,0.00627
+gemm_unit,hold_slack_ns,0.010395
 gemm_unit,mac_rate_ratio,1
 gemm_unit,max_delays_ns,0.6
 gemm_unit,period_ns,0.68
-gemm_unit,power_mw,306.703
-gemm_unit,setup_slack_ns,-0.046706
-gemm_unit,synth_cells,33866
-gemm_unit,timed_endpoints,53352
-gemm_unit,wire_length_um,1.29341e+06
+gemm_unit,power_mw,310.555
+gemm_unit,setup_slack_ns,-0.026032
+gemm_unit,synth_cells,34216
+gemm_unit,timed_endpoints,54399
+gemm_unit,wire_length_um,1.35e+06
