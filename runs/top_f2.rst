@@ -317,4 +317,10 @@ Not kept:
   same drivers, and it was not laid out;
 - gate-1 above;
 - top-20's repair with clock buffers of its own for late registers, which
-  broke the insertion cap.
+  broke the insertion cap;
+- clk-4: SLVT clock buffers at the top on top-21's placement (as clk-2 on
+  top-17's). The latest register came at 506.7 ps and TNS went from -5.6 to
+  -3.9 ns, but the worst slack from -26.0 to -43.2 ps, on the north F2
+  broadcast, with the SRAM reads into F1 and the self-test compare at -34
+  to -36 ps (read with the slow corner alone, constraints read after
+  extraction).
