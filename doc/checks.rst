@@ -206,6 +206,9 @@ register. Run ``make check-clones``; the table is written to
      - +33.7 to +256.5
      - +205.6 to +391.0
 
+On the placement of top-21 every copy still meets setup, the worst at
++36.6 ps, where the single registers would miss by up to 3,235 ps.
+
 SLVT share
 ----------
 
