@@ -34,7 +34,9 @@ set ::clock_tree_built 1
 set ::flow_scan_free 0
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $output.spef
+read_spef $output.spef
 
 set block [ord::get_db_block]
 
