@@ -3,7 +3,11 @@ Row copies of the broadcast, the reset synchronizer, clock gates and the ECO sta
 
 Top-17 missed setup by 45.4 ps in the flow (46.7 ps in sign-off). Read with
 the slow corner alone on its routed database (``report_failing_paths``) and
-grouped by start and end register, its misses were:
+grouped by start and end register, its misses were as below. These reads,
+here and further down, and those with the clock derates set to 1.0, were
+made in sessions on the routed databases with extracted wires, outside the
+project's scripts; the sign-off and own-check figures come from the runs
+named.
 
 ::
 
