@@ -30,6 +30,16 @@ if {![file exists $database]} {
 set ::env(FLOW_CORNER) fast
 read_libraries
 read_db $database
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+        incr macros
+    }
+}
+if {$macros == 0} {
+    give_up "no SRAM macro in $database"
+}
 set ::clock_tree_built 1
 set ::flow_scan_free 0
 read_constraints
@@ -76,7 +86,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-set macros 0
 set pins 0
 set pins_with_hold 0
 set cone_hold 0
@@ -85,7 +94,6 @@ set rows {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
-    incr macros
     foreach iterm [$inst getITerms] {
         if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
         if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
@@ -117,9 +125,6 @@ foreach inst [$block getInsts] {
         }
         lappend rows [list $pin_name $chain [format %.1f $slack]]
     }
-}
-if {$macros == 0} {
-    give_up "no SRAM macro in $database"
 }
 if {$pins == 0} {
     give_up "no timed SRAM input in $database"
