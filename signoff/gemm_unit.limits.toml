@@ -82,3 +82,7 @@ load_ff = 4.0
 figure = "mac_rate_ratio"
 value = "bench_macs_per_cycle / (32 * bench_column_depth)"
 min = 0.99
+
+[[goal]]
+figure = "die_area_um2"
+max = 88961.0
