@@ -99,7 +99,9 @@ proc macros_of_master {name} {
 }
 
 # Swaps the SLVT cells with the most setup slack to their LVT twins until SLVT cells are
-# at most the given share of the logic cells.
+# at most the given share of the logic cells. Clock tree cells count in the share but are
+# never swapped: their slack is that of the registers they clock, and a slower one would
+# unbalance the tree and lengthen the insertion that the level above pays for.
 proc limit_slvt {share} {
     set cells [get_cells -filter {ref_name =~ *_ASAP7_75t_*}]
     set slvt [get_cells -filter {ref_name =~ *_ASAP7_75t_SL}]
@@ -112,9 +114,14 @@ proc limit_slvt {share} {
     set ranked {}
     foreach cell $slvt {
         set worst 1e30
+        set clocking 0
         foreach pin [get_pins -of_objects $cell -filter {direction == output}] {
             set worst [expr {min($worst, [get_property $pin slack_max])}]
+            if {[llength [get_property $pin clocks]]} {
+                set clocking 1
+            }
         }
+        if {$clocking} continue
         lappend ranked [list $worst [get_full_name $cell] [get_property $cell ref_name]]
     }
     set db [ord::get_db]
