@@ -139,9 +139,11 @@ Setup uncertainty is 20 ps and hold uncertainty 8 ps in every mode, with 5 %
 derates early and late on cells and nets and 10 % on the SRAM macros, which
 have a typical view only.
 
-- Tile: one tree from the clock pin, wires on M5 and M6, BUFx4 to BUFx12. The
-  tree is priced on M5 (``set_wire_rc -clock -layer M5``), since the platform's
-  default clock wire is three times as resistive.
+- Tile: one tree from the clock pin, routed on M4 and M5, of SLVT buffers
+  (BUFx4 to BUFx16f), with every clock gate swapped to ICGx8DC (SLVT) so that
+  most gates drive their registers directly (Runs, short clock tree in the
+  tile). The tree is priced on M5 (``set_wire_rc -clock -layer M5``), since the
+  platform's default clock wire is three times as resistive.
 - Top: the tree starts at the northeast pin and feeds the eight tile clock
   pins (at the middle of each tile's spine edge), the twenty SRAM clock pins
   and the top's registers (SRAM hold plan below).
@@ -202,9 +204,9 @@ Measured trees
      - hold cells
    * - tile
      - 2,098 flops, 60 gates
-     - 207
-     - about 240
-     - 964
+     - 71
+     - 122 to 137, routed
+     - 775
    * - top (top-21)
      - 6,411 sinks of ``clk`` (flops, 20 SRAMs, 8 tiles) behind 39 gates,
        80 of ``pclk``
@@ -339,7 +341,8 @@ Threshold voltages
 SLVT cells may be at most 35 % of the cells of each level. Synthesis keeps
 the share low through the leakage price of its layout estimate. Setup repair
 first runs with every threshold, then swaps the SLVT cells with the most
-slack to their LVT twins until the share is 33 %, and runs again with every
+slack to their LVT twins until the share is 33 %, clock tree cells
+excepted, and runs again with every
 cell's threshold held, to mend what the swap cost with sizes and buffers.
 Barring SLVT in that second pass is no help: the resizer then replaces the
 SLVT cells already placed, which lost 30 to 40 ps on the first top runs.
