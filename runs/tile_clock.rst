@@ -327,9 +327,11 @@ Not checked
 
 - The top has not been rebuilt on this tile. Its flat clock, its setup on
   the broadcast and the partials, and the 640 ps cap are open until it is.
-- Sign-off ran only slack, electrical and clocks. The equivalence and RTL
-  checks have not seen the swapped gates (ICGx1 to ICGx8DC, same function),
-  and the whole run, with power, is open.
+- Sign-off ran slack, electrical and clocks, and separately equiv,
+  structure and rtl (``--out build/signoff/tile-clk-equiv`` and
+  ``tile-clk-rtl``), which pass with the swapped gates. The rtl check rests
+  67 of its 6,403 compare points on 20,000 random cycles, which we did not
+  compare with the run of 65fdc16. The whole run, with power, is open.
 - The fast and typical views were written but not compared.
 - ``flow/lib/procs.tcl`` is shared with the top. Its change only acts on
   SLVT clock cells, which the top does not have.
