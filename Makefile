@@ -124,11 +124,16 @@ check-floorplan: $(BUILD)/gemm_tile/$(PLACED).odb $(BUILD)/gemm_unit/$(PLACED).o
 	python3 scripts/check_floorplan.py gemm_unit $(BUILD)/gemm_unit/$(PLACED).def --setup flow/gemm_unit/setup.tcl \
 	  $(CHECK_LEFS) --lef $(BUILD)/gemm_tile/views/gemm_tile.lef
 
-# The check must fail on the bad floorplan kept among the test cases.
+# The check must fail on the bad floorplan kept among the test cases, and on the same
+# floorplan filled to 56 %, which only the utilization band rejects.
 check-floorplan-cases:
 	! python3 scripts/check_floorplan.py gemm_unit tests/cases/floorplan_bad.def --setup tests/cases/floorplan_bad_setup.tcl \
 	  $(CHECK_LEFS) --lef tests/cases/floorplan_bad_tile.lef > $(BUILD)/floorplan_bad.log
 	grep -q "^FAIL  " $(BUILD)/floorplan_bad.log && cat $(BUILD)/floorplan_bad.log
+	python3 tests/cases/floorplan_band.py tests/cases/floorplan_bad.def $(BUILD)/floorplan_band.def
+	! python3 scripts/check_floorplan.py gemm_unit $(BUILD)/floorplan_band.def --setup tests/cases/floorplan_bad_setup.tcl \
+	  $(CHECK_LEFS) --lef tests/cases/floorplan_bad_tile.lef > $(BUILD)/floorplan_band.log
+	grep "^FAIL  utilization 0.5[0-9]* .* of the 0.62 target" $(BUILD)/floorplan_band.log
 
 # PICTURES
 # PICTURE_STAGE=routed takes each level's last stage.

@@ -74,6 +74,36 @@ and the tool command lines in ``tools/checks_tools.mk``. All outputs go to
        the IR sum and the cases
      -
 
+Utilization band
+----------------
+
+``make check-floorplan`` holds the placed utilization of each level (standard
+cells over the rows that macros leave free, taps and end cells aside) within
+4 points of its target: 66 to 74 % for the tile against 70 %, and 58 to 66 %
+for the top against 62 %. ``make check-floorplan-cases`` also shows the check
+failing on a copy of its bad floorplan filled to 56 %, which the former top
+limits of 50 to 66 % let pass.
+
+The target is the placed figure that the outline was sized for, so that the
+clock tree, the hold cells and the routed repair still fit (Flow notes,
+Floorplan and outline). A level outside the band no longer has the outline
+that the flow notes derive, and the outline must be sized again. The band is
+set from what the placer and the router showed:
+
+- Routing adds about 2 points at the tile (67.9 % placed, 69.8 % routed) and
+  8 at the top (61.1 % placed, 69.0 % routed, top-21). At the upper edge the
+  tile would route at about 76 % and the top at about 74 %.
+- Beyond the upper edge the top did not close. Top-3 placed at 80 % took
+  23,000 repair buffers and missed placed timing by 44.7 ps, and top-11 came
+  to 77.2 % after global routing and left 85,151 router violations. Tile-4 at
+  81 % met the clock but filled the die beyond the 70 % of the specification.
+- Below the lower edge the rows are wider than the cells need. Tile-5 at
+  63.7 % needed less repair than planned, and the next outline (tile-6) came
+  to 67.7 %. The tops since top-4 have placed between 59.6 % (top-17) and
+  63.0 % (top-14).
+
+The figures of the current layouts are those of the build of top-21.
+
 Stage balance
 -------------
 

@@ -11,7 +11,8 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 # TARGETS
 TARGETS = {
     "gemm_tile": {
-        "utilization": (0.62, 0.74),
+        "utilization": 0.70,
+        "utilization_band": 0.04,
         "slvt_share": 0.35,
         "top_signal_layer": "M6",
         "pin_edges": {r".*": "north"},
@@ -19,7 +20,8 @@ TARGETS = {
         "scan_chains": {"clk": ["scan_in[0]:scan_out[0]", "scan_in[1]:scan_out[1]"]},
     },
     "gemm_unit": {
-        "utilization": (0.50, 0.66),
+        "utilization": 0.62,
+        "utilization_band": 0.04,
         "slvt_share": 0.35,
         "top_signal_layer": "M7",
         "pin_edges": {r"^(act_in|wgt_in)_": "south", r"^res_out_": "north", r"^clk$": "north",
@@ -153,9 +155,11 @@ def check_utilization(design, masters, targets, report):
             flavours[found[1]] += 1
     share = flavours["SL"] / max(1, sum(flavours.values()))
     report.check(share <= targets["slvt_share"], f"SLVT share {share:.3f} of {sum(flavours.values())} cells, at most {targets['slvt_share']}")
-    low, high = targets["utilization"]
+    target, band = targets["utilization"], targets["utilization_band"]
+    low, high = target - band, target + band
     report.check(low <= utilization <= high,
-                 f"utilization {utilization:.3f} (cells {cell_area:.0f} um2 over rows {free_area:.0f} um2) within {low} to {high}")
+                 f"utilization {utilization:.3f} (cells {cell_area:.0f} um2 over rows {free_area:.0f} um2) within "
+                 f"{band:.2f} of the {target:.2f} target ({low:.2f} to {high:.2f})")
 
 
 def row_height(design, masters):
