@@ -180,7 +180,9 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) equiv equiv-case EQUIV_STAGE=routed
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages
+	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages-routed
 	$(MAKE) check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan check-cases report-sram-hold
+	$(MAKE) check-fanout-routed
 	! python3 scripts/pending_gate.py register_fanout --pending tests/cases/pending_other -- false
 
 # SIGN-OFF
@@ -190,7 +192,8 @@ ci:
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-floorplan check-floorplan-cases check-route check-route-cases check-fanout check-clones check-slvt \
-              check-reset check-reset-netlist check-scan check-cases report-sram-hold equiv equiv-case
+              check-reset check-reset-netlist check-scan check-cases report-sram-hold equiv equiv-case \
+              check-fanout-routed
 signoff:
 	$(MAKE) gds-tile gds-top $(BUILD)/gemm_tile/views/gemm_tile_typical.lib
 	mkdir -p $(SIGNOFF_OUT)
@@ -202,6 +205,8 @@ signoff:
 	done; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check EQUIV_STAGE=routed || status=1; done; \
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages || status=1; \
+	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages-routed || status=1; \
+	python3 scripts/pending_gate.py clone_slack_routed -- $(MAKE) check-clones-routed || status=1; \
 	python3 scripts/pending_gate.py flat_timing -- $(MAKE) check-flat-timing || status=1; \
 	python3 scripts/pending_gate.py flat_clock -- $(MAKE) check-flat-clock || status=1; \
 	python3 scripts/pending_gate.py ir_sum -- $(MAKE) check-ir-sum IR_TILE=$(SIGNOFF_OUT)/gemm_tile \

@@ -66,9 +66,14 @@ and the tool command lines in ``tools/checks_tools.mk``. All outputs go to
      - a report with no limit: hold cells behind each SRAM input, its hold
        slack at FF, and the top's hold cells by master
      - the routed top (``13_eco``)
+   * - ``check-stages-routed``, ``check-fanout-routed``,
+       ``check-clones-routed``
+     - the three checks above on the routed levels, timed on extracted wires
+     - ``12_droute`` of the tile and ``13_eco`` of the top, outputs under
+       ``build/checks/routed``
    * - ``check-cases``
      - each check on its failing case
-     - ``tests/cases`` and the placed tile
+     - ``tests/cases``, the placed and routed tile and the routed top
    * - ``checks``
      - the checks of the placed levels above, without the two flat checks,
        the IR sum and the cases
@@ -238,6 +243,44 @@ register. Run ``make check-clones``; the table is written to
 
 On the placement of top-21 every copy still meets setup, the worst at
 +36.6 ps, where the single registers would miss by up to 3,235 ps.
+
+Routed levels
+-------------
+
+The requirements close on the routed databases, so stage balance, register
+fan-out and the register copies also run on ``12_droute`` of the tile and
+``13_eco`` of the top. There the timing reads wires extracted with the kit's
+rules (``rcx_patterns.rules``) and brought back through SPEF, as the ECO
+stage reads them, in place of the placement estimate. A routed check fails
+when a signal net has no wires or the extraction refuses the layout, since
+such a net would be timed as ideal.
+
+The single register that a group of copies replaces was never routed. On a
+routed database each copy must therefore meet setup on its extracted wires,
+and the comparison with the single register is made on the placement estimate
+for both sides.
+
+On top-21 and its tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+   * - stage balance
+     - ``PASS``, spread 38.4 ps between F2 (top, -26.0 ps at
+       ``u_tile7/bc_mag[102]``) and T1 (tile, +12.4 ps)
+   * - register fan-out
+     - ``PASS``, at most 24 sinks in the tile and 12 at the top
+   * - register copies
+     - ``FAIL``, two groups of the new row exponent miss setup on extracted
+       wires: ``t2_new_exp_copy_q[1]`` by 9.4 ps and ``t2_new_exp_copy_q[3]``
+       by 4.3 ps. Both lie within the top's open setup miss. Every other
+       copy meets setup, and every group is faster than its single register.
+
+The three checks took 27, 3 and 23 s. ``make ci`` runs the routed stage
+balance and fan-out, and ``make signoff`` all three, the copies under the key
+``clone_slack_routed`` of the pending list.
 
 SLVT share
 ----------
@@ -478,6 +521,19 @@ cannot run does not count.
      - the placed tile's database given as the top's
      - ``FAIL sram_hold gemm_unit: no SRAM macro in
        build/flow/gemm_tile/9_repair.odb``
+   * - register fan-out, routed
+     - the routed tile with the 40 buffers of the placed case
+     - ``FAIL register_fanout gemm_tile fanout_bad_routed: 306 register
+       outputs watched, worst 43 sinks, 1 over 32``
+   * - stage balance, routed wires
+     - the placed tile read as routed (``CHECK_WIRES=extracted``)
+     - ``FAIL stage_paths gemm_tile: 25580 nets have no wires, the first
+       _00001_``
+   * - register copies, routed
+     - the routed top with the copy of the placed case moved, which leaves
+       its nets open
+     - ``FAIL clone_slack gemm_unit: the wires could not be extracted
+       (...)``
 
 First figures
 -------------
@@ -783,6 +839,10 @@ Limits
 - A stage is chosen by endpoint, so a path into a stage register from a
   register outside the pipeline (for example a reset synchronizer into
   ``f0_swap_q``) counts for that stage.
+- The routed copy case fails because its moved copy leaves open nets, which
+  the extraction refuses. A planted slack fault on routed wires has not been
+  seen to fail the copy check. Its slack verdict was seen to fail on the real
+  routed top only.
 - The fan-out set is a list of name patterns. A new broadcast register under
   another name is not watched until it is added.
 - The reset testbenches hold every input idle, so ``res_out_valid`` and

@@ -19,14 +19,15 @@ SCAN_NETLISTS_gemm_unit := $(CHECK_BUILD)/gemm_tile/scan_netlist.v
 
 checks: check-stages check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan
 
+# A level may be judged at a stage of its own (CHECK_STAGE_gemm_tile, CHECK_STAGE_gemm_unit).
+stage_of = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
+
 # STAGE BALANCE
 check-stages:
-	@for level in $(CHECK_LEVELS); do \
-	  mkdir -p $(CHECK_BUILD)/$$level; rm -f $(CHECK_BUILD)/$$level/stages.tsv; \
-	  CHECK_LEVEL=$$level CHECK_STAGE=$(CHECK_STAGE) CHECK_OUT=$(CHECK_BUILD)/$$level/stages.tsv \
-	  $(call check_layout,scripts/stage_paths.tcl,$(CHECK_BUILD)/$$level/stages.log) \
-	  || grep -h "^FAIL" $(CHECK_BUILD)/$$level/stages.log; \
-	done; true
+	@$(foreach level,$(CHECK_LEVELS),mkdir -p $(CHECK_BUILD)/$(level); rm -f $(CHECK_BUILD)/$(level)/stages.tsv; \
+	  CHECK_LEVEL=$(level) CHECK_STAGE=$(call stage_of,$(level)) CHECK_OUT=$(CHECK_BUILD)/$(level)/stages.tsv \
+	  $(call check_layout,scripts/stage_paths.tcl,$(CHECK_BUILD)/$(level)/stages.log) \
+	  || grep -h "^FAIL" $(CHECK_BUILD)/$(level)/stages.log;) true
 	@python3 scripts/stage_balance.py $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/$(level)/stages.tsv)
 
 # REGISTER FAN-OUT AND SLVT SHARE
@@ -35,16 +36,33 @@ check-slvt: $(addprefix check-slvt-,$(CHECK_LEVELS))
 
 check-fanout-%:
 	@mkdir -p $(CHECK_BUILD)/$*
-	@CHECK_LEVEL=$* CHECK_STAGE=$(CHECK_STAGE) $(call check_layout,scripts/register_fanout.tcl,$(CHECK_BUILD)/$*/fanout.log); \
+	@CHECK_LEVEL=$* CHECK_STAGE=$(call stage_of,$*) $(call check_layout,scripts/register_fanout.tcl,$(CHECK_BUILD)/$*/fanout.log); \
 	python3 scripts/verdict.py register_fanout $(CHECK_BUILD)/$*/fanout.log $$? --show '^ *([0-9]+|sinks)  '
 
 # Copies of fan-out registers, top only: the slack of each copy as placed against that
 # of the single register it replaces.
 check-clones:
 	@mkdir -p $(CHECK_BUILD)/gemm_unit
-	@CHECK_LEVEL=gemm_unit CHECK_STAGE=$(CHECK_STAGE) CHECK_OUT=$(CHECK_BUILD)/gemm_unit/clones.tsv \
+	@CHECK_LEVEL=gemm_unit CHECK_STAGE=$(call stage_of,gemm_unit) CHECK_OUT=$(CHECK_BUILD)/gemm_unit/clones.tsv \
 	  $(call check_layout,scripts/clone_slack.tcl,$(CHECK_BUILD)/gemm_unit/clones.log); \
 	python3 scripts/verdict.py clone_slack $(CHECK_BUILD)/gemm_unit/clones.log $$? --show ' copies .* sinks '
+
+# ON THE ROUTED LEVELS
+# The same three checks on each level's last stage, timed on extracted wires, with their
+# own outputs under build/checks/routed.
+ROUTED_CHECKS := $(CHECK_BUILD)/routed
+routed_checks = $(MAKE) --no-print-directory $(1) CHECK_BUILD=$(ROUTED_CHECKS) \
+  CHECK_STAGE_gemm_tile=$(ROUTED_gemm_tile) CHECK_STAGE_gemm_unit=$(ROUTED_gemm_unit)
+.PHONY: check-stages-routed check-fanout-routed check-clones-routed
+
+check-stages-routed:
+	@$(call routed_checks,check-stages)
+
+check-fanout-routed:
+	@$(call routed_checks,check-fanout)
+
+check-clones-routed:
+	@$(call routed_checks,check-clones)
 
 # SRAM input hold on the routed top, a report with no limit: hold cells behind each SRAM
 # input and its hold slack at FF, and the top's hold cells by master.
@@ -143,6 +161,7 @@ check-ir-sum:
 # check that merely cannot run does not count.
 CASE_BUILD := $(CHECK_BUILD)/cases
 CASE_DB = $(FLOW_BUILD)/gemm_tile/$(CHECK_STAGE).odb
+ROUTED_CASE_DB = $(FLOW_BUILD)/gemm_tile/$(ROUTED_gemm_tile).odb
 
 # $(call expect_failure,NAME,LOG,REASON)
 define expect_failure
@@ -190,4 +209,17 @@ check-cases: scan-trace-gemm_tile
 	@! CHECK_LEVEL=gemm_unit CHECK_STAGE=$(CHECK_STAGE) CHECK_DB=$(CASE_DB) CHECK_OUT=$(CASE_BUILD)/sram_hold.tsv \
 	  $(call check_layout,scripts/sram_hold.tcl,$(CASE_BUILD)/sram_hold.log)
 	@$(call expect_failure,sram_hold,no SRAM macro,$(CASE_BUILD)/sram_hold.log)
-	@echo "PASS check_cases: each of the nine checks and the SRAM hold report fails on its case"
+	@CASE_IN=$(ROUTED_CASE_DB) CASE_OUT=$(CASE_BUILD)/fanout_bad_routed.odb \
+	  $(call check_layout,tests/cases/fanout_bad.tcl,$(CASE_BUILD)/fanout_bad_routed.log)
+	@! CHECK_LEVEL=gemm_tile CHECK_STAGE=fanout_bad_routed CHECK_DB=$(CASE_BUILD)/fanout_bad_routed.odb \
+	  $(call check_layout,scripts/register_fanout.tcl,$(CASE_BUILD)/fanout_routed.log)
+	@$(call expect_failure,register_fanout,[1-9][0-9]* over 32,$(CASE_BUILD)/fanout_routed.log)
+	@! CHECK_LEVEL=gemm_tile CHECK_STAGE=$(CHECK_STAGE) CHECK_DB=$(CASE_DB) CHECK_WIRES=extracted \
+	  CHECK_OUT=$(CASE_BUILD)/stages_unrouted.tsv $(call check_layout,scripts/stage_paths.tcl,$(CASE_BUILD)/stages_unrouted.log)
+	@$(call expect_failure,stage_paths,nets have no wires,$(CASE_BUILD)/stages_unrouted.log)
+	@CASE_IN=$(FLOW_BUILD)/gemm_unit/$(ROUTED_gemm_unit).odb CASE_OUT=$(CASE_BUILD)/clone_bad_routed.odb \
+	  $(call check_layout,tests/cases/clone_bad.tcl,$(CASE_BUILD)/clone_bad_routed.log)
+	@! CHECK_LEVEL=gemm_unit CHECK_STAGE=$(ROUTED_gemm_unit) CHECK_DB=$(CASE_BUILD)/clone_bad_routed.odb \
+	  CHECK_OUT=$(CASE_BUILD)/clones_routed.tsv $(call check_layout,scripts/clone_slack.tcl,$(CASE_BUILD)/clones_routed.log)
+	@$(call expect_failure,clone_slack,could not be extracted,$(CASE_BUILD)/clones_routed.log)
+	@echo "PASS check_cases: each of the nine checks and the SRAM hold report fails on its case, and the routed checks on theirs"

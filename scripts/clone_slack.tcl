@@ -99,7 +99,10 @@ run_hook constraints
 if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+source scripts/check_wires.tcl
+if {[catch {check_wires $stage $output.spef} wires]} {
+    give_up $wires
+}
 
 proc output_slack {inst} {
     set term [output_term $inst]
@@ -114,11 +117,23 @@ proc output_slack {inst} {
     return $slack
 }
 
+# AS ROUTED
+# On a routed database each copy must meet setup on its extracted wires. The single
+# register was never routed, so the comparison below is made on the placement estimate
+# for both sides.
+set routed [dict create]
+if {$wires eq "extracted"} {
+    dict for {group members} $groups {
+        dict set routed $group [lsort -real [lmap inst $members {output_slack $inst}]]
+    }
+    estimate_parasitics -placement
+}
+
 # BEFORE AND AFTER
 # After: each copy as placed. Before: all loads of the group moved onto its first copy,
 # with no new buffering, which is the one register that the copies replace.
 set table [open $output.part w]
-puts $table [join {family group copies sinks before_ps after_worst_ps after_best_ps} \t]
+puts $table [join {family group copies sinks before_ps after_worst_ps after_best_ps routed_worst_ps routed_best_ps} \t]
 set copies_total 0
 set worse {}
 dict for {group members} $groups {
@@ -153,19 +168,26 @@ dict for {group members} $groups {
 
     set after [lsort -real $after]
     set worst [lindex $after 0]
+    set routed_text {- -}
+    set meets [expr {$worst >= 0}]
+    if {[dict exists $routed $group]} {
+        set slacks [dict get $routed $group]
+        set routed_text [list [format %.1f [lindex $slacks 0]] [format %.1f [lindex $slacks end]]]
+        set meets [expr {[lindex $slacks 0] >= 0}]
+    }
     puts $table [join [list $family $key [llength $members] $sinks [format %.1f $before] \
-        [format %.1f $worst] [format %.1f [lindex $after end]]] \t]
-    puts [format "%-16s %-64s %3d copies %4d sinks  before %8.1f  after %8.1f to %8.1f ps" \
-        $family $key [llength $members] $sinks $before $worst [lindex $after end]]
+        [format %.1f $worst] [format %.1f [lindex $after end]] {*}$routed_text] \t]
+    puts [format "%-16s %-64s %3d copies %4d sinks  before %8.1f  after %8.1f to %8.1f ps  routed %s to %s" \
+        $family $key [llength $members] $sinks $before $worst [lindex $after end] {*}$routed_text]
     incr copies_total [llength $members]
-    if {$worst < 0 || $worst < $before} {
+    if {!$meets || $worst < $before} {
         lappend worse $key
     }
 }
 close $table
 file rename -force $output.part $output
 
-set summary "$level $stage: [dict size $groups] groups of [dict size $found] families, $copies_total copies"
+set summary "$level $stage: [dict size $groups] groups of [dict size $found] families, $copies_total copies, $wires wires"
 if {[llength $worse]} {
     puts "FAIL clone_slack $summary; a copy misses setup or is slower than the single register at [join $worse {, }]"
     exit 1

@@ -24,7 +24,8 @@ if {![file exists $database]} {
 
 # SLOW CORNER, FUNCTION MODE
 # The constraints are read without the flow's scan_free setting, so scan_en is held
-# low as in function. Clocks are propagated once the stage has a tree.
+# low as in function. Clocks are propagated once the stage has a tree, and a routed
+# stage is timed on its extracted wires.
 set ::env(FLOW_CORNER) slow
 read_libraries
 read_db $database
@@ -40,7 +41,10 @@ run_hook constraints
 if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+source scripts/check_wires.tcl
+if {[catch {check_wires $stage $output.spef} wires]} {
+    give_up $wires
+}
 
 # ENDPOINTS BY STAGE
 # The activation read is captured at edge 0, so the issue logic in front of it (the f0_
@@ -126,4 +130,4 @@ foreach name {F1 F2 T1 T2 A1 A2 A3} {
 }
 close $channel
 file rename -force $output.part $output
-puts "wrote $output from $database"
+puts "wrote $output from $database, $wires wires"
