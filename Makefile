@@ -182,7 +182,7 @@ ci:
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages-routed
 	$(MAKE) check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan check-cases report-sram-hold
-	$(MAKE) check-fanout-routed
+	$(MAKE) check-fanout-routed report-repair-buffers
 	! python3 scripts/pending_gate.py register_fanout --pending tests/cases/pending_other -- false
 
 # SIGN-OFF
@@ -193,7 +193,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-floorplan check-floorplan-cases check-route check-route-cases check-fanout check-clones check-slvt \
               check-reset check-reset-netlist check-scan check-cases report-sram-hold equiv equiv-case \
-              check-fanout-routed
+              check-fanout-routed report-repair-buffers
 signoff:
 	$(MAKE) gds-tile gds-top $(BUILD)/gemm_tile/views/gemm_tile_typical.lib
 	mkdir -p $(SIGNOFF_OUT)

@@ -71,6 +71,14 @@ and the tool command lines in ``tools/checks_tools.mk``. All outputs go to
      - the three checks above on the routed levels, timed on extracted wires
      - ``12_droute`` of the tile and ``13_eco`` of the top, outputs under
        ``build/checks/routed``
+   * - ``report-repair-buffers``
+     - a report with no limit: every buffer and inverter by the step that
+       inserted it, with the net it drives
+     - ``REPORT_STAGE`` of ``REPORT_LEVEL`` (default the placed top)
+   * - ``report-hold-cells``
+     - a report with no limit: every hold cell with the hold path it delays and
+       the clock gates behind its launch and capture registers
+     - as ``report-repair-buffers``, extracted wires on a routed stage
    * - ``check-cases``
      - each check on its failing case
      - ``tests/cases``, the placed and routed tile and the routed top
@@ -281,6 +289,61 @@ On top-21 and its tile:
 The three checks took 27, 3 and 23 s. ``make ci`` runs the routed stage
 balance and fan-out, and ``make signoff`` all three, the copies under the key
 ``clone_slack_routed`` of the pending list.
+
+Repair buffers and hold cells
+-----------------------------
+
+Two reports with no limit tell where the buffers of a level come from.
+``scripts/repair_buffers.tcl`` lists every buffer and inverter with the net it
+drives: its fan-out, its length (routed length on a routed stage, half
+perimeter before), its region of the die, the module that starts the chain of
+repeaters it belongs to and the modules and register pins at its end.
+``scripts/repair_buffers.py`` prints the totals by class and by kind of net.
+The class follows from the instance name that each step gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instance names
+     - inserted by
+   * - ``port_in``, ``port_out``
+     - ``input*``, ``output*``
+     - the port buffers of the placement stage
+   * - ``length``, ``slew``
+     - ``max_length*``, ``load_slew*``
+     - the electrical repair after placement
+   * - ``setup``
+     - ``rebuffer*``
+     - setup repair
+   * - ``hold``
+     - ``hold*``
+     - hold repair
+   * - ``tree``
+     - ``clkbuf*``, ``clkload*``
+     - the clock tree
+   * - ``port_eco``, ``slew_eco``
+     - ``port_buffer*``, ``slew_buffer*``
+     - the ECO stage
+   * - ``synthesis``
+     - any other name
+     - synthesis
+
+A net is a scan link when its repeaters reach SI pins alone, part of the scan
+enable or reset tree when they reach an SE or reset pin, and data otherwise.
+At the top the regions are the strips between spine and tile rows, the spine
+with its SRAM channels, the channels between the tiles and the die edges.
+
+``scripts/hold_cells.tcl`` follows each hold cell forward through repeaters
+to the pin it delays and reads the worst hold path there at FF, with
+``scan_en`` left open as the flow's hold repair sees it. It records the start
+and end registers, the clock gate behind each and the late capture clock less
+the early launch clock, net of the pessimism that the two share.
+``scripts/hold_cells.py`` prints the cells by endpoint and by gate pair.
+
+Run ``make report-repair-buffers`` and ``make report-hold-cells``, with
+``REPORT_STAGE=13_eco`` for the routed top. The figures of top-21 are in the
+run records of the repair buffers and the hold cells.
 
 SLVT share
 ----------
@@ -534,6 +597,14 @@ cannot run does not count.
        its nets open
      - ``FAIL clone_slack gemm_unit: the wires could not be extracted
        (...)``
+   * - repair buffers (a report)
+     - a table with a class that no step of the flow names
+     - ``FAIL repair_buffers: ...: unknown class or region in
+       split_buffer7``
+   * - hold cells (a report)
+     - the placed tile, which has no hold cell yet
+     - ``FAIL hold_cells gemm_tile: no hold cell in
+       build/flow/gemm_tile/9_repair.odb``
 
 First figures
 -------------

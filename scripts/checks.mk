@@ -15,7 +15,7 @@ SCAN_NETLISTS_gemm_unit := $(CHECK_BUILD)/gemm_tile/scan_netlist.v
 
 # The checks read what the flow has built and never start a flow stage, so run them
 # after the placement or stitch they judge. A missing database or netlist fails.
-.PHONY: report-sram-hold checks check-stages check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan check-cases
+.PHONY: report-sram-hold report-repair-buffers report-hold-cells checks check-stages check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan check-cases
 
 checks: check-stages check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan
 
@@ -73,6 +73,30 @@ report-sram-hold:
 	  || { tail -5 $(CHECK_BUILD)/gemm_unit/sram_hold.log; exit 1; }
 	@grep -A20 '^sram_hold ' $(CHECK_BUILD)/gemm_unit/sram_hold.log
 	@grep -q '^DONE sram_hold' $(CHECK_BUILD)/gemm_unit/sram_hold.log
+
+# REPAIR BUFFERS AND HOLD CELLS
+# Reports with no limit, on the top by default: every buffer and inverter by the command
+# that put it in, with the net it drives; and every hold cell with the path it delays.
+REPORT_LEVEL ?= gemm_unit
+REPORT_STAGE ?= $(CHECK_STAGE)
+
+report-repair-buffers:
+	@mkdir -p $(CHECK_BUILD)/$(REPORT_LEVEL)
+	@CHECK_LEVEL=$(REPORT_LEVEL) CHECK_STAGE=$(REPORT_STAGE) CHECK_OUT=$(CHECK_BUILD)/$(REPORT_LEVEL)/buffers_$(REPORT_STAGE).tsv \
+	  $(call check_layout,scripts/repair_buffers.tcl,$(CHECK_BUILD)/$(REPORT_LEVEL)/buffers_$(REPORT_STAGE).log) \
+	  || { tail -5 $(CHECK_BUILD)/$(REPORT_LEVEL)/buffers_$(REPORT_STAGE).log; exit 1; }
+	@grep -q '^DONE repair_buffers' $(CHECK_BUILD)/$(REPORT_LEVEL)/buffers_$(REPORT_STAGE).log
+	@python3 scripts/repair_buffers.py $(CHECK_BUILD)/$(REPORT_LEVEL)/buffers_$(REPORT_STAGE).tsv
+
+HOLD_WIRES ?= $(if $(filter 12_droute 13_eco,$(REPORT_STAGE)),extracted,placement)
+
+report-hold-cells:
+	@mkdir -p $(CHECK_BUILD)/$(REPORT_LEVEL)
+	@CHECK_LEVEL=$(REPORT_LEVEL) CHECK_STAGE=$(REPORT_STAGE) CHECK_WIRES=$(HOLD_WIRES) CHECK_OUT=$(CHECK_BUILD)/$(REPORT_LEVEL)/hold_$(REPORT_STAGE).tsv \
+	  $(call check_layout,scripts/hold_cells.tcl,$(CHECK_BUILD)/$(REPORT_LEVEL)/hold_$(REPORT_STAGE).log) \
+	  || { tail -5 $(CHECK_BUILD)/$(REPORT_LEVEL)/hold_$(REPORT_STAGE).log; exit 1; }
+	@grep -q '^DONE hold_cells' $(CHECK_BUILD)/$(REPORT_LEVEL)/hold_$(REPORT_STAGE).log
+	@python3 scripts/hold_cells.py $(CHECK_BUILD)/$(REPORT_LEVEL)/hold_$(REPORT_STAGE).tsv
 
 check-slvt-%:
 	@mkdir -p $(CHECK_BUILD)/$*
@@ -222,4 +246,9 @@ check-cases: scan-trace-gemm_tile
 	@! CHECK_LEVEL=gemm_unit CHECK_STAGE=$(ROUTED_gemm_unit) CHECK_DB=$(CASE_BUILD)/clone_bad_routed.odb \
 	  CHECK_OUT=$(CASE_BUILD)/clones_routed.tsv $(call check_layout,scripts/clone_slack.tcl,$(CASE_BUILD)/clones_routed.log)
 	@$(call expect_failure,clone_slack,could not be extracted,$(CASE_BUILD)/clones_routed.log)
-	@echo "PASS check_cases: each of the nine checks and the SRAM hold report fails on its case, and the routed checks on theirs"
+	@! python3 scripts/repair_buffers.py tests/cases/repair_buffers_unknown.tsv > $(CASE_BUILD)/repair_buffers.log
+	@$(call expect_failure,repair_buffers,unknown class,$(CASE_BUILD)/repair_buffers.log)
+	@! CHECK_LEVEL=gemm_tile CHECK_STAGE=$(CHECK_STAGE) CHECK_DB=$(CASE_DB) CHECK_OUT=$(CASE_BUILD)/hold_cells.tsv \
+	  $(call check_layout,scripts/hold_cells.tcl,$(CASE_BUILD)/hold_cells.log)
+	@$(call expect_failure,hold_cells,no hold cell,$(CASE_BUILD)/hold_cells.log)
+	@echo "PASS check_cases: each of the nine checks and the three reports fail on their cases, and the routed checks on theirs"
