@@ -174,8 +174,12 @@ setting belongs to the layout tool and would go into the hooks of
 hold-3 this took the routed top from 6,151 to 3,180 hold cells, setup from
 -26.0 to -23.2 ps (TNS -5.32 to -4.35 ns) and utilization from 69.0 to
 67.6 %, with hold met at +10.0 ps in the flow and +8.6 ps flat at FF.
-Hold-4 shows that with the padding gone the gate move costs 210 cells
-(2,970 against 3,180) and gains 12.7 ps of routed setup. We would
+The hold repair of the ECO stage pads in the same way: in scan-1 of the
+repair buffer record it met 17 ends under the margin and inserted 3,551
+cells, so its hook should take the same setting (done in scan-2, which ends
+with 1,881 hold cells). Hold-4 shows that with the padding gone the gate
+move costs 210 cells (2,970 against 3,180) and gains 12.7 ps of routed
+setup. We would
 keep ``gates_centred``, although its note in the setup of the top describes
 a move that the tree builder overrides.
 
