@@ -124,11 +124,16 @@ check-floorplan: $(BUILD)/gemm_tile/$(PLACED).odb $(BUILD)/gemm_unit/$(PLACED).o
 	python3 scripts/check_floorplan.py gemm_unit $(BUILD)/gemm_unit/$(PLACED).def --setup flow/gemm_unit/setup.tcl \
 	  $(CHECK_LEFS) --lef $(BUILD)/gemm_tile/views/gemm_tile.lef
 
-# The check must fail on the bad floorplan kept among the test cases.
+# The check must fail on the bad floorplan kept among the test cases, and on the same
+# floorplan filled to 56 %, which only the utilization band rejects.
 check-floorplan-cases:
 	! python3 scripts/check_floorplan.py gemm_unit tests/cases/floorplan_bad.def --setup tests/cases/floorplan_bad_setup.tcl \
 	  $(CHECK_LEFS) --lef tests/cases/floorplan_bad_tile.lef > $(BUILD)/floorplan_bad.log
 	grep -q "^FAIL  " $(BUILD)/floorplan_bad.log && cat $(BUILD)/floorplan_bad.log
+	python3 tests/cases/floorplan_band.py tests/cases/floorplan_bad.def $(BUILD)/floorplan_band.def
+	! python3 scripts/check_floorplan.py gemm_unit $(BUILD)/floorplan_band.def --setup tests/cases/floorplan_bad_setup.tcl \
+	  $(CHECK_LEFS) --lef tests/cases/floorplan_bad_tile.lef > $(BUILD)/floorplan_band.log
+	grep "^FAIL  utilization 0.5[0-9]* .* of the 0.62 target" $(BUILD)/floorplan_band.log
 
 # PICTURES
 # PICTURE_STAGE=routed takes each level's last stage.
@@ -175,7 +180,9 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) equiv equiv-case EQUIV_STAGE=routed
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages
+	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages-routed
 	$(MAKE) check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan check-cases report-sram-hold
+	$(MAKE) check-fanout-routed report-repair-buffers
 	! python3 scripts/pending_gate.py register_fanout --pending tests/cases/pending_other -- false
 
 # SIGN-OFF
@@ -185,7 +192,8 @@ ci:
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-floorplan check-floorplan-cases check-route check-route-cases check-fanout check-clones check-slvt \
-              check-reset check-reset-netlist check-scan check-cases report-sram-hold equiv equiv-case
+              check-reset check-reset-netlist check-scan check-cases report-sram-hold equiv equiv-case \
+              check-fanout-routed report-repair-buffers
 signoff:
 	$(MAKE) gds-tile gds-top $(BUILD)/gemm_tile/views/gemm_tile_typical.lib
 	mkdir -p $(SIGNOFF_OUT)
@@ -197,6 +205,8 @@ signoff:
 	done; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check EQUIV_STAGE=routed || status=1; done; \
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages || status=1; \
+	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages-routed || status=1; \
+	python3 scripts/pending_gate.py clone_slack_routed -- $(MAKE) check-clones-routed || status=1; \
 	python3 scripts/pending_gate.py flat_timing -- $(MAKE) check-flat-timing || status=1; \
 	python3 scripts/pending_gate.py flat_clock -- $(MAKE) check-flat-clock || status=1; \
 	python3 scripts/pending_gate.py ir_sum -- $(MAKE) check-ir-sum IR_TILE=$(SIGNOFF_OUT)/gemm_tile \

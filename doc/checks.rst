@@ -66,13 +66,56 @@ and the tool command lines in ``tools/checks_tools.mk``. All outputs go to
      - a report with no limit: hold cells behind each SRAM input, its hold
        slack at FF, and the top's hold cells by master
      - the routed top (``13_eco``)
+   * - ``check-stages-routed``, ``check-fanout-routed``,
+       ``check-clones-routed``
+     - the three checks above on the routed levels, timed on extracted wires
+     - ``12_droute`` of the tile and ``13_eco`` of the top, outputs under
+       ``build/checks/routed``
+   * - ``report-repair-buffers``
+     - a report with no limit: every buffer and inverter by the step that
+       inserted it, with the net it drives
+     - ``REPORT_STAGE`` of ``REPORT_LEVEL`` (default the placed top)
+   * - ``report-hold-cells``
+     - a report with no limit: every hold cell with the hold path it delays and
+       the clock gates behind its launch and capture registers
+     - as ``report-repair-buffers``, extracted wires on a routed stage
    * - ``check-cases``
      - each check on its failing case
-     - ``tests/cases`` and the placed tile
+     - ``tests/cases``, the placed and routed tile and the routed top
    * - ``checks``
      - the checks of the placed levels above, without the two flat checks,
        the IR sum and the cases
      -
+
+Utilization band
+----------------
+
+``make check-floorplan`` holds the placed utilization of each level (standard
+cells over the rows that macros leave free, taps and end cells aside) within
+4 points of its target: 66 to 74 % for the tile against 70 %, and 58 to 66 %
+for the top against 62 %. ``make check-floorplan-cases`` also shows the check
+failing on a copy of its bad floorplan filled to 56 %, which the former top
+limits of 50 to 66 % let pass.
+
+The target is the placed figure that the outline was sized for, so that the
+clock tree, the hold cells and the routed repair still fit (Flow notes,
+Floorplan and outline). A level outside the band no longer has the outline
+that the flow notes derive, and the outline must be sized again. The band is
+set from what the placer and the router showed:
+
+- Routing adds about 2 points at the tile (67.9 % placed, 69.8 % routed) and
+  8 at the top (61.1 % placed, 69.0 % routed, top-21). At the upper edge the
+  tile would route at about 76 % and the top at about 74 %.
+- Beyond the upper edge the top did not close. Top-3 placed at 80 % took
+  23,000 repair buffers and missed placed timing by 44.7 ps, and top-11 came
+  to 77.2 % after global routing and left 85,151 router violations. Tile-4 at
+  81 % met the clock but filled the die beyond the 70 % of the specification.
+- Below the lower edge the rows are wider than the cells need. Tile-5 at
+  63.7 % needed less repair than planned, and the next outline (tile-6) came
+  to 67.7 %. The tops since top-4 have placed between 59.6 % (top-17) and
+  63.0 % (top-14).
+
+The figures of the current layouts are those of the build of top-21.
 
 Stage balance
 -------------
@@ -208,6 +251,99 @@ register. Run ``make check-clones``; the table is written to
 
 On the placement of top-21 every copy still meets setup, the worst at
 +36.6 ps, where the single registers would miss by up to 3,235 ps.
+
+Routed levels
+-------------
+
+The requirements close on the routed databases, so stage balance, register
+fan-out and the register copies also run on ``12_droute`` of the tile and
+``13_eco`` of the top. There the timing reads wires extracted with the kit's
+rules (``rcx_patterns.rules``) and brought back through SPEF, as the ECO
+stage reads them, in place of the placement estimate. A routed check fails
+when a signal net has no wires or the extraction refuses the layout, since
+such a net would be timed as ideal.
+
+The single register that a group of copies replaces was never routed. On a
+routed database each copy must therefore meet setup on its extracted wires,
+and the comparison with the single register is made on the placement estimate
+for both sides.
+
+On top-21 and its tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+   * - stage balance
+     - ``PASS``, spread 38.4 ps between F2 (top, -26.0 ps at
+       ``u_tile7/bc_mag[102]``) and T1 (tile, +12.4 ps)
+   * - register fan-out
+     - ``PASS``, at most 24 sinks in the tile and 12 at the top
+   * - register copies
+     - ``FAIL``, two groups of the new row exponent miss setup on extracted
+       wires: ``t2_new_exp_copy_q[1]`` by 9.4 ps and ``t2_new_exp_copy_q[3]``
+       by 4.3 ps. Both lie within the top's open setup miss. Every other
+       copy meets setup, and every group is faster than its single register.
+
+The three checks took 27, 3 and 23 s. ``make ci`` runs the routed stage
+balance and fan-out, and ``make signoff`` all three, the copies under the key
+``clone_slack_routed`` of the pending list.
+
+Repair buffers and hold cells
+-----------------------------
+
+Two reports with no limit tell where the buffers of a level come from.
+``scripts/repair_buffers.tcl`` lists every buffer and inverter with the net it
+drives: its fan-out, its length (routed length on a routed stage, half
+perimeter before), its region of the die, the module that starts the chain of
+repeaters it belongs to and the modules and register pins at its end.
+``scripts/repair_buffers.py`` prints the totals by class and by kind of net.
+The class follows from the instance name that each step gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instance names
+     - inserted by
+   * - ``port_in``, ``port_out``
+     - ``input*``, ``output*``
+     - the port buffers of the placement stage
+   * - ``length``, ``slew``
+     - ``max_length*``, ``load_slew*``
+     - the electrical repair after placement
+   * - ``setup``
+     - ``rebuffer*``
+     - setup repair
+   * - ``hold``
+     - ``hold*``
+     - hold repair
+   * - ``tree``
+     - ``clkbuf*``, ``clkload*``
+     - the clock tree
+   * - ``port_eco``, ``slew_eco``
+     - ``port_buffer*``, ``slew_buffer*``
+     - the ECO stage
+   * - ``synthesis``
+     - any other name
+     - synthesis
+
+A net is a scan link when its repeaters reach SI pins alone, part of the scan
+enable or reset tree when they reach an SE or reset pin, and data otherwise.
+At the top the regions are the strips between spine and tile rows, the spine
+with its SRAM channels, the channels between the tiles and the die edges.
+
+``scripts/hold_cells.tcl`` follows each hold cell forward through repeaters
+to the pin it delays and reads the worst hold path there at FF, with
+``scan_en`` left open as the flow's hold repair sees it. It records the start
+and end registers, the clock gate behind each and the late capture clock less
+the early launch clock, net of the pessimism that the two share.
+``scripts/hold_cells.py`` prints the cells by endpoint and by gate pair.
+
+Run ``make report-repair-buffers`` and ``make report-hold-cells``, with
+``REPORT_STAGE=13_eco`` for the routed top. The figures of top-21 are in the
+run records of the repair buffers and the hold cells.
 
 SLVT share
 ----------
@@ -447,6 +583,27 @@ cannot run does not count.
    * - SRAM input hold (a report)
      - the placed tile's database given as the top's
      - ``FAIL sram_hold gemm_unit: no SRAM macro in
+       build/flow/gemm_tile/9_repair.odb``
+   * - register fan-out, routed
+     - the routed tile with the 40 buffers of the placed case
+     - ``FAIL register_fanout gemm_tile fanout_bad_routed: 306 register
+       outputs watched, worst 43 sinks, 1 over 32``
+   * - stage balance, routed wires
+     - the placed tile read as routed (``CHECK_WIRES=extracted``)
+     - ``FAIL stage_paths gemm_tile: 25580 nets have no wires, the first
+       _00001_``
+   * - register copies, routed
+     - the routed top with the copy of the placed case moved, which leaves
+       its nets open
+     - ``FAIL clone_slack gemm_unit: the wires could not be extracted
+       (...)``
+   * - repair buffers (a report)
+     - a table with a class that no step of the flow names
+     - ``FAIL repair_buffers: ...: unknown class or region in
+       split_buffer7``
+   * - hold cells (a report)
+     - the placed tile, which has no hold cell yet
+     - ``FAIL hold_cells gemm_tile: no hold cell in
        build/flow/gemm_tile/9_repair.odb``
 
 First figures
@@ -753,6 +910,10 @@ Limits
 - A stage is chosen by endpoint, so a path into a stage register from a
   register outside the pipeline (for example a reset synchronizer into
   ``f0_swap_q``) counts for that stage.
+- The routed copy case fails because its moved copy leaves open nets, which
+  the extraction refuses. A planted slack fault on routed wires has not been
+  seen to fail the copy check. Its slack verdict was seen to fail on the real
+  routed top only.
 - The fan-out set is a list of name patterns. A new broadcast register under
   another name is not watched until it is added.
 - The reset testbenches hold every input idle, so ``res_out_valid`` and
