@@ -212,3 +212,4 @@ include scripts/checks.mk
 include scripts/equiv.mk
 
 include flow/gds.mk
+include scripts/handoff.mk

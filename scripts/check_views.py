@@ -1,0 +1,460 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import mmap
+import re
+import subprocess
+import sys
+import tempfile
+import tomllib
+from pathlib import Path
+
+# PIN PLAN
+# Edges follow the floorplan scripts, layers the settings that they read. test_mode is
+# a static pin and has no arc in either level's model.
+PLANS = {
+    "gemm_tile": {
+        "edges": [(r".*", "north", "pin_layer")],
+        "supply_layer": "M6",
+        "static": ["test_mode"],
+    },
+    "gemm_unit": {
+        "edges": [(r"^(act_in|wgt_in)_", "south", "vertical_pin_layer"),
+                  (r"^(res_out_.*|clk)$", "north", "vertical_pin_layer"),
+                  (r".*", "west", "horizontal_pin_layer")],
+        "supply_layer": "M9",
+        "static": ["test_mode"],
+    },
+}
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+PHYSICAL_CELLS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+TOLERANCE = 0.0005
+
+
+class Failure(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, condition, what, details=()):
+        details = list(details)
+        print(("pass  " if condition else "FAIL  ") + what + (": " + ", ".join(details[:6]) if details else ""))
+        if not condition:
+            self.failures.append(what)
+
+
+def need(path):
+    if not path.is_file() or path.stat().st_size == 0:
+        raise Failure(f"{path} is missing or empty")
+    return path
+
+
+# RTL PORTS
+def bits(direction, name, msb, lsb, scalar):
+    if scalar:
+        return {name: direction}
+    step = 1 if msb >= lsb else -1
+    return {f"{name}[{index}]": direction for index in range(lsb, msb + step, step)}
+
+
+def rtl_ports(design, libraries, top):
+    """Port bits of the RTL top, as Yosys elaborates it from the design's files."""
+    with tempfile.TemporaryDirectory() as folder:
+        listing = Path(folder) / "ports.txt"
+        script = " ".join(f"read_liberty -lib {lib};" for lib in libraries)
+        script += f" read_slang --ignore-assertions --top {top} {' '.join(design['files'])};"
+        script += f" tee -q -o {listing} portlist {top}"
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True, timeout=600)
+        if result.returncode != 0 or not listing.exists():
+            raise Failure(f"Yosys could not elaborate {top}: {(result.stdout + result.stderr).strip()[-400:]}")
+        return read_port_list(listing.read_text(), top)
+
+
+def read_port_list(text, top):
+    ports = {}
+    module = None
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "module":
+            module = words[1]
+            continue
+        found = re.fullmatch(r"(input|output|inout)\s+\[(\d+):(\d+)\]\s+(\S+)", line.strip())
+        if not found or module is None:
+            raise Failure(f"unparsed port line: {line!r}")
+        if module != top:
+            continue
+        msb, lsb = int(found[2]), int(found[3])
+        ports.update(bits(found[1], found[4], msb, lsb, msb == 0 and lsb == 0))
+    if not ports:
+        raise Failure(f"no ports of {top} in the port list")
+    return ports
+
+
+# LAYOUT
+def read_die(def_path):
+    with open(need(def_path)) as channel:
+        head = ""
+        for line in channel:
+            head += line
+            found = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", head)
+            if found:
+                scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", head)[1])
+                return [int(value) / scale for value in found.groups()]
+    raise Failure(f"no DIEAREA in {def_path}")
+
+
+def read_setup(path):
+    settings = {}
+    for line in need(path).read_text().splitlines():
+        found = re.match(r"^set\s+(\w+)\s+(\S+)\s*(;.*)?$", line)
+        if found:
+            settings[found[1]] = found[2]
+    return settings
+
+
+def read_lef(path):
+    macro = None
+    pin = None
+    obstructing = False
+    for line in need(path).read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "MACRO":
+            if macro is not None:
+                raise Failure(f"{path} holds more than one macro")
+            macro = {"name": words[1], "class": "", "size": None, "pins": {}}
+        elif macro is None:
+            continue
+        elif words[0] == "CLASS" and pin is None:
+            macro["class"] = " ".join(words[1:])
+        elif words[0] == "SIZE":
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = {"direction": "", "use": "SIGNAL", "shapes": []}
+            macro["pins"][words[1]] = pin
+            layer = None
+        elif words[0] == "OBS":
+            obstructing = True
+        elif words[0] == "DIRECTION" and pin is not None:
+            pin["direction"] = words[1].lower()
+        elif words[0] == "USE" and pin is not None:
+            pin["use"] = words[1]
+        elif words[0] == "LAYER" and pin is not None:
+            layer = words[1]
+        elif words[0] == "RECT" and pin is not None:
+            pin["shapes"].append((layer, *map(float, words[-4:])))
+        elif words[0] == "END" and len(words) > 1:
+            if pin is not None and words[1] in macro["pins"]:
+                pin = None
+        elif words[0] == "END" and obstructing:
+            obstructing = False
+    if macro is None:
+        raise Failure(f"no macro in {path}")
+    return macro
+
+
+def touches(shape, edge, width, height):
+    _, x0, y0, x1, y1 = shape
+    return {"north": abs(y1 - height), "south": abs(y0), "west": abs(x0), "east": abs(x1 - width)}[edge] <= TOLERANCE
+
+
+def check_lef(level, path, ports, die, settings, report):
+    macro = read_lef(path)
+    plan = PLANS[level]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check(macro["name"] == level and macro["class"].startswith("BLOCK"),
+                 f"LEF macro {macro['name']} of class {macro['class']}")
+    size = macro["size"]
+    report.check(size is not None and abs(size[0] - width) <= TOLERANCE and abs(size[1] - height) <= TOLERANCE,
+                 f"LEF size {size} is the die {width:.3f} x {height:.3f}")
+    signal = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    report.check(set(signal) == set(ports), f"LEF has the {len(ports)} RTL port bits as pins",
+                 [f"missing {name}" for name in sorted(set(ports) - set(signal))]
+                 + [f"extra {name}" for name in sorted(set(signal) - set(ports))])
+    wrong_direction = [name for name, pin in signal.items() if name in ports and pin["direction"] != ports[name]]
+    report.check(not wrong_direction, "LEF pin directions are the RTL's", wrong_direction)
+    misplaced = []
+    for name, pin in sorted(signal.items()):
+        pattern, edge, variable = next(rule for rule in plan["edges"] if re.search(rule[0], name))
+        layer = settings.get(variable)
+        if layer is None:
+            raise Failure(f"setting {variable} not found")
+        if not pin["shapes"]:
+            misplaced.append(f"{name} has no shape")
+        elif any(shape[0] != layer for shape in pin["shapes"]):
+            misplaced.append(f"{name} on {','.join(sorted({shape[0] for shape in pin['shapes']}))}, not {layer}")
+        elif not any(touches(shape, edge, width, height) for shape in pin["shapes"]):
+            misplaced.append(f"{name} off the {edge} edge")
+    report.check(not misplaced, f"LEF pins lie on their planned edges and layers", misplaced)
+    bad_supplies = []
+    for name, use in SUPPLIES.items():
+        pin = macro["pins"].get(name)
+        if pin is None or pin["use"] != use or not pin["shapes"]:
+            bad_supplies.append(f"{name} missing")
+        elif any(shape[0] != plan["supply_layer"] for shape in pin["shapes"]):
+            bad_supplies.append(f"{name} off {plan['supply_layer']}")
+    report.check(not bad_supplies, f"LEF supply pins VDD and VSS on {plan['supply_layer']}", bad_supplies)
+
+
+# LIBERTY
+TOKENS = re.compile(r'\s*(?:/\*.*?\*/|("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"]+))', re.S)
+
+
+class Group:
+    def __init__(self, kind, arguments):
+        self.kind = kind
+        self.arguments = arguments
+        self.attributes = {}
+        self.complex = {}
+        self.groups = []
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def tokenize(text):
+    text = text.replace("\\\n", " ")
+    tokens = []
+    position = 0
+    while position < len(text):
+        found = TOKENS.match(text, position)
+        if not found or found.end() == position:
+            if text[position:].strip():
+                raise Failure(f"unparsed Liberty text near {text[position:position + 40]!r}")
+            break
+        position = found.end()
+        if found[1] is not None:
+            tokens.append(("string", found[1][1:-1]))
+        elif found[2] is not None:
+            tokens.append(("mark", found[2]))
+        elif found[3] is not None:
+            tokens.append(("word", found[3]))
+    return tokens
+
+
+def parse_liberty(path):
+    tokens = tokenize(need(path).read_text())
+    root = Group("file", [])
+    stack = [root]
+    index = 0
+    while index < len(tokens):
+        kind, value = tokens[index]
+        if (kind, value) == ("mark", "}"):
+            if len(stack) == 1:
+                raise Failure(f"unbalanced brace in {path}")
+            stack.pop()
+            index += 1
+            continue
+        if kind == "mark":
+            raise Failure(f"unparsed Liberty token {value!r} in {path}")
+        following = tokens[index + 1][1] if index + 1 < len(tokens) else None
+        if following == ":":
+            end = index + 2
+            while end < len(tokens) and tokens[end] != ("mark", ";"):
+                end += 1
+            stack[-1].attributes[value] = " ".join(word for _, word in tokens[index + 2:end])
+            index = end + 1
+        elif following == "(":
+            end = index + 2
+            arguments = []
+            while end < len(tokens) and tokens[end] != ("mark", ")"):
+                if tokens[end] != ("mark", ","):
+                    arguments.append(tokens[end][1])
+                end += 1
+            end += 1
+            if end < len(tokens) and tokens[end] == ("mark", "{"):
+                group = Group(value, arguments)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                end += 1
+            else:
+                stack[-1].complex.setdefault(value, []).append(arguments)
+                if end < len(tokens) and tokens[end] == ("mark", ";"):
+                    end += 1
+            index = end
+        else:
+            raise Failure(f"unparsed Liberty statement at {value!r} in {path}")
+    if len(stack) != 1:
+        raise Failure(f"{path} ends inside a group")
+    return root
+
+
+def has_table(timing, tables):
+    for group in timing.groups:
+        if group.kind in tables:
+            for arguments in group.complex.get("values", []):
+                if any(re.search(r"-?\d", argument) for argument in arguments):
+                    return True
+    return False
+
+
+def liberty_pins(cell):
+    pins = {}
+    for pin in cell.children("pin"):
+        pins[pin.arguments[0]] = pin
+    for bus in cell.children("bus"):
+        for pin in bus.children("pin"):
+            pins[pin.arguments[0]] = pin
+            pin.attributes.setdefault("direction", bus.attributes.get("direction", ""))
+    return pins
+
+
+def exempt_ports(configuration):
+    """Unread inputs and constant outputs that the sign-off configuration allows."""
+    allowed = tomllib.loads(need(configuration).read_text()).get("allow", [])
+    return {name for entry in allowed if entry.get("what") in ("unread_input", "constant_output")
+            for name in entry.get("names", [])}
+
+
+def check_liberty(level, path, ports, clocks, asynchronous, exempt, report):
+    root = parse_liberty(path)
+    libraries = root.children("library")
+    cells = [cell for library in libraries for cell in library.children("cell")]
+    report.check(len(cells) == 1 and cells[0].arguments == [level], f"{path.name} holds one cell {level}",
+                 [cell.arguments[0] for cell in cells])
+    if not cells:
+        return
+    pins = liberty_pins(cells[0])
+    report.check(set(pins) == set(ports), f"{path.name} has the {len(ports)} RTL port bits as pins",
+                 [f"missing {name}" for name in sorted(set(ports) - set(pins))]
+                 + [f"extra {name}" for name in sorted(set(pins) - set(ports))])
+    wrong_direction = [name for name, pin in pins.items()
+                       if name in ports and pin.attributes.get("direction") != ports[name]]
+    report.check(not wrong_direction, f"{path.name} pin directions are the RTL's", wrong_direction)
+    not_clocks = [name for name in clocks if pins.get(name) is None or pins[name].attributes.get("clock") != "true"]
+    report.check(not not_clocks, f"{path.name} marks the clock pins {', '.join(clocks)}", not_clocks)
+    unarced = []
+    static = PLANS[level]["static"]
+    inputs = {name for name, direction in ports.items() if direction == "input"}
+    for name, direction in sorted(ports.items()):
+        pin = pins.get(name)
+        if pin is None or name in clocks or name in static or name in exempt:
+            continue
+        kinds = set()
+        for timing in pin.children("timing"):
+            kind = timing.attributes.get("timing_type")
+            related = timing.attributes.get("related_pin")
+            if not has_table(timing, ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")):
+                continue
+            if related in clocks or (kind == "combinational" and related in inputs):
+                kinds.add(kind)
+        # An asynchronous reset is bounded by a maximum delay, and its hold is false.
+        if direction == "input" and name in asynchronous:
+            good = bool(kinds & {"setup_rising", "recovery_rising"})
+        elif direction == "input":
+            good = {"setup_rising", "hold_rising"} <= kinds
+        else:
+            good = bool(kinds & {"rising_edge", "falling_edge", "combinational"})
+        if not good:
+            unarced.append(f"{name} ({', '.join(sorted(kind for kind in kinds if kind)) or 'none'})")
+    report.check(not unarced, f"{path.name} has arcs with tables on every data port"
+                 f" ({len(exempt)} unread or constant, {', '.join(static) or 'none'} static)", unarced)
+
+
+# NETLISTS
+def netlist_ports(text, top):
+    found = re.search(rf"^module\s+{re.escape(top)}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
+    if not found:
+        raise Failure(f"no module {top}")
+    ports = {}
+    for declaration in re.finditer(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;\s]+)\s*;", found[2], re.M):
+        scalar = declaration[2] is None
+        msb, lsb = (0, 0) if scalar else (int(declaration[2]), int(declaration[3]))
+        ports.update(bits(declaration[1], declaration[4], msb, lsb, scalar))
+    return ports, found[2]
+
+
+def check_netlist(level, path, ports, physical, report):
+    found, body = netlist_ports(need(path).read_text(), level)
+    if physical:
+        supplies = [name for name in SUPPLIES if found.pop(name, None) == "inout"]
+        report.check(len(supplies) == len(SUPPLIES), f"{path.name} has the supply ports", supplies)
+    report.check(found == ports, f"{path.name} ports are the RTL's ({len(found)} bits)",
+                 [f"differs at {name}" for name in sorted(set(found) ^ set(ports))]
+                 + [f"{name} is {found[name]}" for name in sorted(set(found) & set(ports)) if found[name] != ports[name]])
+    masters = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+\S+\s*\(", body, re.M)
+    cells = sum(1 for master in masters if PHYSICAL_CELLS.match(master))
+    if physical:
+        report.check(cells > 0, f"{path.name} holds the fill, tap and decap cells ({cells})")
+    else:
+        report.check(cells == 0, f"{path.name} holds no fill, tap or decap cell ({cells})")
+
+
+# OTHER VIEWS
+def check_spef(level, path, report):
+    with open(need(path), "rb") as channel, mmap.mmap(channel.fileno(), 0, access=mmap.ACCESS_READ) as data:
+        head = data[:4096].decode(errors="replace")
+        nets = data.find(b"\n*D_NET ") >= 0
+    design = re.search(r'^\*DESIGN\s+"([^"]*)"', head, re.M)
+    report.check(bool(design) and design[1] == level and nets, f"{path.name} is the extracted wiring of {level}")
+
+
+def check_sdc(level, path, clocks, report):
+    text = need(path).read_text()
+    missing = [clock for clock in clocks if not re.search(rf"^create_clock .*\[get_ports \{{?{clock}\}}?\]", text, re.M)]
+    report.check(re.search(rf"^current_design {level}$", text, re.M) is not None and not missing,
+                 f"{path.name} is for {level} and defines every clock", [f"no clock on {clock}" for clock in missing])
+
+
+def check_gds(level, path, report):
+    with open(need(path), "rb") as channel, mmap.mmap(channel.fileno(), 0, access=mmap.ACCESS_READ) as data:
+        header = data[:4] == b"\x00\x06\x00\x02"
+        name = level.encode()
+        if len(name) % 2:
+            name += b"\x00"
+        record = (len(name) + 4).to_bytes(2, "big") + b"\x06\x06" + name
+        report.check(header and data.find(record) >= 0, f"{path.name} is a GDS stream with the cell {level}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(PLANS))
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--corners", required=True)
+    parser.add_argument("--modes", required=True)
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--setup", required=True)
+    parser.add_argument("--allow", required=True, help="the level's sign-off configuration")
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--ports", help="a port list as Yosys prints it, in place of the RTL")
+    arguments = parser.parse_args()
+    level = arguments.level
+    views = Path(arguments.views)
+    report = Report()
+    try:
+        design = json.loads(need(Path(arguments.design)).read_text())
+        clocks = [clock["port"] for clock in design["clocks"]]
+        resets = [design["reset"]] + design.get("more_resets", [])
+        asynchronous = {reset["port"] for reset in resets if not reset.get("sync")}
+        exempt = exempt_ports(Path(arguments.allow))
+        if arguments.ports:
+            ports = read_port_list(need(Path(arguments.ports)).read_text(), level)
+        else:
+            ports = rtl_ports(design, arguments.lib, level)
+        print(f"RTL of {level}: {len(ports)} port bits, clocks {', '.join(clocks)}")
+        check_lef(level, views / f"{level}.lef", ports, read_die(Path(arguments.def_file)),
+                  read_setup(Path(arguments.setup)), report)
+        for corner in arguments.corners.split():
+            check_liberty(level, views / f"{level}_{corner}.lib", ports, clocks, asynchronous, exempt, report)
+            check_spef(level, views / f"{level}_{corner}.spef", report)
+        check_netlist(level, views / f"{level}.v", ports, False, report)
+        check_netlist(level, views / f"{level}_physical.v", ports, True, report)
+        for mode in arguments.modes.split():
+            check_sdc(level, views / f"{level}_{mode}.sdc", clocks, report)
+        check_gds(level, views / f"{level}.gds", report)
+    except (Failure, OSError, KeyError, IndexError, ValueError, subprocess.TimeoutExpired) as error:
+        print(f"FAIL  the check could not run: {error}")
+        return 1
+    print(f"{level} views: {len(report.failures)} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

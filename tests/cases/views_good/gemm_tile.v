@@ -1,0 +1,16 @@
+module gemm_tile (bc_valid,
+    clk,
+    ps_valid,
+    rst_n,
+    test_mode,
+    bc_mag);
+ input bc_valid;
+ input clk;
+ output ps_valid;
+ input rst_n;
+ input test_mode;
+ input [1:0] bc_mag;
+ DFFHQNx1_ASAP7_75t_R valid_q (.CLK(clk),
+    .D(bc_valid),
+    .QN(ps_valid));
+endmodule
