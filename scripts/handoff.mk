@@ -73,3 +73,15 @@ check-views-cases:
 	$(call view_case,netlist,gemm_tile.v,tests/cases/views_bad_ports.v,slow,gemm_tile.v ports are the RTL)
 	$(call view_case,missing,gemm_tile_slow.spef,,slow,the check could not run)
 	$(call view_case,corner,,,slow fast,the check could not run)
+	! python3 scripts/port_timing.py --lib tests/cases/views_good/gemm_tile_slow.lib --signoff tests/cases \
+	  > $(VIEW_CASES)/port_timing.log
+	grep '^FAIL  port_timing could not run' $(VIEW_CASES)/port_timing.log
+
+# PORT TIMING AGAINST SIGN-OFF
+# The top's Liberty at each corner against the port paths of the top's last sign-off run, a
+# report with no limit.
+report-port-timing:
+	python3 scripts/port_timing.py --lib $(HANDOFF)/gemm_unit/gemm_unit_slow.lib --signoff $(HANDOFF_SIGNOFF) \
+	  --corner SS | tee $(HANDOFF)/gemm_unit/port_timing_SS.txt
+	python3 scripts/port_timing.py --lib $(HANDOFF)/gemm_unit/gemm_unit_fast.lib --signoff $(HANDOFF_SIGNOFF) \
+	  --corner FF | tee $(HANDOFF)/gemm_unit/port_timing_FF.txt
