@@ -61,9 +61,14 @@ def liberty_figures(path, clock_slews, data_slew, load):
             clocked = {"related_pin_transition": clock_slew, "constrained_pin_transition": data_slew,
                        "input_net_transition": clock_slew, "total_output_net_capacitance": load}
             through = dict(clocked, input_net_transition=data_slew)
+            early = "sdf_cond" in timing.attributes
             if kind == "setup_rising":
                 key, tables, point = "setup", ("rise_constraint", "fall_constraint"), clocked
-            elif kind == "rising_edge" and "sdf_cond" not in timing.attributes:
+            elif kind == "hold_rising":
+                key, tables, point = "hold", ("rise_constraint", "fall_constraint"), clocked
+            elif kind == "rising_edge" and early:
+                key, tables, point = "early clock to output", ("cell_rise", "cell_fall"), clocked
+            elif kind == "rising_edge":
                 key, tables, point = "clock to output", ("cell_rise", "cell_fall"), clocked
             elif kind == "combinational" and "sdf_cond" not in timing.attributes:
                 key, tables, point = "input to output", ("cell_rise", "cell_fall"), through
@@ -73,7 +78,7 @@ def liberty_figures(path, clock_slews, data_slew, load):
                 continue
             values = [lookup(table, shapes, point) for table in timing.groups if table.kind in tables]
             if values:
-                figures[(key, name, related)] = max(values)
+                figures[(key, name, related)] = min(values) if key.startswith("early") else max(values)
     return figures
 
 
@@ -234,6 +239,17 @@ def main():
               f" {liberty:>8} {signed:>8} {spread:>16}")
         compared += row["compared"]
     print(f"no figure in either: {', '.join(silent)}")
+    print()
+    print("Liberty alone, by group: worst setup and hold, latest and earliest clock to output, in ps")
+    print(f"{'group':14} {'clock':5} {'setup':>8} {'hold':>8} {'latest':>8} {'earliest':>8}")
+    by_group = defaultdict(lambda: defaultdict(list))
+    for (kind, port, related), value in library.items():
+        if kind in ("setup", "hold", "clock to output", "early clock to output"):
+            by_group[(group_of(port), related)][kind].append(value)
+    for (group, related), kinds in sorted(by_group.items()):
+        cells = [f"{max(kinds[kind]):.1f}" if kinds[kind] else "-" for kind in ("setup", "hold", "clock to output")]
+        cells.append(f"{min(kinds['early clock to output']):.1f}" if kinds["early clock to output"] else "-")
+        print(f"{group:14} {related:5} {cells[0]:>8} {cells[1]:>8} {cells[2]:>8} {cells[3]:>8}")
     for clock in sorted({key[1] for key in library if key[0].endswith("clock_tree_path")}):
         print(f"clock tree path of {clock} in the Liberty: {library[('min_clock_tree_path', clock, None)]:.1f} ps"
               f" early, {library[('max_clock_tree_path', clock, None)]:.1f} ps late")
