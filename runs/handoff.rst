@@ -8,7 +8,8 @@ the views describe the layout that was signed off. The tile's hand-off LEF
 and Liberty are byte for byte the views that the top was built and signed
 off against.
 
-With ``PNR_THREADS=2`` the whole target took 1 min 36 s: four sessions of
+With ``PNR_THREADS=2`` the whole target took 1 min 36 s, and 1 min 52 s when
+run again on the shared machine: four sessions of
 the tile (two corners, two modes), five of the top (two corners, three
 modes), the copies of both GDS files, and ``make check-views``. The top's
 sessions alone took 1 min 10 s. Extraction took 1.5 to 2.2 s a session in

@@ -120,7 +120,7 @@ def read_setup(path):
 def read_lef(path):
     macro = None
     pin = None
-    obstructing = False
+    layer = None
     for line in need(path).read_text().splitlines():
         words = line.replace(";", " ").split()
         if not words or words[0].startswith("#"):
@@ -139,8 +139,6 @@ def read_lef(path):
             pin = {"direction": "", "use": "SIGNAL", "shapes": []}
             macro["pins"][words[1]] = pin
             layer = None
-        elif words[0] == "OBS":
-            obstructing = True
         elif words[0] == "DIRECTION" and pin is not None:
             pin["direction"] = words[1].lower()
         elif words[0] == "USE" and pin is not None:
@@ -149,11 +147,8 @@ def read_lef(path):
             layer = words[1]
         elif words[0] == "RECT" and pin is not None:
             pin["shapes"].append((layer, *map(float, words[-4:])))
-        elif words[0] == "END" and len(words) > 1:
-            if pin is not None and words[1] in macro["pins"]:
-                pin = None
-        elif words[0] == "END" and obstructing:
-            obstructing = False
+        elif words[0] == "END" and len(words) > 1 and pin is not None and words[1] in macro["pins"]:
+            pin = None
     if macro is None:
         raise Failure(f"no macro in {path}")
     return macro
@@ -181,7 +176,7 @@ def check_lef(level, path, ports, die, settings, report):
     report.check(not wrong_direction, "LEF pin directions are the RTL's", wrong_direction)
     misplaced = []
     for name, pin in sorted(signal.items()):
-        pattern, edge, variable = next(rule for rule in plan["edges"] if re.search(rule[0], name))
+        _, edge, variable = next(rule for rule in plan["edges"] if re.search(rule[0], name))
         layer = settings.get(variable)
         if layer is None:
             raise Failure(f"setting {variable} not found")
@@ -191,7 +186,7 @@ def check_lef(level, path, ports, die, settings, report):
             misplaced.append(f"{name} on {','.join(sorted({shape[0] for shape in pin['shapes']}))}, not {layer}")
         elif not any(touches(shape, edge, width, height) for shape in pin["shapes"]):
             misplaced.append(f"{name} off the {edge} edge")
-    report.check(not misplaced, f"LEF pins lie on their planned edges and layers", misplaced)
+    report.check(not misplaced, "LEF pins lie on their planned edges and layers", misplaced)
     bad_supplies = []
     for name, use in SUPPLIES.items():
         pin = macro["pins"].get(name)

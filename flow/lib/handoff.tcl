@@ -15,8 +15,7 @@ if {[info exists ::env(HANDOFF_MODE)]} {
     # MODE CONSTRAINTS
     # The mode's own file, with the test pins held as in sign-off, written out flat with
     # the reference registers that this database gives.
-    set mode_sdc constraints/$level/$::env(HANDOFF_MODE).sdc
-    read_sdc $mode_sdc
+    read_sdc constraints/$level/$::env(HANDOFF_MODE).sdc
     set_propagated_clock [all_clocks]
     write_sdc -digits 4 $out/${level}_$::env(HANDOFF_MODE).sdc
 } else {
