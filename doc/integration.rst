@@ -416,3 +416,5 @@ Open items
 - Hold of the Liberty was not compared with sign-off.
 - The bump grid is not given, so the drop from the bumps to the straps is
   unchecked.
+- The platform has no layout for the SRAMs, so the hand-off GDS holds the
+  twenty macros as empty cells, which the chip's GDS must fill.
