@@ -14,7 +14,19 @@ proc hook_routed_repair {} {
     set_opt_config -area_per_period 20 -keep_port_buffers 1
     repair_routed_timing -skip_design -all_gains -hold_margin $::eco_hold_margin \
         -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
-        -route_args $::eco_route_args
+        -route_args $::eco_route_args -hold_args {-hold_missed_only}
+}
+
+# HOLD REPAIR ON GLOBAL ROUTES
+# Ends that already meet the margin get no padding. Left to pad, the top's last pass took
+# 3,345 cells at ends of which only 297 missed the margin (runs, hold cells of the top).
+proc hook_groute_hold {} {
+    repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
+}
+
+# The designed clock trunk keeps to the two upper routing layers.
+proc hook_clock_trunk {} {
+    set_net_routing -layers M6-M7 $::clock_trunk_nets
 }
 
 proc hook_drc_report {} {
