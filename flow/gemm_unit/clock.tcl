@@ -1,9 +1,180 @@
 # The tree runs on M5 to M7, so its wires are priced on M5.
 set_wire_rc -clock -layer M5
 
-# The SRAM and tile clock pins stay sinks of the one tree. Hanging the SRAMs on leaf
-# buffer inputs after the tree, and giving the macros branches of their own, both left
-# the clock worse (runs, first clock tree of the top).
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+# DESIGNED TRUNK AND H-TREE
+# The clock enters at the northeast corner. A trunk runs down the east edge to the middle
+# of the spine and along it to the centre, where the tree parts into the north and south
+# strips, then into the west and east halves, then into the four tile columns. Each of
+# the eight taps serves one tile and the top's sinks in its column and half, so that
+# registers that talk to each other share the tree down to their tap. The tree builder
+# only builds below the taps and the clock gates.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_cell BUFx16f_ASAP7_75t_L
+set spine_middle 120.69
+set north_strip 167.4
+set south_strip 72.36
+set column_edges {91.5 185.0 278.5}
+set column_taps {45.8 138.3 231.7 325.4}
+
+proc clock_buffer {name x y input} {
+    global block dbu trunk_cell trunk_nets trunk_cells
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] $name]
+    $inst setLocation [expr {round($x * $dbu / 54) * 54}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    lappend trunk_nets $output
+    lappend trunk_cells $inst
+    return $output
+}
+
+set root_net [[$block findBTerm clk] getNet]
+set sinks [$root_net getITerms]
+set trunk_nets {}
+set trunk_cells {}
+
+set east_edge [clock_buffer clk_trunk_east 365.04 $spine_middle $root_net]
+set spine_east [clock_buffer clk_trunk_spine 268.02 $spine_middle $east_edge]
+set centre [clock_buffer clk_htree_centre 178.98 $spine_middle $spine_east]
+set taps {}
+foreach {half y} [list north $north_strip south $south_strip] {
+    set strip [clock_buffer clk_htree_$half 178.98 $y $centre]
+    set west [clock_buffer clk_htree_${half}_west 91.5 $y $strip]
+    set east [clock_buffer clk_htree_${half}_east 278.5 $y $strip]
+    foreach column {0 1 2 3} {
+        set side [expr {$column < 2 ? $west : $east}]
+        dict set taps $half $column [clock_buffer clk_tap_${half}_$column [lindex $column_taps $column] $y $side]
+    }
+}
+
+# WIDE CLOCK GATES
+# Gates whose registers lie on both sides of the spine (the drain's, the feeder's F1,
+# the loader's) would hang on a north or a south tap, so that paths between two such
+# groups part at the centre. They get a tap of their own, behind three buffers down the
+# centre channel, so that they share that part of the tree too.
+set wide_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set low 1e9
+    set high -1e9
+    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$gated getIoType] ne "INPUT"} continue
+        set y [expr {[lindex [[$gated getInst] getLocation] 1] / double($dbu)}]
+        set low [expr {min($low, $y)}]
+        set high [expr {max($high, $y)}]
+    }
+    if {$low < $spine_middle - 30.0 && $high > $spine_middle + 30.0} {
+        lappend wide_gates [$inst getName]
+    }
+}
+puts "wide clock gates: [llength $wide_gates]"
+set wide_first [clock_buffer clk_wide_0 178.98 141.75 $centre]
+set wide_second [clock_buffer clk_wide_1 178.98 99.63 $wide_first]
+set wide_tap [clock_buffer clk_tap_wide 178.98 120.15 $wide_second]
+
+# Each sink goes to the tap of its half and column, found from its pin's position.
+set moved 0
+foreach iterm $sinks {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[[$iterm getInst] getName] in $wide_gates} {
+        $iterm disconnect
+        $iterm connect $wide_tap
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set column 0
+    foreach edge $column_edges {
+        if {$x >= $edge} {
+            incr column
+        }
+    }
+    set half [expr {$y >= $spine_middle ? "north" : "south"}]
+    $iterm disconnect
+    $iterm connect [dict get $taps $half $column]
+    incr moved
+}
+puts "clock sinks moved to the taps: $moved"
+global_connect
+detailed_placement
+foreach inst $trunk_cells {
+    $inst setPlacementStatus FIRM
+}
+set tap_nets [list [$wide_tap getName]]
+dict for {half columns} $taps {
+    dict for {column net} $columns {
+        lappend tap_nets [$net getName]
+    }
+}
+set ::clock_trunk_nets [lmap net $trunk_nets {
+    if {[$net getName] in $tap_nets} continue
+    $net getName
+}]
+set_dont_touch $::clock_trunk_nets
+set_dont_touch [lmap inst $trunk_cells {$inst getName}]
+run_hook clock_trunk
+
+# LEAVES
+# The tree builder starts at the port as usual. It keeps the designed cells and nets,
+# which are not to be touched, builds below the taps and every clock gate, and balances
+# the branches against each other through the designed levels.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
     -sink_clustering_enable
+
+# TILE CLOCK PINS
+# Each tap drives its tile's clock pin directly, which is early, since the tile's own
+# tree (the max_clock_tree_path of its slow view at a sharp edge) should end with the
+# top's registers. Buffers go in front of each tile pin while it arrives more than half a
+# buffer (about 28 ps) ahead of the top registers' mean arrival, less the tile's tree,
+# plus a lag. The lags are skew on purpose:
+# the tiles whose inputs have less room than their outputs are clocked later (runs, top
+# clock design).
+set tile_lags {u_tile0 20 u_tile1 25 u_tile2 -15 u_tile3 20 u_tile4 5 u_tile5 20 u_tile6 25 u_tile7 40}
+set library [open [lindex $block_libs [expr {[lsearch -exact $block_libs slow] + 1}]]]
+regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([0-9.]+)} [read $library] -> tile_tree
+close $library
+puts "tile clock tree from its slow view: $tile_tree ps"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc clock_arrival {pin} {
+    expr {[get_property [get_pins $pin] arrival_max_rise]}
+}
+set total 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set clocks [get_property $pin clocks]
+    if {$arrival eq "" || [llength $clocks] != 1 || [get_property [lindex $clocks 0] name] ne "clk"} continue
+    set total [expr {$total + $arrival}]
+    incr count
+}
+set register_mean [expr {$total / $count}]
+puts "top register mean clock arrival [format %.1f $register_mean] ps over $count registers"
+foreach tile [lsort [get_cells u_tile*]] {
+    set name [get_full_name $tile]
+    set pin $name/clk
+    set target [expr {$register_mean + [dict get $tile_lags $name] - $tile_tree}]
+    for {set step 0} {$step < 6} {incr step} {
+        set arrival [clock_arrival $pin]
+        if {$arrival >= $target - 14.0} break
+        lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+        set offset [expr {[string index $name end] % 2 ? 1.0 : -1.0}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $offset}]] \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+        estimate_parasitics -placement
+    }
+    puts "$name clock pin at [format %.1f [clock_arrival $pin]] ps for [format %.1f $target] ps"
+}
+detailed_placement

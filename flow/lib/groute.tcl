@@ -19,7 +19,11 @@ estimate_parasitics -global_routing
 # REPAIR
 global_route -start_incremental
 repair_setup global_routing
-repair_timing -hold -hold_margin $hold_margin
+if {[llength [info commands ::hook_groute_hold]]} {
+    run_hook groute_hold
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
