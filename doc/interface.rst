@@ -449,3 +449,73 @@ inputs are registered at the tile's edge and written into the shadow registers
 one cycle later. The top keeps at least three cycles between the last
 ``wf_valid`` of a block and the ``bc_swap`` that makes it active, and sends no
 ``wf_valid`` for the next block before that swap.
+
+Tile timing
+~~~~~~~~~~~
+
+Cycle ``n`` ends at edge ``n``, which captures what the ports show in that
+cycle. The tile holds these registers between its ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - register
+     - loaded at edge ``n``
+   * - fill register
+     - ``wf_sign``, ``wf_mag`` and ``wf_exp`` of cycle ``n``, at every edge
+   * - shadow weights of column ``c``
+     - the fill register as it stood before the edge, when edge ``n - 1``
+       captured ``wf_valid`` with ``wf_col = c``
+   * - active weights of every column
+     - its shadow weights as they stood before the edge, when edge ``n - 1``
+       captured ``bc_swap``
+   * - row register
+     - ``bc_sign``, ``bc_mag`` and ``bc_exp`` of cycle ``n``, at every edge
+   * - T1
+     - the products of the row register with the active weights, when edge
+       ``n - 1`` captured ``bc_valid``
+   * - T2, which drives ``ps_sum`` and ``ps_exp``
+     - the partials and combined exponents of T1, when T1 was loaded for a
+       row at edge ``n - 1``
+
+A row captured at edge ``n`` therefore leaves at edge ``n + 2`` with
+``ps_valid`` high for one cycle, and is computed with the active weights as
+they stand after edge ``n``. Column ``c`` of ``ps_sum`` and ``ps_exp`` holds
+the partial ``P`` and the exponent ``e = Ga + Gw`` of the specification
+(section Tile products) for that row and the active weights of column ``c``.
+Rows may follow one another in every cycle. A swap takes every fill captured
+before it, even one in the cycle just before, so the tile itself does not need
+the three-cycle gap that the top keeps.
+
+While ``ps_valid`` is low and ``rst_n`` is high, ``ps_sum`` and ``ps_exp``
+hold the partials of the last row that left, or the values that the last
+reset left. They change only at an edge that sets ``ps_valid``.
+
+Tile reset
+~~~~~~~~~~
+
+An edge at which ``rst_n`` is low is a reset edge. At a reset edge:
+
+- ``ps_valid`` falls. Every row that the tile holds is dropped, and a row
+  comes out only if ``rst_n`` is high at the edge that captures it and at the
+  two edges after it;
+- ``bc_valid``, ``bc_swap``, ``wf_valid`` and ``wf_col`` are ignored, so none
+  of them acts after the reset;
+- every register of the table is loaded, whatever the ports capture. The
+  shadow weights of all four columns take the fill register, the active
+  weights take the shadow weights, T1 takes the products of the row register
+  with the active weights and T2 takes the partials of T1, so ``ps_sum`` and
+  ``ps_exp`` may change at every reset edge.
+
+This follows from the rule that every clock gate is enabled in reset (the
+specification, section Clocks, resets and modes). After four reset edges no
+register of the tile depends on its state before the reset. If a reset lasts
+at least four cycles and ``bc_*`` and ``wf_*`` are held in the five cycles
+that end at its last edge, every column's shadow and active weights hold the
+held column afterwards, and ``ps_sum`` and ``ps_exp`` show the partials of the
+held row with it until the first row after the reset leaves.
+
+``scan_en``, ``test_mode`` and ``scan_in`` are held low in function.
+``scan_out`` is not defined in function, because it carries the last flop of
+each chain once the flow has stitched them.
