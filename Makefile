@@ -203,6 +203,21 @@ signoff:
 	  IR_TOP=$(SIGNOFF_OUT)/gemm_unit || status=1; \
 	exit $$status
 
+# TILE TESTBENCH
+# The tile's own bench in Verilator and in the simulator. Its case, a wrong
+# expected value, must fail in both.
+TILE_SIMULATOR = $(call simulate,build/tile_tb/gemm_tile_tb.f,gemm_tile_tb,1)
+.PHONY: tile-bench tile-bench-sim tile-bench-case
+tile-bench:
+	tb/tile/run.sh
+
+tile-bench-sim:
+	TILE_SIMULATOR="$(TILE_SIMULATOR)" tb/tile/run.sh
+
+tile-bench-case:
+	tb/tile/run.sh --case
+	TILE_SIMULATOR="$(TILE_SIMULATOR)" tb/tile/run.sh --case
+
 clean-flow:
 	rm -rf $(BUILD)
 
