@@ -65,3 +65,10 @@ load_ff = 8.0
 name = "scan_out*"
 output_ns = [0.0, 0.200]
 load_ff = 8.0
+
+# The tile also has its own bench, which checks it at its ports.
+[[extra_bench]]
+top = "gemm_tile_tb"
+files = ["tb/tile/gemm_tile_model_pkg.sv", "tb/tile/gemm_tile_tb.sv"]
+plusargs = ["+test=rows +seed=1", "+test=rows +seed=2", "+test=reset +seed=1", "+test=reset +seed=2",
+            "+test=extremes"]
