@@ -207,7 +207,7 @@ signoff:
 # The tile's own bench in Verilator and in the simulator. Its case, a wrong
 # expected value, must fail in both.
 TILE_SIMULATOR = $(call simulate,build/tile_tb/gemm_tile_tb.f,gemm_tile_tb,1)
-.PHONY: tile-bench tile-bench-sim tile-bench-case
+.PHONY: tile-bench tile-bench-sim tile-bench-case tile-bench-netlist
 tile-bench:
 	tb/tile/run.sh
 
@@ -217,6 +217,14 @@ tile-bench-sim:
 tile-bench-case:
 	tb/tile/run.sh --case
 	TILE_SIMULATOR="$(TILE_SIMULATOR)" tb/tile/run.sh --case
+
+# The same runs on the synthesized netlist in the simulator, from an unknown start.
+tile-bench-netlist: $(BUILD)/gemm_tile/1_synth/gemm_tile.v
+	python3 scripts/sim_files.py gemm_tile tb/tile/gemm_tile_tb.sv build/tile_tb/netlist_cells.f \
+	  --kit $(PLATFORM_DIR) --models build/tile_tb/models --netlist $<
+	{ echo rtl/gemm_pkg.sv; echo tb/tile/gemm_tile_model_pkg.sv; grep -v '^+source' build/tile_tb/netlist_cells.f; } \
+	  > build/tile_tb/netlist.f
+	TILE_SIMULATOR="$(call simulate,build/tile_tb/netlist.f,gemm_tile_tb,1)" TILE_LABEL=netlist tb/tile/run.sh
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -26,7 +26,7 @@ LISTS
 # list itself and runs in place of the Verilator build.
 if [ -n "${TILE_SIMULATOR:-}" ]; then
   read -ra command <<< "$TILE_SIMULATOR"
-  label=sim
+  label=${TILE_LABEL:-sim}
 else
   verilator --binary --timing --assert -j "${TILE_THREADS:-2}" -Wno-fatal -Wno-lint -Wno-style \
     --top-module gemm_tile_tb -Mdir "$out/obj" -f "$out/gemm_tile_tb.f" > "$out/logs/build.log" 2>&1 \
