@@ -394,8 +394,8 @@ module gemm_tile_tb;
 
     $display("test %s seed %0d: %0d rows out, %0d resets, %0d checks, %0d hold checks, %0d errors",
              test, seed, rows_out, resets, checks, hold_checks, errors);
-    // Verilator goes on after $finish to the end of the block, so the two
-    // verdicts sit in separate branches.
+    // The two verdicts sit in separate branches, because a run in Verilator
+    // goes on after $finish to the end of the block.
     if (errors == 0 && rows_out > 0) begin
       $display("BENCH PASS");
       $finish;
