@@ -490,7 +490,8 @@ the three-cycle gap that the top keeps.
 
 While ``ps_valid`` is low and ``rst_n`` is high, ``ps_sum`` and ``ps_exp``
 hold the partials of the last row that left, or the values that the last
-reset left. They change only at an edge that sets ``ps_valid``.
+reset left. Outside reset they change only at an edge that sets
+``ps_valid``.
 
 Tile reset
 ~~~~~~~~~~
