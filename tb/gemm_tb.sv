@@ -130,7 +130,11 @@ module gemm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-      watchdog_us = (test_name == "workload") ? 30.0 : 16.0;
+      case (test_name)
+        "workload":        watchdog_us = 30.0;
+        "selftest_faults": watchdog_us = 120.0;
+        default:           watchdog_us = 16.0;
+      endcase
     void'($urandom(seed));
 
     // The clock block reads the same plusarg at time 0.

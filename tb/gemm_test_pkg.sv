@@ -4,6 +4,7 @@ package gemm_test_pkg;
 
   import gemm_model_pkg::*;
   import gemm_bench_pkg::*;
+  import gemm_fault_pkg::*;
 
   class Tests extends Bench;
 
@@ -1055,7 +1056,7 @@ package gemm_test_pkg;
       phase_end();
     endtask
 
-    task run_selftest(input bit traffic_check);
+    task run_selftest(input bit traffic_check, input logic [19:0] expected = 20'd0);
       logic [31:0] status;
       longint      began;
 
@@ -1069,9 +1070,9 @@ package gemm_test_pkg;
       selftest_window = 0;
       $display("self-test ended within %0d clk cycles", cycle - began);
       if (status[BUSY] !== 1'b0 || status[SELFTEST_RUN] !== 1'b0 || status[SELFTEST_VALID] !== 1'b1
-          || status[SELFTEST_FAIL] !== 1'b0)
+          || status[SELFTEST_FAIL] !== |expected)
         fail($sformatf("STATUS %h after the self-test", status));
-      expect_register(ADDR_SELFTEST_RESULT, 0);
+      expect_register(ADDR_SELFTEST_RESULT, {12'd0, expected});
       write_register(ADDR_STATUS, 32'h4);
       expect_status(DONE, 0, "DONE cleared after the self-test");
     endtask
@@ -1107,6 +1108,36 @@ package gemm_test_pkg;
       phase_end();
     endtask
 
+    // SELF-TEST FAULTS
+    // One macro carries the fault, and the self-test must fail that macro alone.
+    task run_fault(input string name, input fault_kind_t fault, input int index,
+                   input int word, input int first, input int second);
+      phase_begin(name);
+      gemm_fault_pkg::kind = fault;
+      gemm_fault_pkg::macro = index;
+      gemm_fault_pkg::address = word;
+      gemm_fault_pkg::other_address = second;
+      gemm_fault_pkg::bit_a = first;
+      gemm_fault_pkg::bit_b = second;
+      gemm_fault_pkg::stuck_value = 1'b1;
+      run_selftest(0, 20'd1 << index);
+      gemm_fault_pkg::clear();
+      phase_end();
+    endtask
+
+    task test_selftest_faults();
+      run_fault("fault_stuck", FAULT_STUCK, 2, 'h3a, 77, 0);
+      run_fault("fault_address", FAULT_ADDRESS, 5, 'h11, 0, 'h91);
+      run_fault("fault_short", FAULT_SHORT, 11, 'h40, 5, 6);
+      run_fault("fault_short_far", FAULT_SHORT, 0, 'he3, 3, 67);
+      run_fault("fault_coupling", FAULT_COUPLING, 17, 'h05, 100, 101);
+      run_fault("fault_coupling_narrow", FAULT_COUPLING, 19, 'hc7, 12, 13);
+
+      phase_begin("no_fault");
+      run_selftest(0);
+      phase_end();
+    endtask
+
     task run(string name);
       power_on();
       case (name)
@@ -1120,6 +1151,7 @@ package gemm_test_pkg;
         "apb_reset":  test_apb_reset();
         "starts":     test_starts();
         "selftest":   test_selftest();
+        "selftest_faults": test_selftest_faults();
         default:      fail($sformatf("unknown test %s", name));
       endcase
       summary();

@@ -4,23 +4,15 @@ cd "$(dirname "$0")/.."
 
 out=build/tb
 kit=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog
-mkdir -p "$out/models" "$out/logs"
-
-# SRAM MODELS
-# The kit's fakeram ORs a write into the old word, which would fail the
-# self-test. The run-time copies write the word itself.
-for macro in fakeram_256x128 fakeram7_256x32; do
-  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
-    "$kit/$macro.v" > "$out/models/$macro.v"
-  grep -q 'mem\[addr_in\] <= wd_in;' "$out/models/$macro.v" || { echo "FAIL: $macro write not corrected"; exit 1; }
-done
+mkdir -p "$out/logs"
 
 # FILE LIST
+# The SRAM macros run on the bench's own models, which take injected faults.
 python3 -c 'import json; print("\n".join(json.load(open("designs/gemm_unit.json"))["files"]))' > "$out/gemm_tb.f"
 cat >> "$out/gemm_tb.f" <<LIST
 -v $kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-$out/models/fakeram_256x128.v
-$out/models/fakeram7_256x32.v
+tb/gemm_fault_pkg.sv
+tb/gemm_sram_models.sv
 tb/gemm_ports.sv
 tb/gemm_model_pkg.sv
 tb/gemm_bench_pkg.sv
