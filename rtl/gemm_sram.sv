@@ -16,11 +16,18 @@ module gemm_sram #(
   input  logic             bist_we,
   input  logic [7:0]       bist_addr,
   input  logic             bist_wdata,
+  // The narrow macros use the low select bits alone, so their runs of 32 and 64
+  // bits are solid.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [6:0]       bist_select,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             bist_check,
   input  logic             bist_expect,
   input  logic             bist_clear,
   output logic             bist_fail
 );
+
+  localparam int SELECT_BITS = $clog2(WIDTH);
 
   // SELF-TEST INPUT REGISTERS
   logic       m2_on_q;
@@ -30,6 +37,7 @@ module gemm_sram #(
   logic       m2_clear_q;
   logic [7:0] m2_addr_q;
   logic       m2_wdata_q;
+  logic [SELECT_BITS-1:0] m2_select_q;
   logic       m2_expect_q;
 
   always_ff @(posedge clk) begin
@@ -51,8 +59,18 @@ module gemm_sram #(
   always_ff @(posedge clk) begin
     m2_addr_q <= bist_addr;
     m2_wdata_q <= bist_wdata;
+    m2_select_q <= bist_select[SELECT_BITS-1:0];
     m2_expect_q <= bist_expect;
   end
+
+  // BACKGROUND
+  // Bit i of the background is bit k of i for a run length of 2**k, so every pair
+  // of bits in a word differs in one of the backgrounds.
+  logic [WIDTH-1:0] background;
+
+  always_comb
+    for (int i = 0; i < WIDTH; i++)
+      background[i] = |(m2_select_q & SELECT_BITS'(i));
 
   // MACRO
   logic             macro_ce;
@@ -63,7 +81,7 @@ module gemm_sram #(
   assign macro_ce = m2_on_q ? m2_ce_q : ce;
   assign macro_we = m2_on_q ? m2_we_q : we;
   assign macro_addr = m2_on_q ? m2_addr_q : addr;
-  assign macro_wdata = m2_on_q ? {WIDTH{m2_wdata_q}} : wdata;
+  assign macro_wdata = m2_on_q ? background ^ {WIDTH{m2_wdata_q}} : wdata;
 
   if (WIDTH == 32) begin : g_narrow
     fakeram7_256x32 u_macro (
@@ -86,12 +104,14 @@ module gemm_sram #(
   end
 
   // READ COMPARE
-  // The expected word is all zeros or all ones, so an OR and an AND tree replace
-  // a wide XOR against a replicated bit straight after the macro output.
-  logic m3_check_q;
-  logic m3_expect_q;
-  logic m4_fail_q;
-  logic mismatch;
+  // The expected word comes from registers only, so the read data meet one gate
+  // before the OR tree. The background is that of the access behind the read,
+  // which the engine keeps equal across the compare.
+  logic             m3_check_q;
+  logic             m3_expect_q;
+  logic             m4_fail_q;
+  logic [WIDTH-1:0] expected;
+  logic             mismatch;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -104,7 +124,8 @@ module gemm_sram #(
     m3_expect_q <= m2_expect_q;
   end
 
-  assign mismatch = m3_expect_q ? ~&rdata : |rdata;
+  assign expected = background ^ {WIDTH{m3_expect_q}};
+  assign mismatch = |(rdata ^ expected);
 
   always_ff @(posedge clk) begin
     if (!rst_n)

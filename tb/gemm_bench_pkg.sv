@@ -23,6 +23,12 @@ package gemm_bench_pkg;
   localparam int SELFTEST_FAIL = 6;
   localparam int SELFTEST_VALID = 7;
 
+  // Self-test length in clk cycles, from the edge that starts the engine to the
+  // edge that ends it, and the most that both crossings add at the ports.
+  localparam int SELFTEST_CYCLES = 8 * 2560 + 7 + 4 + 1;
+  localparam int SELFTEST_CROSSING = 64;
+  localparam int SELFTEST_READS = 1000;
+
   typedef enum {
     DATA_FINITE,      // any finite code
     DATA_GROUPED,     // each group near its own exponent, some zeros and subnormals

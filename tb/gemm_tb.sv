@@ -132,7 +132,10 @@ module gemm_tb;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       case (test_name)
         "workload":        watchdog_us = 30.0;
-        "selftest_faults": watchdog_us = 120.0;
+        "starts":          watchdog_us = 40.0;
+        "apb_reset":       watchdog_us = 60.0;
+        "selftest":        watchdog_us = 70.0;
+        "selftest_faults": watchdog_us = 130.0;
         default:           watchdog_us = 16.0;
       endcase
     void'($urandom(seed));

@@ -992,7 +992,7 @@ package gemm_test_pkg;
       configure(first);
       write_selftest(1);
       write_start(first, 0);
-      wait_status(DONE, 1, 600, status);
+      wait_status(DONE, 1, SELFTEST_READS, status);
       if (status[SELFTEST_VALID] !== 1'b1 || status[BUSY] !== 1'b0)
         fail($sformatf("STATUS %h after the self-test", status));
       write_register(ADDR_STATUS, 32'h4);
@@ -1066,9 +1066,16 @@ package gemm_test_pkg;
       if (status[BUSY] !== 1'b1 || status[SELFTEST_RUN] !== 1'b1 || status[SELFTEST_VALID] !== 1'b0)
         fail($sformatf("STATUS %h right after the self-test start", status));
       selftest_window = traffic_check;
-      wait_status(DONE, 1, 600, status);
+      while (outputs.done !== 1'b1 && cycle - began <= SELFTEST_CYCLES + SELFTEST_CROSSING)
+        @(posedge inputs.clk);
       selftest_window = 0;
-      $display("self-test ended within %0d clk cycles", cycle - began);
+      $display("FIGURE selftest_cycles %0d", cycle - began);
+      if (outputs.done !== 1'b1)
+        fail($sformatf("done port still low %0d clk cycles after the self-test start", cycle - began));
+      else if (cycle - began < SELFTEST_CYCLES)
+        fail($sformatf("self-test ended %0d clk cycles after its start, expected at least %0d",
+                       cycle - began, SELFTEST_CYCLES));
+      read_status(status);
       if (status[BUSY] !== 1'b0 || status[SELFTEST_RUN] !== 1'b0 || status[SELFTEST_VALID] !== 1'b1
           || status[SELFTEST_FAIL] !== |expected)
         fail($sformatf("STATUS %h after the self-test", status));
