@@ -739,6 +739,7 @@ package gemm_test_pkg;
       Job          probe;
       logic [31:0] status;
       realtime     released_at;
+      int          reads;
 
       phase_begin("apb_reset_in_job");
       first = new(32, 3, 1, 1);
@@ -828,6 +829,46 @@ package gemm_test_pkg;
       configure(probe);
       write_start(probe);
       expect_end(probe.nan_seen);
+      phase_end();
+
+      // The self-test outlives the APB reset. Its end finds no start outstanding
+      // at the APB side, so it must leave DONE and the result as the reset left them.
+      phase_begin("apb_reset_selftest");
+      write_selftest(1);
+      idle(SELFTEST_CYCLES / 3);
+      #2.2;
+      inputs.presetn = 0;
+      #30.7;
+      inputs.presetn = 1;
+      read_status(status);
+      if (status[BUSY] !== 1'b1 || status[DONE] !== 1'b0 || status[SELFTEST_VALID] !== 1'b0)
+        fail($sformatf("STATUS %h after the APB reset during the self-test", status));
+      probe = new(2, 1, 0, 0);
+      write_start(probe, 0);
+      write_selftest(0);
+      reads = 0;
+      do begin
+        read_status(status);
+        reads++;
+        if (status[DONE] !== 1'b0 || status[SELFTEST_VALID] !== 1'b0 || outputs.done !== 1'b0)
+          fail($sformatf("STATUS %h while the self-test that outlived the APB reset runs", status));
+        if (status[BUSY] === 1'b1 && reads % 100 == 50) begin
+          write_start(probe, 0);
+          write_selftest(0);
+        end
+      end while (status[BUSY] === 1'b1 && reads < SELFTEST_READS);
+      if (status[BUSY] !== 1'b0)
+        fail("BUSY never fell after the self-test that outlived the APB reset");
+      idle(100);
+      read_status(status);
+      if (status[DONE] !== 1'b0 || status[SELFTEST_VALID] !== 1'b0 || status[SELFTEST_FAIL] !== 1'b0
+          || outputs.done !== 1'b0)
+        fail($sformatf("STATUS %h after the end of the self-test that outlived the APB reset", status));
+      expect_register(ADDR_SELFTEST_RESULT, 0);
+      probe = new(6, 2, 1, 0);
+      probe.fill(DATA_GROUPED);
+      run_job(probe);
+      run_selftest(0);
       phase_end();
     endtask
 
