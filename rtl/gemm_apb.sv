@@ -187,6 +187,7 @@ module gemm_apb
   logic       end_event;
   logic       event_nan;
   logic       event_selftest;
+  logic       counted_end;
 
   always_ff @(posedge pclk) begin
     seen_q <= count_sync;
@@ -202,6 +203,10 @@ module gemm_apb
   assign newest = count_binary[0];
   assign event_nan = end_nan[newest] || (steps[1] && end_nan[!newest]);
   assign event_selftest = end_selftest[newest] || (steps[1] && end_selftest[!newest]);
+
+  // A self-test that outlived an APB reset has no start outstanding on this side, so
+  // its end sets neither DONE nor a result. The end of such a job still sets DONE.
+  assign counted_end = end_event && (!event_selftest || selftest_run_q);
 
   // COMMANDS IN FLIGHT
   // Ends retire only what was in flight before this cycle, so a start accepted in the
@@ -246,7 +251,7 @@ module gemm_apb
       done_q <= 1'b0;
       nan_seen_q <= 1'b0;
     end else begin
-      if (end_event)
+      if (counted_end)
         done_q <= 1'b1;
       else if (write_status && apb_pwdata[2])
         done_q <= 1'b0;
@@ -263,7 +268,7 @@ module gemm_apb
       selftest_result_q <= 20'd0;
     end else if (accept_test) begin
       selftest_valid_q <= 1'b0;
-    end else if (end_event && event_selftest) begin
+    end else if (counted_end && event_selftest) begin
       selftest_valid_q <= 1'b1;
       selftest_result_q <= selftest_result;
     end
