@@ -49,7 +49,6 @@
   "bench": {
     "top": "gemm_tb",
     "files": [
-      "tb/gemm_fault_pkg.sv",
       "tb/gemm_ports.sv",
       "tb/gemm_model_pkg.sv",
       "tb/gemm_bench_pkg.sv",

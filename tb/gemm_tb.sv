@@ -132,6 +132,7 @@ module gemm_tb;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       case (test_name)
         "workload":        watchdog_us = 30.0;
+        "special":         watchdog_us = 30.0;
         "starts":          watchdog_us = 40.0;
         "apb_reset":       watchdog_us = 60.0;
         "selftest":        watchdog_us = 70.0;

@@ -434,6 +434,21 @@ package gemm_test_pkg;
       run_job(job);
       phase_end();
 
+      // Jobs whose only special code sits at one element of the group, each element
+      // in turn, so every element's detector must raise NAN_SEEN on its own.
+      phase_begin("special_each_element");
+      for (int k = 0; k < DEPTH; k++) begin
+        job = new(2, 1, k % 2, 1 - k % 2);
+        job.fill(DATA_GROUPED);
+        job.set_act(0, k % 2, k, k % 2 ? 8'h7c : 8'h7f);
+        run_job(job);
+        job = new(2, 1, 1 - k % 2, k % 2);
+        job.fill(DATA_GROUPED);
+        job.set_wgt(0, 2 * k + 1, k, k % 2 ? 8'hfd : 8'hff);
+        run_job(job);
+      end
+      phase_end();
+
       phase_begin("clean_after_nan");
       job = new(8, 2, 0, 1);
       job.fill(DATA_GROUPED);
