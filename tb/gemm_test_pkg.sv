@@ -4,6 +4,7 @@ package gemm_test_pkg;
 
   import gemm_model_pkg::*;
   import gemm_bench_pkg::*;
+  import gemm_fault_pkg::*;
 
   class Tests extends Bench;
 
@@ -433,6 +434,21 @@ package gemm_test_pkg;
       run_job(job);
       phase_end();
 
+      // Jobs whose only special code sits at one element of the group, each element
+      // in turn, so every element's detector must raise NAN_SEEN on its own.
+      phase_begin("special_each_element");
+      for (int k = 0; k < DEPTH; k++) begin
+        job = new(2, 1, k % 2, 1 - k % 2);
+        job.fill(DATA_GROUPED);
+        job.set_act(0, k % 2, k, k % 2 ? 8'h7c : 8'h7f);
+        run_job(job);
+        job = new(2, 1, 1 - k % 2, k % 2);
+        job.fill(DATA_GROUPED);
+        job.set_wgt(0, 2 * k + 1, k, k % 2 ? 8'hfd : 8'hff);
+        run_job(job);
+      end
+      phase_end();
+
       phase_begin("clean_after_nan");
       job = new(8, 2, 0, 1);
       job.fill(DATA_GROUPED);
@@ -738,6 +754,7 @@ package gemm_test_pkg;
       Job          probe;
       logic [31:0] status;
       realtime     released_at;
+      int          reads;
 
       phase_begin("apb_reset_in_job");
       first = new(32, 3, 1, 1);
@@ -827,6 +844,46 @@ package gemm_test_pkg;
       configure(probe);
       write_start(probe);
       expect_end(probe.nan_seen);
+      phase_end();
+
+      // The self-test outlives the APB reset. Its end finds no start outstanding
+      // at the APB side, so it must leave DONE and the result as the reset left them.
+      phase_begin("apb_reset_selftest");
+      write_selftest(1);
+      idle(SELFTEST_CYCLES / 3);
+      #2.2;
+      inputs.presetn = 0;
+      #30.7;
+      inputs.presetn = 1;
+      read_status(status);
+      if (status[BUSY] !== 1'b1 || status[DONE] !== 1'b0 || status[SELFTEST_VALID] !== 1'b0)
+        fail($sformatf("STATUS %h after the APB reset during the self-test", status));
+      probe = new(2, 1, 0, 0);
+      write_start(probe, 0);
+      write_selftest(0);
+      reads = 0;
+      do begin
+        read_status(status);
+        reads++;
+        if (status[DONE] !== 1'b0 || status[SELFTEST_VALID] !== 1'b0 || outputs.done !== 1'b0)
+          fail($sformatf("STATUS %h while the self-test that outlived the APB reset runs", status));
+        if (status[BUSY] === 1'b1 && reads % 100 == 50) begin
+          write_start(probe, 0);
+          write_selftest(0);
+        end
+      end while (status[BUSY] === 1'b1 && reads < SELFTEST_READS);
+      if (status[BUSY] !== 1'b0)
+        fail("BUSY never fell after the self-test that outlived the APB reset");
+      idle(100);
+      read_status(status);
+      if (status[DONE] !== 1'b0 || status[SELFTEST_VALID] !== 1'b0 || status[SELFTEST_FAIL] !== 1'b0
+          || outputs.done !== 1'b0)
+        fail($sformatf("STATUS %h after the end of the self-test that outlived the APB reset", status));
+      expect_register(ADDR_SELFTEST_RESULT, 0);
+      probe = new(6, 2, 1, 0);
+      probe.fill(DATA_GROUPED);
+      run_job(probe);
+      run_selftest(0);
       phase_end();
     endtask
 
@@ -991,7 +1048,7 @@ package gemm_test_pkg;
       configure(first);
       write_selftest(1);
       write_start(first, 0);
-      wait_status(DONE, 1, 600, status);
+      wait_status(DONE, 1, SELFTEST_READS, status);
       if (status[SELFTEST_VALID] !== 1'b1 || status[BUSY] !== 1'b0)
         fail($sformatf("STATUS %h after the self-test", status));
       write_register(ADDR_STATUS, 32'h4);
@@ -1055,7 +1112,7 @@ package gemm_test_pkg;
       phase_end();
     endtask
 
-    task run_selftest(input bit traffic_check);
+    task run_selftest(input bit traffic_check, input logic [19:0] expected = 20'd0);
       logic [31:0] status;
       longint      began;
 
@@ -1065,13 +1122,20 @@ package gemm_test_pkg;
       if (status[BUSY] !== 1'b1 || status[SELFTEST_RUN] !== 1'b1 || status[SELFTEST_VALID] !== 1'b0)
         fail($sformatf("STATUS %h right after the self-test start", status));
       selftest_window = traffic_check;
-      wait_status(DONE, 1, 600, status);
+      while (outputs.done !== 1'b1 && cycle - began <= SELFTEST_CYCLES + SELFTEST_CROSSING)
+        @(posedge inputs.clk);
       selftest_window = 0;
-      $display("self-test ended within %0d clk cycles", cycle - began);
+      $display("FIGURE selftest_cycles %0d", cycle - began);
+      if (outputs.done !== 1'b1)
+        fail($sformatf("done port still low %0d clk cycles after the self-test start", cycle - began));
+      else if (cycle - began < SELFTEST_CYCLES)
+        fail($sformatf("self-test ended %0d clk cycles after its start, expected at least %0d",
+                       cycle - began, SELFTEST_CYCLES));
+      read_status(status);
       if (status[BUSY] !== 1'b0 || status[SELFTEST_RUN] !== 1'b0 || status[SELFTEST_VALID] !== 1'b1
-          || status[SELFTEST_FAIL] !== 1'b0)
+          || status[SELFTEST_FAIL] !== |expected)
         fail($sformatf("STATUS %h after the self-test", status));
-      expect_register(ADDR_SELFTEST_RESULT, 0);
+      expect_register(ADDR_SELFTEST_RESULT, {12'd0, expected});
       write_register(ADDR_STATUS, 32'h4);
       expect_status(DONE, 0, "DONE cleared after the self-test");
     endtask
@@ -1107,6 +1171,36 @@ package gemm_test_pkg;
       phase_end();
     endtask
 
+    // SELF-TEST FAULTS
+    // One macro carries the fault, and the self-test must fail that macro alone.
+    task run_fault(input string name, input fault_kind_t fault, input int index,
+                   input int word, input int first, input int second);
+      phase_begin(name);
+      gemm_fault_pkg::kind = fault;
+      gemm_fault_pkg::macro = index;
+      gemm_fault_pkg::address = word;
+      gemm_fault_pkg::other_address = second;
+      gemm_fault_pkg::bit_a = first;
+      gemm_fault_pkg::bit_b = second;
+      gemm_fault_pkg::stuck_value = 1'b1;
+      run_selftest(0, 20'd1 << index);
+      gemm_fault_pkg::clear();
+      phase_end();
+    endtask
+
+    task test_selftest_faults();
+      run_fault("fault_stuck", FAULT_STUCK, 2, 'h3a, 77, 0);
+      run_fault("fault_address", FAULT_ADDRESS, 5, 'h11, 0, 'h91);
+      run_fault("fault_short", FAULT_SHORT, 11, 'h40, 5, 6);
+      run_fault("fault_short_far", FAULT_SHORT, 0, 'he3, 3, 67);
+      run_fault("fault_coupling", FAULT_COUPLING, 17, 'h05, 100, 101);
+      run_fault("fault_coupling_narrow", FAULT_COUPLING, 19, 'hc7, 12, 13);
+
+      phase_begin("no_fault");
+      run_selftest(0);
+      phase_end();
+    endtask
+
     task run(string name);
       power_on();
       case (name)
@@ -1120,6 +1214,7 @@ package gemm_test_pkg;
         "apb_reset":  test_apb_reset();
         "starts":     test_starts();
         "selftest":   test_selftest();
+        "selftest_faults": test_selftest_faults();
         default:      fail($sformatf("unknown test %s", name));
       endcase
       summary();
