@@ -187,6 +187,8 @@ check-cases: scan-trace-gemm_tile
 	@$(call expect_failure,flat_clock,skew [0-9.]* ps (limit 120),$(CASE_BUILD)/flat_clock.log)
 	@! python3 scripts/ir_sum.py tests/cases/ir_sum_tile tests/cases/ir_sum_top > $(CASE_BUILD)/ir_sum.log
 	@$(call expect_failure,ir_sum,= [0-9.]* %.*over 3 %,$(CASE_BUILD)/ir_sum.log)
+	@! python3 scripts/ir_sum.py tests/cases/ir_sum_tile tests/cases/ir_sum_ideal > $(CASE_BUILD)/ir_sum_ideal.log
+	@$(call expect_failure,ir_sum,VDD with ideal supply pins,$(CASE_BUILD)/ir_sum_ideal.log)
 	@! CHECK_LEVEL=gemm_unit CHECK_STAGE=$(CHECK_STAGE) CHECK_DB=$(CASE_DB) CHECK_OUT=$(CASE_BUILD)/sram_hold.tsv \
 	  $(call check_layout,scripts/sram_hold.tcl,$(CASE_BUILD)/sram_hold.log)
 	@$(call expect_failure,sram_hold,no SRAM macro,$(CASE_BUILD)/sram_hold.log)

@@ -11,7 +11,7 @@ class Unreadable(Exception):
     pass
 
 
-def worst_drop(folder, level):
+def drops_of(folder, level):
     report = folder / "report.json"
     if not folder.is_dir():
         raise Unreadable(f"no sign-off folder {folder} for {level}")
@@ -27,45 +27,57 @@ def worst_drop(folder, level):
     check = data.get("checks", {}).get("ir")
     if check is None:
         raise Unreadable(f"{report} has no ir check")
-    try:
-        percent = float(check["figures"]["ir_drop_pct"]["value"])
-        millivolts = float(check["figures"]["ir_drop_mv"]["value"])
-    except (KeyError, TypeError, ValueError):
+
+    drops = {}
+    for item in check.get("items", []):
+        name = re.match(r"drop/(\S+)$", item.get("name", ""))
+        value = re.match(r"([0-9.]+) %", item.get("text", ""))
+        if name and not value:
+            raise Unreadable(f"{report}: no drop in item {item.get('name')} ({item.get('text')})")
+        if name:
+            drops[name.group(1)] = float(value.group(1))
+    if not drops:
         raise Unreadable(f"{report} gives no static drop (ir check {check.get('status')})")
 
-    # The items name the net that sets the figure.
-    net = "-"
-    for item in check.get("items", []):
-        match = re.match(r"drop/(\S+)$", item.get("name", ""))
-        value = re.match(r"([0-9.]+) %", item.get("text", ""))
-        if match and value and abs(float(value.group(1)) - percent) < 1e-3:
-            net = match.group(1)
-    return percent, millivolts, net, check.get("status", "-")
+    # A net fed over its own pins reads the drop as if the level above had none, so
+    # every net must have been read at the feed points of power.sources.
+    notes = " ".join(check.get("notes", []))
+    for net in drops:
+        if not re.search(rf"\b{re.escape(net)} at the \d+ points of power\.sources", notes):
+            raise Unreadable(f"{report} reads {net} with ideal supply pins, not at power.sources")
+    return drops, check.get("status", "-")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tile", type=Path, help="sign-off output folder of gemm_tile")
     parser.add_argument("top", type=Path, help="sign-off output folder of gemm_unit")
-    parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply")
+    parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply on each rail")
     arguments = parser.parse_args()
 
-    drops = []
+    levels = {}
     try:
         for level, folder in (("gemm_tile", arguments.tile), ("gemm_unit", arguments.top)):
-            percent, millivolts, net, status = worst_drop(folder, level)
-            print(f"{level:10} {percent:7.3f} %  {millivolts:6.2f} mV  {net:4}  ir {status}  {folder}")
-            drops.append((level, percent))
+            drops, status = drops_of(folder, level)
+            nets = "  ".join(f"{net} {percent:.3f} %" for net, percent in sorted(drops.items()))
+            print(f"{level:10} {nets}  ir {status}  {folder}")
+            levels[level] = drops
     except Unreadable as reason:
         print(f"FAIL ir_sum: {reason}")
         return 1
 
-    total = sum(percent for _, percent in drops)
-    parts = " + ".join(f"{percent:.3f} % ({level})" for level, percent in drops)
-    if total > arguments.limit:
-        print(f"FAIL ir_sum: {parts} = {total:.3f} %, over {arguments.limit:g} %")
+    # SUM BY RAIL
+    tile, top = levels["gemm_tile"], levels["gemm_unit"]
+    if set(tile) != set(top):
+        print(f"FAIL ir_sum: the levels read different nets ({sorted(tile)} and {sorted(top)})")
         return 1
-    print(f"PASS ir_sum: {parts} = {total:.3f} %, limit {arguments.limit:g} %")
+    sums = {net: tile[net] + top[net] for net in tile}
+    worst = max(sums, key=sums.get)
+    parts = f"{tile[worst]:.3f} % (gemm_tile) + {top[worst]:.3f} % (gemm_unit)"
+    if sums[worst] > arguments.limit:
+        print(f"FAIL ir_sum: {worst} {parts} = {sums[worst]:.3f} %, over {arguments.limit:g} %")
+        return 1
+    print(f"PASS ir_sum: {worst} {parts} = {sums[worst]:.3f} %, limit {arguments.limit:g} %")
     return 0
 
 
