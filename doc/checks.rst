@@ -370,19 +370,22 @@ which shares the slow session with ``check-flat-timing`` in one make call.
 Summed IR drop
 --------------
 
-The static IR drop may take at most 3.0% of the supply over both levels
+The static IR drop may take at most 3.0% of each rail over both levels
 (0.5% in the tile and 2.5% at the top). The sign-off command's ``ir`` check
-computes each level's drop at that level's own power, with the tile fed at
-its supply pins and, at the top, each tile drawing the power of the tile's own
-run. It writes the worst drop over the supply nets to ``report.json`` in its
-output folder, as the figure ``ir_drop_pct`` of the check ``ir``, with one
-item ``drop/NET`` a net.
+computes each level's drop at that level's own power and at the feed points
+of its ``[power] sources``: the tile at the top's via landings on its M6
+straps, the top at its bumps, and at the top each tile draws the power of the
+tile's own run (flow notes, Power grid plan). It writes one item
+``drop/NET`` a net to ``report.json`` in its output folder, and notes for each
+net where it was fed.
 
-``scripts/ir_sum.py`` reads that figure from the folders ``IR_TILE`` and
+``scripts/ir_sum.py`` reads those items from the folders ``IR_TILE`` and
 ``IR_TOP`` (default ``build/signoff/gemm_tile`` and
-``build/signoff/gemm_unit``), names the worst net of each level, adds the two
-drops and fails above ``IR_LIMIT`` (3.0%). A missing folder, report, ``ir``
-check or figure fails, and so does a report of the other level. The check
+``build/signoff/gemm_unit``), adds the two levels net by net and fails when
+the worst rail is above ``IR_LIMIT`` (3.0%). A missing folder, report, ``ir``
+check or item fails, and so does a report of the other level, a net that one
+level reads and the other does not, and a net that was read with the level's
+own supply pins as ideal sources instead of at ``power.sources``. The check
 runs no sign-off, so the folders must come from sign-off runs that held the
 ``ir`` check, for example
 ``signoff run signoff/gemm_tile.toml --only ir --out build/checks/signoff-ir-tile``
@@ -441,9 +444,14 @@ cannot run does not count.
      - ``FAIL flat_clock: insertion 612.0 ps (limit 640), skew 140.0 ps
        (limit 120) at slow``
    * - summed IR drop
-     - made-up sign-off reports with 0.41% in the tile and 2.72% at the top
-     - ``FAIL ir_sum: 0.410 % (gemm_tile) + 2.720 % (gemm_unit) = 3.130 %,
-       over 3 %``
+     - made-up sign-off reports with 0.38% in the tile and 2.72% at the top
+       on VSS
+     - ``FAIL ir_sum: VSS 0.380 % (gemm_tile) + 2.720 % (gemm_unit) =
+       3.100 %, over 3 %``
+   * - summed IR drop, ideal supplies
+     - the same tile with a top report read over its own M9 pins
+     - ``FAIL ir_sum: tests/cases/ir_sum_ideal/report.json reads VDD with
+       ideal supply pins, not at power.sources``
    * - SRAM input hold (a report)
      - the placed tile's database given as the top's
      - ``FAIL sram_hold gemm_unit: no SRAM macro in
