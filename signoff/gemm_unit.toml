@@ -146,3 +146,22 @@ modes = ["shift"]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# BUMPS
+# One feed point for each bump, on the M9 strap of its net nearest the bump centre. The two
+# 50 um grids are offset by half a pitch in x and y.
+[power]
+sources.VDD = [
+    ["M9", 23.378, 7.785], ["M9", 73.378, 7.785], ["M9", 123.378, 7.785], ["M9", 173.378, 7.785], ["M9", 223.378, 7.785], ["M9", 273.378, 7.785], ["M9", 323.378, 7.785],
+    ["M9", 23.378, 57.785], ["M9", 73.378, 57.785], ["M9", 123.378, 57.785], ["M9", 173.378, 57.785], ["M9", 223.378, 57.785], ["M9", 273.378, 57.785], ["M9", 323.378, 57.785],
+    ["M9", 23.378, 107.785], ["M9", 73.378, 107.785], ["M9", 123.378, 107.785], ["M9", 173.378, 107.785], ["M9", 223.378, 107.785], ["M9", 273.378, 107.785], ["M9", 323.378, 107.785],
+    ["M9", 23.378, 157.785], ["M9", 73.378, 157.785], ["M9", 123.378, 157.785], ["M9", 173.378, 157.785], ["M9", 223.378, 157.785], ["M9", 273.378, 157.785], ["M9", 323.378, 157.785],
+    ["M9", 23.378, 207.785], ["M9", 73.378, 207.785], ["M9", 123.378, 207.785], ["M9", 173.378, 207.785], ["M9", 223.378, 207.785], ["M9", 273.378, 207.785], ["M9", 323.378, 207.785],
+]
+sources.VSS = [
+    ["M9", 47.290, 32.785], ["M9", 97.290, 32.785], ["M9", 147.290, 32.785], ["M9", 197.290, 32.785], ["M9", 247.290, 32.785], ["M9", 297.290, 32.785], ["M9", 347.290, 32.785],
+    ["M9", 47.290, 82.785], ["M9", 97.290, 82.785], ["M9", 147.290, 82.785], ["M9", 197.290, 82.785], ["M9", 247.290, 82.785], ["M9", 297.290, 82.785], ["M9", 347.290, 82.785],
+    ["M9", 47.290, 132.785], ["M9", 97.290, 132.785], ["M9", 147.290, 132.785], ["M9", 197.290, 132.785], ["M9", 247.290, 132.785], ["M9", 297.290, 132.785], ["M9", 347.290, 132.785],
+    ["M9", 47.290, 182.785], ["M9", 97.290, 182.785], ["M9", 147.290, 182.785], ["M9", 197.290, 182.785], ["M9", 247.290, 182.785], ["M9", 297.290, 182.785], ["M9", 347.290, 182.785],
+    ["M9", 47.290, 232.785], ["M9", 97.290, 232.785], ["M9", 147.290, 232.785], ["M9", 197.290, 232.785], ["M9", 247.290, 232.785], ["M9", 297.290, 232.785], ["M9", 347.290, 232.785],
+]
