@@ -5,8 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below came
 with a concrete failing case worked through the plan. A second reading of the
 plan added the cases R1 to R5. All of them were fixed in the specification
-before the RTL was written. The last column names the test or run that covers
-the case. Bench runs are named by their plusargs (see ``tb/README.rst``).
+before the RTL was written. The plan's changes after the first full pass were
+reviewed in the same way and added the cases 12 to 14. The last column names
+the test or run that covers the case. Bench runs are named by their plusargs
+(see ``tb/README.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +159,41 @@ the case. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - ``apb_pready`` is gated by the ``pclk`` reset synchronizer output.
        Starts are refused with ``apb_pslverr`` while ``CORE_RESET`` is 1.
      - bench run with APB accesses during each reset
+   * - 12
+     - Paths whose ends sit under opposite halves of the clock H-tree share
+       only the trunk (A3's row overflow over both accumulator groups, F2
+       from mid-spine to all eight tiles, the weight fill, the drain reading
+       both groups). With about 250 ps of trunk and about 265 ps unshared on
+       each side, the 5 % derates still cost 23 to 26 ps, so these paths miss
+       by 7 to 11 ps even with a designed tree.
+     - serious
+     - Budget these paths with the derate from the trunk's root and give them
+       room in the logic (each accumulator group ORs its lane flags at the end
+       of A2). Take the tile insertion from a trial tree.
+     - top's routed timing (top-21, open at -26.0 ps). The designed trunk and
+       H-tree are not built; the tree builder runs from the ``clk`` pin
+   * - 13
+     - The tile's supply pins read as ideal. The tile's 0.5 % was read with
+       its M6 straps as sources along their whole length, while the top
+       feeds them only where its via stacks land, so the drop along a strap
+       between landings counted at neither level (about 10 mV at a 50 um
+       landing pitch).
+     - serious
+     - The tile is read with feed points at the top's landings on its M6
+       straps, and the top with feed points on a 50 um bump grid of each
+       rail (flow notes, Power grid plan).
+     - tile and top sign-off ``ir`` with ``[power] sources`` (ir-2 and ir-1
+       in ``runs/power_grid.rst``) and ``make check-ir-sum``, which fails a
+       level read over its own pins. The top misses its 2.5 % on the bump
+       grid
+   * - 14
+     - An APB reset during the longer self-test cleared busy, so a job start
+       5 us into a 14 us self-test was accepted, and either the self-test's
+       end set ``DONE`` for a job that had not run or the job took the macros
+       from the engine.
+     - moderate
+     - Busy follows a synchronized core-active level that an APB reset does
+       not clear (a job or a self-test), starts are refused while it is high,
+       and an end event with no start outstanding sets nothing.
+     - not covered yet. ``+test=apb_reset`` resets the APB side during a job
+       and when idle, not during a self-test

@@ -246,20 +246,86 @@ Top:
   strips and channels are too narrow to be crossed by an M8 or M9 strap of
   both nets, and the first grid without M5 left rails unconnected there
   (PDN-0179). Over the SRAMs the same straps reach the macros' M4 pins;
-- M8 and M9 straps, 0.544 um wide at a 6.25 um pitch, over the whole die.
-  The M9 straps are the supply pins. The via stacks down to M5 draw pads on
-  M6 and M7 as wide as the straps above, and the deck allows at most 640 nm
-  there, so straps of 1.6 um at 12.5 um broke M6.W.2 and M7.W.2 (top-15);
+- M8 and M9 straps, 0.544 um wide at a 6.25 um pitch. The M9 straps run
+  over the whole die and are the supply pins. The M8 straps stop at the
+  tiles' halos, so over the tile rows and in the tile channels the M9 straps
+  run alone. The via stacks down to M5 draw pads on M6 and M7 as wide as the
+  straps above, and the deck allows at most 640 nm there, so straps of 1.6 um
+  at 12.5 um broke M6.W.2 and M7.W.2 (top-15);
 - the tiles' M6 straps are reached from M9 by via stacks (M6 to M9). The V6
   cuts of every stack stand 0.34 by 0.08 um apart, since the grid's default
   arrays broke the 45 nm cut spacing (V6.S.1-2-3).
 
+Static drop
+~~~~~~~~~~~
+
 The static drop limits are 0.5 % inside the tile and 2.5 % at the top, shared
-out from the 3 % of the specification. The sign-off command reads the drop
-from the top's M9 straps as ideal supplies: 0.140 % in the tile and 1.951 %
-at the top in the runs of tile-13 and top-16, 2.090 % summed
-(``make check-ir-sum``). Bump positions are not given, so the figure leaves
-out the drop in the package and on the way from a bump to the straps.
+out from the 3 % of the specification. Each level is read at feed points that
+stand for the level above it, given as ``[power] sources`` in its sign-off
+configuration:
+
+- the top at its bumps. Each rail has its own bump grid of 50 um pitch. The
+  VDD bumps stand at x = 22.396 + 50 i um and y = 7.785 + 50 j um (i from 0
+  to 6, j from 0 to 4), and the VSS bumps half a pitch further in x and in y.
+  The VSS grid is then the VDD grid turned about the die centre, so both nets
+  see the same bumps, 35 each. Each bump is one feed point on the M9 strap of
+  its net that is nearest the bump centre, at most 0.98 um away. No pad size
+  is given, so no pad width is counted and the whole bump current enters one
+  0.544 um strap;
+- the tile at the top's via landings, in the tile's own frame. Every crossing
+  of a top M9 strap with a tile M6 strap of the same net carries a stack, so
+  each M6 strap is fed every 6.25 um, 13 or 14 times along its 82.7 um. The
+  north and south tile of a column are mirrored alike and see the same
+  landings. The west columns (``u_tile0`` to ``u_tile3``) and the east
+  columns (``u_tile4`` to ``u_tile7``) give two sets, and the configuration
+  takes the east set, whose VDD straps run 5.9 um past their last stack, the
+  longest unfed end of the two.
+
+Between two landings a tile strap carries its share of the tile current,
+15.0 mW at 0.7 V over 15 straps or about 17 uA per um, on 1.32 ohm per um.
+Fed at both ends every L, it drops i r L² / 8, which is 0.11 mV at
+the 6.25 um landing pitch and would be 7 mV at a 50 um pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - fed at
+     - VDD
+     - VSS
+     - run
+   * - ``gemm_tile``
+     - its whole M6 straps
+     - 0.140 %
+     - 0.135 %
+     - tile-13
+   * - ``gemm_tile``
+     - the top's landings, east set
+     - 0.155 %
+     - 0.152 %
+     - ir-2
+   * - ``gemm_tile``
+     - the top's landings, west set
+     - 0.153 %
+     - 0.153 %
+     - ir-3
+   * - ``gemm_unit``
+     - its whole M9 straps
+     - 1.946 %
+     - 2.196 %
+     - top-21
+   * - ``gemm_unit``
+     - the bumps
+     - 16.531 %
+     - 17.551 %
+     - ir-1
+
+The landings add about 0.1 mV in the tile, as the pitch predicts. The bumps
+take the top from 2.2 % to 17.6 %, seven times its limit, and the summed drop
+(``make check-ir-sum``) is 17.70 % on VSS. Fed at points, the grid above M6 is
+too weak everywhere, and most of all in the tile channels and the edge strips
+beside the tiles, which only single M9 straps reach from the spine. The runs
+and the grids tried are in ``runs/power_grid.rst``.
 
 Port budgets
 ------------
