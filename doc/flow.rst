@@ -248,8 +248,9 @@ Top:
   (PDN-0179). Over the SRAMs the same straps reach the macros' M4 pins;
 - M8 and M9 straps, 0.544 um wide at a 6.25 um pitch. The M9 straps run
   over the whole die and are the supply pins. The M8 straps stop at the
-  tiles' halos, so over the tile rows and in the tile channels the M9 straps
-  run alone. The via stacks down to M5 draw pads on M6 and M7 as wide as the
+  tiles' halos and reach into the tile channels only as short pieces under
+  the M9 straps, so in the tile rows the M9 straps carry the current alone.
+  The via stacks down to M5 draw pads on M6 and M7 as wide as the
   straps above, and the deck allows at most 640 nm there, so straps of 1.6 um
   at 12.5 um broke M6.W.2 and M7.W.2 (top-15);
 - the tiles' M6 straps are reached from M9 by via stacks (M6 to M9). The V6
