@@ -182,7 +182,7 @@ ci:
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages-routed
 	$(MAKE) check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan check-cases report-sram-hold
-	$(MAKE) check-fanout-routed report-repair-buffers
+	$(MAKE) check-fanout-routed report-repair-buffers check-views-cases tile-bench-case
 	! python3 scripts/pending_gate.py register_fanout --pending tests/cases/pending_other -- false
 
 # SIGN-OFF
@@ -191,6 +191,8 @@ ci:
 # Own checks listed in signoff/pending report OPEN and do not fail.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
+# A sign-off run writes its figures to runs/signoff.csv, which is committed with the run.
+SIGNOFF_RECORD ?= --record
 OWN_CHECKS := check-floorplan check-floorplan-cases check-route check-route-cases check-fanout check-clones check-slvt \
               check-reset check-reset-netlist check-scan check-cases report-sram-hold equiv equiv-case \
               check-fanout-routed report-repair-buffers
@@ -199,7 +201,7 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$$level.log 2>&1 \
+	  signoff run signoff/$$level.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$$level -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$$level.log 2>&1 \
 	    || status=1; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
