@@ -1193,7 +1193,7 @@ package gemm_test_pkg;
       run_fault("fault_address", FAULT_ADDRESS, 5, 'h11, 0, 'h91);
       run_fault("fault_short", FAULT_SHORT, 11, 'h40, 5, 6);
       run_fault("fault_short_far", FAULT_SHORT, 0, 'he3, 3, 67);
-      run_fault("fault_coupling", FAULT_COUPLING, 17, 'h05, 100, 101);
+      run_fault("fault_coupling", FAULT_COUPLING, 7, 'h05, 100, 101);
       run_fault("fault_coupling_narrow", FAULT_COUPLING, 19, 'hc7, 12, 13);
 
       phase_begin("no_fault");
