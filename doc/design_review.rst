@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below came
 with a concrete failing case worked through the plan. A second reading of the
-plan added the cases R1 to R5. All of them were fixed in the specification
-before the RTL was written. The last column names the test or run that covers
+plan added the cases R1 to R6, and a reading of the plan's changes at the RTL
+freeze added R7. R1 to R5 were fixed in the specification before the RTL was
+written, R6 and R7 in the RTL after the freeze. The last column names the test or run that covers
 the case. Bench runs are named by their plusargs (see ``tb/README.rst``).
 
 .. list-table::
@@ -157,3 +158,30 @@ the case. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - ``apb_pready`` is gated by the ``pclk`` reset synchronizer output.
        Starts are refused with ``apb_pslverr`` while ``CORE_RESET`` is 1.
      - bench run with APB accesses during each reset
+   * - R6
+     - Faults inside one word. March C- with all-zero and all-one words never
+       sets two bits of one word to different values, so a short or a
+       coupling between two bits of a word (bits 5 and 6 of an accumulator
+       word, say) leaves the macro passing.
+     - serious
+     - The six elements run once for each of eight data backgrounds (solid
+       and alternating runs of 1 to 64 bits), so every pair of bits in a word
+       differs in one pass. The self-test grows to 20,492 cycles, stated in
+       the Interface document.
+     - ``+test=selftest_faults``, through ``tb/run.sh``, whose SRAM models
+       take a short or a coupling inside one word, a stuck-at bit or an
+       address fault in one macro, and which expects that macro alone to fail
+   * - R7
+     - APB reset during the longer self-test. With busy cleared by an APB
+       reset, a job start 5 us into the self-test was accepted, and either
+       the self-test's end set ``DONE`` for a job that had not run, or the
+       job took the macros from the engine.
+     - moderate
+     - ``BUSY`` follows the synchronized core-active level, which an APB
+       reset does not clear, and starts are refused while it is high. The end
+       of a self-test with no self-test start outstanding at the APB side
+       sets nothing.
+     - ``+test=apb_reset``, phase ``apb_reset_selftest``: an APB reset
+       6,830 cycles into a self-test, a job start and a self-test start
+       refused while it runs, and no ``DONE``, ``SELFTEST_VALID`` or result
+       at its end

@@ -357,13 +357,49 @@ Self-test
 
 A self-test runs March C- over all 20 macros in parallel at core speed (the
 reference document on BIST and memory self-test, section on memory BIST and
-its March C- table). It takes 10 x 256 operations a macro plus a few cycles of
-pipeline, about 2,600 ``clk`` cycles. Data are all zeros and all ones across
-the whole word. ``SELFTEST_RESULT`` bit ``m`` is 1 when any read of macro
-``m`` returned a word other than the one expected.
+its March C- table). Its six elements are run once for each of eight data
+backgrounds. In a pass, March C- writes and reads the background where the
+table writes 0 and its complement where the table writes 1. The background
+of pass ``p`` is given below for bit ``i`` of a word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass ``p``
+     - background
+     - bit ``i`` of the background
+   * - 0
+     - solid
+     - 0
+   * - 1 to 7
+     - alternating runs of ``2^(p-1)`` bits (1, 2, 4, 8, 16, 32, 64)
+     - bit ``p-1`` of ``i``
+
+Any two bits of one word differ in at least one pass, so a short or a
+coupling between two bits of a word is found as well as stuck-at, transition
+and address faults. The 32-bit row exponent macros see the runs of 32 and 64
+bits as a solid word, which repeats pass 0 on them.
+
+A pass takes 10 x 256 operations, one a cycle. One cycle without access
+parts two passes, and the start and the tail that waits for the last compare
+add 5 cycles. From the cycle in which the core starts the self-test to the
+cycle in which it ends, a self-test therefore takes 8 x 2,560 + 7 + 5 =
+20,492 ``clk`` cycles, 13.93 us at 680 ps. At the ports, the start write and
+the ``done`` port lie about 40 cycles further apart because of the two
+crossings (20,529 or 20,530 cycles in ``+test=selftest``).
+
+``SELFTEST_RESULT`` bit ``m`` is 1 when any read of macro ``m`` returned a
+word other than the one expected.
 
 A self-test destroys every stored operand and sum. Every bank is marked empty
 after it.
+
+A self-test goes on through an APB reset alone. ``BUSY`` reads 1 until it
+ends, and every start is refused in that time. ``SELFTEST_RUN`` reads 0,
+because the start that the APB side knew of was reset. The end then has no
+self-test start outstanding to answer, so it sets neither ``DONE`` nor
+``SELFTEST_VALID`` and leaves ``SELFTEST_RESULT`` at 0. The end of a job
+that outlives an APB reset still sets ``DONE`` (see APB reset alone).
 
 Tile ports
 ----------
