@@ -169,6 +169,20 @@ Open points
 - ``+test=selftest_faults`` runs only through ``tb/run.sh``. The sign-off
   bench takes the kit's SRAM model, which has no fault, so the run is not in
   the design file and the wrappers' mismatch branch is not reached there.
+  We tried the other way with a sign-off configuration outside the
+  repository, which names the bench's SRAM models as the model of both
+  macros and adds the fault run as a twelfth run. The bench step then passed
+  16 of 16 items in 37.0 s of simulation, coverage reached 893 of 893 lines
+  and 355 of 355 branches, and the top's mutant step caught 29 of 30 and 18
+  of 20, leaving 26, 90 and 97. For that run the fault package had to stand
+  in the model file itself, since sign-off compiles the model's imports
+  ahead of the RTL and ``gemm_bench_pkg.sv`` needs the bench's interfaces.
+- After an APB reset alone, ``BUSY`` follows the synchronized core-active
+  level only, and ``DONE`` is registered one ``pclk`` cycle after the end
+  event. Read from the RTL, a STATUS read in that cycle after the end of a
+  job that outlived the reset can show ``BUSY`` and ``DONE`` both at 0. No
+  run reads STATUS at that point, so this was not seen in simulation, and
+  software that waits for ``DONE`` or the ``done`` port does not meet it.
 - The layout was not rebuilt on this RTL. The wrapper's write data and
   compare paths, and the select registers' fan-out of 64 in each wide
   wrapper, have been timed at synthesis only.
