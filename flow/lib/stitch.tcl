@@ -6,6 +6,7 @@ load_stage $previous
 # since their half cycle needs no lockup latch there.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set dbu [$block getDbUnitsPerMicron]
 
 proc clock_source {net} {
     global clock_sources
@@ -43,29 +44,141 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set row [expr {$y / $row_height}]
     set position [expr {$row % 2 ? -$x : $x}]
-    dict lappend groups $source [list [expr {$edge eq "L"}] $row $position $inst]
+    dict lappend groups $source [list [expr {$edge eq "L"}] $row $position $inst $x $y]
 }
 
+# CHAIN LENGTHS
+# A chain either ends at a scan_out port or at the scan input pin of a hard macro,
+# whose own scan flops (the third field) follow it. Each clock's flops, with those
+# behind its macro pins, are shared out so that its chains come out near equal.
 foreach {source chains} $scan_chains {
     if {![dict exists $groups $source]} {
         error "no scan flops are clocked from $source"
     }
-    set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [dict get $groups $source]]]] {
-        lindex $entry 3
-    }]
+    set entries [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [dict get $groups $source]]]]
     dict unset groups $source
     set count [llength $chains]
-    set total [llength $flops]
+    set total [llength $entries]
+    foreach chain $chains {
+        incr total [expr {[llength $chain] > 2 ? [lindex $chain 2] : 0}]
+    }
+    set own {}
     for {set chain 0} {$chain < $count} {incr chain} {
-        lassign [lindex $chains $chain] scan_in scan_out
-        set first [expr {$chain * $total / $count}]
-        set last [expr {($chain + 1) * $total / $count - 1}]
-        set previous_net [[$block findBTerm $scan_in] getNet]
-        if {$previous_net eq "NULL"} {
-            set previous_net [odb::dbNet_create $block $scan_in]
-            [$block findBTerm $scan_in] connect $previous_net
+        set behind [expr {[llength [lindex $chains $chain]] > 2 ? [lindex $chains $chain 2] : 0}]
+        set length [expr {($chain + 1) * $total / $count - $chain * $total / $count}]
+        if {$length < $behind} {
+            error "[lindex $chains $chain 1] holds $behind flops, more than the even share of $length on $source"
         }
-        foreach inst [lrange $flops $first $last] {
+        lappend own [expr {$length - $behind}]
+    }
+
+    # SEGMENTS BEFORE MACRO PINS
+    # Each macro pin takes the rising-edge flops nearest to it, closest pairs first.
+    # Falling-edge flops stay in the chains that end at a port, which they must close.
+    set pins {}
+    set pairs {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set end [lindex $chains $chain 1]
+        if {![regexp {^(.+)/([^/]+)$} $end -> inst_name pin_name]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+            error "no pin $end for the chain from [lindex $chains $chain 0]"
+        }
+        set term [$inst findITerm $pin_name]
+        set box [$term getBBox]
+        dict set pins $chain [list $term [$box xCenter] [$box yCenter]]
+        set index 0
+        foreach entry $entries {
+            lassign $entry falling - - - x y
+            if {!$falling} {
+                lappend pairs [list [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}] $chain $index]
+            }
+            incr index
+        }
+    }
+    set segments [dict create]
+    set taken [dict create]
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair - chain index
+        if {[dict exists $taken $index]} continue
+        if {[dict exists $segments $chain] && [llength [dict get $segments $chain]] >= [lindex $own $chain]} continue
+        dict lappend segments $chain [lindex $entries $index]
+        dict set taken $index $chain
+    }
+    set remaining {}
+    set index 0
+    foreach entry $entries {
+        if {![dict exists $taken $index]} {
+            lappend remaining $entry
+        }
+        incr index
+    }
+
+    # STITCH
+    set first 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lassign [lindex $chains $chain] scan_in scan_out behind
+        if {[dict exists $pins $chain]} {
+            lassign [dict get $pins $chain] term pin_x pin_y
+            set segment [expr {[dict exists $segments $chain] ? [dict get $segments $chain] : {}}]
+            if {[llength $segment] != [lindex $own $chain]} {
+                error "only [llength $segment] of [lindex $own $chain] flops found for the segment before $scan_out"
+            }
+
+            # The segment snakes toward the pin: the row nearest to it comes last and
+            # is run in the pin's direction, so the link into the macro stays short.
+            set pin_row [expr {$pin_y / $row_height}]
+            set rows [lsort -unique -integer [lmap entry $segment {lindex $entry 1}]]
+            set rows [lsort -integer -decreasing -index 1 [lmap row $rows {list $row [expr {abs($row - $pin_row)}]}]]
+            set xs [lmap entry $segment {lindex $entry 4}]
+            set toward [expr {$pin_x >= ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 ? 1 : -1}]
+            set ordered {}
+            set step 0
+            foreach row [lreverse $rows] {
+                set direction [expr {$step % 2 ? -$toward : $toward}]
+                set line [lmap entry $segment {
+                    if {[lindex $entry 1] != [lindex $row 0]} continue
+                    list [expr {$direction * [lindex $entry 4]}] [lindex $entry 3]
+                }]
+                set ordered [concat [lmap item [lsort -integer -index 0 $line] {lindex $item 1}] $ordered]
+                incr step
+            }
+
+            # The segment goes between the buffered port net and the pin.
+            set previous_net [$term getNet]
+            if {$previous_net eq "NULL"} {
+                error "$scan_out is not connected"
+            }
+            set net $previous_net
+            while {![llength [$net getBTerms]]} {
+                set driver ""
+                foreach candidate [$net getITerms] {
+                    if {[$candidate isOutputSignal] && [regexp {^(BUF|HB)} [[[$candidate getInst] getMaster] getName]]} {
+                        set driver [[$candidate getInst] findITerm A]
+                    }
+                }
+                if {$driver eq "" || [$driver getNet] eq "NULL"} {
+                    error "$scan_out is not reached from $scan_in through buffers"
+                }
+                set net [$driver getNet]
+            }
+            if {[[lindex [$net getBTerms] 0] getName] ne $scan_in} {
+                error "$scan_out is reached from [[lindex [$net getBTerms] 0] getName], not $scan_in"
+            }
+            $term disconnect
+        } else {
+            set ordered [lmap entry [lrange $remaining $first [expr {$first + [lindex $own $chain] - 1}]] {lindex $entry 3}]
+            incr first [lindex $own $chain]
+            set previous_net [[$block findBTerm $scan_in] getNet]
+            if {$previous_net eq "NULL"} {
+                set previous_net [odb::dbNet_create $block $scan_in]
+                [$block findBTerm $scan_in] connect $previous_net
+            }
+        }
+
+        set links 0
+        set last_x ""
+        foreach inst $ordered {
             [$inst findITerm SI] connect $previous_net
             set output [$inst findITerm QN]
             set previous_net [$output getNet]
@@ -73,6 +186,19 @@ foreach {source chains} $scan_chains {
                 set previous_net [odb::dbNet_create $block "[$inst getName]_scan"]
                 $output connect $previous_net
             }
+            lassign [$inst getLocation] x y
+            if {$last_x ne ""} {
+                incr links [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            }
+            lassign [list $x $y] last_x last_y
+        }
+
+        if {[dict exists $pins $chain]} {
+            $term connect $previous_net
+            set length [expr {[llength $ordered] + $behind}]
+            puts "chain $scan_in -> $scan_out: [llength $ordered] flops on $source ($length with [[$term getInst] getName]'s),\
+                  [format %.0f [expr {$links / double($dbu)}]] um between flops"
+            continue
         }
         set port [$block findBTerm $scan_out]
         set old_net [$port getNet]
@@ -83,7 +209,8 @@ foreach {source chains} $scan_chains {
             odb::dbNet_destroy $old_net
         }
         $port connect $previous_net
-        puts "chain $scan_in -> $scan_out: [expr {$last - $first + 1}] flops on $source"
+        puts "chain $scan_in -> $scan_out: [llength $ordered] flops on $source,\
+              [format %.0f [expr {$links / double($dbu)}]] um between flops"
     }
 }
 if {[dict size $groups]} {
