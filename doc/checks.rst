@@ -267,17 +267,21 @@ chain from its ``scan_out`` port back to its ``scan_in`` port, through
 buffers, inverters and, at the top, through a tile macro from a scan output to
 the scan input of the same index. It fails on an open link, a flop reached
 twice, a chain that passes another cell, or a scan flop in no chain.
-``scripts/scan_bench.py`` compares the lengths with the counts that the stitch
-stage logged and writes a testbench with each chain's length, shift latency and
-inversion. The simulation holds ``scan_en`` and ``test_mode`` high, drives
-all clock ports with one clock and shifts zeros, ``0011`` repeated, zeros
-again and a single walking one into all chains at once. Each output must equal
+``scripts/scan_bench.py`` compares the flops of each chain at its own level
+with the counts that the stitch stage logged, also for a chain that ends at a
+tile pin. The longest chain of a clock may exceed that clock's mean length by
+at most 1 % (or one flop), since it sets the shift time. The script then
+writes a testbench with each chain's length, shift latency and inversion.
+The simulation holds ``scan_en`` and ``test_mode`` high, drives all clock
+ports with one clock and shifts zeros, ``0011`` repeated, zeros again and a
+single walking one into all chains at once. Each output must equal
 the input one latency earlier (the number of rising-edge flops in the chain),
 inverted where the chain inverts, and the walking one must come out after
 exactly that latency.
 
-At the top, chains 0 to 7 pass through the tiles, so the tile is traced first
-and its netlist from ``SCAN_STAGE`` stands in for the macro. Run
+At the top, chains 0 to 7 run from a segment of top flops through both chains
+of a tile and the top's link between them, so the tile is traced first and its
+netlist from ``SCAN_STAGE`` stands in for the macro. Run
 ``make check-scan`` after ``7_stitch``, or with ``SCAN_STAGE`` set to a later
 stage.
 
@@ -431,6 +435,10 @@ cannot run does not count.
      - the tile's stitched netlist with the first scan input tied low
      - ``FAIL scan_shift gemm_tile netlist: 1 of 2 chains do not shift as
        traced``
+   * - scan shift
+     - the tile's chain table with half of chain 0 moved onto chain 1
+     - ``FAIL scan_shift gemm_tile: chain 1 holds 1573 flops, 50.0 % over the
+       mean of 1049.0 on clk (limit 1 %)``
    * - flat timing
      - made-up tables of both corners with 6.3 ps of hold violation at the
        fast corner

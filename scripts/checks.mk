@@ -180,6 +180,10 @@ check-cases: scan-trace-gemm_tile
 	  --netlist $(CASE_BUILD)/scan_broken.v
 	@! $(call check_simulate,$(CASE_BUILD)/scan.f,scan_tb,$(CHECK_SEED),$(CASE_BUILD)/scan.log)
 	@$(call expect_failure,scan_shift,do not shift,$(CASE_BUILD)/scan.log)
+	@python3 tests/cases/scan_unbalanced.py $(CHECK_BUILD)/gemm_tile/scan_chains.tsv $(CASE_BUILD)/scan_unbalanced.tsv > /dev/null
+	@! python3 scripts/scan_bench.py gemm_tile $(CASE_BUILD)/scan_unbalanced.tsv $(CHECK_BUILD)/gemm_tile/scan_netlist.v \
+	  $(CASE_BUILD)/scan_unbalanced_tb.sv > $(CASE_BUILD)/scan_unbalanced.log
+	@$(call expect_failure,scan_shift,over the mean,$(CASE_BUILD)/scan_unbalanced.log)
 	@! python3 scripts/flat_verdict.py timing tests/cases/flat_bad_slow.tsv tests/cases/flat_bad_fast.tsv \
 	  > $(CASE_BUILD)/flat_timing.log
 	@$(call expect_failure,flat_timing,hold WNS -[0-9.]* ps at fast,$(CASE_BUILD)/flat_timing.log)

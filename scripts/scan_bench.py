@@ -10,6 +10,7 @@ COLUMNS = ["chain", "scan_in", "scan_out", "element", "name", "detail", "clock"]
 PERIOD = 10
 DRIVE = 1
 SAMPLE = PERIOD // 2 - 1
+BALANCE = 0.01                  # longest chain of a clock over its mean, at most
 
 
 class Failure(Exception):
@@ -42,12 +43,16 @@ def expand(chain, blocks):
     edges = []
     inversions = 0
     clocks = set()
+    route = [chain["scan_in"]]
     for element in chain["elements"]:
         kind = element["element"]
         if kind == "flop":
             edges.append(element["detail"])
             inversions += 1
             clocks.add(element["clock"])
+            if not isinstance(route[-1], int):
+                route.append(0)
+            route[-1] += 1
         elif kind == "inverter":
             inversions += 1
         elif kind == "block":
@@ -57,11 +62,14 @@ def expand(chain, blocks):
                 raise Failure(f"{element['name']} is a {master}, whose chains were not given")
             if index not in blocks[master]:
                 raise Failure(f"{master} has no chain {index}")
-            inner_edges, inner_inversions, _ = expand(blocks[master][index], {})
+            inner_edges, inner_inversions, _, _ = expand(blocks[master][index], {})
             edges += inner_edges
             inversions += inner_inversions
             clocks.add(element["clock"])
-    return edges, inversions, clocks
+            route.append(f"{element['name']} chain {index} ({len(inner_edges)})")
+    route.append(chain["scan_out"])
+    route = [f"{step} flops" if isinstance(step, int) else step for step in route]
+    return edges, inversions, clocks, route
 
 
 # Cycles from a bit driven at scan_in to the same bit sampled at scan_out. The input
@@ -78,10 +86,33 @@ def latency(edges):
 def stitched_lengths(log):
     lengths = {}
     for line in log.read_text().splitlines():
-        found = re.match(r"chain (scan_in\[\d+\]) -> (scan_out\[\d+\]): (\d+) flops", line)
+        found = re.match(r"chain (scan_in\[\d+\]) -> (\S+): (\d+) flops", line)
         if found:
             lengths[found[1]] = int(found[3])
     return lengths
+
+
+# BALANCE
+# The chains of one clock set the shift time by their longest, so none may exceed the
+# clock's mean length by more than BALANCE (or one flop, for short chains).
+def balance(chains):
+    by_clock = {}
+    for index, chain in sorted(chains.items()):
+        by_clock.setdefault(chain["clock"], []).append((chain["length"], index))
+    unbalanced = []
+    for clock, lengths in sorted(by_clock.items()):
+        mean = sum(length for length, _ in lengths) / len(lengths)
+        longest, index = max(lengths)
+        if len(lengths) == 1:
+            print(f"clock {clock}: 1 chain of {longest} flops")
+        else:
+            print(f"clock {clock}: {len(lengths)} chains of {min(lengths)[0]} to {longest} flops, mean {mean:.1f}, "
+                  f"longest chain {index}")
+        if longest - mean > max(1.0, BALANCE * mean):
+            unbalanced.append(f"chain {index} holds {longest} flops, {100 * (longest / mean - 1):.1f} % over "
+                              f"the mean of {mean:.1f} on {clock} (limit {100 * BALANCE:.0f} %)")
+    if unbalanced:
+        raise Failure("; ".join(unbalanced))
 
 
 def ports(netlist, top):
@@ -157,6 +188,7 @@ module scan_tb;
 
   // SHIFT AND COMPARE
   int mismatches [CHAINS];
+  int compared [CHAINS];
   int first_mismatch [CHAINS];
   int measured [CHAINS];
   string source = "netlist";
@@ -165,6 +197,7 @@ module scan_tb;
     void'($value$plusargs("source=%s", source));
     foreach (mismatches[chain]) begin
       mismatches[chain] = 0;
+      compared[chain] = 0;
       first_mismatch[chain] = -1;
       measured[chain] = -1;
     end
@@ -175,9 +208,12 @@ module scan_tb;
       foreach (INDEX[chain]) begin
         logic value;
         value = scan_out[INDEX[chain]] ^ INVERT[chain];
-        if (cycle >= LATENCY[chain] && value !== pattern(cycle - LATENCY[chain])) begin
-          mismatches[chain]++;
-          if (first_mismatch[chain] < 0) first_mismatch[chain] = cycle;
+        if (cycle >= LATENCY[chain]) begin
+          compared[chain]++;
+          if (value !== pattern(cycle - LATENCY[chain])) begin
+            mismatches[chain]++;
+            if (first_mismatch[chain] < 0) first_mismatch[chain] = cycle;
+          end
         end
         if (cycle >= WALK && measured[chain] < 0 && value === 1'b1) measured[chain] = cycle - WALK;
       end
@@ -187,9 +223,9 @@ module scan_tb;
     begin
       automatic int failed = 0;
       foreach (INDEX[chain]) begin
-        $display("chain %0d: %0d flops, latency %0d cycles, walking one out after %0d, %s, %0d mismatches (first at cycle %0d)",
+        $display("chain %0d: %0d flops, latency %0d cycles, walking one out after %0d, %s, %0d of %0d bits wrong (first at cycle %0d)",
                  INDEX[chain], LENGTH[chain], LATENCY[chain], measured[chain],
-                 INVERT[chain] ? "inverting" : "not inverting", mismatches[chain], first_mismatch[chain]);
+                 INVERT[chain] ? "inverting" : "not inverting", mismatches[chain], compared[chain], first_mismatch[chain]);
         if (mismatches[chain] != 0 || measured[chain] != LATENCY[chain]) failed++;
       end
       if (failed == 0) begin
@@ -229,13 +265,13 @@ def main():
         for index, chain in chains.items():
             if chain["scan_in"] != f"scan_in[{index}]":
                 raise Failure(f"chain {chain['scan_out']} starts at {chain['scan_in']}")
-            edges, inversions, chain_clocks = expand(chain, blocks)
+            edges, inversions, chain_clocks, route = expand(chain, blocks)
             if len(chain_clocks) != 1 or not chain_clocks <= clocks:
                 raise Failure(f"chain {index} is clocked from {sorted(chain_clocks)}")
-            chain.update(length=len(edges), latency=latency(edges), invert=inversions % 2,
+            chain.update(length=len(edges), latency=latency(edges), invert=inversions % 2, clock=chain_clocks.pop(),
                          own=sum(1 for element in chain["elements"] if element["element"] == "flop"))
-            print(f"chain {index}: {chain['scan_in']} -> {chain['scan_out']}, {len(edges)} flops "
-                  f"({chain['own']} at this level), {inversions} inversions, clock {chain_clocks.pop()}")
+            print(f"chain {index}: {', '.join(route)}; {len(edges)} flops ({chain['own']} at this level), "
+                  f"{inversions} inversions, clock {chain['clock']}")
 
         if arguments.stitch_log and arguments.stitch_log.exists():
             stitched = stitched_lengths(arguments.stitch_log)
@@ -245,6 +281,7 @@ def main():
                                   f"{stitched[chain['scan_in']]}")
         else:
             print(f"note: no stitch log, lengths not compared with the stitcher's")
+        balance(chains)
 
         declared = ports(arguments.netlist, arguments.level)
         scan_ports = {name: width for _, width, name in declared if name in ("scan_in", "scan_out")}
