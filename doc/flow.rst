@@ -329,9 +329,69 @@ the same drive and threshold, under the same name, with its scan enable on
 ``gemm_sync`` and ``gemm_rst_sync`` modules and lists their instances, and
 the swap skips every flop inside them. After global placement the flops of
 each clock are ordered along a snake over the rows and cut into that clock's
-chains: two in the tile, and chain 8 (``clk``) and chain 9 (``pclk``) at the
-top. Falling-edge flops, if any, close a chain. No chain mixes clocks, so no
-lockup latch is needed.
+chains. No chain mixes clocks, so no lockup latch is needed. The tile has two
+chains of 1,049 flops, which the top joins in the netlist (``tile_scan_link``).
+
+At the top, the 6,379 ``clk`` flops are shared between chain 8 and a segment
+at the head of each of chains 0 to 7, so that the nine ``clk`` chains come
+out near equal (scan-1, Runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - route
+     - flops
+   * - 0 to 7
+     - ``scan_in[i]``, a segment of 475 or 476 top flops, ``u_tile<i>``
+       chains 0 and 1, ``scan_out[i]``
+     - 2,573 or 2,574
+   * - 8
+     - ``scan_in[8]``, 2,574 top flops, ``scan_out[8]``
+     - 2,574
+   * - 9
+     - ``scan_in[9]``, the 66 ``pclk`` flops, ``scan_out[9]``
+     - 66
+
+Each segment is made of the top flops nearest to its tile's ``scan_in[0]``
+pin, closest pairs first, and is stitched between the buffered port net and
+that pin. It snakes toward the pin, with the nearest row last and run in the
+pin's direction, to keep the hop into the tile short. Chain 8 takes the rest
+in the snake order over the whole top. The ``scan_chains`` setting names each
+tile pin with the tile's 2,098 scan flops, and the stitch sizes the segments
+from that count, so it must be updated whenever the tile's count changes.
+The scan check holds the chains of each clock to near equal lengths (Design
+checks, section Scan shift). Falling-edge flops, if any, are kept out of the
+segments and close a chain that ends at a port.
+
+Shift time
+~~~~~~~~~~
+
+In shift both clocks run at 200 MHz (5 ns). The unload of one pattern
+overlaps the load of the next, so each pattern takes the longest chain in
+shift cycles, one capture cycle, and one idle period before and after the
+capture. The idle periods are needed because the constraints hold
+``scan_en`` constant in every mode, so no path times its change, and the
+tester must switch it with the clocks stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chain 8 alone (before)
+     - balanced (scan-1)
+   * - longest chain (flops)
+     - 6,379
+     - 2,574
+   * - cycles per pattern
+     - 6,382
+     - 2,577
+   * - time per pattern at 200 MHz
+     - 31.9 us
+     - 12.9 us
+
+A test of N patterns takes N x 2,577 + 2,574 cycles, the last term being
+the final unload.
 
 Threshold voltages
 ------------------

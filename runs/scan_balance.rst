@@ -1,0 +1,162 @@
+Balanced scan chains at the top (scan-1)
+========================================
+
+The top's stitch put all 6,379 of its ``clk`` flops into chain 8, while
+chains 0 to 7 held only the 2,098 flops of their tile. Chain 8 therefore set
+the shift time, at three times the length of the other ``clk`` chains.
+
+Change
+------
+
+The RTL is frozen, so the chains are rebalanced in the layout's stitch
+(``7_stitch``) and the netlist's tile chains and links stay as they are.
+
+- The ``scan_chains`` setting of the top names, for chains 0 to 7, the tile
+  pin ``u_tile<i>/scan_in[0]`` in place of a scan output, with the tile's
+  2,098 scan flops.
+- The stitch shares the ``clk`` flops so that each chain, with the flops
+  behind its tile pin, has an even share of the 23,163 ``clk`` flops. Chains
+  0 to 7 get a segment of 475 or 476 top flops, chain 8 keeps 2,574.
+- Each segment takes the flops nearest to its tile pin, closest pairs first,
+  and is stitched between the buffered ``scan_in[i]`` net and the pin. Its
+  snake ends on the pin's row and runs toward the pin. Chain 8 keeps the
+  snake over the whole top for the rest.
+- The tile's stitch is unchanged. Run on the tile's ``6_place.odb``, the new
+  script writes a ``7_stitch.def`` and ``.odb`` identical to the old ones
+  (DEF SHA-256 prefix ``2a17b315``).
+
+The scan check now compares the stitch log with the chains that end at a
+tile pin as well (the old pattern matched only chains ending at a port, so
+it skipped them), and it fails when a chain exceeds its clock's mean length
+by more than 1 %. The floorplan check's scan targets list the eight
+segments.
+
+Results
+-------
+
+The top ran from its floorplan through ``9_repair`` with ``PNR_THREADS=2``.
+The tile's views came from the tile's own flow, whose routed figures are
+those of tile-13 (+7.2 ps setup, +8.6 ps hold, 50,007 cells). The top's
+``6_place.def`` is the same file as before (prefix ``24c402b3``), so the
+figures below differ by the stitch alone. A run of the same stages with 8
+threads wrote the same ``7_stitch.def`` and ``9_repair.def`` (prefixes
+``3df7d29c`` and ``c28ff4e7``). The before column is the top's build at
+commit 65fdc16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - before (flops)
+     - scan-1 (flops)
+     - scan-1 route
+   * - 0, 3, 6
+     - 2,098
+     - 2,573
+     - 475 top flops, then the tile
+   * - 1, 2, 4, 5, 7
+     - 2,098
+     - 2,574
+     - 476 top flops, then the tile
+   * - 8
+     - 6,379
+     - 2,574
+     - top flops only
+   * - 9 (``pclk``)
+     - 66
+     - 66
+     - top flops only
+
+The stitch log of scan-1::
+
+    chain scan_in[0] -> u_tile0/scan_in[0]: 475 flops on clk (2573 with u_tile0's), 3058 um between flops
+    chain scan_in[4] -> u_tile4/scan_in[0]: 476 flops on clk (2574 with u_tile4's), 13580 um between flops
+    chain scan_in[7] -> u_tile7/scan_in[0]: 476 flops on clk (2574 with u_tile7's), 1518 um between flops
+    chain scan_in[8] -> scan_out[8]: 2574 flops on clk, 92340 um between flops
+
+The summed link length was measured at ``7_stitch`` as the distance from
+each scan flop to the cell that drives its ``SI`` net, with a script run in
+a session outside the project's scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (top)
+     - before
+     - scan-1
+   * - longest ``clk`` chain (flops)
+     - 6,379
+     - 2,574
+   * - shift cycles per pattern at 200 MHz
+     - 6,382
+     - 2,577
+   * - summed scan links at ``7_stitch``
+     - 218 mm
+     - 134 mm
+   * - longest link at ``7_stitch``
+     - 368 um
+     - 368 um
+   * - cells at ``9_repair``
+     - 68,689
+     - 66,952
+   * - timing repair buffers at ``9_repair``
+     - 20,633
+     - 18,837
+   * - utilization at ``9_repair``
+     - 61.1 %
+     - 59.2 %
+   * - setup WNS at ``9_repair`` (flow)
+     - +24.9 ps
+     - +23.1 ps
+   * - hold WNS at ``9_repair`` (flow)
+     - +0.44 ps
+     - +0.16 ps
+
+The shorter links are the likely reason why placement repair adds 1,796
+fewer buffers. The segment before ``u_tile4`` is the longest (13.6 mm for
+476 flops), since few top flops lie near that pin and the row snake crosses
+the whole group on each row.
+
+``make check-scan`` passed at ``7_stitch`` and at ``9_repair`` on both
+levels. At ``9_repair`` repair has put inverters into the links (2,627
+inversions on chain 0 for 2,573 flops), and every chain still shifts. Lines
+of the top's run at ``7_stitch``, from the bench script and the
+simulation::
+
+    chain 0: scan_in[0], 475 flops, u_tile0 chain 0 (1049), u_tile0 chain 1 (1049), scan_out[0]; 2573 flops (475 at this level), 2573 inversions, clock clk
+    clock clk: 9 chains of 2573 to 2574 flops, mean 2573.7, longest chain 8
+    chain 8: 2574 flops, latency 2574 cycles, walking one out after 2574, not inverting, 0 of 7750 bits wrong (first at cycle -1)
+    PASS scan_shift gemm_unit netlist: 10 chains shift the pattern and the walking one out after their length
+
+The same check on the build before scan-1 now fails on the balance, as it
+should::
+
+    FAIL scan_shift gemm_unit: chain 8 holds 6379 flops, 147.9 % over the mean of 2573.7 on clk (limit 1 %)
+
+``make check-floorplan`` passed on both placed levels, with each segment
+whole from its port to its tile pin and all 6,445 scan flops in a chain.
+``make check-cases`` passed, the new balance case included.
+
+The early sign-off run on the placed top
+(``signoff run signoff/gemm_unit.toml --early build/flow/gemm_unit/9_repair.def``,
+293 s with ``-j 2``) gave its best verdict::
+
+    PASS  constrained  26 of 26 items passed, 291 s
+    PASS  exceptions   3 of 3 items passed, 291 s
+    PASS  sdc          30 of 30 items passed, 292 s
+    SIGNOFF PARTIAL gemm_unit (not signed off): 5 passed; not run: design, bench, ...
+
+In the shift mode no endpoint is unconstrained and every path between the
+clocks is timed or bounded, so no chain crosses from ``clk`` to ``pclk``.
+
+Not checked
+-----------
+
+- The top was not taken past ``9_repair``. The hop from a segment's last
+  flop into the tile pin gets hold repair at the functional period in the
+  flow, but its routed hold and the whole sign-off run's shift mode, which
+  the early run does not time, were not seen.
+- A band snake (several rows at a time) would shorten the segments further.
+  It was not tried, since the tile uses the same ordering.
+- The tile's scan flop count is a number in the top's setting. A change of
+  the tile's count is caught only by the balance limit of the scan check.
