@@ -52,6 +52,12 @@ Holding ``scan_en`` low keeps the scan flops and the clock gates in function.
 From ``7_stitch`` on, the chains drive ``scan_out``, which the RTL ties low, so
 the port is taken off the reference and off a copy of the netlist. At the top
 this also drops the eight chain outputs that come straight from the tile pins.
+The top's stitch also drives each tile's ``scan_in[0]`` from a segment of core
+flops, where the RTL has the port (Physical design flow, section Scan). The
+tile's RTL never reads ``scan_in``, and the tile's own proof holds with
+``scan_en`` low, so ``scan_in`` is tied low at all eight tiles in the reference
+and in the netlist, and those pins are not compared. The tile boxes keep their
+pins, since the synthesis stages serve as hints only where the boxes match.
 ``test_mode`` stays a free input. The clock gates are kit cells in the RTL as
 well, so they are compared as cells.
 
@@ -61,9 +67,9 @@ They guide the search, and nothing in them is taken as proved.
 What is not covered
 -------------------
 
-- Scan mode. With ``scan_en`` held low, neither the shift path nor
-  ``scan_out`` is proved. The scan shift check covers the chains (Design
-  checks, section Scan shift).
+- Scan mode. With ``scan_en`` held low, neither the shift path, nor
+  ``scan_out``, nor the tiles' scan inputs at the top is proved. The scan
+  shift check covers the chains (Design checks, section Scan shift).
 - Glitches and clock crossings at the top. With two clocks the control rule is
   off, so this step does not check glitches on clocks, clock gates and resets,
   nor the crossings between ``clk`` and ``pclk``. At the tile the rule is a
