@@ -86,7 +86,7 @@ foreach {source chains} $scan_chains {
         }
         set term [$inst findITerm $pin_name]
         set box [$term getBBox]
-        dict set pins $chain [list $term [$box xCenter] [$box yCenter]]
+        dict set pins $chain $term
         set index 0
         foreach entry $entries {
             lassign $entry falling - - - x y
@@ -119,30 +119,13 @@ foreach {source chains} $scan_chains {
     for {set chain 0} {$chain < $count} {incr chain} {
         lassign [lindex $chains $chain] scan_in scan_out behind
         if {[dict exists $pins $chain]} {
-            lassign [dict get $pins $chain] term pin_x pin_y
+            set term [dict get $pins $chain]
             set segment [expr {[dict exists $segments $chain] ? [dict get $segments $chain] : {}}]
             if {[llength $segment] != [lindex $own $chain]} {
                 error "only [llength $segment] of [lindex $own $chain] flops found for the segment before $scan_out"
             }
 
-            # The segment snakes toward the pin: the row nearest to it comes last and
-            # is run in the pin's direction, so the link into the macro stays short.
-            set pin_row [expr {$pin_y / $row_height}]
-            set rows [lsort -unique -integer [lmap entry $segment {lindex $entry 1}]]
-            set rows [lsort -integer -decreasing -index 1 [lmap row $rows {list $row [expr {abs($row - $pin_row)}]}]]
-            set xs [lmap entry $segment {lindex $entry 4}]
-            set toward [expr {$pin_x >= ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 ? 1 : -1}]
-            set ordered {}
-            set step 0
-            foreach row [lreverse $rows] {
-                set direction [expr {$step % 2 ? -$toward : $toward}]
-                set line [lmap entry $segment {
-                    if {[lindex $entry 1] != [lindex $row 0]} continue
-                    list [expr {$direction * [lindex $entry 4]}] [lindex $entry 3]
-                }]
-                set ordered [concat [lmap item [lsort -integer -index 0 $line] {lindex $item 1}] $ordered]
-                incr step
-            }
+            set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $segment]] {lindex $entry 3}]
 
             # The segment goes between the buffered port net and the pin.
             set previous_net [$term getNet]
