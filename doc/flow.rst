@@ -354,12 +354,11 @@ out near equal (scan-1, Runs):
      - 66
 
 Each segment is made of the top flops nearest to its tile's ``scan_in[0]``
-pin, closest pairs first, and is stitched between the buffered port net and
-that pin. It snakes toward the pin, with the nearest row last and run in the
-pin's direction, to keep the hop into the tile short. Chain 8 takes the rest
-in the snake order over the whole top. The ``scan_chains`` setting names each
-tile pin with the tile's 2,098 scan flops, and the stitch sizes the segments
-from that count, so it must be updated whenever the tile's count changes.
+pin, closest pairs first, ordered along the same snake, and stitched between
+the buffered port net and that pin. Chain 8 takes the rest in snake order
+over the whole top. The ``scan_chains`` setting names each tile pin with the
+tile's 2,098 scan flops, and the stitch sizes the segments from that count,
+so it must be updated whenever the tile's count changes.
 The scan check holds the chains of each clock to near equal lengths (Design
 checks, section Scan shift). Falling-edge flops, if any, are kept out of the
 segments and close a chain that ends at a port.

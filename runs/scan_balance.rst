@@ -18,8 +18,8 @@ The RTL is frozen, so the chains are rebalanced in the layout's stitch
   behind its tile pin, has an even share of the 23,163 ``clk`` flops. Chains
   0 to 7 get a segment of 475 or 476 top flops, chain 8 keeps 2,574.
 - Each segment takes the flops nearest to its tile pin, closest pairs first,
-  and is stitched between the buffered ``scan_in[i]`` net and the pin. Its
-  snake ends on the pin's row and runs toward the pin. Chain 8 keeps the
+  orders them along the same snake over the rows as chain 8, and is stitched
+  between the buffered ``scan_in[i]`` net and the pin. Chain 8 keeps the
   snake over the whole top for the rest.
 - The tile's stitch is unchanged. Run on the tile's ``6_place.odb``, the new
   script writes a ``7_stitch.def`` and ``.odb`` identical to the old ones
@@ -34,14 +34,14 @@ segments.
 Results
 -------
 
-The top ran from its floorplan through ``9_repair`` with ``PNR_THREADS=2``.
+The top ran from its floorplan through ``12_droute`` with ``PNR_THREADS=2``.
 The tile's views came from the tile's own flow, whose routed figures are
 those of tile-13 (+7.2 ps setup, +8.6 ps hold, 50,007 cells). The top's
 ``6_place.def`` is the same file as before (prefix ``24c402b3``), so the
-figures below differ by the stitch alone. A run of the same stages with 8
-threads wrote the same ``7_stitch.def`` and ``9_repair.def`` (prefixes
-``3df7d29c`` and ``c28ff4e7``). The before column is the top's build at
-commit 65fdc16.
+figures below differ by the stitch alone. The before column is the top's
+build at commit 65fdc16. Its stitch, run again from ``7_stitch`` to
+``12_droute`` with 2 threads, wrote the same ``9_repair.def`` and gave the
+same routed figures as that build, which ran with 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +69,9 @@ commit 65fdc16.
 
 The stitch log of scan-1::
 
-    chain scan_in[0] -> u_tile0/scan_in[0]: 475 flops on clk (2573 with u_tile0's), 3058 um between flops
-    chain scan_in[4] -> u_tile4/scan_in[0]: 476 flops on clk (2574 with u_tile4's), 13580 um between flops
-    chain scan_in[7] -> u_tile7/scan_in[0]: 476 flops on clk (2574 with u_tile7's), 1518 um between flops
+    chain scan_in[0] -> u_tile0/scan_in[0]: 475 flops on clk (2573 with u_tile0's), 2428 um between flops
+    chain scan_in[4] -> u_tile4/scan_in[0]: 476 flops on clk (2574 with u_tile4's), 4509 um between flops
+    chain scan_in[7] -> u_tile7/scan_in[0]: 476 flops on clk (2574 with u_tile7's), 1527 um between flops
     chain scan_in[8] -> scan_out[8]: 2574 flops on clk, 92340 um between flops
 
 The summed link length was measured at ``7_stitch`` as the distance from
@@ -92,30 +92,25 @@ a session outside the project's scripts.
      - 2,577
    * - summed scan links at ``7_stitch``
      - 218 mm
-     - 134 mm
-   * - longest link at ``7_stitch``
-     - 368 um
-     - 368 um
+     - 115 mm
    * - cells at ``9_repair``
      - 68,689
-     - 66,952
+     - 66,646
    * - timing repair buffers at ``9_repair``
      - 20,633
-     - 18,837
+     - 18,529
    * - utilization at ``9_repair``
      - 61.1 %
-     - 59.2 %
+     - 58.8 %
    * - setup WNS at ``9_repair`` (flow)
      - +24.9 ps
-     - +23.1 ps
+     - +28.1 ps
    * - hold WNS at ``9_repair`` (flow)
      - +0.44 ps
-     - +0.16 ps
+     - +0.34 ps
 
-The shorter links are the likely reason why placement repair adds 1,796
-fewer buffers. The segment before ``u_tile4`` is the longest (13.6 mm for
-476 flops), since few top flops lie near that pin and the row snake crosses
-the whole group on each row.
+The shorter links are the likely reason why placement repair adds 2,104
+fewer buffers.
 
 ``make check-scan`` passed at ``7_stitch`` and at ``9_repair`` on both
 levels. At ``9_repair`` repair has put inverters into the links (2,627
@@ -128,8 +123,8 @@ simulation::
     chain 8: 2574 flops, latency 2574 cycles, walking one out after 2574, not inverting, 0 of 7750 bits wrong (first at cycle -1)
     PASS scan_shift gemm_unit netlist: 10 chains shift the pattern and the walking one out after their length
 
-The same check on the build before scan-1 now fails on the balance, as it
-should::
+The bench script, run on the chain table traced from the build before
+scan-1, now fails on the balance::
 
     FAIL scan_shift gemm_unit: chain 8 holds 6379 flops, 147.9 % over the mean of 2573.7 on clk (limit 1 %)
 
@@ -139,24 +134,103 @@ whole from its port to its tile pin and all 6,445 scan flops in a chain.
 
 The early sign-off run on the placed top
 (``signoff run signoff/gemm_unit.toml --early build/flow/gemm_unit/9_repair.def``,
-293 s with ``-j 2``) gave its best verdict::
+223 s with ``-j 2``) gave its best verdict::
 
-    PASS  constrained  26 of 26 items passed, 291 s
-    PASS  exceptions   3 of 3 items passed, 291 s
-    PASS  sdc          30 of 30 items passed, 292 s
+    PASS  constrained  26 of 26 items passed, 222 s
+    PASS  exceptions   3 of 3 items passed, 222 s
+    PASS  sdc          30 of 30 items passed, 222 s
     SIGNOFF PARTIAL gemm_unit (not signed off): 5 passed; not run: design, bench, ...
 
 In the shift mode no endpoint is unconstrained and every path between the
 clocks is timed or bounded, so no chain crosses from ``clk`` to ``pclk``.
 
+Routed top
+----------
+
+The top was taken on through ``12_droute`` (2 threads), and the old stitch
+with it, from the same placement. The router left no violation in either.
+Four versions of the new stitch were routed. Besides scan-1 they were the
+segments ordered toward their pin (below) and both orders of the setting,
+which decide the chains that get 475 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stitch at ``12_droute`` (flow)
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold cells
+   * - before (chain 8 alone)
+     - -113.8 ps
+     - -17.3 ns
+     - +4.2 ps
+     - 5,868
+   * - scan-1 (snake, chain 8 listed last)
+     - -45.4 ps
+     - -2.5 ns
+     - +3.4 ps
+     - 6,933
+   * - snake, chain 8 listed first
+     - -173.7 ps
+     - -50.8 ns
+     - +3.0 ps
+     - 8,835
+   * - toward the pin, chain 8 listed last
+     - -200.9 ps
+     - -46.7 ns
+     - +4.1 ps
+     - 8,855
+   * - toward the pin, chain 8 listed first
+     - -95.8 ps
+     - -19.0 ns
+     - +4.8 ps
+     - 8,067
+
+Stitches that differ only by which chains get the odd flop lie 128 ps apart,
+so the routed figure before the ECO stage says little about the method, and
+scan-1's -45.4 ps is one draw from that spread. The worst path of scan-1 is
+functional (``u_act_sram1`` into ``u_feeder.f1_present_north_q[15]``), as
+was the old stitch's (``res_out_ready`` into ``u_drain.res_data_q[95]``).
+The hold cells rise in every version, by 1,065 to 2,987. The flow times the
+scan links at the functional period, and the segments are dense groups of
+short links, which is the likely cause.
+
+A first version ordered each segment toward its pin, with the rows sorted
+by their distance from the pin's row. Where a segment held flops on both
+sides of that row (in the channel beside the tile as well as above it), the
+rows of the two sides alternated and the chain crossed the pin on each row:
+40 mm of segment links against 22 mm for the plain snake (13.6 against
+4.5 mm before ``u_tile4``). It was not kept.
+
+Equivalence
+-----------
+
+The top's proof compares the tile macros at their pins, and with the new
+stitch it failed at one of them::
+
+    Found difference for PO: u_tile1.scan_in[0] (index 0)
+
+The RTL drives that pin from the port, the layout from the last flop of the
+segment. The tile's RTL never reads ``scan_in``, and the tile's proof holds
+with ``scan_en`` low, so the top's proof now ties ``scan_in`` low at all eight
+tiles in the reference and in the netlist. Taking the pin off the tile boxes
+instead gave no answer within 300 s, since the synthesis stages, whose boxes
+keep the pin, no longer served as hints. With the pins tied, at ``9_repair``
+and 2 threads::
+
+    PASS equiv gemm_unit 9_repair: equivalent (7 s)
+    PASS equiv gemm_tile 9_repair: equivalent (6 s)
+
 Not checked
 -----------
 
-- The top was not taken past ``9_repair``. The hop from a segment's last
-  flop into the tile pin gets hold repair at the functional period in the
-  flow, but its routed hold and the whole sign-off run's shift mode, which
-  the early run does not time, were not seen.
-- A band snake (several rows at a time) would shorten the segments further.
-  It was not tried, since the tile uses the same ordering.
+- The ECO stage (``13_eco``) was not run, nor the whole sign-off run, so the
+  top's final setup and the timing of the shift mode with its 5 ns clock are
+  not known for scan-1. The flow times the scan links only at the
+  functional period.
+- A band snake (several rows at a time) would shorten chain 8 (92 mm of
+  links) and the segments. It was not tried, since the tile uses the same
+  ordering.
 - The tile's scan flop count is a number in the top's setting. A change of
   the tile's count is caught only by the balance limit of the scan check.
