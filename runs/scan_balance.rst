@@ -207,11 +207,8 @@ Equivalence
 -----------
 
 The top's proof compares the tile macros at their pins, and with the new
-stitch it failed at one of them::
-
-    Found difference for PO: u_tile1.scan_in[0] (index 0)
-
-The RTL drives that pin from the port, the layout from the last flop of the
+stitch it found the two designs unequal at ``u_tile1/scan_in[0]``. The RTL
+drives that pin from the port, the layout from the last flop of the
 segment. The tile's RTL never reads ``scan_in``, and the tile's proof holds
 with ``scan_en`` low, so the top's proof now ties ``scan_in`` low at all eight
 tiles in the reference and in the netlist. Taking the pin off the tile boxes
