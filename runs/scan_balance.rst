@@ -34,14 +34,12 @@ segments.
 Results
 -------
 
-The top ran from its floorplan through ``12_droute`` with ``PNR_THREADS=2``.
+The top ran from its floorplan through ``13_eco`` with ``PNR_THREADS=2``.
 The tile's views came from the tile's own flow, whose routed figures are
 those of tile-13 (+7.2 ps setup, +8.6 ps hold, 50,007 cells). The top's
 ``6_place.def`` is the same file as before (prefix ``24c402b3``), so the
 figures below differ by the stitch alone. The before column is the top's
-build at commit 65fdc16. Its stitch, run again from ``7_stitch`` to
-``12_droute`` with 2 threads, wrote the same ``9_repair.def`` and gave the
-same routed figures as that build, which ran with 8 threads.
+build at commit 65fdc16 (top-21).
 
 .. list-table::
    :header-rows: 1
@@ -147,54 +145,58 @@ clocks is timed or bounded, so no chain crosses from ``clk`` to ``pclk``.
 Routed top
 ----------
 
-The top was taken on through ``12_droute`` (2 threads), and the old stitch
-with it, from the same placement. The router left no violation in either.
-Four versions of the new stitch were routed. Besides scan-1 they were the
-segments ordered toward their pin (below) and both orders of the setting,
-which decide the chains that get 475 flops.
+The top was taken on through ``13_eco`` (2 threads), and the old stitch
+with it, from the same placement. The old stitch gave the same figures as
+top-21 at every stage, so the thread count does not change them. The router
+left no violation in any run. Besides scan-1, three versions of the new
+stitch were routed: the segments ordered toward their pin (below), and both
+orders of the setting, which decide the chains that get 475 flops.
 
 .. list-table::
    :header-rows: 1
 
-   * - stitch at ``12_droute`` (flow)
-     - setup WNS
-     - setup TNS
-     - hold WNS
-     - hold cells
-   * - before (chain 8 alone)
-     - -113.8 ps
-     - -17.3 ns
-     - +4.2 ps
-     - 5,868
+   * - stitch
+     - ``12_droute`` WNS, TNS
+     - ``13_eco`` WNS, TNS
+     - ``13_eco`` hold WNS
+     - hold cells at ``13_eco``
+   * - before (chain 8 alone, top-21)
+     - -113.8 ps, -17.3 ns
+     - -26.0 ps, -5.3 ns
+     - +10.5 ps
+     - 5,835
    * - scan-1 (snake, chain 8 listed last)
-     - -45.4 ps
-     - -2.5 ns
-     - +3.4 ps
-     - 6,933
+     - -45.4 ps, -2.5 ns
+     - -9.3 ps, -0.26 ns
+     - +9.7 ps
+     - 6,932
    * - snake, chain 8 listed first
-     - -173.7 ps
-     - -50.8 ns
-     - +3.0 ps
-     - 8,835
-   * - toward the pin, chain 8 listed last
-     - -200.9 ps
-     - -46.7 ns
-     - +4.1 ps
-     - 8,855
+     - -173.7 ps, -50.8 ns
+     - -62.8 ps, -29.6 ns
+     - +10.1 ps
+     - 8,648
    * - toward the pin, chain 8 listed first
-     - -95.8 ps
-     - -19.0 ns
-     - +4.8 ps
-     - 8,067
+     - -95.8 ps, -19.0 ns
+     - -51.9 ps, -10.0 ns
+     - +10.2 ps
+     - 7,937
+   * - toward the pin, chain 8 listed last
+     - -200.9 ps, -46.7 ns
+     - not run
+     -
+     -
 
-Stitches that differ only by which chains get the odd flop lie 128 ps apart,
-so the routed figure before the ECO stage says little about the method, and
-scan-1's -45.4 ps is one draw from that spread. The worst path of scan-1 is
-functional (``u_act_sram1`` into ``u_feeder.f1_present_north_q[15]``), as
-was the old stitch's (``res_out_ready`` into ``u_drain.res_data_q[95]``).
-The hold cells rise in every version, by 1,065 to 2,987. The flow times the
-scan links at the functional period, and the segments are dense groups of
-short links, which is the likely cause.
+Scan-1 ends the flow 16.7 ps better than top-21, but the other two versions
+taken through the ECO stage end 26 and 37 ps worse, and stitches that
+differ only by which chains get the odd flop lie 128 ps apart before it and
+54 ps apart after it. Scan-1's figure is therefore one draw from a wide
+spread, and any change upstream of the stitch draws again. The hold cells
+rise in every version, by 1,097 to 2,813 after the ECO stage. The flow
+times the scan links at the functional period, and the segments are dense
+groups of short links, which is the likely cause. The worst paths of scan-1
+after the ECO stage are the feeder's north F1 registers, from the
+activation SRAMs (``u_act_sram0`` into ``f1_present_north_q[24]``, -9.3 ps)
+and into ``u_tile7`` (-8.7 ps).
 
 A first version ordered each segment toward its pin, with the rows sorted
 by their distance from the pin's row. Where a segment held flops on both
@@ -222,10 +224,10 @@ and 2 threads::
 Not checked
 -----------
 
-- The ECO stage (``13_eco``) was not run, nor the whole sign-off run, so the
-  top's final setup and the timing of the shift mode with its 5 ns clock are
-  not known for scan-1. The flow times the scan links only at the
-  functional period.
+- The whole sign-off run was not made, so the routed top's sign-off timing
+  and the shift mode with its 5 ns clock and real clock trees are not known
+  for scan-1. The flow times the scan links only at the functional period.
+- The cause of the extra hold cells was not traced to single links.
 - A band snake (several rows at a time) would shorten chain 8 (92 mm of
   links) and the segments. It was not tried, since the tile uses the same
   ordering.
