@@ -42,8 +42,16 @@ def cell_models(kit, folder):
             write(copy, re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
             paths.append(copy)
 
-    # Taps and fill in a netlist written from a layout need empty modules.
-    paths.append(stdcell / "empty.v")
+    # Taps, fill and decaps in a netlist written from a layout need empty modules, and
+    # the routed levels hold them in every threshold flavour.
+    empty = stdcell / "empty.v"
+    if not empty.exists():
+        raise Failure(f"no cell model {empty}")
+    paths.append(empty)
+    for flavour in FLAVOURS:
+        copy = folder / f"empty_{flavour}VT.v"
+        write(copy, re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", empty.read_text()))
+        paths.append(copy)
     return paths
 
 
