@@ -186,6 +186,13 @@ orders of the setting, which decide the chains that get 475 flops.
      -
      -
 
+The chains of the routed top (``13_eco``, with the tile's ``12_droute``)
+shift as at ``7_stitch``, 0 of 7,751 bits wrong on chain 0. The simulation
+file list needed empty modules for the LVT and SLVT fill and decap cells,
+whose absence had stopped it at compilation without a verdict. The top's
+proof at ``13_eco`` is equivalent, and the route gate passes with the
+listed setup miss now at -9.3 ps.
+
 Scan-1 ends the flow 16.7 ps better than top-21, but the other two versions
 taken through the ECO stage end 26 and 37 ps worse, and stitches that
 differ only by which chains get the odd flop lie 128 ps apart before it and
