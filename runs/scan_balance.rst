@@ -193,6 +193,20 @@ whose absence had stopped it at compilation without a verdict. The top's
 proof at ``13_eco`` is equivalent, and the route gate passes with the
 listed setup miss now at -9.3 ps.
 
+The sign-off command's timing alone
+(``signoff run signoff/gemm_unit.toml --only slack``, 558 s with ``-j 2``)
+on scan-1's ``13_eco.def`` is open on setup at SS in the functional and
+self-test modes and passes every other item, the shift mode at all three
+corners among them::
+
+    OPEN  slack        61 of 63 items passed, 557 s
+            fail setup/func/SS: -0.00957 ns (at least 0), u_act_sram0.g_wide.u_macro/rd_out[20] to u_feeder.f1_present_q[1]$_DFF_P_/D; 54 of 17957 endpoints miss, by 0.1906 ns in all [open: ...]
+    figures: period_ns=0.68 setup_slack_ns=-0.00957 hold_slack_ns=0.007996
+
+The shift mode keeps +177 ps of setup and +12.7 ps of hold at SS, and
++8.0 ps of hold at FF. Top-21 missed setup on 485 endpoints by 4.03 ns in
+all.
+
 Scan-1 ends the flow 16.7 ps better than top-21, but the other two versions
 taken through the ECO stage end 26 and 37 ps worse, and stitches that
 differ only by which chains get the odd flop lie 128 ps apart before it and
@@ -231,9 +245,8 @@ and 2 threads::
 Not checked
 -----------
 
-- The whole sign-off run was not made, so the routed top's sign-off timing
-  and the shift mode with its 5 ns clock and real clock trees are not known
-  for scan-1. The flow times the scan links only at the functional period.
+- The whole sign-off run was not made. Only its timing was, so the layout,
+  power and IR items are not known for scan-1.
 - The cause of the extra hold cells was not traced to single links.
 - A band snake (several rows at a time) would shorten chain 8 (92 mm of
   links) and the segments. It was not tried, since the tile uses the same
