@@ -139,7 +139,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 # plus a lag. The lags are skew on purpose:
 # the tiles whose inputs have less room than their outputs are clocked later (runs, top
 # clock design).
-set tile_lags {u_tile0 20 u_tile1 25 u_tile2 -15 u_tile3 20 u_tile4 5 u_tile5 20 u_tile6 25 u_tile7 40}
+set tile_lags {u_tile0 25 u_tile1 15 u_tile2 -20 u_tile3 -15 u_tile4 -5 u_tile5 0 u_tile6 35 u_tile7 50}
 set library [open [lindex $block_libs [expr {[lsearch -exact $block_libs slow] + 1}]]]
 regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([0-9.]+)} [read $library] -> tile_tree
 close $library

@@ -12,7 +12,10 @@ set site asap7sc7p5t
 set edge_gap 2.16               ;# die edge to the tile rows
 set strip_height 9.18           ;# spine edge to the tile rows, for the tile pin fan-out
 set tile_channel 8.64           ;# between tile columns
-set sram_channel 4.32           ;# between the pin edges of a macro pair
+# The channels between the pin edges of a pair hold the wrappers' self-test logic beside
+# the SRAMs' read and write logic. They take the spine's room to spare at the die width
+# that the tile row sets: at 4.32 um the top routed 41 ps worse (runs, top clock design).
+set sram_channel 5.184
 set macro_halo 1.08
 
 # PINS
