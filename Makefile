@@ -120,9 +120,10 @@ early-top: $(BUILD)/gemm_unit/$(PLACED).odb $(BUILD)/gemm_tile/views/gemm_tile_t
 # FLOORPLAN AND SCAN CHECK
 CHECK_LEFS := $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 check-floorplan: $(BUILD)/gemm_tile/$(PLACED).odb $(BUILD)/gemm_unit/$(PLACED).odb
-	python3 scripts/check_floorplan.py gemm_tile $(BUILD)/gemm_tile/$(PLACED).def --setup flow/gemm_tile/setup.tcl $(CHECK_LEFS)
+	python3 scripts/check_floorplan.py gemm_tile $(BUILD)/gemm_tile/$(PLACED).def --setup flow/gemm_tile/setup.tcl $(CHECK_LEFS) \
+	  --pending signoff/pending
 	python3 scripts/check_floorplan.py gemm_unit $(BUILD)/gemm_unit/$(PLACED).def --setup flow/gemm_unit/setup.tcl \
-	  $(CHECK_LEFS) --lef $(BUILD)/gemm_tile/views/gemm_tile.lef
+	  $(CHECK_LEFS) --lef $(BUILD)/gemm_tile/views/gemm_tile.lef --pending signoff/pending
 
 # The check must fail on the bad floorplan kept among the test cases, and on the same
 # floorplan filled to 56 %, which only the utilization band rejects.

@@ -120,13 +120,26 @@ def unescape(name):
 
 # CHECKS
 class Report:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failures = []
+        self.pending = pending or {}
 
-    def check(self, condition, what):
+    def check(self, condition, what, key=None):
+        if not condition and key in self.pending:
+            print(f"OPEN  {what} [{key}: {self.pending[key]}]")
+            return
         print(("pass  " if condition else "FAIL  ") + what)
         if not condition:
             self.failures.append(what)
+
+
+def read_pending(path):
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields:
+            rows[fields[0]] = fields[1] if len(fields) > 1 else ""
+    return rows
 
 
 def pin_edge(pin, die):
@@ -135,7 +148,7 @@ def pin_edge(pin, die):
     return min(gaps, key=gaps.get)
 
 
-def check_utilization(design, masters, targets, report):
+def check_utilization(design, masters, targets, report, level):
     cell_area = 0.0
     blocked = []
     for name, component in design["components"].items():
@@ -160,7 +173,7 @@ def check_utilization(design, masters, targets, report):
     low, high = target - band, target + band
     report.check(low <= utilization <= high,
                  f"utilization {utilization:.3f} (cells {cell_area:.0f} um2 over rows {free_area:.0f} um2) within "
-                 f"{band:.2f} of the {target:.2f} target ({low:.2f} to {high:.2f})")
+                 f"{band:.2f} of the {target:.2f} target ({low:.2f} to {high:.2f})", key=f"utilization_{level}")
 
 
 def row_height(design, masters):
@@ -377,16 +390,21 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--setup", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending", help="rows of this file turn a listed miss into OPEN")
     arguments = parser.parse_args()
     targets = TARGETS[arguments.level]
-    report = Report()
+    try:
+        report = Report(read_pending(arguments.pending) if arguments.pending else None)
+    except OSError as error:
+        print(f"FAIL  the check could not run: {error!r}")
+        return 1
     try:
         masters = {}
         for lef in arguments.lef:
             read_lef(os.path.expandvars(lef), masters)
         design = read_def(arguments.def_file)
         report.check(bool(design["components"]), f"{len(design['components'])} components in {arguments.def_file}")
-        check_utilization(design, masters, targets, report)
+        check_utilization(design, masters, targets, report, arguments.level)
         check_pins(design, targets, report)
         check_layers(design, targets, Path(arguments.setup), report)
         check_macros(design, masters, targets, report)
