@@ -144,14 +144,45 @@ have a typical view only.
   most gates drive their registers directly (Runs, short clock tree in the
   tile). The tree is priced on M5 (``set_wire_rc -clock -layer M5``), since the
   platform's default clock wire is three times as resistive.
-- Top: the tree starts at the northeast pin and feeds the eight tile clock
-  pins (at the middle of each tile's spine edge), the twenty SRAM clock pins
-  and the top's registers (SRAM hold plan below).
+- Top: a designed trunk and H-tree, then the tree builder below its taps
+  (Top tree below). It feeds the eight tile clock pins (at the middle of
+  each tile's spine edge), the twenty SRAM clock pins and the top's
+  registers (SRAM hold plan below).
 - Every register of a port path is timed against the mean clock arrival of
   the registers (``at_mean_arrival``), so the constraints are read again once
   the tree is built.
 - ``pclk`` reaches only the APB side of the control block, 80
   registers at the west end, and gets its own small tree.
+
+Top tree
+~~~~~~~~
+
+With 5 % derates early and late, every picosecond of clock that launch and
+capture do not share costs about 0.1 ps of setup. The tree builder's own tree
+from the pin parted into its west and east halves after about 200 ps and
+clocked the registers at about 600 ps, so some 400 ps went unshared. The top's
+tree is therefore built in three parts (``flow/gemm_unit/clock.tcl``, Runs,
+designed clock tree of the top):
+
+- A trunk of LVT BUFx16f cells at designed points runs from the pin down the
+  east edge to the middle of the spine and along it to the centre channel.
+  From there an H-tree runs through the strips: north and south strip, west
+  and east half, and eight taps, one for each tile column and half. Its cells
+  are not touched by later steps and its nets keep to M6 and M7.
+- Every sink goes to the tap of its column and half, except the clock gates
+  whose registers lie on both sides of the spine (the drain's, the feeder's
+  F1 and the loader's). These share a ninth tap behind two buffers in the
+  centre channel, so that paths between two such groups part there and not
+  at the centre.
+- The tree builder, started from the port, keeps the designed levels and
+  builds the leaves below the taps and the gates with LVT buffers (BUFx8 to
+  BUFx24), balanced through the designed levels.
+- Each tile's clock pin hangs on its tap, with buffers in front of it while
+  it arrives more than half a buffer ahead of the top registers' mean
+  arrival, less the tile's own tree (the max_clock_tree_path of its slow
+  view), plus a lag for that tile. The lags are skew on purpose, set from
+  the tiles' input and output slacks of a routed run so that both sides of
+  each tile have the same room.
 
 SRAM hold plan
 ~~~~~~~~~~~~~~
