@@ -9,10 +9,11 @@ proc hook_constraints {} {
 # period may cost up to twenty points of cell area. Slew and capacitance repair is left
 # out: on the top it also buffered 1,951 long nets over the tiles that no limit asks for,
 # which took setup from -61 to -253 ps in one trial. The buffers of the ports stay, as
-# sign-off requires.
+# sign-off requires. Top-26 still gained in its eighth and last round, so the rounds
+# are doubled.
 proc hook_routed_repair {} {
     set_opt_config -area_per_period 20 -keep_port_buffers 1
-    repair_routed_timing -skip_design -all_gains -hold_margin $::eco_hold_margin \
+    repair_routed_timing -skip_design -all_gains -rounds 6 -more_rounds -hold_margin $::eco_hold_margin \
         -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
         -route_args $::eco_route_args -hold_args {-hold_missed_only}
 }
