@@ -328,9 +328,12 @@ are in the Interface document. Starts and ends cross between the domains as foll
   is seen.
 
 The self-test engine runs the six elements of March C- over all 20 macros in
-parallel at core speed. Address and control go out through an equal number of
-register stages to every wrapper, and each wrapper compares its own read data
-with the expected word and keeps a sticky fail bit. During a self-test
+parallel at core speed, once for each of eight data backgrounds: solid words,
+then alternating runs of 1, 2, 4, 8, 16, 32 and 64 bits, each with its
+complement (Interface, Self-test). Address, control and a one-hot background
+select go out through an equal number of register stages to every wrapper,
+and each wrapper builds the background word, compares its own read data with
+the expected word and keeps a sticky fail bit. During a self-test
 ``act_in_ready`` and ``wgt_in_ready`` are low.
 
 Clocks, resets and modes
