@@ -138,4 +138,10 @@ module gemm_sram #(
 
   assign bist_fail = m4_fail_q;
 
+  // CHECKS
+  // The layout times the paths from the background select into the compare register
+  // over two cycles, so the select must not move in the cycle before a compare.
+  assert property (@(posedge clk) m3_check_q |-> $stable(m2_select_q))
+    else $error("background select moved in the cycle before a compare");
+
 endmodule

@@ -158,22 +158,3 @@ module gemm_tb;
   end
 
 endmodule
-
-// The layout times the paths from a wrapper's background select into its compare over
-// two cycles, so the select must hold still in the cycle before every compare.
-module gemm_select_check (
-  input logic       clk,
-  input logic       check,
-  input logic [6:0] select
-);
-
-  assert property (@(posedge clk) check |-> $stable(select))
-    else $error("background select moved in the cycle before a compare");
-
-endmodule
-
-bind gemm_sram gemm_select_check u_select_check (
-  .clk    (clk),
-  .check  (m3_check_q),
-  .select (7'(m2_select_q))
-);

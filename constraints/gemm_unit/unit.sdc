@@ -87,8 +87,8 @@ set_output_delay {*}$apb_edge -min 0 [get_ports scan_out[9]]
 
 # SELF-TEST COMPARE
 # A wrapper's background select holds still for two cycles around every compare, since
-# the engine changes it only in the idle cycle between two passes (testbench assertion
-# in gemm_select_check), so its paths into the compare register have two cycles.
+# the engine changes it only in the idle cycle between two passes (an assertion in the
+# wrapper, which the bench runs), so its paths into the compare register have two cycles.
 set background_select [get_cells -quiet {u_*_sram*.m2_select_q*}]
 set compare_fail [get_cells -quiet {u_*_sram*.m4_fail_q*}]
 set_multicycle_path -setup 2 -from $background_select -to $compare_fail
