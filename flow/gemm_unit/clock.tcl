@@ -177,4 +177,32 @@ foreach tile [lsort [get_cells u_tile*]] {
     }
     puts "$name clock pin at [format %.1f [clock_arrival $pin]] ps for [format %.1f $target] ps"
 }
+
+# SELF-TEST COMPARE REGISTERS
+# The read of a macro reaches its wrapper's fail register through the compare and
+# missed by up to 10 ps at sign-off (top-26), while the register's output has 98 ps or
+# more to spare and its inputs 63 ps of hold. Each fail register is clocked one buffer
+# (about 25 ps) late.
+set compare_clocks [get_pins {u_*_sram*.m4_fail_q*/CLK}]
+if {[llength $compare_clocks] != 20} {
+    error "found [llength $compare_clocks] self-test fail registers, not 20"
+}
+foreach pin $compare_clocks {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name compare_clock_delay -net_name compare_clock_delay
+}
+
+# SRAM CLOCK LAG
+# The westmost accumulator macro takes the A3 row overflow from both accumulator groups
+# in its write data, which missed by 3.3 ps in top-26, while its reads had 47 ps to
+# spare. Its clock pin is one buffer late.
+set macro_clock [get_pins u_acc_sram0.g_wide.u_macro/clk]
+lassign [[sta::sta_to_db_pin $macro_clock] getAvgXY] found x y
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $macro_clock \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name macro_clock_delay -net_name macro_clock_delay
+estimate_parasitics -placement
+puts "fail registers clocked late: [llength $compare_clocks]"
 detailed_placement
