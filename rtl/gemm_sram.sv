@@ -141,7 +141,7 @@ module gemm_sram #(
   // CHECKS
   // The layout times the paths from the background select into the compare register
   // over two cycles, so the select must not move in the cycle before a compare.
-  assert property (@(posedge clk) m3_check_q |-> $stable(m2_select_q))
+  assert property (@(posedge clk) disable iff (!rst_n) m3_check_q |-> $stable(m2_select_q))
     else $error("background select moved in the cycle before a compare");
 
 endmodule
