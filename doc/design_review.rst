@@ -170,8 +170,10 @@ are named by their plusargs (see ``tb/README.rst``).
      - Budget these paths with the derate from the trunk's root and give them
        room in the logic (each accumulator group ORs its lane flags at the end
        of A2). Take the tile insertion from a trial tree.
-     - top's routed timing (top-21, open at -26.0 ps). The designed trunk and
-       H-tree are not built; the tree builder runs from the ``clk`` pin
+     - top's routed timing with the designed trunk and H-tree
+       (``runs/top_clock_design.rst``): top-27 meets setup at sign-off. The
+       paths named here met with the tile pins clocked by a lag per tile and
+       without the A3 change in the logic, which was not made
    * - 13
      - The tile's supply pins read as ideal. The tile's 0.5 % was read with
        its M6 straps as sources along their whole length, while the top

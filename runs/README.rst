@@ -330,6 +330,80 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - 0
      - 69.0 %
+   * - tile-14
+     - tile
+     - 12_droute
+     - +9.6
+     - 0
+     - +8.5
+     - 0.10
+     - 0
+     - 68.6 %
+   * - top-22
+     - top
+     - 13_eco
+     - -3.0
+     - -0.01
+     - +10.1
+     - 0.10
+     - 0
+     - 68.8 %
+   * - top-23
+     - top
+     - 13_eco
+     - -74.7
+     - -48.6
+     - +3.8
+     - 0.10
+     - 0
+     - 75.7 %
+   * - top-24
+     - top
+     - 13_eco
+     - -33.8
+     - -3.0
+     - -7.6
+     - 0.10
+     - 0
+     - 77.7 %
+   * - top-25
+     - top
+     - 13_eco
+     - -20.3
+     - -4.2
+     - +7.7
+     - 0.10
+     - 0
+     - 80.2 %
+   * - top-26
+     - top
+     - 13_eco, sign-off slack
+     - -3.3
+     - -0.02
+     - +10.1
+     - 0.10
+     - 0
+     - 75.1 %
+   * - top-27
+     - top
+     - 13_eco, sign-off
+     - +1.7
+     - 0
+     - +9.0
+     - 0.10
+     - 0
+     - 76.0 %
+
+Tile-14 is the tile with its short SLVT clock tree (``tile_clock.rst``),
+built at eight threads. Top-22 to top-27 (``top_clock_design.rst``) build
+the top's clock as a designed trunk and H-tree with the tree builder below
+its taps, on tile-14 and with hold repair that pads no end meeting its
+margin (``hold_cells.rst``). Top-23 adds the self-test backgrounds to the
+RTL, top-24 widens the SRAM pin channels, top-25 makes the compare from the
+background select a two-cycle path, top-26 balances the scan chains
+(``scan_balance.rst``), and top-27 clocks the self-test fail registers and
+the westmost accumulator macro one buffer late. Top-24 was built in a
+separate work tree at the same thread count.
 
 Top-18 to top-21 (``top_f2.rst``) follow the RTL changes after the freeze
 (a copy of the F2 align logic for the north tile row, input registers
@@ -478,6 +552,23 @@ Records of the runs that decided something:
 - ``top_f2.rst``: top-18 to top-21, the north copy of F2, the reset
   synchronizer's place, the clock gates, the ECO stage's constraints and
   clock nets, and their sign-off runs.
+- ``tile_clock.rst``: tile-clk-1 to tile-clk-13, the tile's short clock
+  tree (mean register clock from 227 to 130 ps at SS);
+- ``hold_cells.rst``: hold-1 to hold-4, the cause of the top's doubled hold
+  cells (the global-route hold pass padded ends that met its margin);
+- ``repair_buffers.rst``: the top's repair buffers by class, and two scan
+  stitch trials;
+- ``mbist_backgrounds.rst``: the fault-injection run, the eight self-test
+  backgrounds and the APB reset during a self-test;
+- ``tile_bench.rst``: the tile's own testbench and its mutants;
+- ``scan_balance.rst``: scan-1, the balanced top chains;
+- ``power_grid.rst``: ir-1 onward, the static drop read at the bump grid
+  and at the top's landings on the tile;
+- ``top_clock_design.rst``: tree-1 to tree-7 and top-22 to top-27, the
+  top's designed clock tree and its integration with the RTL and floorplan
+  changes;
+- ``handoff.rst``: handoff-1 and latency-1, the hand-off views and the
+  first result beat's latency.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the routed
-levels of tile-13 and top-21 (``make pictures PICTURE_STAGE=routed``).
+levels of tile-14 and top-27 (``make pictures PICTURE_STAGE=routed``).

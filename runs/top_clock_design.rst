@@ -209,6 +209,12 @@ whole flow at eight threads; the figures are the flow's after the ECO stage
      - -0.017
      - +10.1
      - 68.1 %, 75.1 %
+   * - top-27
+     - the self-test fail registers and ``u_acc_sram0`` clocked one buffer late
+     - +1.7
+     - 0
+     - +9.0
+     - 68.1 %, 76.0 %
 
 The self-test backgrounds added 10,924 cells and about 1,300 um2 at
 synthesis, 30 % of the top's own logic, and most of it beside the SRAM pins:
@@ -222,3 +228,25 @@ of that back (top-24). The compare from the background select became a
 two-cycle path with a bench assertion (top-25), and the balanced scan
 stitch halved the chains' wire (218 to 115 mm) and took 2,000 repair
 buffers out of the placed top (top-26).
+
+On top-26 sign-off's slack check (``--only slack``) read -9.9 ps on 6 of
+18,253 endpoints: the read of ``u_acc_sram11`` into its wrapper's fail
+register through the new compare, and the A3 row overflow of the east
+group into the westmost accumulator macro's write data (-3.4 ps). The
+macros' input and output slacks showed room on the other side of both:
+the fail registers' outputs had 98 ps or more and their inputs 63 ps of
+hold, and ``u_acc_sram0``'s reads 47 ps. Top-27 clocks the twenty fail
+registers and that macro one buffer (about 25 ps) late. More rounds of the
+routed repair alone (top-26 again with six rounds) stayed at -3.3 ps.
+
+Top-27 meets setup and hold in the flow (+1.7 ps, +9.0 ps) and at
+sign-off, whose slack check passes every item at every corner and mode
+(the whole run is described in the README).
+
+A power grid redesigned for the bump feeds (``runs/power_grid.rst``) was
+tried on top of top-27 (grid-1): its static drop read 2.2 % at the bump
+grid, but the routed top missed setup by 17.4 ps (TNS -1.7 ns) after the
+ECO stage, on the accumulator's writes into the SRAMs, ``res_out_ready``
+into the drain and the drain itself. The top in this flow keeps the former
+grid.
+
