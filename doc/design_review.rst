@@ -172,7 +172,7 @@ are named by their plusargs (see ``tb/README.rst``).
        of A2). Take the tile insertion from a trial tree.
      - top's routed timing with the designed trunk and H-tree
        (``runs/top_clock_design.rst``): top-27 meets setup at sign-off. The
-       paths named here met with the tile pins clocked by a lag per tile and
+       paths named here met with the tile pins clocked by a lag per tile.
        without the A3 change in the logic, which was not made
    * - 13
      - The tile's supply pins read as ideal. The tile's 0.5 % was read with
