@@ -247,17 +247,33 @@ Top:
 - M5 straps, 0.12 um wide at a 10.8 um pitch, join the rails to the mesh. The
   strips and channels are too narrow to be crossed by an M8 or M9 strap of
   both nets, and the first grid without M5 left rails unconnected there
-  (PDN-0179). Over the SRAMs the same straps reach the macros' M4 pins;
-- M8 and M9 straps, 0.544 um wide at a 6.25 um pitch. The M9 straps run
-  over the whole die and are the supply pins. The M8 straps stop at the
-  tiles' halos and reach into the tile channels only as short pieces under
-  the M9 straps, so in the tile rows the M9 straps carry the current alone.
-  The via stacks down to M5 draw pads on M6 and M7 as wide as the
-  straps above, and the deck allows at most 640 nm there, so straps of 1.6 um
-  at 12.5 um broke M6.W.2 and M7.W.2 (top-15);
-- the tiles' M6 straps are reached from M9 by via stacks (M6 to M9). The V6
-  cuts of every stack stand 0.34 by 0.08 um apart, since the grid's default
-  arrays broke the 45 nm cut spacing (V6.S.1-2-3).
+  (PDN-0179). The regular pattern leaves each edge strip beside the tile rows
+  with a strap of one net or a sliver, so each strip has a pair of its own.
+  The two end columns of the spine, which hold the clock trunk buffers, have
+  a second pair. Over the large SRAMs the regular straps reach the macros'
+  M4 pins, and the exponent SRAMs, 8.3 um wide, have M5 straps of their own
+  at 2.16 um;
+- M8 straps, 0.544 um wide at a 6.25 um pitch, across the whole die, tile rows
+  and channels included. The stacks from M5 draw M6 pads as tall as the M8
+  strap, which the deck allows up to 640 nm (M6.W.2), and every pad cuts the
+  M6 tracks under it. M8 at twice this density left 199 router violations over
+  the SRAMs;
+- M9 straps, 1.8 um wide at a 6.25 um pitch (1.325 um apart), over the whole
+  die. They are the supply pins. At 0.4 ohm a square a strap has 0.22 ohm per
+  um, against 0.74 at the 0.544 um of the first grid. No stack reaches below
+  M8 from them, so only the 2 um maximum bounds their width;
+- the tiles' M6 straps are reached by M7 straps, 0.16 um wide, that a macro
+  grid for each tile column draws over the tiles and that meet the M8 mesh.
+  They stand where the landing stacks from M9 stood, so the landings on the
+  tile are unchanged. A stack from M9 draws M7 pads as wide as the M9 strap
+  (M7.W.2), and with it the grid stage drew no M8 over the tiles. M7 straps of
+  0.544 um left 94 router violations over the tiles, since they block the M7
+  tracks along the whole tile. The tile grids keep a 0.54 um halo, except on
+  the die edge side, so that the regular M5 straps stop short of the tiles'
+  pin edges. Run up to the pin edges, they left 84 router violations there;
+- the V6 cuts of every stack stand 0.34 by 0.08 um apart, since the grid's
+  default arrays broke the 45 nm cut spacing (V6.S.1-2-3), and the M8 to M9
+  cuts 0.114 um apart.
 
 Static drop
 ~~~~~~~~~~~
@@ -265,24 +281,32 @@ Static drop
 The static drop limits are 0.5 % inside the tile and 2.5 % at the top, shared
 out from the 3 % of the specification. Each level is read at feed points that
 stand for the level above it, given as ``[power] sources`` in its sign-off
-configuration:
+configuration.
 
-- the top at its bumps. Each rail has its own bump grid of 50 um pitch. The
-  VDD bumps stand at x = 22.396 + 50 i um and y = 7.785 + 50 j um (i from 0
-  to 6, j from 0 to 4), and the VSS bumps half a pitch further in x and in y.
-  The VSS grid is then the VDD grid turned about the die centre, so both nets
-  see the same bumps, 35 each. Each bump is one feed point on the M9 strap of
-  its net that is nearest the bump centre, at most 0.98 um away. No pad size
-  is given, so no pad width is counted and the whole bump current enters one
-  0.544 um strap;
-- the tile at the top's via landings, in the tile's own frame. Every crossing
-  of a top M9 strap with a tile M6 strap of the same net carries a stack, so
-  each M6 strap is fed every 6.25 um, 13 or 14 times along its 82.7 um. The
-  north and south tile of a column are mirrored alike and see the same
-  landings. The west columns (``u_tile0`` to ``u_tile3``) and the east
-  columns (``u_tile4`` to ``u_tile7``) give two sets, and the configuration
-  takes the east set, whose VDD straps run 5.9 um past their last stack, the
-  longest unfed end of the two.
+The top is read at its bumps. Each rail has its own bump grid of 50 um pitch.
+The VDD bumps stand at x = 22.396 + 50 i um and y = 7.785 + 50 j um (i from 0
+to 6, j from 0 to 4), and the VSS bumps half a pitch further in x and in y,
+35 bumps a rail. No pad size is given for the bumps, so we take a 20 um
+square pad for each. That is 40 % of the pitch, a usual micro-bump pad at 50 um,
+and it leaves 5 um between the pads of the two rails in x and in y, where
+the nearest bump of the other rail stands 25 um off in each. The pad joins
+every M9 strap of its net under it, three at the 6.25 um pitch, so a bump is
+fed at points 2 um apart along each of these straps over the length of the
+pad, 1,113 points a rail. A pad that the die edge cuts keeps its part inside.
+``scripts/bump_sources.py`` writes the points from the routed DEF into the
+configuration. With ``--pad 0`` it gives one point a bump instead, on the
+strap of its net nearest the bump centre, which puts the whole 12.7 mA of a
+bump (311 mW at 0.7 V over 35 bumps) into one strap. We read that model for
+comparison only.
+
+The tile is read at the top's via landings, in the tile's own frame. Every
+crossing of a top M7 landing strap with a tile M6 strap of the same net
+carries a via, so each M6 strap is fed every 6.25 um, 13 or 14 times along
+its 82.7 um. The north and south tile of a column are mirrored alike and see
+the same landings. The west columns (``u_tile0`` to ``u_tile3``) and the east
+columns (``u_tile4`` to ``u_tile7``) give two sets, and the configuration
+takes the east set, whose VDD straps run 5.9 um past their last landing, the
+longest unfed end of the two.
 
 Between two landings a tile strap carries its share of the tile current,
 15.0 mW at 0.7 V over 15 straps or about 17 uA per um, on 1.32 ohm per um.
@@ -293,41 +317,68 @@ the 6.25 um landing pitch and would be 7 mV at a 50 um pitch.
    :header-rows: 1
 
    * - level
+     - grid
      - fed at
      - VDD
      - VSS
      - run
    * - ``gemm_tile``
+     - tile
      - its whole M6 straps
      - 0.140 %
      - 0.135 %
      - tile-13
    * - ``gemm_tile``
+     - tile
      - the top's landings, east set
      - 0.155 %
      - 0.152 %
      - ir-2
+   * - ``gemm_tile``, SLVT clock tree
+     - tile
+     - the top's landings, east set
+     - 0.260 %
+     - 0.235 %
+     - ir-tile
    * - ``gemm_tile``
+     - tile
      - the top's landings, west set
      - 0.153 %
      - 0.153 %
      - ir-3
    * - ``gemm_unit``
-     - its whole M9 straps
-     - 1.946 %
-     - 2.196 %
-     - top-21
-   * - ``gemm_unit``
-     - the bumps
+     - first, M9 0.544 um
+     - one point a bump
      - 16.531 %
      - 17.551 %
      - ir-1
+   * - ``gemm_unit``
+     - first, M9 0.544 um
+     - 20 um pads
+     - 14.204 %
+     - 12.400 %
+     - ir-11
+   * - ``gemm_unit``
+     - M9 1.8 um, M8 across the tile rows
+     - one point a bump
+     - 3.943 %
+     - 3.589 %
+     - ir-18
+   * - ``gemm_unit``
+     - M9 1.8 um, M8 across the tile rows
+     - 20 um pads
+     - 2.155 %
+     - 2.210 %
+     - pg-final
 
-The landings add about 0.1 mV in the tile, as the pitch predicts. The bumps
-take the top from 2.2 % to 17.6 %, seven times its limit, and the summed drop
-(``make check-ir-sum``) is 17.70 % on VSS. Fed at points, the grid above M6 is
-too weak everywhere, and most of all in the tile channels and the edge strips
-beside the tiles, which only single M9 straps reach from the spine. The runs
+The landings add about 0.1 mV in the tile, as the pitch predicts. The top
+reads 2.155 % on VDD and 2.210 % on VSS at its pads, and the summed drop
+(``make check-ir-sum``) is 2.445 % on VSS against 3 %. The worst cells are
+clock and repair buffers in the spine, where the drop lies between the M8
+straps and the cells. The channels and edge strips, which only single M9
+straps reached in the first grid, read 11 mV at most. At one point a bump the
+same grid reads 3.9 %, because each bump then feeds one strap and the M8
+straps at 6.25 um spread the current more slowly than the pads do. The runs
 and the grids tried are in ``runs/power_grid.rst``.
 
 Port budgets
