@@ -108,7 +108,7 @@ read_verilog $flat/gemm_unit.v
 if {![link_design -no_black_boxes gemm_unit]} {
     give_up "gemm_unit does not link from the two netlists and the $corner libraries"
 }
-set tiles [get_cells u_tile*]
+set tiles [get_cells -regexp {u_tile[0-9]+}]
 if {[llength $tiles] != 8} {
     give_up "[llength $tiles] tile instances, 8 expected"
 }
@@ -156,19 +156,30 @@ run_hook constraints
 set_propagated_clock [all_clocks]
 
 # SETUP AND HOLD
+# Only paths between registers and macros are judged. The port budgets count from the
+# register nearest the mean clock arrival, which the tiles' own registers move in the
+# flat netlist (about 35 ps at SS in top-27), so port paths are left to sign-off, which
+# reads each tile as a macro.
+set starts [all_registers -clock_pins]
+set ends [all_registers -data_pins]
 foreach {check delay} {setup max hold min} {
-    set worst [sta::worst_slack -$delay]
-    set total [sta::total_negative_slack -$delay]
-    set endpoint -
-    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-    if {$path ne ""} {
-        set endpoint [get_full_name [get_property $path endpoint]]
+    set paths [find_timing_paths -from $starts -to $ends -path_delay $delay -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0.0]
+    set total 0.0
+    foreach path $paths {
+        set total [expr {$total + [get_property $path slack]}]
     }
+    set path [lindex [find_timing_paths -from $starts -to $ends -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+        give_up "no $check path between registers"
+    }
+    set worst [get_property $path slack]
+    set endpoint [get_full_name [get_property $path endpoint]]
     puts $summary [join [list $corner ${check}_wns [format %.1f $worst] $endpoint] \t]
     puts $summary [join [list $corner ${check}_tns [format %.1f $total] -] \t]
     puts "$corner $check: WNS [format %.1f $worst] ps, TNS [format %.1f $total] ps, worst at $endpoint"
-    report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} \
-        -digits 1 -group_path_count 10 > $flat/$corner.$check.rpt
+    report_checks -from $starts -to $ends -path_delay $delay -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 -group_path_count 10 > $flat/$corner.$check.rpt
 }
 
 # CLOCK ARRIVAL
