@@ -130,3 +130,52 @@ Not checked
   registers at FF.
 - The scan chain lengths in the Integration notes come from the chain trace
   alone (``make scan-trace-gemm_unit``). The shift simulation was not run.
+
+Second hand-off (handoff-2)
+---------------------------
+
+Handoff-2 is ``make handoff PNR_THREADS=2`` on the final databases, those of
+top-27 (``13_eco``) and tile-14 (``12_droute``). No flow stage was run again,
+since every stage's inputs matched its stamp. The whole target took 67 s,
+the ``make check-views`` step included, on the shared machine. ``make
+check-views`` passed both levels::
+
+    pass  LEF size (84.888, 65.07) is the die 84.888 x 65.070
+    pass  gemm_tile_physical.v holds the fill, tap and decap cells (23528)
+    gemm_tile views: 0 failed
+    pass  LEF size (369.792, 240.57) is the die 369.792 x 240.570
+    pass  gemm_unit_slow.lib has arcs with tables on every data port (32 unread or constant, test_mode static)
+    pass  gemm_unit_physical.v holds the fill, tap and decap cells (47362)
+    gemm_unit views: 0 failed
+
+The port timing report against the final sign-off run of the top could not
+run::
+
+    FAIL  port_timing could not run: no path through the reference register of clk in /work/main/build/signoff/gemm_unit/timing/func/SS/setup.rpt
+
+The reason was not traced. The final run's worst ``clk`` port path no longer
+passes through the register that the script takes as its reference. The
+Liberty was therefore not compared with sign-off on top-27.
+
+The final sign-off run of the top does not sign the block off::
+
+    FAIL  equiv        5 of 6 items passed, 315 s
+            fail macros: 8 of 5060 macro inputs differ from the synthesised netlist: u_tile7/scan_in[0], u_tile6/scan_in[0], ...
+    FAIL  rtl          5 of 6 items passed, 349 s
+    OPEN  ir           0 of 2 items passed, 756 s
+            fail drop/VDD: 18.106 % (at most 2.5), 127 mV at input178 (182.115, 1.35)
+            fail drop/VSS: 16.949 % (at most 2.5), 119 mV at hold96873 (182.142, 4.86)
+    FAIL  clocks       22 of 24 items passed, 866 s
+            fail port_skew/func/SS/clk: 0.045293 ns (at most 0.034), u_loader.s1_data_q[24]$_DFF_P_/CLK at 0.397, mean 0.4423; 164 of 698 port registers over
+    PASS  slack        63 of 63 items passed, 393 s
+    SIGNOFF FAIL gemm_unit (not signed off): 25 passed; failed: equiv, rtl, clocks; open: ir; ...
+
+The tile's final run passes (``SIGNOFF PASS gemm_tile``, +16.0 ps setup,
++9.2 ps hold, 15.106 mW). The top's run reads +1.2 ps setup, +6.5 ps hold
+and 307.72 mW.
+
+Not done in handoff-2:
+
+- The datasheet and the Integration notes still give the figures of top-21,
+  tile-13 and handoff-1.
+- The Liberty was not compared with sign-off, for setup or for hold.
