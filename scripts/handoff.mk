@@ -76,6 +76,9 @@ check-views-cases:
 	! python3 scripts/port_timing.py --lib tests/cases/views_good/gemm_tile_slow.lib --signoff tests/cases \
 	  > $(VIEW_CASES)/port_timing.log
 	grep '^FAIL  port_timing could not run' $(VIEW_CASES)/port_timing.log
+	! python3 scripts/port_timing.py --lib tests/cases/views_good/gemm_tile_slow.lib \
+	  --signoff tests/cases/port_timing_derate > $(VIEW_CASES)/port_timing_derate.log
+	grep '^FAIL  port_timing could not run: no path through the reference register' $(VIEW_CASES)/port_timing_derate.log
 
 # PORT TIMING AGAINST SIGN-OFF
 # The top's Liberty at each corner against the port paths of the top's last sign-off run, a

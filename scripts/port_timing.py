@@ -76,39 +76,84 @@ def liberty_figures(path, clock_slews, data_slew, load):
                 key, tables, point = kind, ("cell_rise", "cell_fall"), clocked
             else:
                 continue
+            # A port may have one group for each unateness under the same key, so the groups are merged.
             values = [lookup(table, shapes, point) for table in timing.groups if table.kind in tables]
+            values += [figures[(key, name, related)]] if (key, name, related) in figures else []
             if values:
                 figures[(key, name, related)] = min(values) if key.startswith("early") else max(values)
     return figures
 
 
 # SIGN-OFF PORT PATHS
-def late_references(report, references):
-    """The late clock arrival at each reference register, as the port paths of the report use it.
-    The launch side of a path gives the arrival itself, the capture side one period more."""
-    late = {}
+EDGE = re.compile(r"^\s+[-\d.]+\s+([-\d.]+)\s+clock \S+ \((?:rise|fall) edge\)")
+POINT = re.compile(r"([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\^\s+(\S+(?: \(in\))?)")
+
+
+def rising_points(report):
+    """(side, point, slew, arrival) of each rising point in the report's paths, launch or capture
+    side, with the arrival counted from the clock edge of that side. An input port ends in " (in)"."""
+    part, side, edge = "launch", None, 0.0
     for line in need(report).read_text().splitlines():
+        if line.startswith("Startpoint:"):
+            part, side = "launch", None
+        elif "data arrival time" in line:
+            part, side = "capture", None
+        elif found := EDGE.match(line):
+            side, edge = part, float(found[1])
+        elif side and (found := POINT.search(line)):
+            yield side, found[4], float(found[1]), float(found[3]) - edge
+
+
+def corner_facts(folder):
+    """The reference register of each clock with its arrival, and the derates, as sta.tsv gives them."""
+    references, derates = {}, set()
+    for line in need(folder / "sta.tsv").read_text().splitlines():
+        words = line.split("\t")
+        if words[0] == "reference":
+            references[words[1]] = tuple(words[2:4])
+        elif words[:2] == ["sdc", "set_timing_derate"]:
+            derates.add(line)
+    return references, derates
+
+
+def late_references(folder, references):
+    """The late clock arrival at each reference register, from the launch side of a path through it.
+    The report keeps the five worst paths of each group, which need not hold a port path of every
+    clock. A clock without one takes the arrival from another mode at the same corner, if that
+    mode has the same reference register at the same arrival and the same derates."""
+    late = {}
+    for side, point, _, arrival in rising_points(folder / "setup.rpt"):
         for clock, pin in references.items():
-            found = re.search(rf"([-\d.]+)\s+\^\s+{re.escape(pin)}\s", line)
-            if found:
-                late[clock] = min(float(found[1]), late.get(clock, float("inf")))
+            if side == "launch" and point == pin:
+                late[clock] = arrival
+    borrowed = {}
+    own, derates = corner_facts(folder)
+    for other in sorted(folder.parent.parent.glob(f"*/{folder.name}")):
+        missing = [clock for clock in references if clock not in late]
+        if not missing or other == folder or not (other / "setup.rpt").is_file():
+            continue
+        facts, other_derates = corner_facts(other)
+        same = [clock for clock in missing if facts.get(clock) == own.get(clock)] if other_derates == derates else []
+        for side, point, _, arrival in rising_points(other / "setup.rpt"):
+            for clock in same:
+                if side == "launch" and point == references[clock]:
+                    late[clock] = arrival
+                    borrowed[clock] = other.parent.name
     missing = sorted(set(references) - set(late))
     if missing:
-        raise Failure(f"no path through the reference register of {', '.join(missing)} in {report}")
-    return late
+        raise Failure(f"no path through the reference register of {', '.join(missing)} in {folder}/setup.rpt"
+                      " or in another mode at that corner with the same register and derates")
+    return late, borrowed
 
 
 def clock_pins(report, periods):
     """Slew and arrival of each clock at its own pin in the report's paths, launch (late) and
     capture (early) side."""
     found = {}
-    for line in need(report).read_text().splitlines():
-        match = re.search(r"([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\^\s+(\S+) \(in\)", line)
-        if not match or match[4] not in periods:
-            continue
-        slew, delay, time = (float(value) for value in match.groups()[:3])
-        side = "launch" if abs(time - delay) < 1e-6 else "capture"
-        found.setdefault(match[4], {})[side] = (slew, time % periods[match[4]])
+    for side, point, slew, arrival in rising_points(report):
+        clock = point.removesuffix(" (in)")
+        if clock != point and clock in periods:
+            found.setdefault(clock, {})[side] = (slew, arrival)
     missing = [clock for clock in periods if set(found.get(clock, {})) != {"launch", "capture"}]
     if missing:
         raise Failure(f"no path with the clock pin of {', '.join(missing)} on both sides in {report}")
@@ -143,11 +188,12 @@ def signoff_figures(folder):
                 worst[port] = (slack, words[6])
     if not budgets or not references:
         raise Failure(f"no port budgets or reference registers in {facts}")
-    late = late_references(folder / "setup.rpt", references)
+    late, borrowed = late_references(folder, references)
     pins = clock_pins(folder / "setup.rpt", periods)
     for clock, pin in references.items():
         launch, capture = pins[clock]["launch"], pins[clock]["capture"]
-        print(f"{clock}: reference register {pin}, late clock arrival {late[clock] * 1e3:.1f} ps;"
+        source = f" (from the {borrowed[clock]} mode)" if clock in borrowed else ""
+        print(f"{clock}: reference register {pin}, late clock arrival {late[clock] * 1e3:.1f} ps{source};"
               f" at the clock pin {launch[1] * 1e3:.1f} ps late and {capture[1] * 1e3:.1f} ps early,"
               f" slew {launch[0] * 1e3:.1f} ps")
     figures = {}
