@@ -1,5 +1,5 @@
-Hand-off views and the first-beat latency (handoff-1, latency-1)
-================================================================
+Hand-off views, port timing and the first-beat latency (handoff-1 to handoff-3, latency-1, latency-2)
+=====================================================================================================
 
 Handoff-1 is ``make handoff`` on the current databases, which are those of
 top-21 and tile-13. The top's ``13_eco.def`` and GDS and the tile's GDS, LEF
@@ -153,9 +153,7 @@ run::
 
     FAIL  port_timing could not run: no path through the reference register of clk in /work/main/build/signoff/gemm_unit/timing/func/SS/setup.rpt
 
-The reason was not traced. The final run's worst ``clk`` port path no longer
-passes through the register that the script takes as its reference. The
-Liberty was therefore not compared with sign-off on top-27.
+The cause and the comparison are in handoff-3 below.
 
 The final sign-off run of the top does not sign the block off::
 
@@ -174,8 +172,168 @@ The tile's final run passes (``SIGNOFF PASS gemm_tile``, +16.0 ps setup,
 +9.2 ps hold, 15.106 mW). The top's run reads +1.2 ps setup, +6.5 ps hold
 and 307.72 mW.
 
-Not done in handoff-2:
+Handoff-2 left the datasheet and the Integration notes on the figures of
+top-21, tile-13 and handoff-1, and the Liberty uncompared.
 
-- The datasheet and the Integration notes still give the figures of top-21,
-  tile-13 and handoff-1.
-- The Liberty was not compared with sign-off, for setup or for hold.
+Port timing on top-27 (handoff-3)
+---------------------------------
+
+Handoff-3 is ``make handoff PNR_THREADS=4`` again, on copies of the same
+databases and of both final sign-off runs. The top's ``13_eco.def`` and GDS,
+the tile's GDS, LEF and Liberty, and every constraint and RTL file have the
+SHA-256 that top-27's and tile-14's sign-off runs recorded as their inputs.
+The make call named the routed databases and both GDS files old (``-o``), so
+only the hand-off sessions ran. It took 68.5 s, and ``make check-views``
+gave the same verdicts as in handoff-2. The tile's hand-off LEF and
+Liberty are byte for byte the views that top-27 was built and signed off
+against.
+
+Cause
+~~~~~
+
+The sign-off run writes into ``setup.rpt`` the five worst paths of each path
+group and no others. ``scripts/port_timing.py`` read the late clock arrival
+of the reference register, the register whose arrival the port budgets count
+from (``-reference_pin``), from a port path in that file. In top-21 port
+paths stood among the five worst of the ``clk`` group (the first comparison
+above quotes one). In top-27 the five worst ``clk`` paths at SS are internal (``u_act_sram1`` and
+``u_act_sram3`` into the feeder's F1 registers, ``u_tile1`` and ``u_tile3``
+into the accumulator's A1, +1.2 to +3.1 ps) and the worst port path
+(``res_out_ready`` into ``u_drain.skid_data_q[2]``) has +12.0 ps, so no line
+of the file names the register in the functional and self-test modes.
+
+.. list-table:: Reference register of ``clk`` in top-27's sign-off run
+   :header-rows: 1
+
+   * - corner
+     - register (``sta.tsv``)
+     - arrival in ``sta.tsv``
+     - late arrival in ``setup.rpt``, func / mbist / shift
+   * - SS
+     - ``u_drain.g_pair[1].d1_word_q[63]``
+     - 442.3 ps
+     - none / none / 475.3 ps
+   * - TT
+     - ``u_drain.g_lane[5].u_bf16.d4_lead_q[0]``
+     - 334.1 ps
+     - 358.7 / 358.7 / 358.7 ps
+   * - FF
+     - ``u_accumulator.g_group[3].g_lane[1].a2_sum_q[5]``
+     - 274.0 ps
+     - 293.6 / 293.6 / 293.6 ps
+
+The arrival that ``sta.tsv`` gives with the register is counted without the
+derates, while the port paths count from the derated late arrival, 33 ps
+later at SS. It cannot stand in for the paths' figure.
+
+Fix
+~~~
+
+- A clock without a port path in the report takes the late arrival from
+  another mode at the same corner, when that mode's ``sta.tsv`` names the
+  same register at the same arrival and has the same ``set_timing_derate``
+  lines. At SS the shift mode qualifies. Its 6,611 register arrivals
+  (``sink`` lines) are those of the functional mode, and at TT and FF, where
+  every mode has port paths, the three modes read the same late arrival.
+  The report names the mode it took the figure from. The new case
+  ``tests/cases/port_timing_derate``, whose other mode has a late derate of
+  1.10, fails in ``make check-views-cases``, as does the case without a
+  sign-off run::
+
+      FAIL  port_timing could not run: no path through the reference register of clk in tests/cases/port_timing_derate/timing/func/SS/setup.rpt or in another mode at that corner with the same register and derates
+
+- The script takes the arrival of the register from the launch side of a
+  path only, which is always the late one, and counts each point from the
+  clock edge of its own side of the path. The figures of top-27 were the
+  same before and after this change.
+- The Liberty gives some ``apb_paddr`` to ``apb_prdata``, ``apb_pready`` and
+  ``apb_pslverr`` arcs as two groups, one for each unateness, and the script
+  kept the last of the two. It now takes the worse. ``apb_pslverr`` from
+  ``apb_paddr[9]`` went from 435.9 to 545.9 ps in the Liberty at SS, and its
+  difference to sign-off from -141.9 to -32.0 ps. The input to output row of
+  handoff-1 may be low for the same reason. Top-21's sign-off run was not
+  kept, so it was not read again.
+
+Result
+~~~~~~
+
+``make report-port-timing`` on top-27's sign-off run::
+
+    clk: reference register u_drain.g_pair[1].d1_word_q[63]$_DFF_P_/CLK, late clock arrival 475.3 ps (from the shift mode); at the clock pin 22.0 ps late and 18.6 ps early, slew 44.7 ps
+    pclk: reference register u_control.u_apb.u_core_sync/sync_q[0]$_DFF_P_/CLK, late clock arrival 67.3 ps; at the clock pin 8.8 ps late and 8.8 ps early, slew 24.3 ps
+    act_in_data    setup           clk           300   256   256   -199.9   -181.2    -46.1 to -4.0
+    scan_out[7]    clock to output clk           100     1     1    907.2    960.1   -53.0 to -53.0
+    DONE port_timing: 566 ports compared
+
+Both corners compare 566 ports. A negative difference means that the
+Liberty is more optimistic than sign-off.
+
+.. list-table:: Liberty less sign-off in top-27, in ps
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS
+     - FF
+   * - ``act_in_*``, ``wgt_in_*``, ``res_out_ready``
+     - setup
+     - -46.1 to -4.0
+     - -17.4 to +0.6
+   * - ``scan_in[0]`` to ``[8]``
+     - setup
+     - -37.0 to -4.9
+     - -11.3 to +2.4
+   * - ``act_in_ready``, ``wgt_in_ready``, ``res_out_*``
+     - clock to output
+     - -40.2 to -21.9
+     - -26.4 to -12.6
+   * - ``scan_out[0]`` to ``[8]``
+     - clock to output
+     - -53.0 to -27.8
+     - -35.7 to -13.2
+   * - ``apb_paddr[9]``
+     - setup
+     - +6.8
+     - +5.6
+   * - ``scan_in[9]``
+     - setup
+     - -41.1
+     - -13.9
+   * - ``done``, ``scan_out[9]``
+     - clock to output
+     - -17.2 to -16.2
+     - -8.9 to -7.8
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - from ``apb_paddr``
+     - -32.0 to -17.6
+     - -12.5 to -5.1
+
+Against handoff-1 on top-21, the ``clk`` outputs differ by up to 53.0 ps at
+SS instead of 63.3 ps and the ``clk`` inputs by up to 46.1 ps instead of
+38.9 ps. Only ``apb_paddr[9]`` reads more pessimistic in the Liberty at SS,
+and at FF four ``clk`` inputs do as well, by at most 2.4 ps. The written
+SDCs name ``u_drain.g_pair[1].d1_word_q[122]`` as the reference register of
+``clk``, which the flow finds at SS. Its arrival without derates is 0.5 ps
+before that of sign-off's SS register and 3.9 ps before that of its FF
+register.
+
+Not compared in handoff-3:
+
+- Hold, and the ports without a sign-off path of their own: 11 of the 12
+  ``apb_paddr`` bits, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+  ``apb_pwdata``, ``rst_n``, ``presetn`` and ``scan_en``.
+- The shift mode's figures at its own 5 ns period.
+
+First-beat latency on top-27's RTL (latency-2)
+----------------------------------------------
+
+Latency-2 repeated latency-1 on the RTL of top-27, whose files have the
+SHA-256 of its sign-off run, with the same monitor module outside the
+repository, in the simulator at seed 1 and with the bench's SRAM models::
+
+    +test=workload  LATENCY first_act 220 first_wgt 220 first_result 4586   BENCH PASS
+    +test=formats   LATENCY first_act 220 first_wgt 220 first_result 306    BENCH PASS
+
+All three counts are one edge later than in latency-1, which was not
+traced, and the first result beat follows the first operand beats after
+4,366 and 86 cycles, as before.
