@@ -7,12 +7,16 @@ ports, multiplies them in eight compute tiles and accumulates 24-bit sums in
 SRAM, and returns BF16 results on a third port. Jobs are set up and started
 over APB. The design target is 680 ps (1.47 GHz) at SS, 0.63 V, 100 C.
 
-This draft gives the figures of top-21 and tile-13, the runs named in the
-project's README. The block is not signed off, since setup misses by 26.0 ps
-at SS on 485 of 17,957 endpoints in top-21. Figures that rest on the SRAMs'
-typical-only timing and power view are marked as estimates. Ports,
-registers and the job rules are given in the Interface document, and what
-the chip must provide in the Integration notes.
+The figures are those of the last full sign-off runs, top-27 and tile-14,
+and of the hand-off views written from their databases (handoff-3,
+``runs/handoff.rst``). Each table names the run behind each figure. The
+block is not signed off. The tile passes its whole run, and top-27 meets
+setup (+1.2 ps at SS) and hold (+6.5 ps at FF) in every mode, but fails on
+the tile scan inputs that the balanced stitch drives, on the port skew of
+``clk`` and on the static drop at the bumps (Integration notes, section Open
+items). Figures that rest on the SRAMs' typical-only timing and power view
+are marked as estimates. Ports, registers and the job rules are given in the
+Interface document, and what the chip must provide in the Integration notes.
 
 Function and performance
 ------------------------
@@ -30,16 +34,16 @@ block, with ``M`` even from 2 to 512 and ``B`` from 1 to 64
      - source
    * - peak rate
      - 32 x 16 = 512 MAC a cycle, 512.00 measured in the steady window
-     - bench ``+test=workload``, top-21 sign-off run
+     - bench ``+test=workload``, top-27 sign-off run
    * - activation read to accumulator write
      - 7 cycles, fixed, no stall
      - Specification, section Pipeline
    * - first operand beat to first result beat, ``M = 2``, ``B = 1``
      - 86 cycles
-     - latency-1 (``runs/handoff.rst``)
+     - latency-2 on top-27's RTL
    * - first operand beat to first result beat, ``M = 512``, ``B = 8``
      - 4,366 cycles
-     - latency-1
+     - latency-2 on top-27's RTL
    * - rate of a block of fewer than 38 rows
      - ``M / 38`` of the peak rate, since each block waits for the loader
      - Specification, section Throughput and overhead
@@ -49,10 +53,13 @@ block, with ``M`` even from 2 to 512 and ``B`` from 1 to 64
    * - per-job overhead, back-to-back jobs of ``M = 512``, ``B = 8``
      - 2,058 cycles a job (12,308 cycles for two jobs against 8,192 of
        compute), 340.78 MAC a cycle
-     - bench ``+test=workload``, top-21 sign-off run
-   * - self-test (March C- over all 20 SRAMs)
-     - 2,618 cycles, 1.78 us at 680 ps
-     - bench ``+test=selftest`` (Testbench, section Choices)
+     - bench ``+test=workload``, top-27 sign-off run
+   * - self-test (March C- over all 20 SRAMs, eight backgrounds)
+     - 20,492 cycles, 13.93 us at 680 ps, from the core's start to its end
+     - Interface, section Self-test
+   * - self-test seen at the ports, start write to ``done``
+     - 20,529 to 20,530 cycles
+     - bench ``+test=selftest``, top-27 sign-off run
 
 The first-beat latencies hold for a unit that is idle, with both operand
 streams offered back to back from the job's start. Of the 4,366 cycles of the
@@ -80,41 +87,41 @@ Clocks
      - 5 ns
      - same
    * - minimum period in the Liberty, SS / FF (estimate)
-     - 706.0 / 524.1 ps
-     - 715.0 / 359.9 ps
-     - handoff-1 on top-21
+     - 678.3 / 516.6 ps
+     - 1,076.6 / 530.7 ps
+     - handoff-3 on top-27
    * - clock tree path in the Liberty, SS, early / late
-     - 545.3 / 621.9 ps
-     - 87.7 / 93.0 ps
-     - handoff-1 on top-21
+     - 398.5 / 543.0 ps
+     - 57.9 / 62.1 ps
+     - handoff-3 on top-27
    * - clock tree path in the Liberty, FF, early / late
-     - 293.3 / 342.7 ps
-     - 42.3 / 45.8 ps
-     - handoff-1 on top-21
+     - 247.8 / 343.0 ps
+     - 33.4 / 36.8 ps
+     - handoff-3 on top-27
    * - mean register clock arrival in sign-off, SS / TT / FF
-     - 565.0 / 401.8 / 309.5 ps
-     - 84.1 / 58.8 / 44.4 ps
-     - top-21 sign-off run
-   * - pin capacitance, SS
-     - 6.93 fF
-     - 2.93 fF
-     - handoff-1 on top-21
+     - 442.3 / 334.1 / 274.0 ps
+     - 61.7 / 45.5 / 36.9 ps
+     - top-27 sign-off run
+   * - pin capacitance, SS / FF
+     - 8.95 / 9.41 fF
+     - 4.06 / 4.52 fF
+     - handoff-3 on top-27
 
-The ``clk`` minimum period of 706.0 ps at SS is the setup miss of top-21
-seen from the model, and includes paths out of the SRAMs. The clock tree
-figures are read at the clock pins' slews of the sign-off run (36.3 ps for
-``clk`` and 21.1 ps for ``pclk`` at SS, 17.0 and 10.3 ps at FF).
+The ``clk`` minimum period includes the paths out of the SRAMs, so it is an
+estimate. The clock tree figures are read at the clock pins' slews of the
+sign-off run (44.7 ps for ``clk`` and 24.3 ps for ``pclk`` at SS, 21.4 and
+12.4 ps at FF).
 
 Port timing
 -----------
 
-The figures come from the hand-off Liberty of the top (handoff-1 on top-21),
+The figures come from the hand-off Liberty of the top (handoff-3 on top-27),
 read with ``make report-port-timing`` at the sign-off run's clock pin slews,
 20 ps of data slew and a 4 fF load. Times are in ps from the edge at the
 clock pin. A negative setup means that data may arrive after that edge,
-since the registers inside are clocked later. The integration notes give the
-difference to the sign-off run's own paths (Integration notes, section Port
-budgets), which is up to 63 ps more optimistic in the Liberty.
+since the registers inside are clocked later. The Liberty is up to 53.0 ps
+more optimistic than the sign-off run's own paths at SS (Integration notes,
+section Port budgets).
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -128,80 +135,80 @@ budgets), which is up to 63 ps more optimistic in the Liberty.
      - hold, FF
    * - ``act_in_data``
      - ``clk``
-     - -232.7
-     - -126.4
-     - 450.8
-     - 249.5
+     - -199.9
+     - -144.9
+     - 363.2
+     - 235.9
    * - ``act_in_valid``
      - ``clk``
-     - -242.1
-     - -109.3
-     - 454.9
-     - 228.2
+     - -149.3
+     - -101.8
+     - 316.4
+     - 196.6
    * - ``wgt_in_data``
      - ``clk``
-     - -235.8
-     - -122.3
-     - 468.7
-     - 242.6
+     - -174.9
+     - -131.7
+     - 363.9
+     - 234.9
    * - ``wgt_in_valid``
      - ``clk``
-     - -240.2
-     - -110.4
-     - 447.1
-     - 229.3
+     - -134.2
+     - -96.2
+     - 334.0
+     - 210.6
    * - ``res_out_ready``
      - ``clk``
-     - -218.9
-     - -102.3
-     - 494.8
-     - 262.3
+     - -119.1
+     - -81.4
+     - 353.9
+     - 222.6
    * - ``scan_in[0]`` to ``[8]``
      - ``clk``
-     - -131.9
-     - -30.9
-     - 422.4
-     - 233.5
+     - -81.7
+     - -32.7
+     - 339.1
+     - 223.9
    * - ``apb_paddr``
      - ``pclk``
-     - 634.6
-     - 296.8
-     - -41.8
-     - -17.5
+     - 1,053.3
+     - 498.6
+     - -80.7
+     - -35.7
    * - ``apb_psel``, ``apb_penable``
      - ``pclk``
-     - 569.4
-     - 270.8
-     - -82.5
-     - -36.1
+     - 943.3
+     - 448.0
+     - -99.1
+     - -43.5
    * - ``apb_pwrite``
      - ``pclk``
-     - 538.5
-     - 255.7
-     - -43.1
-     - -17.4
+     - 931.6
+     - 443.5
+     - -104.1
+     - -46.2
    * - ``apb_pwdata``
      - ``pclk``
-     - 475.5
-     - 230.1
-     - 13.3
-     - 11.2
+     - 891.3
+     - 423.6
+     - 13.2
+     - 11.1
    * - ``scan_in[9]``
      - ``pclk``
-     - 21.7
-     - 14.0
-     - 30.1
-     - 14.0
+     - 32.3
+     - 15.0
+     - 13.3
+     - 12.6
    * - ``rst_n``, worst of both clocks
      - ``clk``, ``pclk``
-     - -74.2
-     - -34.4
+     - 46.2
+     - -1.6
      - none
      - none
    * - ``presetn``
      - ``pclk``
-     - -71.0
-     - -33.0
+     - -48.8
+     - -26.4
      - none
      - none
 
@@ -217,68 +224,68 @@ budgets), which is up to 63 ps more optimistic in the Liberty.
      - earliest, FF
    * - ``act_in_ready``
      - ``clk``
-     - 818.4
-     - 446.4
-     - 698.7
-     - 391.5
+     - 684.8
+     - 433.5
+     - 586.7
+     - 359.7
    * - ``wgt_in_ready``
      - ``clk``
-     - 781.7
-     - 431.3
-     - 714.9
-     - 393.9
+     - 667.3
+     - 421.5
+     - 621.5
+     - 381.8
    * - ``res_out_valid``
      - ``clk``
-     - 791.0
-     - 446.3
-     - 737.4
-     - 395.1
+     - 662.5
+     - 412.8
+     - 595.7
+     - 352.0
    * - ``res_out_data``
      - ``clk``
-     - 767.6
-     - 420.6
-     - 656.9
-     - 354.3
+     - 675.4
+     - 399.0
+     - 557.8
+     - 325.9
    * - ``scan_out[0]`` to ``[8]``
      - ``clk``
-     - 1,035.4
-     - 575.6
-     - 746.3
-     - 396.1
+     - 907.2
+     - 560.7
+     - 670.8
+     - 392.6
    * - ``apb_prdata``
      - ``pclk``
-     - 570.1
-     - 274.8
-     - 266.2
-     - 131.2
+     - 504.9
+     - 250.4
+     - 223.3
+     - 115.3
    * - ``apb_pready``
      - ``pclk``
-     - 522.1
-     - 244.7
-     - 320.3
-     - 154.2
+     - 422.2
+     - 210.5
+     - 232.2
+     - 120.2
    * - ``apb_pslverr``
      - ``pclk``
-     - 547.2
-     - 265.0
-     - 339.8
-     - 164.6
+     - 666.0
+     - 327.4
+     - 353.4
+     - 180.3
    * - ``done``
      - ``pclk``
-     - 259.0
-     - 123.9
-     - 237.4
-     - 118.0
+     - 252.0
+     - 123.6
+     - 228.2
+     - 117.2
    * - ``scan_out[9]``
      - ``pclk``
-     - 300.2
-     - 144.8
-     - 277.4
-     - 138.2
+     - 296.0
+     - 148.0
+     - 282.2
+     - 142.3
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` also follow
 ``apb_paddr`` within the cycle, through the address decode. The latest of
-these paths is 464.2, 449.6 and 529.7 ps at SS and 220.7, 208.6 and 254.1 ps
+these paths is 477.7, 440.5 and 545.9 ps at SS and 230.9, 211.0 and 260.8 ps
 at FF. The ``rst_n`` and ``presetn`` arcs are the recovery of their reset
 synchronizers, which the constraints bound by a 600 ps maximum delay.
 ``scan_en`` and ``test_mode`` are static in function and self-test.
@@ -299,34 +306,36 @@ Area and outline
      - source
    * - die of ``gemm_unit``
      - 369.792 x 240.57 um, 88,961 um2
-     - top-21 sign-off run
+     - top-27 sign-off run
    * - die of each ``gemm_tile`` (8 placed)
      - 84.888 x 65.07 um, 5,524 um2
-     - tile-13 sign-off run
+     - tile-14 sign-off run
    * - macro area in the top (8 tiles, 20 SRAMs)
      - 70,172 um2
-     - top-21 sign-off run
+     - top-27 sign-off run
    * - standard-cell area of the top's own logic
-     - 8,406 um2
-     - top-21 sign-off run
+     - 9,245 um2 in 68,306 placed cells
+     - top-27 sign-off run
    * - standard-cell area of one tile
-     - 3,600 um2
-     - tile-13 sign-off run
+     - 3,540 um2 in 25,728 placed cells
+     - tile-14 sign-off run
    * - signal pin layers
      - M7 on the north and south edges, M6 on the west edge
-     - handoff-1 LEF
+     - handoff-3 LEF
    * - supply pins
-     - ``VDD`` and ``VSS``, 63 M9 straps each
-     - handoff-1 LEF
+     - ``VDD`` and ``VSS`` on M9, 59 straps over the full height of the
+       die for each net
+     - handoff-3 LEF
 
 Power
 -----
 
 Power was measured by the sign-off command at TT, with the activity of the
 bench ``+test=workload`` in function mode over 12,956.3 ns (three jobs of
-``M = 512``, ``B = 8``). Each tile counts with the 15.02 mW of its own run.
-The SRAMs draw what their typical Liberty states, so the totals that hold
-them are estimates.
+``M = 512``, ``B = 8``). Each tile counts with the 15.11 mW of its own run.
+The SRAMs draw what their typical Liberty states plus the 3.0 mW a macro
+that the sign-off limits add for them, so the totals that hold them are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -336,23 +345,29 @@ them are estimates.
      - value
      - source
    * - total (estimate)
-     - 310.6 mW, 4,024 nJ over the workload
-     - top-21 sign-off run
+     - 307.7 mW, 3,987 nJ over the workload
+     - top-27 sign-off run
    * - clock network of the top
-     - 5.8 mW
-     - top-21 sign-off run
+     - 6.4 mW
+     - top-27 sign-off run
    * - registers of the top
-     - 11.5 mW
-     - top-21 sign-off run
+     - 11.0 mW
+     - top-27 sign-off run
    * - logic of the top
-     - 28.5 mW
-     - top-21 sign-off run
-   * - macros, of which 8 tiles 120.2 mW and 20 SRAMs 144.6 mW (estimate)
-     - 264.8 mW
-     - top-21 and tile-13 sign-off runs
-   * - leakage of the top's cells
-     - 2.9 mW
-     - top-21 sign-off run
+     - 24.6 mW
+     - top-27 sign-off run
+   * - 8 tiles
+     - 120.8 mW
+     - tile-14 sign-off run
+   * - 20 SRAMs (estimate)
+     - 144.9 mW
+     - top-27 sign-off run
+   * - leakage, top's cells and SRAMs (estimate)
+     - 2.9 mW, of which the SRAMs 2.6 mW
+     - top-27 sign-off run
+   * - leakage of one tile
+     - 0.09 mW
+     - tile-14 sign-off run
 
 Self-test and scan shift were not measured. The sign-off run's power check
 reads the function mode only, and the bench has no workload for the other
@@ -361,9 +376,11 @@ modes.
 Static IR drop
 --------------
 
-The drop is read with the top's M9 straps as ideal supplies. It leaves out
-the package and the way from a bump to the straps, and it rests on the SRAM
-power above, so it is an estimate.
+Each level is read at feed points that stand for the level above it: the
+top at one point a bump on the 50 um bump grid of each rail, the tile at the
+top's via landings on its straps (Physical design flow, section Power grid
+plan). The package is left out, and the drop rests on the SRAM power above,
+so the top's figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -373,15 +390,20 @@ power above, so it is an estimate.
      - ``VDD``
      - ``VSS``
      - source
-   * - top, worst at ``clkbuf_0_clk`` by the clock pin
-     - 1.946 % (13.6 mV)
-     - 2.196 % (15.4 mV)
-     - top-21 sign-off run
-   * - tile
-     - 0.140 % (0.98 mV)
-     - 0.135 % (0.95 mV)
-     - tile-13 sign-off run
-   * - worst nets of both levels summed (``make check-ir-sum``), limit 3 %
-     - 2.336 %
-     -
-     - top-21, tile-13
+   * - top, limit 2.5 % (estimate)
+     - 18.106 % (126.7 mV)
+     - 16.949 % (118.6 mV)
+     - top-27 sign-off run
+   * - tile, limit 0.5 %
+     - 0.260 % (1.82 mV)
+     - 0.235 % (1.64 mV)
+     - tile-14 sign-off run
+   * - both levels summed (``make check-ir-sum``), limit 3 %
+     - 18.366 %
+     - 17.184 %
+     - top-27, tile-14
+
+The top's worst cells stand at the middle of the south edge, by the operand
+pins (``input178`` at (182.1, 1.4) um on ``VDD``, ``hold96873`` at
+(182.1, 4.9) um on ``VSS``). The drop is open (Integration notes, sections
+Power grid and Open items).

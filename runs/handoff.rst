@@ -324,6 +324,26 @@ Not compared in handoff-3:
   ``apb_pwdata``, ``rst_n``, ``presetn`` and ``scan_en``.
 - The shift mode's figures at its own 5 ns period.
 
+Scan chains of top-27
+~~~~~~~~~~~~~~~~~~~~~
+
+The Integration notes now take the chain lengths from top-27's routed
+database, traced and shifted in 7 s::
+
+    make -o scan-trace-gemm_tile check-scan-gemm_unit SCAN_STAGE=13_eco PNR_THREADS=4
+
+    clock clk: 9 chains of 2590 to 2591 flops, mean 2590.1, longest chain 8
+    chain 8: 2591 flops, latency 2591 cycles, walking one out after 2591, inverting, 0 of 7801 bits wrong (first at cycle -1)
+    PASS scan_shift gemm_unit netlist: 10 chains shift the pattern and the walking one out after their length
+
+The self-test backgrounds (top-23 onward) added 148 registers to the top,
+so each ``clk`` chain holds 17 flops more than in scan-1: 492 top flops
+ahead of each tile, 2,591 in chain 8 and 66 on ``pclk``. A pattern takes
+2,594 shift cycles, 12.97 us at 200 MHz, against 2,577 and 12.9 us in
+scan-1. The simulation took the tile's netlist from its trace at
+``7_stitch`` just before, since the tile has no ``13_eco`` stage, so the
+tile's own routed netlist was not shifted.
+
 First-beat latency on top-27's RTL (latency-2)
 ----------------------------------------------
 
