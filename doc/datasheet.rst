@@ -12,9 +12,9 @@ and of the hand-off views written from their databases (handoff-3,
 ``runs/handoff.rst``). Each table names the run behind each figure. The
 block is not signed off. The tile passes its whole run, and top-27 meets
 setup (+1.2 ps at SS) and hold (+6.5 ps at FF) in every mode, but fails on
-the tile scan inputs that the balanced stitch drives, on the port skew of
-``clk`` and on the static drop at the bumps (Integration notes, section Open
-items). Figures that rest on the SRAMs' typical-only timing and power view
+the tile scan inputs that the balanced stitch drives and on the port skew of
+``clk``, and its static drop at the bumps is open (Integration notes,
+section Open items). Figures that rest on the SRAMs' typical-only timing and power view
 are marked as estimates. Ports, registers and the job rules are given in the
 Interface document, and what the chip must provide in the Integration notes.
 

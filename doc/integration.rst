@@ -56,7 +56,7 @@ at SS, so the file no longer needs the sign-off helper. Times are in ps and
 loads in fF, the units of the ASAP7 libraries, and the file carries no
 ``set_units`` line.
 
-.. list-table:: Reference register of ``clk``
+.. list-table:: Reference register of ``clk``, arrivals from top-27's sign-off run
    :header-rows: 1
    :widths: 28 44 28
 

@@ -196,9 +196,10 @@ group and no others. ``scripts/port_timing.py`` read the late clock arrival
 of the reference register, the register whose arrival the port budgets count
 from (``-reference_pin``), from a port path in that file. In top-21 port
 paths stood among the five worst of the ``clk`` group (the first comparison
-above quotes one). In top-27 the five worst ``clk`` paths at SS are internal (``u_act_sram1`` and
-``u_act_sram3`` into the feeder's F1 registers, ``u_tile1`` and ``u_tile3``
-into the accumulator's A1, +1.2 to +3.1 ps) and the worst port path
+above quotes one). In top-27 the five worst ``clk`` paths at SS are internal
+(``u_act_sram1`` and ``u_act_sram3`` into the feeder's F1 registers,
+``u_tile1`` and ``u_tile3`` into the accumulator's A1, +1.2 to +3.1 ps) and
+the worst port path
 (``res_out_ready`` into ``u_drain.skid_data_q[2]``) has +12.0 ps, so no line
 of the file names the register in the functional and self-test modes.
 
@@ -310,8 +311,9 @@ Liberty is more optimistic than sign-off.
 
 Against handoff-1 on top-21, the ``clk`` outputs differ by up to 53.0 ps at
 SS instead of 63.3 ps and the ``clk`` inputs by up to 46.1 ps instead of
-38.9 ps. Only ``apb_paddr[9]`` reads more pessimistic in the Liberty at SS,
-and at FF four ``clk`` inputs do as well, by at most 2.4 ps. The written
+38.9 ps. Only ``apb_paddr[9]`` reads more pessimistic in the Liberty at SS.
+At FF some bits of ``act_in_data`` and ``wgt_in_data``, ``scan_in[1]`` and
+``scan_in[4]`` do as well, by at most 2.4 ps. The written
 SDCs name ``u_drain.g_pair[1].d1_word_q[122]`` as the reference register of
 ``clk``, which the flow finds at SS. Its arrival without derates is 0.5 ps
 before that of sign-off's SS register and 3.9 ps before that of its FF
