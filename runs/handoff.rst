@@ -1,5 +1,5 @@
-Hand-off views and the first-beat latency (handoff-1, latency-1)
-================================================================
+Hand-off views, port timing and the first-beat latency (handoff-1 to handoff-3, latency-1, latency-2)
+=====================================================================================================
 
 Handoff-1 is ``make handoff`` on the current databases, which are those of
 top-21 and tile-13. The top's ``13_eco.def`` and GDS and the tile's GDS, LEF
@@ -130,3 +130,232 @@ Not checked
   registers at FF.
 - The scan chain lengths in the Integration notes come from the chain trace
   alone (``make scan-trace-gemm_unit``). The shift simulation was not run.
+
+Second hand-off (handoff-2)
+---------------------------
+
+Handoff-2 is ``make handoff PNR_THREADS=2`` on the final databases, those of
+top-27 (``13_eco``) and tile-14 (``12_droute``). No flow stage was run again,
+since every stage's inputs matched its stamp. The whole target took 67 s,
+the ``make check-views`` step included, on the shared machine. ``make
+check-views`` passed both levels::
+
+    pass  LEF size (84.888, 65.07) is the die 84.888 x 65.070
+    pass  gemm_tile_physical.v holds the fill, tap and decap cells (23528)
+    gemm_tile views: 0 failed
+    pass  LEF size (369.792, 240.57) is the die 369.792 x 240.570
+    pass  gemm_unit_slow.lib has arcs with tables on every data port (32 unread or constant, test_mode static)
+    pass  gemm_unit_physical.v holds the fill, tap and decap cells (47362)
+    gemm_unit views: 0 failed
+
+The port timing report against the final sign-off run of the top could not
+run::
+
+    FAIL  port_timing could not run: no path through the reference register of clk in /work/main/build/signoff/gemm_unit/timing/func/SS/setup.rpt
+
+The cause and the comparison are in handoff-3 below.
+
+The final sign-off run of the top does not sign the block off::
+
+    FAIL  equiv        5 of 6 items passed, 315 s
+            fail macros: 8 of 5060 macro inputs differ from the synthesised netlist: u_tile7/scan_in[0], u_tile6/scan_in[0], ...
+    FAIL  rtl          5 of 6 items passed, 349 s
+    OPEN  ir           0 of 2 items passed, 756 s
+            fail drop/VDD: 18.106 % (at most 2.5), 127 mV at input178 (182.115, 1.35)
+            fail drop/VSS: 16.949 % (at most 2.5), 119 mV at hold96873 (182.142, 4.86)
+    FAIL  clocks       22 of 24 items passed, 866 s
+            fail port_skew/func/SS/clk: 0.045293 ns (at most 0.034), u_loader.s1_data_q[24]$_DFF_P_/CLK at 0.397, mean 0.4423; 164 of 698 port registers over
+    PASS  slack        63 of 63 items passed, 393 s
+    SIGNOFF FAIL gemm_unit (not signed off): 25 passed; failed: equiv, rtl, clocks; open: ir; ...
+
+The tile's final run passes (``SIGNOFF PASS gemm_tile``, +16.0 ps setup,
++9.2 ps hold, 15.106 mW). The top's run reads +1.2 ps setup, +6.5 ps hold
+and 307.72 mW.
+
+Handoff-2 left the datasheet and the Integration notes on the figures of
+top-21, tile-13 and handoff-1, and the Liberty uncompared.
+
+Port timing on top-27 (handoff-3)
+---------------------------------
+
+Handoff-3 is ``make handoff PNR_THREADS=4`` again, on copies of the same
+databases and of both final sign-off runs. The top's ``13_eco.def`` and GDS,
+the tile's GDS, LEF and Liberty, and every constraint and RTL file have the
+SHA-256 that top-27's and tile-14's sign-off runs recorded as their inputs.
+The make call named the routed databases and both GDS files old (``-o``), so
+only the hand-off sessions ran. It took 68.5 s, and ``make check-views``
+gave the same verdicts as in handoff-2. The tile's hand-off LEF and
+Liberty are byte for byte the views that top-27 was built and signed off
+against.
+
+Cause
+~~~~~
+
+The sign-off run writes into ``setup.rpt`` the five worst paths of each path
+group and no others. ``scripts/port_timing.py`` read the late clock arrival
+of the reference register, the register whose arrival the port budgets count
+from (``-reference_pin``), from a port path in that file. In top-21 port
+paths stood among the five worst of the ``clk`` group (the first comparison
+above quotes one). In top-27 the five worst ``clk`` paths at SS are internal
+(``u_act_sram1`` and ``u_act_sram3`` into the feeder's F1 registers,
+``u_tile1`` and ``u_tile3`` into the accumulator's A1, +1.2 to +3.1 ps) and
+the worst port path
+(``res_out_ready`` into ``u_drain.skid_data_q[2]``) has +12.0 ps, so no line
+of the file names the register in the functional and self-test modes.
+
+.. list-table:: Reference register of ``clk`` in top-27's sign-off run
+   :header-rows: 1
+
+   * - corner
+     - register (``sta.tsv``)
+     - arrival in ``sta.tsv``
+     - late arrival in ``setup.rpt``, func / mbist / shift
+   * - SS
+     - ``u_drain.g_pair[1].d1_word_q[63]``
+     - 442.3 ps
+     - none / none / 475.3 ps
+   * - TT
+     - ``u_drain.g_lane[5].u_bf16.d4_lead_q[0]``
+     - 334.1 ps
+     - 358.7 / 358.7 / 358.7 ps
+   * - FF
+     - ``u_accumulator.g_group[3].g_lane[1].a2_sum_q[5]``
+     - 274.0 ps
+     - 293.6 / 293.6 / 293.6 ps
+
+The arrival that ``sta.tsv`` gives with the register is counted without the
+derates, while the port paths count from the derated late arrival, 33 ps
+later at SS. It cannot stand in for the paths' figure.
+
+Fix
+~~~
+
+- A clock without a port path in the report takes the late arrival from
+  another mode at the same corner, when that mode's ``sta.tsv`` names the
+  same register at the same arrival and has the same ``set_timing_derate``
+  lines. At SS the shift mode qualifies. Its 6,611 register arrivals
+  (``sink`` lines) are those of the functional mode, and at TT and FF, where
+  every mode has port paths, the three modes read the same late arrival.
+  The report names the mode it took the figure from. The new case
+  ``tests/cases/port_timing_derate``, whose other mode has a late derate of
+  1.10, fails in ``make check-views-cases``, as does the case without a
+  sign-off run::
+
+      FAIL  port_timing could not run: no path through the reference register of clk in tests/cases/port_timing_derate/timing/func/SS/setup.rpt or in another mode at that corner with the same register and derates
+
+- The script takes the arrival of the register from the launch side of a
+  path only, which is always the late one, and counts each point from the
+  clock edge of its own side of the path. The figures of top-27 were the
+  same before and after this change.
+- The Liberty gives some ``apb_paddr`` to ``apb_prdata``, ``apb_pready`` and
+  ``apb_pslverr`` arcs as two groups, one for each unateness, and the script
+  kept the last of the two. It now takes the worse. ``apb_pslverr`` from
+  ``apb_paddr[9]`` went from 435.9 to 545.9 ps in the Liberty at SS, and its
+  difference to sign-off from -141.9 to -32.0 ps. The input to output row of
+  handoff-1 may be low for the same reason. Top-21's sign-off run was not
+  kept, so it was not read again.
+
+Result
+~~~~~~
+
+``make report-port-timing`` on top-27's sign-off run::
+
+    clk: reference register u_drain.g_pair[1].d1_word_q[63]$_DFF_P_/CLK, late clock arrival 475.3 ps (from the shift mode); at the clock pin 22.0 ps late and 18.6 ps early, slew 44.7 ps
+    pclk: reference register u_control.u_apb.u_core_sync/sync_q[0]$_DFF_P_/CLK, late clock arrival 67.3 ps; at the clock pin 8.8 ps late and 8.8 ps early, slew 24.3 ps
+    act_in_data    setup           clk           300   256   256   -199.9   -181.2    -46.1 to -4.0
+    scan_out[7]    clock to output clk           100     1     1    907.2    960.1   -53.0 to -53.0
+    DONE port_timing: 566 ports compared
+
+Both corners compare 566 ports. A negative difference means that the
+Liberty is more optimistic than sign-off.
+
+.. list-table:: Liberty less sign-off in top-27, in ps
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS
+     - FF
+   * - ``act_in_*``, ``wgt_in_*``, ``res_out_ready``
+     - setup
+     - -46.1 to -4.0
+     - -17.4 to +0.6
+   * - ``scan_in[0]`` to ``[8]``
+     - setup
+     - -37.0 to -4.9
+     - -11.3 to +2.4
+   * - ``act_in_ready``, ``wgt_in_ready``, ``res_out_*``
+     - clock to output
+     - -40.2 to -21.9
+     - -26.4 to -12.6
+   * - ``scan_out[0]`` to ``[8]``
+     - clock to output
+     - -53.0 to -27.8
+     - -35.7 to -13.2
+   * - ``apb_paddr[9]``
+     - setup
+     - +6.8
+     - +5.6
+   * - ``scan_in[9]``
+     - setup
+     - -41.1
+     - -13.9
+   * - ``done``, ``scan_out[9]``
+     - clock to output
+     - -17.2 to -16.2
+     - -8.9 to -7.8
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - from ``apb_paddr``
+     - -32.0 to -17.6
+     - -12.5 to -5.1
+
+Against handoff-1 on top-21, the ``clk`` outputs differ by up to 53.0 ps at
+SS instead of 63.3 ps and the ``clk`` inputs by up to 46.1 ps instead of
+38.9 ps. Only ``apb_paddr[9]`` reads more pessimistic in the Liberty at SS.
+At FF some bits of ``act_in_data`` and ``wgt_in_data``, ``scan_in[1]`` and
+``scan_in[4]`` do as well, by at most 2.4 ps. The written
+SDCs name ``u_drain.g_pair[1].d1_word_q[122]`` as the reference register of
+``clk``, which the flow finds at SS. Its arrival without derates is 0.5 ps
+before that of sign-off's SS register and 3.9 ps before that of its FF
+register.
+
+Not compared in handoff-3:
+
+- Hold, and the ports without a sign-off path of their own: 11 of the 12
+  ``apb_paddr`` bits, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+  ``apb_pwdata``, ``rst_n``, ``presetn`` and ``scan_en``.
+- The shift mode's figures at its own 5 ns period.
+
+Scan chains of top-27
+~~~~~~~~~~~~~~~~~~~~~
+
+The Integration notes now take the chain lengths from top-27's routed
+database, traced and shifted in 7 s::
+
+    make -o scan-trace-gemm_tile check-scan-gemm_unit SCAN_STAGE=13_eco PNR_THREADS=4
+
+    clock clk: 9 chains of 2590 to 2591 flops, mean 2590.1, longest chain 8
+    chain 8: 2591 flops, latency 2591 cycles, walking one out after 2591, inverting, 0 of 7801 bits wrong (first at cycle -1)
+    PASS scan_shift gemm_unit netlist: 10 chains shift the pattern and the walking one out after their length
+
+The self-test backgrounds (top-23 onward) added 148 registers to the top,
+so each ``clk`` chain holds 17 flops more than in scan-1: 492 top flops
+ahead of each tile, 2,591 in chain 8 and 66 on ``pclk``. A pattern takes
+2,594 shift cycles, 12.97 us at 200 MHz, against 2,577 and 12.9 us in
+scan-1. The simulation took the tile's netlist from its trace at
+``7_stitch`` just before, since the tile has no ``13_eco`` stage, so the
+tile's own routed netlist was not shifted.
+
+First-beat latency on top-27's RTL (latency-2)
+----------------------------------------------
+
+Latency-2 repeated latency-1 on the RTL of top-27, whose files have the
+SHA-256 of its sign-off run, with the same monitor module outside the
+repository, in the simulator at seed 1 and with the bench's SRAM models::
+
+    +test=workload  LATENCY first_act 220 first_wgt 220 first_result 4586   BENCH PASS
+    +test=formats   LATENCY first_act 220 first_wgt 220 first_result 306    BENCH PASS
+
+All three counts are one edge later than in latency-1, which was not
+traced, and the first result beat follows the first operand beats after
+4,366 and 86 cycles, as before.
