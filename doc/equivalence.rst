@@ -49,15 +49,13 @@ the core control, and the proof holds with them free.
      - ``gemm_tile`` (8), ``fakeram_256x128`` (18), ``fakeram7_256x32`` (2)
 
 Holding ``scan_en`` low keeps the scan flops and the clock gates in function.
-From ``7_stitch`` on, the chains drive ``scan_out``, which the RTL ties low, so
-the port is taken off the reference and off a copy of the netlist. At the top
-this also drops the eight chain outputs that come straight from the tile pins.
-The top's stitch also drives each tile's ``scan_in[0]`` from a segment of core
-flops, where the RTL has the port (Physical design flow, section Scan). The
-tile's RTL never reads ``scan_in``, and the tile's own proof holds with
-``scan_en`` low, so ``scan_in`` is tied low at all eight tiles in the reference
-and in the netlist, and those pins are not compared. The tile boxes keep their
-pins, since the synthesis stages serve as hints only where the boxes match.
+From ``7_stitch`` on, the chains drive ``scan_out``, which the RTL ties low
+or takes from the tiles' last scan outputs, so the port is taken off the
+reference and off a copy of the netlist. The top's stitch leaves every tile
+input as synthesis drove it, since each top segment follows its tile's last
+scan output (Physical design flow, section Scan), so the tile pins are
+compared like any other macro input. The tile boxes keep their pins, since
+the synthesis stages serve as hints only where the boxes match.
 ``test_mode`` stays a free input. The clock gates are kit cells in the RTL as
 well, so they are compared as cells.
 

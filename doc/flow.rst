@@ -483,9 +483,9 @@ each clock are ordered along a snake over the rows and cut into that clock's
 chains. No chain mixes clocks, so no lockup latch is needed. The tile has two
 chains of 1,049 flops, which the top joins in the netlist (``tile_scan_link``).
 
-At the top, the 6,379 ``clk`` flops are shared between chain 8 and a segment
-at the head of each of chains 0 to 7, so that the nine ``clk`` chains come
-out near equal (scan-1, Runs):
+At the top, the 6,527 ``clk`` flops are shared between chain 8 and a segment
+at the tail of each of chains 0 to 7, so that the nine ``clk`` chains come
+out near equal (top-28, stitch log):
 
 .. list-table::
    :header-rows: 1
@@ -494,22 +494,25 @@ out near equal (scan-1, Runs):
      - route
      - flops
    * - 0 to 7
-     - ``scan_in[i]``, a segment of 475 or 476 top flops, ``u_tile<i>``
-       chains 0 and 1, ``scan_out[i]``
-     - 2,573 or 2,574
+     - ``scan_in[i]``, ``u_tile<i>`` chains 0 and 1, a segment of 492 top
+       flops, ``scan_out[i]``
+     - 2,590
    * - 8
-     - ``scan_in[8]``, 2,574 top flops, ``scan_out[8]``
-     - 2,574
+     - ``scan_in[8]``, 2,591 top flops, ``scan_out[8]``
+     - 2,591
    * - 9
      - ``scan_in[9]``, the 66 ``pclk`` flops, ``scan_out[9]``
      - 66
 
-Each segment is made of the top flops nearest to its tile's ``scan_in[0]``
+Each segment is made of the top flops nearest to its tile's ``scan_out[1]``
 pin, closest pairs first, ordered along the same snake, and stitched between
-the buffered port net and that pin. Chain 8 takes the rest in snake order
-over the whole top. The ``scan_chains`` setting names each tile pin with the
-tile's 2,098 scan flops, and the stitch sizes the segments from that count,
-so it must be updated whenever the tile's count changes.
+the buffered net of that pin and the ``scan_out`` port. The tiles' scan
+inputs keep the drivers that synthesis gave them (``scan_in[i]`` and
+``tile_scan_link``), so that the equivalence and RTL checks see every tile
+input as the RTL has it. Chain 8 takes the rest in snake order over the
+whole top. The ``scan_chains`` setting names each tile pin with the tile's
+2,098 scan flops, and the stitch sizes the segments from that count, so it
+must be updated whenever the tile's count changes.
 The scan check holds the chains of each clock to near equal lengths (Design
 checks, section Scan shift). Falling-edge flops, if any, are kept out of the
 segments and close a chain that ends at a port.
@@ -530,15 +533,19 @@ tester must switch it with the clocks stopped.
    * - figure
      - chain 8 alone (before)
      - balanced (scan-1)
+     - balanced, segments after the tiles (top-28)
    * - longest chain (flops)
      - 6,379
      - 2,574
+     - 2,591
    * - cycles per pattern
      - 6,382
      - 2,577
+     - 2,594
    * - time per pattern at 200 MHz
      - 31.9 us
      - 12.9 us
+     - 13.0 us
 
 A test of N patterns takes N x 2,577 + 2,574 cycles, the last term being
 the final unload.

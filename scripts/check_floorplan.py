@@ -27,7 +27,7 @@ TARGETS = {
         "pin_edges": {r"^(act_in|wgt_in)_": "south", r"^res_out_": "north", r"^clk$": "north",
                       r".*": "west"},
         "clock_pin": ("clk", "northeast"),
-        "scan_chains": {"clk": [f"scan_in[{tile}]:u_tile{tile}/scan_in[0]" for tile in range(8)] + ["scan_in[8]:scan_out[8]"],
+        "scan_chains": {"clk": [f"u_tile{tile}/scan_out[1]:scan_out[{tile}]" for tile in range(8)] + ["scan_in[8]:scan_out[8]"],
                         "pclk": ["scan_in[9]:scan_out[9]"]},
         "tile_channel_max": 12.0,
         "macro_halo": 1.0,
@@ -358,9 +358,9 @@ def check_scan(design, masters, targets, report):
     for clock, chains in targets["scan_chains"].items():
         for chain in chains:
             scan_in, scan_out = chain.split(":")
-            net = ports.get(scan_in)
-            # A chain that ends at a macro pin ends at the net into that pin.
-            end = by_pin.get(tuple(scan_out.split("/"))) if "/" in scan_out else ports.get(scan_out)
+            # A chain that starts at a macro pin starts at the net that the pin drives.
+            net = by_pin.get(tuple(scan_in.split("/"))) if "/" in scan_in else ports.get(scan_in)
+            end = ports.get(scan_out)
             count = 0
             domains = set()
             seen = set()

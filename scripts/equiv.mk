@@ -9,7 +9,6 @@ EQUIV_BOXES_gemm_unit := gemm_tile
 EQUIV_CLOCKS_gemm_tile := clk
 EQUIV_CLOCKS_gemm_unit := clk pclk
 EQUIV_CONSTANTS := scan_en=0
-EQUIV_TIED_PINS_gemm_unit := --module gemm_tile --pin scan_in --instances 8
 EQUIV_CASE := $(EQUIV_BUILD)/cases/gemm_tile_and_or
 
 # The proofs read what the flow has built and never start a flow stage, so run them
@@ -21,10 +20,8 @@ equiv: equiv-tile equiv-top
 # INPUTS
 # $(call equiv_inputs,LEVEL,FOLDER)
 # The stitched scan chain drives scan_out, which the RTL ties low, so the port is taken
-# off both the reference and a copy of the netlist. At the top the stitch also drives
-# each tile's scan_in[0] from a core flop where the RTL has the port. With scan_en held
-# low a tile never reads its scan inputs, so they are tied low at every tile on both
-# sides. The boxes keep their pins, which the synthesis stages need to serve as hints.
+# off both the reference and a copy of the netlist. The boxes keep their pins, which
+# the synthesis stages need to serve as hints.
 # The checker wants its inputs one folder below the folder it runs in.
 define equiv_inputs
 $(if $(and $(value reference),$(value prove)),,$(error the reference and prove macros of tools/tools.mk are missing))
@@ -40,8 +37,6 @@ python3 scripts/drop_ports.py $(2)/stage.v $(2)/in/netlist.v --module $(1) --por
   || { echo "FAIL equiv $(1) $(call equiv_stage,$(1)): scan_out not taken off the netlist"; exit 1; }
 $(call reference,$(1),$(2)/in/reference.v,$(EQUIV_RTL_$(1)),$(EQUIV_BOXES_$(1))) > $(2)/reference.log 2>&1 \
   || { tail -10 $(2)/reference.log; echo "FAIL equiv $(1): no reference written"; exit 1; }
-$(if $(EQUIV_TIED_PINS_$(1)),python3 scripts/tie_box_pins.py $(2)/in/netlist.v $(2)/in/reference.v \
-  --boxes $(2)/in/reference.v.boxes $(EQUIV_TIED_PINS_$(1)) || { echo "FAIL equiv $(1): tile scan inputs not tied"; exit 1; })
 cp -r $(EQUIV_FLOW)/$(1)/1_synth/stages $(2)/in/stages || { echo "FAIL equiv $(1): no synthesis stages"; exit 1; }
 $(call equiv_job,$(2),$(1),$(EQUIV_CLOCKS_$(1)),$(EQUIV_CONSTANTS))
 endef

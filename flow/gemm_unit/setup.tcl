@@ -44,20 +44,21 @@ set flow_dont_use $::env(FLOW_DONT_USE)
 set placement_hints {u_control.u_core_rst_sync/* 185.0 71.0}
 
 # SCAN
-# Chains 0 to 7 run through the tiles and are joined in the netlist. Each starts with
-# a segment of core flops before its tile's scan input, sized so that chains 0 to 8
-# come out near equal. The third field is the tile's scan flop count (2,098 in its two
-# chains), which must be updated whenever the tile's count changes.
+# Chains 0 to 7 run through the tiles and are joined in the netlist. Each ends with a
+# segment of core flops after its tile's last scan output, sized so that chains 0 to 8
+# come out near equal. The tile's scan inputs keep their synthesized drivers, which
+# equivalence checking compares. The third field is the tile's scan flop count (2,098
+# in its two chains), which must be updated whenever the tile's count changes.
 set scan_chains {
     clk {
-        {scan_in[0] u_tile0/scan_in[0] 2098}
-        {scan_in[1] u_tile1/scan_in[0] 2098}
-        {scan_in[2] u_tile2/scan_in[0] 2098}
-        {scan_in[3] u_tile3/scan_in[0] 2098}
-        {scan_in[4] u_tile4/scan_in[0] 2098}
-        {scan_in[5] u_tile5/scan_in[0] 2098}
-        {scan_in[6] u_tile6/scan_in[0] 2098}
-        {scan_in[7] u_tile7/scan_in[0] 2098}
+        {u_tile0/scan_out[1] scan_out[0] 2098}
+        {u_tile1/scan_out[1] scan_out[1] 2098}
+        {u_tile2/scan_out[1] scan_out[2] 2098}
+        {u_tile3/scan_out[1] scan_out[3] 2098}
+        {u_tile4/scan_out[1] scan_out[4] 2098}
+        {u_tile5/scan_out[1] scan_out[5] 2098}
+        {u_tile6/scan_out[1] scan_out[6] 2098}
+        {u_tile7/scan_out[1] scan_out[7] 2098}
         {scan_in[8] scan_out[8]}
     }
     pclk {{scan_in[9] scan_out[9]}}

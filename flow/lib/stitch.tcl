@@ -48,9 +48,11 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN LENGTHS
-# A chain either ends at a scan_out port or at the scan input pin of a hard macro,
-# whose own scan flops (the third field) follow it. Each clock's flops, with those
-# behind its macro pins, are shared out so that its chains come out near equal.
+# A chain runs from a scan_in port to a scan_out port. Where it passes a hard macro,
+# whose own scan flops (the third field) the netlist already joins to the scan_in port,
+# the chain starts at the macro's last scan output pin instead, so that the macro's
+# inputs keep the synthesized connections. Each clock's flops, with those in its
+# macros, are shared out so that its chains come out near equal.
 foreach {source chains} $scan_chains {
     if {![dict exists $groups $source]} {
         error "no scan flops are clocked from $source"
@@ -72,17 +74,17 @@ foreach {source chains} $scan_chains {
         lappend own [expr {$length - $behind}]
     }
 
-    # SEGMENTS BEFORE MACRO PINS
+    # SEGMENTS AFTER MACRO PINS
     # Each macro pin takes the rising-edge flops nearest to it, closest pairs first.
-    # Falling-edge flops stay in the chains that end at a port, which they must close.
+    # Falling-edge flops stay in the chains without a macro, which they must close.
     set pins {}
     set pairs {}
     for {set chain 0} {$chain < $count} {incr chain} {
-        set end [lindex $chains $chain 1]
-        if {![regexp {^(.+)/([^/]+)$} $end -> inst_name pin_name]} continue
+        set start [lindex $chains $chain 0]
+        if {![regexp {^(.+)/([^/]+)$} $start -> inst_name pin_name]} continue
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-            error "no pin $end for the chain from [lindex $chains $chain 0]"
+            error "no pin $start for the chain to [lindex $chains $chain 1]"
         }
         set term [$inst findITerm $pin_name]
         set box [$term getBBox]
@@ -122,18 +124,20 @@ foreach {source chains} $scan_chains {
             set term [dict get $pins $chain]
             set segment [expr {[dict exists $segments $chain] ? [dict get $segments $chain] : {}}]
             if {[llength $segment] != [lindex $own $chain]} {
-                error "only [llength $segment] of [lindex $own $chain] flops found for the segment before $scan_out"
+                error "only [llength $segment] of [lindex $own $chain] flops found for the segment after $scan_in"
             }
-
             set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $segment]] {lindex $entry 3}]
 
-            # The segment goes between the buffered port net and the pin.
-            set previous_net [$term getNet]
+            # The segment goes between the buffered pin net and the port.
+            set previous_net [[$block findBTerm $scan_out] getNet]
             if {$previous_net eq "NULL"} {
                 error "$scan_out is not connected"
             }
+            if {[$term getNet] eq "NULL"} {
+                error "$scan_in is not connected"
+            }
             set net $previous_net
-            while {![llength [$net getBTerms]]} {
+            while {[[$term getNet] getName] ne [$net getName]} {
                 set driver ""
                 foreach candidate [$net getITerms] {
                     if {[$candidate isOutputSignal] && [regexp {^(BUF|HB)} [[[$candidate getInst] getMaster] getName]]} {
@@ -145,10 +149,6 @@ foreach {source chains} $scan_chains {
                 }
                 set net [$driver getNet]
             }
-            if {[[lindex [$net getBTerms] 0] getName] ne $scan_in} {
-                error "$scan_out is reached from [[lindex [$net getBTerms] 0] getName], not $scan_in"
-            }
-            $term disconnect
         } else {
             set ordered [lmap entry [lrange $remaining $first [expr {$first + [lindex $own $chain] - 1}]] {lindex $entry 3}]
             incr first [lindex $own $chain]
@@ -176,13 +176,6 @@ foreach {source chains} $scan_chains {
             lassign [list $x $y] last_x last_y
         }
 
-        if {[dict exists $pins $chain]} {
-            $term connect $previous_net
-            set length [expr {[llength $ordered] + $behind}]
-            puts "chain $scan_in -> $scan_out: [llength $ordered] flops on $source ($length with [[$term getInst] getName]'s),\
-                  [format %.0f [expr {$links / double($dbu)}]] um between flops"
-            continue
-        }
         set port [$block findBTerm $scan_out]
         set old_net [$port getNet]
         $port disconnect
@@ -192,7 +185,8 @@ foreach {source chains} $scan_chains {
             odb::dbNet_destroy $old_net
         }
         $port connect $previous_net
-        puts "chain $scan_in -> $scan_out: [llength $ordered] flops on $source,\
+        set length [expr {[llength $ordered] + ($behind eq "" ? 0 : $behind)}]
+        puts "chain $scan_in -> $scan_out: [llength $ordered] flops on $source ($length in all),\
               [format %.0f [expr {$links / double($dbu)}]] um between flops"
     }
 }
