@@ -205,4 +205,68 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $macro_clock \
     -buffer_name macro_clock_delay -net_name macro_clock_delay
 estimate_parasitics -placement
 puts "fail registers clocked late: [llength $compare_clocks]"
+
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 34 ps (5 % of the period) of the
+# mean clock arrival of the clk registers, midway between early and late. The
+# tree builder left the loader's and feeder's input registers up to 45 ps early at SS
+# (top-27), since their wide gates hang on the centre tap. Each leaf net's early port
+# registers get a buffer in front of them until they are within 25 ps of that mean.
+set port_registers {}
+foreach port [all_inputs] {
+    if {[regexp {^(clk|pclk|rst_n|presetn|scan_|test_mode)} [get_full_name $port]]} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+    }
+}
+foreach port [all_outputs] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {[get_property $pin direction] eq "input" && ![string match */CLK [get_full_name $pin]]} continue
+        lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+    }
+}
+set port_clocks {}
+foreach name [lsort -unique $port_registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] name] ne "clk"} continue
+    lappend port_clocks $pin
+}
+# The late arrival carries the 5 % derate on the whole clock path.
+proc nominal_arrival {pin} {
+    expr {[get_property $pin arrival_max_rise] / 1.05}
+}
+set ::clock_tree_built 1
+set sink_mean [mean_clock_arrival clk slow]
+if {$sink_mean <= 0.0} {
+    error "no mean clock arrival of clk"
+}
+puts "port registers on clk: [llength $port_clocks], mean arrival of the clk sinks [format %.1f $sink_mean] ps"
+for {set step 0} {$step < 3} {incr step} {
+    set early [dict create]
+    foreach pin $port_clocks {
+        if {[nominal_arrival $pin] >= $sink_mean - 25.0} continue
+        dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+    if {![dict size $early]} break
+    dict for {net pins} $early {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
+            set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+        }
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+            -buffer_name port_clock_delay -net_name port_clock_delay
+    }
+    estimate_parasitics -placement
+    set sink_mean [mean_clock_arrival clk slow]
+    puts "port registers clocked later, round $step: [llength [concat {*}[dict values $early]]] on [dict size $early] leaf nets"
+}
+set arrivals [lmap pin $port_clocks {nominal_arrival $pin}]
+puts "port registers from [format %.1f [expr {[tcl::mathfunc::min {*}$arrivals] - $sink_mean}]] to\
+      [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - $sink_mean}]] ps of the mean"
 detailed_placement
