@@ -34,6 +34,9 @@ set clock_layers M4-M7
 set place_density 0.70
 set cell_pad 0
 set setup_margin 0
+# The die is fixed by its macros and has room, so a point of the period may cost up to
+# twenty points of cell area in every setup repair, as in the routed repair.
+set repair_area_per_period 20
 set slvt_share 0.33
 set flow_dont_use $::env(FLOW_DONT_USE)
 

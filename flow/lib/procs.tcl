@@ -138,6 +138,7 @@ proc limit_slvt {share} {
 # The hold buffers (HB*) are delay cells: setup repair must not take them for buffers,
 # as it did on the tile's inputs (HB1xp67, 66 ps). Hold repair gets them back.
 proc repair_setup {{parasitics placement}} {
+    run_hook setup_repair
     set_dont_use HB*
     repair_timing -setup -setup_margin $::setup_margin
     limit_slvt $::slvt_share
