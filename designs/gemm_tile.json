@@ -38,6 +38,7 @@
       "rtl/gemm_control.sv",
       "rtl/gemm_unit.sv",
       "tb/gemm_ports.sv",
+      "tb/gemm_fault_pkg.sv",
       "tb/gemm_model_pkg.sv",
       "tb/gemm_bench_pkg.sv",
       "tb/gemm_test_pkg.sv",

@@ -50,6 +50,7 @@
     "top": "gemm_tb",
     "files": [
       "tb/gemm_ports.sv",
+      "tb/gemm_fault_pkg.sv",
       "tb/gemm_model_pkg.sv",
       "tb/gemm_bench_pkg.sv",
       "tb/gemm_test_pkg.sv",

@@ -12,9 +12,10 @@ python3 -c 'import json; print("\n".join(json.load(open("designs/gemm_unit.json"
 cat >> "$out/gemm_tb.f" <<LIST
 -v $kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tb/gemm_ports.sv
+tb/gemm_fault_pkg.sv
+tb/gemm_sram_models.sv
 tb/gemm_model_pkg.sv
 tb/gemm_bench_pkg.sv
-tb/gemm_sram_models.sv
 tb/gemm_test_pkg.sv
 tb/gemm_tb.sv
 LIST
