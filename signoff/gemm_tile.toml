@@ -7,11 +7,14 @@ def = "build/flow/gemm_tile/12_droute.def"
 gds = "build/flow/gemm_tile/gemm_tile.gds"
 
 # The tile is tested where it stands in the top's testbench, whose RTL holds the SRAMs.
+# Their models are the bench's, as at the top, since a self-test phase places a fault in one.
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/gemm_sram_models.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/gemm_sram_models.sv"]
 
 [[mode]]
 name = "func"

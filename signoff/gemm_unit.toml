@@ -18,11 +18,15 @@ sdc = ["constraints/gemm_unit/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/gemm_unit/shift.sdc"]
 
+# The bench's SRAM models store a write in place of ORing it, and take the fault that a
+# self-test phase places in one macro.
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/gemm_sram_models.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/gemm_sram_models.sv"]
 
 [[macro]]
 name = "gemm_tile"

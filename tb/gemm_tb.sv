@@ -135,7 +135,7 @@ module gemm_tb;
         "special":         watchdog_us = 30.0;
         "starts":          watchdog_us = 40.0;
         "apb_reset":       watchdog_us = 60.0;
-        "selftest":        watchdog_us = 70.0;
+        "selftest":        watchdog_us = 80.0;
         "selftest_faults": watchdog_us = 130.0;
         default:           watchdog_us = 16.0;
       endcase

@@ -1152,6 +1152,10 @@ package gemm_test_pkg;
       run_selftest(1);
       phase_end();
 
+      // Only an ascending element finds a write that also lands on a higher word.
+      // The self-test after it must start with the fail bit cleared.
+      run_fault("selftest_address", FAULT_ADDRESS, 7, 'h2c, 0, 'hd3);
+
       // The offered beats belong to a job started only after the self-test.
       phase_begin("selftest_traffic");
       first = new(16, 3, 0, 1);
