@@ -66,6 +66,9 @@ set scan_chains {
     }
     pclk {{scan_in[9] scan_out[9]}}
 }
+# A gated flop at a chain's end came 35 ps after the mean clock arrival (top-31), where
+# sign-off allows 34 ps at the registers of port paths, so ungated flops take the ends.
+set scan_ends_ungated 1
 
 # CLOCK TREE AND ROUTING
 # The drain's word gates serve registers along the whole spine (about 400 um of half

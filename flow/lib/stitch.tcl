@@ -159,6 +159,25 @@ foreach {source chains} $scan_chains {
             }
         }
 
+        # The flops next to the ports are port registers, which sign-off holds near the
+        # mean clock arrival. Where the level asks for it, an ungated flop of the chain,
+        # on the clock port's own net until the tree is built, takes each port end.
+        set ungated {}
+        if {[info exists ::scan_ends_ungated] && $::scan_ends_ungated} {
+            set ungated [lmap inst $ordered {
+                if {![llength [[[$inst findITerm CLK] getNet] getBTerms]]} continue
+                set inst
+            }]
+        }
+        if {[llength $ungated]} {
+            set last [lindex $ungated end]
+            set ordered [concat [lsearch -all -inline -not -exact $ordered $last] [list $last]]
+            if {![dict exists $pins $chain] && [llength $ungated] > 1} {
+                set head [lindex $ungated 0]
+                set ordered [concat [list $head] [lsearch -all -inline -not -exact $ordered $head]]
+            }
+        }
+
         set links 0
         set last_x ""
         foreach inst $ordered {
