@@ -212,21 +212,33 @@ puts "fail registers clocked late: [llength $compare_clocks]"
 # tree builder left the loader's and feeder's input registers up to 45 ps early at SS
 # (top-27), since their wide gates hang on the centre tap. Each leaf net's early port
 # registers get a buffer in front of them until they are within 25 ps of that mean.
+# Registers that only capture from inputs go to within 8 ps, since their budgets count
+# from the mean: in top-32 wgt_in_valid missed by 15.9 ps into sequencer registers
+# that the 25 ps window had left early.
 set port_registers {}
+set capturing [dict create]
 foreach port [all_inputs] {
-    if {[regexp {^(clk|pclk|rst_n|presetn|scan_|test_mode)} [get_full_name $port]]} continue
+    if {[regexp {^(clk|pclk|rst_n|presetn|scan_en|test_mode)} [get_full_name $port]]} continue
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
         lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+        dict set capturing [get_full_name [get_cells -of_objects $pin]] 1
     }
 }
 foreach port [all_outputs] {
-    if {[string match scan_* [get_full_name $port]]} continue
     foreach pin [get_fanin -to $port -startpoints_only -flat] {
         if {[get_property $pin direction] eq "input" && ![string match */CLK [get_full_name $pin]]} continue
         lappend port_registers [get_full_name [get_cells -of_objects $pin]]
     }
 }
 set port_clocks {}
+set launching [dict create]
+foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {[string match */CLK [get_full_name $pin]] || [get_property $pin direction] eq "output"} {
+            dict set launching [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+}
 foreach name [lsort -unique $port_registers] {
     set pin [get_pins -quiet $name/CLK]
     if {$pin eq ""} continue
@@ -247,7 +259,9 @@ puts "port registers on clk: [llength $port_clocks], mean arrival of the clk sin
 for {set step 0} {$step < 3} {incr step} {
     set early [dict create]
     foreach pin $port_clocks {
-        if {[nominal_arrival $pin] >= $sink_mean - 25.0} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set window [expr {[dict exists $capturing $name] && ![dict exists $launching $name] ? 8.0 : 25.0}]
+        if {[nominal_arrival $pin] >= $sink_mean - $window} continue
         dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
     }
     if {![dict size $early]} break
