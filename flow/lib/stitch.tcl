@@ -202,6 +202,10 @@ foreach {source chains} $scan_chains {
             set tie [[lindex [$old_net getITerms] 0] getInst]
             odb::dbInst_destroy $tie
             odb::dbNet_destroy $old_net
+        } elseif {$old_net ne "NULL" && [$old_net getName] eq $scan_out} {
+            # The port's former net stays as the head of the segment. Keeping the
+            # port's name, it would be written as a second driver of the port.
+            $old_net rename "[string map {[ _ ] {}} $scan_out]_segment"
         }
         $port connect $previous_net
         set length [expr {[llength $ordered] + ($behind eq "" ? 0 : $behind)}]
