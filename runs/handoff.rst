@@ -1,4 +1,4 @@
-Hand-off views, port timing and the first-beat latency (handoff-1 to handoff-3, latency-1, latency-2)
+Hand-off views, port timing and the first-beat latency (handoff-1 to handoff-4, latency-1, latency-2)
 =====================================================================================================
 
 Handoff-1 is ``make handoff`` on the current databases, which are those of
@@ -359,3 +359,117 @@ repository, in the simulator at seed 1 and with the bench's SRAM models::
 All three counts are one edge later than in latency-1, which was not
 traced, and the first result beat follows the first operand beats after
 4,366 and 86 cycles, as before.
+
+Hand-off views of top-33 (handoff-4)
+------------------------------------
+
+Handoff-4 is ``make handoff PNR_THREADS=3`` on copies of the final
+databases, top-33's ``13_eco`` and tile-14's ``12_droute``, with the two GDS
+files that the final ``make signoff`` streamed from them.The copies are byte for byte the files in
+the shared build folder once that run had streamed both GDS files and
+started its checks. The make
+call named the routed databases and both GDS files old (``-o``), so only the
+hand-off sessions ran. It took 74 s, and ``make check-views`` passed both
+levels::
+
+    pass  LEF supply pins VDD and VSS on M9
+    pass  gemm_unit_slow.lib has arcs with tables on every data port (32 unread or constant, test_mode static)
+    pass  gemm_unit_physical.v holds the fill, tap and decap cells (50801)
+    gemm_unit views: 0 failed
+
+The tile's hand-off LEF and Liberty are byte for byte the views that top-33
+was built and signed off against. The LEF pins of the top lie where they
+lay in top-27. Its supply pins are now 59 M9 straps of each net, 1.8 um wide
+at a 6.25 um pitch, against 0.544 um before.
+
+Port timing
+~~~~~~~~~~~
+
+``make report-port-timing`` ran on a copy of the timing reports of top-33's
+final sign-off run, taken once its slack check had passed::
+
+    clk: reference register u_feeder.s1_data_q[109]$_DFF_P_/CLK, late clock arrival 466.3 ps (from the shift mode); at the clock pin 22.4 ps late and 18.9 ps early, slew 45.4 ps
+    act_in_data    setup           clk           300   256   256   -121.7   -114.9    -35.6 to -2.5
+    scan_out[8]    clock to output clk           100     1     1    754.3    798.2   -44.0 to -44.0
+    DONE port_timing: 566 ports compared
+
+As in top-27, no ``clk`` path of the functional and self-test modes at SS
+passes through the reference register, so its late arrival comes from the
+shift mode. Both corners compare 566 ports.
+
+.. list-table:: Liberty less sign-off, in ps
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - top-27, SS
+     - top-33, SS
+     - top-33, FF
+   * - ``act_in_*``, ``wgt_in_*``, ``res_out_ready``
+     - setup
+     - -46.1 to -4.0
+     - -40.8 to -2.5
+     - -16.6 to +2.7
+   * - ``scan_in[0]`` to ``[8]``
+     - setup
+     - -37.0 to -4.9
+     - -29.8 to -1.0
+     - -11.1 to +2.5
+   * - ``act_in_ready``, ``wgt_in_ready``, ``res_out_*``
+     - clock to output
+     - -40.2 to -21.9
+     - -38.7 to -19.9
+     - -26.5 to -11.3
+   * - ``scan_out[0]`` to ``[8]``
+     - clock to output
+     - -53.0 to -27.8
+     - -44.0 to -21.5
+     - -30.0 to -12.9
+   * - ``apb_paddr``
+     - setup
+     - +6.8
+     - +10.2
+     - +7.4
+   * - ``scan_in[9]``
+     - setup
+     - -41.1
+     - -34.4
+     - -10.5
+   * - ``done``, ``scan_out[9]``
+     - clock to output
+     - -17.2 to -16.2
+     - -17.6 to -15.0
+     - -10.5 to -7.0
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - from ``apb_paddr``
+     - -32.0 to -17.6
+     - -32.3 to -16.2
+     - -12.9 to -4.3
+
+The largest optimism of the Liberty fell from 53.0 to 44.0 ps at SS, on
+``scan_out[8]``. The ``clk`` scan inputs now enter the tile chains first,
+so their Liberty setup ranges from -238.0 to +19.8 ps at SS by chain.
+The written SDCs name ``u_accumulator.g_group[6].g_lane[0].t2_sum_shift_q[2]``
+as the reference register of ``clk``. Its arrival without derates is 1.7 ps
+before that of sign-off's register at SS and at FF.
+
+Scan chains of top-33
+~~~~~~~~~~~~~~~~~~~~~
+
+The chains were traced and shifted on top-33's ``13_eco`` in 9 s, with the
+tile's netlist from its trace at ``7_stitch``::
+
+    make scan-trace-gemm_tile
+    make -o scan-trace-gemm_tile check-scan-gemm_unit SCAN_STAGE=13_eco
+
+    chain 0: scan_in[0], u_tile0 chain 0 (1049), u_tile0 chain 1 (1049), 492 flops, scan_out[0]; 2590 flops (492 at this level), 2590 inversions, clock clk
+    chain 8: 2591 flops, latency 2591 cycles, walking one out after 2591, inverting, 0 of 7801 bits wrong (first at cycle -1)
+    PASS scan_shift gemm_unit netlist: 10 chains shift the pattern and the walking one out after their length
+
+The tile chains now come before the top segment, and the lengths are those
+of top-27: 2,590 or 2,591 ``clk`` flops, 66 on ``pclk``, 2,594 shift cycles
+a pattern.
+
+Not checked in handoff-4: hold in the Liberty against sign-off, the ports
+without a sign-off path of their own, and the shift mode at its own 5 ns
+period, as in handoff-3.
