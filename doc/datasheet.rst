@@ -7,16 +7,17 @@ ports, multiplies them in eight compute tiles and accumulates 24-bit sums in
 SRAM, and returns BF16 results on a third port. Jobs are set up and started
 over APB. The design target is 680 ps (1.47 GHz) at SS, 0.63 V, 100 C.
 
-The figures are those of the last full sign-off runs, top-27 and tile-14,
-and of the hand-off views written from their databases (handoff-3,
+The figures are those of the final sign-off run of both levels, top-33 on
+tile-14, and of the hand-off views written from their databases (handoff-4,
 ``runs/handoff.rst``). Each table names the run behind each figure. The
-block is not signed off. The tile passes its whole run, and top-27 meets
-setup (+1.2 ps at SS) and hold (+6.5 ps at FF) in every mode, but fails on
-the tile scan inputs that the balanced stitch drives and on the port skew of
-``clk``, and its static drop at the bumps is open (Integration notes,
-section Open items). Figures that rest on the SRAMs' typical-only timing and power view
-are marked as estimates. Ports, registers and the job rules are given in the
-Interface document, and what the chip must provide in the Integration notes.
+tile passes its whole run. Top-33 meets setup (+7.0 ps at SS) and hold
+(+2.2 ps at FF) in every mode, its port skew and its static drop at the
+bumps, but the block is not signed off: the top's run fails its structure
+check on two scan outputs, and its placed utilization is over its band
+(Integration notes, section Open items). Figures that rest on the SRAMs'
+typical-only timing and power view are marked as estimates. Ports,
+registers and the job rules are given in the Interface document, and what
+the chip must provide in the Integration notes.
 
 Function and performance
 ------------------------
@@ -34,16 +35,16 @@ block, with ``M`` even from 2 to 512 and ``B`` from 1 to 64
      - source
    * - peak rate
      - 32 x 16 = 512 MAC a cycle, 512.00 measured in the steady window
-     - bench ``+test=workload``, top-27 sign-off run
+     - bench ``+test=workload``, top-33 sign-off run
    * - activation read to accumulator write
      - 7 cycles, fixed, no stall
      - Specification, section Pipeline
    * - first operand beat to first result beat, ``M = 2``, ``B = 1``
      - 86 cycles
-     - latency-2 on top-27's RTL
+     - latency-2 on top-27's RTL, which top-33 shares
    * - first operand beat to first result beat, ``M = 512``, ``B = 8``
      - 4,366 cycles
-     - latency-2 on top-27's RTL
+     - latency-2 on top-27's RTL, which top-33 shares
    * - rate of a block of fewer than 38 rows
      - ``M / 38`` of the peak rate, since each block waits for the loader
      - Specification, section Throughput and overhead
@@ -53,13 +54,13 @@ block, with ``M`` even from 2 to 512 and ``B`` from 1 to 64
    * - per-job overhead, back-to-back jobs of ``M = 512``, ``B = 8``
      - 2,058 cycles a job (12,308 cycles for two jobs against 8,192 of
        compute), 340.78 MAC a cycle
-     - bench ``+test=workload``, top-27 sign-off run
+     - bench ``+test=workload``, top-33 sign-off run
    * - self-test (March C- over all 20 SRAMs, eight backgrounds)
      - 20,492 cycles, 13.93 us at 680 ps, from the core's start to its end
      - Interface, section Self-test
    * - self-test seen at the ports, start write to ``done``
-     - 20,529 to 20,530 cycles
-     - bench ``+test=selftest``, top-27 sign-off run
+     - 20,530 cycles
+     - bench ``+test=selftest``, top-33 sign-off run
 
 The first-beat latencies hold for a unit that is idle, with both operand
 streams offered back to back from the job's start. Of the 4,366 cycles of the
@@ -87,39 +88,39 @@ Clocks
      - 5 ns
      - same
    * - minimum period in the Liberty, SS / FF (estimate)
-     - 678.3 / 516.6 ps
-     - 1,076.6 / 530.7 ps
-     - handoff-3 on top-27
+     - 668.9 / 514.2 ps
+     - 1,125.3 / 552.3 ps
+     - handoff-4 on top-33
    * - clock tree path in the Liberty, SS, early / late
-     - 398.5 / 543.0 ps
-     - 57.9 / 62.1 ps
-     - handoff-3 on top-27
+     - 391.1 / 539.3 ps
+     - 56.5 / 61.0 ps
+     - handoff-4 on top-33
    * - clock tree path in the Liberty, FF, early / late
-     - 247.8 / 343.0 ps
-     - 33.4 / 36.8 ps
-     - handoff-3 on top-27
+     - 240.7 / 340.9 ps
+     - 32.0 / 35.9 ps
+     - handoff-4 on top-33
    * - mean register clock arrival in sign-off, SS / TT / FF
-     - 442.3 / 334.1 / 274.0 ps
-     - 61.7 / 45.5 / 36.9 ps
-     - top-27 sign-off run
+     - 438.2 / 331.7 / 272.4 ps
+     - 59.8 / 44.2 / 35.9 ps
+     - top-33 sign-off run
    * - pin capacitance, SS / FF
-     - 8.95 / 9.41 fF
-     - 4.06 / 4.52 fF
-     - handoff-3 on top-27
+     - 9.33 / 9.79 fF
+     - 3.27 / 3.72 fF
+     - handoff-4 on top-33
 
 The ``clk`` minimum period includes the paths out of the SRAMs, so it is an
 estimate. The clock tree figures are read at the clock pins' slews of the
-sign-off run (44.7 ps for ``clk`` and 24.3 ps for ``pclk`` at SS, 21.4 and
-12.4 ps at FF).
+sign-off run (45.4 ps for ``clk`` and 22.1 ps for ``pclk`` at SS, 21.6 and
+11.2 ps at FF).
 
 Port timing
 -----------
 
-The figures come from the hand-off Liberty of the top (handoff-3 on top-27),
+The figures come from the hand-off Liberty of the top (handoff-4 on top-33),
 read with ``make report-port-timing`` at the sign-off run's clock pin slews,
 20 ps of data slew and a 4 fF load. Times are in ps from the edge at the
 clock pin. A negative setup means that data may arrive after that edge,
-since the registers inside are clocked later. The Liberty is up to 53.0 ps
+since the registers inside are clocked later. The Liberty is up to 44.0 ps
 more optimistic than the sign-off run's own paths at SS (Integration notes,
 section Port budgets).
 
@@ -135,80 +136,80 @@ section Port budgets).
      - hold, FF
    * - ``act_in_data``
      - ``clk``
-     - -199.9
-     - -144.9
-     - 363.2
-     - 235.9
+     - -121.7
+     - -122.0
+     - 361.4
+     - 233.4
    * - ``act_in_valid``
      - ``clk``
-     - -149.3
-     - -101.8
-     - 316.4
-     - 196.6
+     - -146.2
+     - -94.4
+     - 342.8
+     - 208.3
    * - ``wgt_in_data``
      - ``clk``
-     - -174.9
-     - -131.7
-     - 363.9
-     - 234.9
+     - -138.8
+     - -125.3
+     - 358.0
+     - 232.9
    * - ``wgt_in_valid``
      - ``clk``
-     - -134.2
-     - -96.2
-     - 334.0
-     - 210.6
+     - -137.8
+     - -81.9
+     - 310.5
+     - 189.2
    * - ``res_out_ready``
      - ``clk``
-     - -119.1
-     - -81.4
-     - 353.9
-     - 222.6
+     - -114.1
+     - -65.7
+     - 353.7
+     - 218.6
    * - ``scan_in[0]`` to ``[8]``
      - ``clk``
-     - -81.7
-     - -32.7
-     - 339.1
-     - 223.9
+     - 19.8
+     - 0.4
+     - 341.8
+     - 227.5
    * - ``apb_paddr``
      - ``pclk``
-     - 1,053.3
-     - 498.6
-     - -80.7
-     - -35.7
+     - 1,108.7
+     - 524.8
+     - -83.1
+     - -34.7
    * - ``apb_psel``, ``apb_penable``
      - ``pclk``
-     - 943.3
-     - 448.0
-     - -99.1
-     - -43.5
+     - 1,001.8
+     - 476.2
+     - -113.1
+     - -47.2
    * - ``apb_pwrite``
      - ``pclk``
-     - 931.6
-     - 443.5
-     - -104.1
-     - -46.2
+     - 1,002.8
+     - 477.0
+     - -108.4
+     - -46.6
    * - ``apb_pwdata``
      - ``pclk``
-     - 891.3
-     - 423.6
-     - 13.2
-     - 11.1
+     - 948.8
+     - 454.0
+     - 12.0
+     - 11.8
    * - ``scan_in[9]``
      - ``pclk``
-     - 32.3
-     - 15.0
-     - 13.3
-     - 12.6
+     - 31.2
+     - 14.3
+     - 14.2
+     - 13.2
    * - ``rst_n``, worst of both clocks
      - ``clk``, ``pclk``
-     - 46.2
-     - -1.6
+     - 33.3
+     - -6.1
      - none
      - none
    * - ``presetn``
      - ``pclk``
-     - -48.8
-     - -26.4
+     - -51.5
+     - -26.5
      - none
      - none
 
@@ -224,71 +225,74 @@ section Port budgets).
      - earliest, FF
    * - ``act_in_ready``
      - ``clk``
-     - 684.8
-     - 433.5
-     - 586.7
-     - 359.7
+     - 684.0
+     - 433.0
+     - 609.2
+     - 364.7
    * - ``wgt_in_ready``
      - ``clk``
-     - 667.3
-     - 421.5
-     - 621.5
-     - 381.8
+     - 688.8
+     - 442.5
+     - 607.7
+     - 387.2
    * - ``res_out_valid``
      - ``clk``
-     - 662.5
-     - 412.8
-     - 595.7
-     - 352.0
+     - 679.8
+     - 430.2
+     - 566.1
+     - 335.9
    * - ``res_out_data``
      - ``clk``
-     - 675.4
-     - 399.0
-     - 557.8
-     - 325.9
+     - 677.0
+     - 396.3
+     - 555.9
+     - 324.8
    * - ``scan_out[0]`` to ``[8]``
      - ``clk``
-     - 907.2
-     - 560.7
-     - 670.8
-     - 392.6
+     - 784.6
+     - 508.0
+     - 525.2
+     - 310.1
    * - ``apb_prdata``
      - ``pclk``
-     - 504.9
-     - 250.4
-     - 223.3
-     - 115.3
+     - 518.0
+     - 255.4
+     - 225.7
+     - 116.5
    * - ``apb_pready``
      - ``pclk``
-     - 422.2
-     - 210.5
-     - 232.2
-     - 120.2
+     - 462.3
+     - 226.2
+     - 231.3
+     - 119.6
    * - ``apb_pslverr``
      - ``pclk``
-     - 666.0
-     - 327.4
-     - 353.4
-     - 180.3
+     - 662.1
+     - 323.5
+     - 361.3
+     - 184.2
    * - ``done``
      - ``pclk``
-     - 252.0
-     - 123.6
-     - 228.2
-     - 117.2
+     - 235.4
+     - 117.6
+     - 216.0
+     - 111.4
    * - ``scan_out[9]``
      - ``pclk``
-     - 296.0
-     - 148.0
-     - 282.2
-     - 142.3
+     - 287.7
+     - 144.2
+     - 272.3
+     - 139.4
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` also follow
 ``apb_paddr`` within the cycle, through the address decode. The latest of
-these paths is 477.7, 440.5 and 545.9 ps at SS and 230.9, 211.0 and 260.8 ps
+these paths is 484.1, 427.1 and 543.7 ps at SS and 234.4, 204.5 and 258.9 ps
 at FF. The ``rst_n`` and ``presetn`` arcs are the recovery of their reset
 synchronizers, which the constraints bound by a 600 ps maximum delay.
-``scan_en`` and ``test_mode`` are static in function and self-test.
+``scan_en`` and ``test_mode`` are static in function and self-test. Each
+scan row gives the worst port of its group. The ``clk`` scan inputs differ by
+chain, from -238.0 ps (``scan_in[8]``) to
+19.8 ps (``scan_in[6]``) of setup at SS.
 
 The model has no arc on the 24 unread APB inputs (``apb_paddr[1:0]``,
 ``apb_pwdata[31:10]``) and the 8 ``apb_prdata`` bits that read as zero,
@@ -306,26 +310,26 @@ Area and outline
      - source
    * - die of ``gemm_unit``
      - 369.792 x 240.57 um, 88,961 um2
-     - top-27 sign-off run
+     - top-33 sign-off run
    * - die of each ``gemm_tile`` (8 placed)
      - 84.888 x 65.07 um, 5,524 um2
      - tile-14 sign-off run
    * - macro area in the top (8 tiles, 20 SRAMs)
      - 70,172 um2
-     - top-27 sign-off run
+     - top-33 sign-off run
    * - standard-cell area of the top's own logic
-     - 9,245 um2 in 68,306 placed cells
-     - top-27 sign-off run
+     - 9,080 um2 in 68,834 placed cells
+     - top-33 sign-off run
    * - standard-cell area of one tile
      - 3,540 um2 in 25,728 placed cells
      - tile-14 sign-off run
    * - signal pin layers
      - M7 on the north and south edges, M6 on the west edge
-     - handoff-3 LEF
+     - handoff-4 LEF
    * - supply pins
-     - ``VDD`` and ``VSS`` on M9, 59 straps over the full height of the
-       die for each net
-     - handoff-3 LEF
+     - ``VDD`` and ``VSS`` on M9, 59 straps of 1.8 um over the full height
+       of the die for each net
+     - handoff-4 LEF
 
 Power
 -----
@@ -345,26 +349,26 @@ estimates.
      - value
      - source
    * - total (estimate)
-     - 307.7 mW, 3,987 nJ over the workload
-     - top-27 sign-off run
+     - 308.2 mW, 3,994 nJ over the workload
+     - top-33 sign-off run
    * - clock network of the top
-     - 6.4 mW
-     - top-27 sign-off run
+     - 7.1 mW
+     - top-33 sign-off run
    * - registers of the top
-     - 11.0 mW
-     - top-27 sign-off run
+     - 11.1 mW
+     - top-33 sign-off run
    * - logic of the top
-     - 24.6 mW
-     - top-27 sign-off run
+     - 24.3 mW
+     - top-33 sign-off run
    * - 8 tiles
      - 120.8 mW
      - tile-14 sign-off run
    * - 20 SRAMs (estimate)
      - 144.9 mW
-     - top-27 sign-off run
+     - top-33 sign-off run
    * - leakage, top's cells and SRAMs (estimate)
      - 2.9 mW, of which the SRAMs 2.6 mW
-     - top-27 sign-off run
+     - top-33 sign-off run
    * - leakage of one tile
      - 0.09 mW
      - tile-14 sign-off run
@@ -377,10 +381,10 @@ Static IR drop
 --------------
 
 Each level is read at feed points that stand for the level above it: the
-top at one point a bump on the 50 um bump grid of each rail, the tile at the
-top's via landings on its straps (Physical design flow, section Power grid
-plan). The package is left out, and the drop rests on the SRAM power above,
-so the top's figures are estimates.
+top at a 20 um pad for each bump of the 50 um bump grid of each rail, the
+tile at the top's via landings on its straps (Physical design flow, section
+Static drop). The package is left out, and the drop rests on the SRAM power
+above, so the top's figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -391,19 +395,19 @@ so the top's figures are estimates.
      - ``VSS``
      - source
    * - top, limit 2.5 % (estimate)
-     - 18.106 % (126.7 mV)
-     - 16.949 % (118.6 mV)
-     - top-27 sign-off run
+     - 2.237 % (15.7 mV)
+     - 2.194 % (15.4 mV)
+     - top-33 sign-off run
    * - tile, limit 0.5 %
      - 0.260 % (1.82 mV)
      - 0.235 % (1.64 mV)
      - tile-14 sign-off run
    * - both levels summed (``make check-ir-sum``), limit 3 %
-     - 18.366 %
-     - 17.184 %
-     - top-27, tile-14
+     - 2.497 %
+     - 2.429 %
+     - top-33, tile-14
 
-The top's worst cells stand at the middle of the south edge, by the operand
-pins (``input178`` at (182.1, 1.4) um on ``VDD``, ``hold96873`` at
-(182.1, 4.9) um on ``VSS``). The drop is open (Integration notes, sections
-Power grid and Open items).
+The top's worst points are the accumulator SRAMs at the two ends of the
+spine (``u_acc_sram11`` at (359.6, 119.7) um on ``VDD``, ``u_acc_sram0`` at
+(12.7, 119.7) um on ``VSS``). The bump pads that the chip draws must join
+the M9 straps as the model assumes (Integration notes, section Power grid).

@@ -4,9 +4,9 @@ Integration notes
 ``gemm_unit`` is placed on the chip as one hard macro with two clocks,
 ``clk`` for the datapath and ``pclk`` for APB, and a supply mesh that ends in
 M9 straps. These notes give what the chip's floorplan, clock tree, power grid
-and timing must provide. The figures are those of the last full sign-off
-runs, top-27 and tile-14, and of the hand-off views written from their
-databases (handoff-3, ``runs/handoff.rst``). Each table names its run.
+and timing must provide. The figures are those of the final sign-off run of
+both levels, top-33 on tile-14, and of the hand-off views written from their
+databases (handoff-4, ``runs/handoff.rst``). Each table names its run.
 
 Hand-off views
 --------------
@@ -44,8 +44,8 @@ The timing models are written from the function constraints without their
 ``set_driving_cell`` lines, because the model would otherwise count the
 driving cell into every arc. ``scan_en`` and ``test_mode`` are left free, as
 in the flow, so that the scan ports carry arcs. The platform's rules hold one
-RC corner, so the two SPEF files differ only in a few small values (38 lines
-of the top's and none of the tile's in handoff-3). The tile's views stand in
+RC corner, so the two SPEF files differ only in the last digit of a few values
+(127 lines of the top's and none of the tile's in handoff-4). The tile's views stand in
 ``build/handoff/gemm_tile`` in the same form.
 
 Each mode's SDC is the project's ``constraints/gemm_unit/MODE.sdc`` read on
@@ -56,26 +56,26 @@ at SS, so the file no longer needs the sign-off helper. Times are in ps and
 loads in fF, the units of the ASAP7 libraries, and the file carries no
 ``set_units`` line.
 
-.. list-table:: Reference register of ``clk``, arrivals from top-27's sign-off run
+.. list-table:: Reference register of ``clk``, arrivals from top-33's sign-off run
    :header-rows: 1
    :widths: 28 44 28
 
    * - where
      - register
      - arrival without derates, SS / FF (ps)
-   * - written SDCs (handoff-3)
-     - ``u_drain.g_pair[1].d1_word_q[122]``
-     - 441.8 / 270.1
-   * - sign-off at SS (top-27)
-     - ``u_drain.g_pair[1].d1_word_q[63]``
-     - 442.3 / 270.6
-   * - sign-off at FF (top-27)
-     - ``u_accumulator.g_group[3].g_lane[1].a2_sum_q[5]``
-     - 446.4 / 274.0
+   * - written SDCs (handoff-4)
+     - ``u_accumulator.g_group[6].g_lane[0].t2_sum_shift_q[2]``
+     - 436.5 / 270.7
+   * - sign-off at SS (top-33)
+     - ``u_feeder.s1_data_q[109]``
+     - 438.3 / 275.3
+   * - sign-off at FF (top-33)
+     - ``u_drain.g_pair[5].d1_word_q[5]``
+     - 443.8 / 272.4
 
-The written register arrives 0.5 ps before sign-off's at SS and 3.9 ps
+The written register arrives 1.7 ps before sign-off's at SS and 1.7 ps
 before it at FF. For ``pclk`` the written SDCs name
-``u_control.u_apb.held_blocks_q[5]``, within 0.1 ps of sign-off's register
+``u_control.u_apb.job_rows_q[7]``, within 0.3 ps of sign-off's registers
 at both corners.
 
 Pins
@@ -85,7 +85,7 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
 ``clk``, which is 0.4 um deep. The ports are given in the Interface document
 (section Top ports).
 
-.. list-table:: Pins in the handoff-3 LEF of top-27
+.. list-table:: Pins in the handoff-4 LEF of top-33
    :header-rows: 1
    :widths: 26 10 8 56
 
@@ -145,39 +145,40 @@ the APB registers of the control block.
      - SS
      - TT
      - FF
-   * - ``clk``, mean register clock arrival, top-27 sign-off run
-     - 442.3
-     - 334.1
-     - 274.0
-   * - ``clk``, clock tree path in the Liberty, early / late, handoff-3
-     - 398.5 / 543.0
+   * - ``clk``, mean register clock arrival, top-33 sign-off run
+     - 438.2
+     - 331.7
+     - 272.4
+   * - ``clk``, clock tree path in the Liberty, early / late, handoff-4
+     - 391.1 / 539.3
      -
-     - 247.8 / 343.0
-   * - ``clk``, port skew, top-27 sign-off run (limit 34)
-     - 45.3
-     - 31.9
-     - 25.1
-   * - ``pclk``, mean register clock arrival, top-27 sign-off run
-     - 61.7
-     - 45.5
-     - 36.9
-   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-3
-     - 57.9 / 62.1
+     - 240.7 / 340.9
+   * - ``clk``, port skew, top-33 sign-off run (limit 34)
+     - 27.4
+     - 18.7
+     - 14.9
+   * - ``pclk``, mean register clock arrival, top-33 sign-off run
+     - 59.8
+     - 44.2
+     - 35.9
+   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-4
+     - 56.5 / 61.0
      -
-     - 33.4 / 36.8
+     - 32.0 / 35.9
 
-The Liberty figures are read at the sign-off run's clock pin slews (44.7 ps
-for ``clk`` and 24.3 ps for ``pclk`` at SS, 21.4 and 12.4 ps at FF). The
-flat clock check over both levels stops on top-27 (Open items), so no flat
-insertion or spread is given for it.
+The Liberty figures are read at the sign-off run's clock pin slews (45.4 ps
+for ``clk`` and 22.1 ps for ``pclk`` at SS, 21.6 and 11.2 ps at FF). Timed
+flat over both levels (``make check-flat-clock``), the insertion of ``clk``
+at its registers is 542.3 ps and the skew 127.8 ps at SS, against 640 and
+120 ps, so the skew is open (Open items).
 
 The port budgets below count from the mean clock arrival of the block's
 registers. The chip's tree must therefore balance the ``clk`` pin of the
 block against its neighbours' registers by the insertion of the block: a
 neighbour register is meant to be clocked together with the registers
-inside, about 442 ps after the edge at the ``clk`` pin at SS. We recommend
+inside, about 438 ps after the edge at the ``clk`` pin at SS. We recommend
 balancing to the Liberty's clock tree path, which the chip's timing reads
-from the model. ``pclk`` needs the same at about 62 ps, and with the 4 ns APB
+from the model. ``pclk`` needs the same at about 60 ps, and with the 4 ns APB
 budgets it is not critical.
 
 Port budgets
@@ -222,18 +223,18 @@ the block against them.
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` follow ``apb_paddr``
 within the cycle, so the APB master sees a path through the block from its
-address to the read data: up to 545.9 ps in the Liberty at SS (handoff-3).
+address to the read data: up to 543.7 ps in the Liberty at SS (handoff-4).
 With 4 ns each way, sign-off reads 1.40 ns of slack on the worst of them
-(``apb_paddr[9]`` to ``apb_pslverr``, top-27).
+(``apb_paddr[9]`` to ``apb_pslverr``, top-33).
 
 The chip integration times the block against its Liberty. We compared the
-top's Liberty with the worst path of each port in top-27's sign-off run
-(``make report-port-timing``, handoff-3). Both figures are counted from the
+top's Liberty with the worst path of each port in top-33's sign-off run
+(``make report-port-timing``, handoff-4). Both figures are counted from the
 pins, and the Liberty tables are read at the sign-off run's clock pin slews,
 20 ps of data slew and 4 fF. The sign-off figures leave out the 20 ps setup
 uncertainty.
 
-.. list-table:: Liberty less sign-off, in ps (handoff-3 on top-27)
+.. list-table:: Liberty less sign-off, in ps (handoff-4 on top-33)
    :header-rows: 1
    :widths: 30 22 16 16 16
 
@@ -245,62 +246,61 @@ uncertainty.
    * - ``act_in_*``, ``wgt_in_*``, ``res_out_ready``
      - setup
      - ``clk``
-     - -46.1 to -4.0
-     - -17.4 to +0.6
+     - -40.8 to -2.5
+     - -16.6 to +2.7
    * - ``scan_in[0]`` to ``[8]``
      - setup
      - ``clk``
-     - -37.0 to -4.9
-     - -11.3 to +2.4
+     - -29.8 to -1.0
+     - -11.1 to +2.5
    * - ``act_in_ready``, ``wgt_in_ready``, ``res_out_*``
      - clock to output
      - ``clk``
-     - -40.2 to -21.9
-     - -26.4 to -12.6
+     - -38.7 to -19.9
+     - -26.5 to -11.3
    * - ``scan_out[0]`` to ``[8]``
      - clock to output
      - ``clk``
-     - -53.0 to -27.8
-     - -35.7 to -13.2
-   * - ``apb_paddr[9]`` (the one bit with a sign-off path)
+     - -44.0 to -21.5
+     - -30.0 to -12.9
+   * - ``apb_paddr`` (the one bit with a sign-off path)
      - setup
      - ``pclk``
-     - +6.8
-     - +5.6
+     - +10.2
+     - +7.4
    * - ``scan_in[9]``
      - setup
      - ``pclk``
-     - -41.1
-     - -13.9
+     - -34.4
+     - -10.5
    * - ``done``, ``scan_out[9]``
      - clock to output
      - ``pclk``
-     - -17.2 to -16.2
-     - -8.9 to -7.8
+     - -17.6 to -15.0
+     - -10.5 to -7.0
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - from ``apb_paddr``
      - ``pclk``
-     - -32.0 to -17.6
-     - -12.5 to -5.1
+     - -32.3 to -16.2
+     - -12.9 to -4.3
 
 A negative difference means that the Liberty is more optimistic than
-sign-off. At SS it is so on every compared port but ``apb_paddr[9]``, and at
-FF also but some bits of ``act_in_data`` and ``wgt_in_data`` and
-``scan_in[1]`` and ``[4]``, by at most 6.8 ps the other way. 566 ports
-were compared at each corner. ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
-``apb_pwdata`` and 11 bits of ``apb_paddr`` have no path of their own in the
-sign-off run, since another start point is worse at each of their endpoints,
-and so they were not compared.
+sign-off. At SS it is so on every compared port but ``apb_paddr``, and at FF
+also but some bits of ``act_in_data``, ``scan_in[0]`` to ``[3]`` and
+``apb_paddr``, by at most 10.2 ps the other way. 566 ports were compared at
+each corner. ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``
+and 11 bits of ``apb_paddr`` have no path of their own in the sign-off run,
+since another start point is worse at each of their endpoints, and so they
+were not compared.
 
-On top-21's model the clock to output arcs carried no derate (handoff-1).
-The 5 % late derate on top-27's paths of 700 to 960 ps from the pin comes to
-35 to 48 ps, the size of the clock to output differences, which were not
-traced further. At the inputs, sign-off also counts
-the delay of the ``BUFx4_ASAP7_75t_R`` driving cell at each data pin into
-the path, which the model leaves to the chip. Until the views carry the
-derate, the chip should add to each Liberty figure the worst difference of
-its row above, which is at most 53.0 ps at SS and 35.7 ps at FF, to see
-what sign-off sees. Hold was not compared.
+The differences have the size of the 5 % late derate on sign-off's paths
+(35 to 40 ps on ``clk`` paths of 700 to 800 ps from the pin), which the
+Liberty's clock to output arcs do not carry (handoff-1), and at the inputs
+sign-off also counts the ``BUFx4_ASAP7_75t_R`` driving cell at each data
+pin, which the model leaves to the chip. Until the views carry the derate,
+the chip should add to each Liberty figure the worst difference of its row
+above, at most 44.0 ps at SS and 30.0 ps at FF, to see what sign-off sees.
+Hold was not compared.
 
 Resets
 ------
@@ -331,39 +331,46 @@ Power grid
 ----------
 
 The block is fed from its M9 straps, which are its ``VDD`` and ``VSS`` pins,
-and the chip's bumps land on them from the Pad layer above. M8 straps of the
-same width and pitch run east to west below them and stop at the tiles'
-halos. Inside, M1 and M2 carry the rails, M2 to M7 the signals, M5 straps
-join the rails to the mesh and reach the SRAMs, and via stacks reach the
-tiles' M6 straps (Physical design flow, section Power grid plan). M8 and M9
-carry the mesh only.
+and the chip's bumps land on them from the Pad layer above. Below them, M8
+straps run east to west across the whole die, tile rows included. Inside, M1
+and M2 carry the rails, M2 to M7 the signals, and M5 straps join the rails
+to the mesh and reach the SRAMs, with straps of their own over the two
+exponent SRAMs. Over each tile column, M7 landing straps meet the M8 mesh and
+carry the via stacks down to the tiles' M6 straps (Physical design flow,
+section Power grid plan). M8 and M9 carry the mesh only.
 
-.. list-table:: Grid of top-27 and the bump model of its sign-off run
+.. list-table:: Grid of top-33 and the bump model of its sign-off run
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 60
 
    * - item
      - value
    * - M9 straps, each net
-     - 59 over the full height, 0.544 um wide at a 6.25 um pitch
-   * - first strap
-     - ``VSS`` at x = 3.268 um, ``VDD`` 1.088 um east of it
+     - 59 over the full height, 1.8 um wide at a 6.25 um pitch
+   * - first M9 strap
+     - ``VSS`` centred at x = 2.54 um, ``VDD`` 3.125 um east of it
+   * - M8 straps, each net
+     - 38 over the full width, 0.544 um wide at a 6.25 um pitch
+   * - M7 landing straps over the tiles
+     - 0.16 um wide, at the 6.25 um pitch of the M9 straps
    * - bump grid, each rail
      - 50 um pitch, 35 bumps, ``VDD`` at x = 22.396 + 50 i um and
        y = 7.785 + 50 j um (i from 0 to 6, j from 0 to 4), ``VSS`` half a
        pitch further in x and in y
    * - feed in the model
-     - one point a bump on the nearest strap of its net, no pad width
+     - a 20 um square pad a bump, joined to every M9 strap of its net under
+       it at points 2 um apart, 1,113 points a rail
+       (``scripts/bump_sources.py``)
    * - static drop at the top, limit 2.5 %
-     - 18.106 % on ``VDD``, 16.949 % on ``VSS``
+     - 2.237 % on ``VDD``, 2.194 % on ``VSS``
    * - summed with the tile (0.260 %), limit 3 %
-     - 18.366 % on ``VDD``
+     - 2.497 % on ``VDD``
 
-With one point a bump, each bump's current enters a single 0.544 um strap,
-and in the tile rows only single M9 straps reach the channels and edge
-strips, so the top drops seven times its share. The worst cells are at the
-middle of the south edge. The grid is open, and the grids tried against
-this bump model are in ``runs/power_grid.rst``.
+No pad size was given for the bumps, so the model takes a 20 um pad, a usual
+micro-bump pad at a 50 um pitch. The chip's bump pads must join at least the
+M9 straps of their net that such a pad covers, three for each bump. Fed at
+one point a bump instead, the same grid read 3.9 % (ir-18, Physical design
+flow, section Static drop). The worst points are the accumulator SRAMs at the two ends of the spine.
 
 Halos and keep-outs
 -------------------
@@ -388,7 +395,7 @@ the chip must hold them by case analysis there, as the mode constraints do.
 The Liberty gives ``scan_en`` arcs, since the model is written with it free,
 and ``test_mode`` none.
 
-.. list-table:: Chains of top-27 (``make check-scan-gemm_unit SCAN_STAGE=13_eco``)
+.. list-table:: Chains of top-33 (``make check-scan-gemm_unit SCAN_STAGE=13_eco``)
    :header-rows: 1
    :widths: 20 15 20 45
 
@@ -399,8 +406,8 @@ and ``test_mode`` none.
    * - 0 to 7
      - ``clk``
      - 2,590 each
-     - ``scan_in[i]``, 492 top flops, ``u_tile<i>`` chains 0 and 1
-       (1,049 each), ``scan_out[i]``
+     - ``scan_in[i]``, ``u_tile<i>`` chains 0 and 1 (1,049 each), 492 top
+       flops, ``scan_out[i]``
    * - 8
      - ``clk``
      - 2,591
@@ -409,6 +416,11 @@ and ``test_mode`` none.
      - ``pclk``
      - 66
      - the APB registers
+
+The tile chains come first, so each tile's ``scan_in[0]`` keeps the driver
+that synthesis gave it. The top flops next to the scan ports are ungated
+flops, since the flops at a port count as port registers, which sign-off
+holds near the mean clock arrival.
 
 Every scan flop inverts, since its link leaves at ``QN``. Chain 8 has an odd
 count of inversions and gives out the shifted bit inverted, and the others
@@ -426,7 +438,7 @@ of N patterns takes N x 2,594 + 2,591 cycles.
    :header-rows: 1
    :widths: 60 40
 
-   * - figure, top-27
+   * - figure, top-33
      - value
    * - longest chain
      - 2,591 flops
@@ -447,8 +459,8 @@ each of eight data backgrounds (Interface, section Self-test):
    and both operand readies stay low for the whole test.
 3. Wait for ``STATUS.DONE``, or for the ``done`` pin. The engine takes
    20,492 ``clk`` cycles, 13.93 us at 680 ps, and the ``done`` pin rises
-   20,529 or 20,530 cycles after the start write (bench ``+test=selftest``,
-   top-27 sign-off run).
+   20,530 cycles after the start write (bench ``+test=selftest``, top-33
+   sign-off run).
 4. Read ``STATUS.SELFTEST_VALID`` and ``SELFTEST_FAIL``, and
    ``SELFTEST_RESULT`` for the failing macros, one bit each in the order of
    the memory table (Specification, section Memories). Write 1 to ``DONE``
@@ -460,8 +472,8 @@ after it. A core reset during the test aborts it without an end event.
 Open items
 ----------
 
-The top's open items are listed in ``signoff/pending``. Those that concern
-the chip:
+The top's open items that concern the chip follow. Of these, only the
+utilization is listed in ``signoff/pending`` so far.
 
 .. list-table::
    :header-rows: 1
@@ -470,33 +482,27 @@ the chip:
    * - item
      - state
      - run
-   * - static drop
-     - 18.106 % on ``VDD`` and 16.949 % on ``VSS`` at the top against 2.5 %,
-       18.366 % summed against 3 % (Power grid above)
-     - top-27, tile-14
-   * - port skew of ``clk``
-     - 45.3 ps at SS against 34 ps. 164 of 698 port registers lie off the
-       mean arrival, since the designed tree clocks the input registers
-       early (``u_loader.s1_data_q[24]`` at 397 ps against a mean of 442 ps)
-     - top-27
-   * - tile scan inputs
-     - the balanced stitch drives each tile's ``scan_in[0]`` from the last
-       flop of a top segment, so sign-off's equivalence and RTL checks count
-       8 of 5,060 macro inputs as changed. The project's own proof ties these
-       pins low and passes
-     - top-27
-   * - flat checks
-     - the flat timing and flat clock checks over both levels count 29 tile
-       instances where 8 stand and stop, so no flat figure is given
-     - top-27
+   * - scan outputs
+     - sign-off's structure check fails on ``scan_out[0]`` and
+       ``scan_out[1]`` as nets with drivers that can fight. The cause is
+       not yet traced. The hand-off netlist has one buffer driving each
+     - top-33
+   * - flat skew of ``clk``
+     - 127.8 ps over both levels against 120 ps, from
+       ``u_control.u_core.selftest_q[1]`` (414.5 ps) to a register of
+       ``u_tile7`` (542.3 ps)
+     - top-33 on tile-14
    * - utilization
-     - the placed top fills 68.1 % of its rows against 62 % and a band to
+     - the placed top fills 68.4 % of its rows against 62 % and a band to
        66 %
-     - top-26, top-27
+     - top-26, top-27, top-33
    * - Liberty against sign-off
-     - up to 53.0 ps more optimistic at SS (Port budgets above). Hold was
+     - up to 44.0 ps more optimistic at SS (Port budgets above). Hold was
        not compared
-     - handoff-3
+     - handoff-4
+
+The static drop, the port skew of ``clk``, the tile scan inputs and the
+flat timing, open in top-27, pass in top-33.
 
 Further limits of these figures:
 
