@@ -13,8 +13,9 @@ tile-14, and of the hand-off views written from their databases (handoff-4,
 tile passes its whole run. Top-33 meets setup (+7.0 ps at SS) and hold
 (+2.2 ps at FF) in every mode, its port skew and its static drop at the
 bumps, but the block is not signed off: the top's run fails its structure
-check on two scan outputs, and its placed utilization is over its band
-(Integration notes, section Open items). Figures that rest on the SRAMs'
+check on two scan outputs, the skew of ``clk`` timed flat over both levels
+is 127.8 ps against 120 ps, and the top's placed utilization is over its
+band (Integration notes, section Open items). Figures that rest on the SRAMs'
 typical-only timing and power view are marked as estimates. Ports,
 registers and the job rules are given in the Interface document, and what
 the chip must provide in the Integration notes.
