@@ -171,9 +171,10 @@ are named by their plusargs (see ``tb/README.rst``).
        room in the logic (each accumulator group ORs its lane flags at the end
        of A2). Take the tile insertion from a trial tree.
      - top's routed timing with the designed trunk and H-tree
-       (``runs/top_clock_design.rst``): top-27 meets setup at sign-off. The
-       paths named here met with the tile pins clocked by a lag per tile.
-       without the A3 change in the logic, which was not made
+       (``runs/top_clock_design.rst``): top-27 meets setup at sign-off, and
+       top-33 on the bump-fed grid (``runs/top_grid_closure.rst``). The paths
+       named here met with the tile pins clocked by a lag per tile, without
+       the A3 change in the logic, which was not made
    * - 13
      - The tile's supply pins read as ideal. The tile's 0.5 % was read with
        its M6 straps as sources along their whole length, while the top
@@ -186,8 +187,9 @@ are named by their plusargs (see ``tb/README.rst``).
        rail (flow notes, Power grid plan).
      - tile and top sign-off ``ir`` with ``[power] sources`` (ir-2 and ir-1
        in ``runs/power_grid.rst``) and ``make check-ir-sum``, which fails a
-       level read over its own pins. The top misses its 2.5 % on the bump
-       grid
+       level read over its own pins. On the bump-fed grid the top reads
+       2.247 % and 2.205 % at its bump pads, and the summed drop is 2.507 %
+       (top-31, ``runs/top_grid_closure.rst``)
    * - R6
      - Faults inside one word. March C- with all-zero and all-one words never
        sets two bits of one word to different values, so a short or a

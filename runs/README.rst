@@ -393,6 +393,78 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - 0
      - 76.0 %
+   * - top-28
+     - top
+     - 13_eco
+     - -20.8
+     - -1.78
+     - +17.3
+     - 0.10
+     - 0
+     - not read
+   * - top-29
+     - top
+     - 13_eco
+     - -24.2
+     - -2.52
+     - +23.0
+     - 0.10
+     - 0
+     - not read
+   * - top-30
+     - top
+     - 13_eco
+     - -22.4
+     - -2.02
+     - +22.4
+     - 0.10
+     - 0
+     - not read
+   * - top-31
+     - top
+     - 13_eco, sign-off slack, clocks, ir
+     - +0.7
+     - 0
+     - +15.8
+     - 0.10
+     - 0
+     - not read
+   * - top-32
+     - top
+     - 13_eco
+     - -15.9
+     - -0.16
+     - +18.1
+     - 0.10
+     - 0
+     - not read
+   * - top-33
+     - top
+     - 13_eco, sign-off (structure fails)
+     - +4.1
+     - 0
+     - +21.8
+     - 0.10
+     - 0
+     - 74.6 %
+   * - top-34
+     - top
+     - 13_eco, sign-off passes
+     - +4.1
+     - 0
+     - +21.8
+     - 0.10
+     - 0
+     - 74.6 %
+
+Top-28 to top-34 (``top_grid_closure.rst``) take the bump-fed power grid,
+the scan segments after the tiles and the port registers clocked near the
+mean into the flow; their figures are a slow-corner timing of the routed
+database on extracted wires. Top-31 prices setup repair before routing as
+the routed repair, top-32 puts ungated flops at the scan chains' port ends
+top-33 clocks the registers that only capture from inputs near the mean,
+and top-34 renames two scan nets that the netlist wrote as second drivers
+of their ports.
 
 Tile-14 is the tile with its short SLVT clock tree (``tile_clock.rst``),
 built at eight threads. Top-22 to top-27 (``top_clock_design.rst``) build
@@ -567,8 +639,11 @@ Records of the runs that decided something:
 - ``top_clock_design.rst``: tree-1 to tree-7 and top-22 to top-27, the
   top's designed clock tree and its integration with the RTL and floorplan
   changes;
-- ``handoff.rst``: handoff-1 and latency-1, the hand-off views and the
-  first result beat's latency.
+- ``handoff.rst``: handoff-1 to handoff-4, latency-1 and latency-2: the
+  hand-off views, the Liberty port timing against sign-off and the first
+  result beat's latency;
+- ``top_grid_closure.rst``: top-28 to top-34, the top on the bump-fed grid
+  from the first run to sign-off.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the routed
-levels of tile-14 and top-27 (``make pictures PICTURE_STAGE=routed``).
+levels of tile-14 and top-34 (``make pictures PICTURE_STAGE=routed``).

@@ -13,7 +13,7 @@ gemm_tile,excepted_endpoints,0
 gemm_tile,exceptions,4
 gemm_tile,hold_slack_ns,0.009177
 gemm_tile,period_ns,0.68
-gemm_tile,power_mw,15.1057
+gemm_tile,power_mw,15.1049
 gemm_tile,setup_slack_ns,0.016038
 gemm_tile,synth_cells,22446
 gemm_tile,timed_endpoints,8734
@@ -25,18 +25,18 @@ gemm_unit,bench_macs_per_cycle,512
 gemm_unit,bench_selftest_cycles,20530
 gemm_unit,bench_steady_end_ns,2064.1
 gemm_unit,bench_steady_start_ns,671.5
-gemm_unit,cell_area_um2,9244.86
+gemm_unit,cell_area_um2,9080.41
 gemm_unit,core_area_um2,88302.8
 gemm_unit,die_area_um2,88960.9
 gemm_unit,excepted_endpoints,474
 gemm_unit,exceptions,12
-gemm_unit,hold_slack_ns,0.006522
+gemm_unit,hold_slack_ns,0.002184
 gemm_unit,mac_rate_ratio,1
 gemm_unit,max_delays_ns,0.6
 gemm_unit,multicycles,3
 gemm_unit,period_ns,0.68
-gemm_unit,power_mw,307.717
-gemm_unit,setup_slack_ns,0.001232
+gemm_unit,power_mw,308.233
+gemm_unit,setup_slack_ns,0.006953
 gemm_unit,synth_cells,45418
 gemm_unit,timed_endpoints,55287
-gemm_unit,wire_length_um,1.20737e+06
+gemm_unit,wire_length_um,1.22179e+06
