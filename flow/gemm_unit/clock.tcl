@@ -283,4 +283,56 @@ for {set step 0} {$step < 3} {incr step} {
 set arrivals [lmap pin $port_clocks {nominal_arrival $pin}]
 puts "port registers from [format %.1f [expr {[tcl::mathfunc::min {*}$arrivals] - $sink_mean}]] to\
       [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - $sink_mean}]] ps of the mean"
+
+# FLAT CLOCK WINDOW
+# Over both levels, the registers of clk arrive within 120 ps of each other at SS (the
+# specification's skew cap). The latest are a tile's: its clock pin plus its own tree,
+# taken from its slow view and derated as the top's clock. Top registers that the tree
+# below the taps left more than the window ahead of them get a buffer on their leaf net:
+# in top-34, u_control.u_core.selftest_q[1] came 127.8 ps before a u_tile7 register.
+# The window keeps 12 ps for the routed wires.
+set flat_window 108.0
+proc flat_latest {} {
+    global tile_tree tile_lags
+    set latest 0.0
+    foreach tile [dict keys $tile_lags] {
+        set arrival [expr {[clock_arrival $tile/clk] + 1.05 * $tile_tree}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
+}
+set top_clocks {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] name] ne "clk"} continue
+    lappend top_clocks $pin
+}
+for {set step 0} {$step < 3} {incr step} {
+    set floor [expr {[flat_latest] - $flat_window}]
+    set early [dict create]
+    set earliest 1e9
+    foreach pin $top_clocks {
+        set arrival [get_property $pin arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        if {$arrival >= $floor} continue
+        dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+    puts "flat window, round $step: latest tile register [format %.1f [flat_latest]] ps, earliest top register\
+          [format %.1f $earliest] ps, [llength [concat {*}[dict values $early]]] registers on [dict size $early] leaf nets\
+          before [format %.1f $floor] ps"
+    if {![dict size $early]} break
+    dict for {net pins} $early {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
+            set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+        }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+            -buffer_name flat_clock_delay -net_name flat_clock_delay
+    }
+    estimate_parasitics -placement
+}
 detailed_placement
