@@ -456,6 +456,42 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - 0
      - 74.6 %
+   * - top-35
+     - top
+     - 13_eco, sign-off's slack, clocks and ir
+     - +1.8
+     - 0
+     - +16.6 (sign-off, SS)
+     - 0.10
+     - 0
+     - 75.2 %
+   * - util-1
+     - top
+     - 9_repair
+     - +8.0
+     - 0
+     - +0.3
+     - 0.10
+     - -
+     - 73.6 % placed
+   * - util-2
+     - top
+     - 9_repair
+     - -47.1
+     - -9.47
+     - -3.9
+     - 0.10
+     - -
+     - 69.2 % placed
+   * - util-3
+     - top
+     - 9_repair
+     - -34.1
+     - -3.18
+     - +0.5
+     - 0.10
+     - -
+     - 69.0 % placed
 
 Top-28 to top-34 (``top_grid_closure.rst``) take the bump-fed power grid,
 the scan segments after the tiles and the port registers clocked near the
@@ -464,7 +500,10 @@ database on extracted wires. Top-31 prices setup repair before routing as
 the routed repair, top-32 puts ungated flops at the scan chains' port ends
 top-33 clocks the registers that only capture from inputs near the mean,
 and top-34 renames two scan nets that the netlist wrote as second drivers
-of their ports.
+of their ports. Top-35 buffers the leaf nets of top registers that the tree left
+more than 108 ps ahead of the latest tile register (flat skew 112.2 ps).
+Util-1 to util-3 (``top_utilization.rst``) are three attempts at the top's
+placed utilization, judged at ``9_repair``.
 
 Tile-14 is the tile with its short SLVT clock tree (``tile_clock.rst``),
 built at eight threads. Top-22 to top-27 (``top_clock_design.rst``) build
@@ -642,8 +681,10 @@ Records of the runs that decided something:
 - ``handoff.rst``: handoff-1 to handoff-4, latency-1 and latency-2: the
   hand-off views, the Liberty port timing against sign-off and the first
   result beat's latency;
-- ``top_grid_closure.rst``: top-28 to top-34, the top on the bump-fed grid
-  from the first run to sign-off.
+- ``top_grid_closure.rst``: top-28 to top-35, the top on the bump-fed grid
+  from the first run to sign-off, and the flat clock window;
+- ``top_utilization.rst``: util-1 to util-3, the attempts at the top's
+  placed utilization.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the routed
 levels of tile-14 and top-34 (``make pictures PICTURE_STAGE=routed``).

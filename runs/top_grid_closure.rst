@@ -245,3 +245,35 @@ Still open:
   figure.
 - The top's placed utilization is 68.4 % against 62 % and a band to 66 %.
 - ``signoff run --release`` was not run in this round.
+
+Flat clock window (top-35)
+--------------------------
+
+The rebuild of top-34 from a clean checkout at 51075f7 gave the same flow
+figures as top-34 (+4.16 ps setup and +5.6 ps hold at ``13_eco`` in the
+flow). Its tree stage shows the cause of the flat skew: the latest tile
+register comes at the ``u_tile7`` clock pin (419.0 ps) plus the tile's own
+tree (121.05 ps in its slow view, 546.1 ps derated), while the tree below
+the taps leaves top registers as early as 423.1 ps on the same estimate.
+The tile lags are skew on purpose, so the early side is what moves: the
+tree stage now buffers the leaf nets of top registers that arrive more than
+108 ps before the latest tile register, keeping 12 ps for the routed wires.
+In top-35 that moved 164 registers on 13 leaf nets, one round; no port
+register was among them, since those stay within 25 ps of the mean.
+
+Top-35 ran from the clean rebuild's ``9_repair`` database at eight threads.
+Its own checks on the routed levels (``make check-flat-timing
+check-flat-clock``)::
+
+    slow  setup WNS       2.0 ps  TNS          0.0 ps  u_acc_sram5.g_wide.u_macro/wd_in[31]
+    fast  hold  WNS       9.5 ps  TNS          0.0 ps  u_tile7/t0_fill_mag_q[44]$_DFF_P_/SI
+    PASS flat_timing: setup and hold slack not negative at slow, fast
+    earliest reg    435.1 ps  u_acc_sram1.m4_fail_q$_SDFFE_PP0P_/CLK
+    PASS flat_clock: insertion 547.3 ps (limit 640), skew 112.2 ps (limit 120) at slow
+
+Sign-off's ``slack``, ``clocks`` and ``ir`` checks alone on top-35
+(``--only``) passed slack at +4.9 ps setup (SS) and +4.3 ps hold (FF) in
+every mode. The tree change reaches setup through the whole tree below the
+taps: the flow's worst slack on global routes was -54.8 ps against -10.9 ps
+for the rebuild of top-34, on the A3 row overflow into the accumulator
+macros, and the routed repair closed it (+1.8 ps at ``13_eco`` in the flow).

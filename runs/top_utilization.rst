@@ -71,16 +71,15 @@ check-floorplan``.
      - 73.6 %
      - +8.0 ps, 0
    * - util-2
-     - slack beyond the target given for area (``set_opt_config -spend_slack
-       1``) from placement on
+     - placement and setup repair give slack beyond the target for area, from
+       placement on
      - 7,964
      - 1,925
      - 69.2 %
      - -47.1 ps, -9.47 ns
    * - util-3
      - the timing-driven placement prices a point of the period at 0.3 % of
-       area instead of the default 1.2 %, as the placer's message on its
-       added area suggests
+       area instead of its default of 1.2 %
      - 7,947
      - 1,902
      - 69.0 %
