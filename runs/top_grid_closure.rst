@@ -272,8 +272,14 @@ check-flat-clock``)::
     PASS flat_clock: insertion 547.3 ps (limit 640), skew 112.2 ps (limit 120) at slow
 
 Sign-off's ``slack``, ``clocks`` and ``ir`` checks alone on top-35
-(``--only``) passed slack at +4.9 ps setup (SS) and +4.3 ps hold (FF) in
-every mode. The tree change reaches setup through the whole tree below the
+(``--only``) passed, with +4.9 ps setup (SS) and +4.3 ps hold (FF) in every
+mode, the port registers within 28.6 ps of the mean (limit 34) and a static
+drop of 2.116 %::
+
+    PASS  slack        63 of 63 items passed, 1134 s
+    PASS  ir           2 of 2 items passed, 1268 s
+    PASS  clocks       24 of 24 items passed, 3082 s
+    figures: period_ns=0.68 setup_slack_ns=0.004901 hold_slack_ns=0.004257 The tree change reaches setup through the whole tree below the
 taps: the flow's worst slack on global routes was -54.8 ps against -10.9 ps
 for the rebuild of top-34, on the A3 row overflow into the accumulator
 macros, and the routed repair closed it (+1.8 ps at ``13_eco`` in the flow).
