@@ -1,4 +1,4 @@
-Hand-off views, port timing and the first-beat latency (handoff-1 to handoff-4, latency-1, latency-2)
+Hand-off views, port timing and the first-beat latency (handoff-1 to handoff-5, latency-1, latency-2)
 =====================================================================================================
 
 Handoff-1 is ``make handoff`` on the current databases, which are those of
@@ -473,3 +473,173 @@ a pattern.
 Not checked in handoff-4: hold in the Liberty against sign-off, the ports
 without a sign-off path of their own, and the shift mode at its own 5 ns
 period, as in handoff-3.
+
+Hand-off views of top-35 (handoff-5)
+------------------------------------
+
+Handoff-5 is ``make handoff PNR_THREADS=4`` at 190c540 on the databases of
+top-35 (``13_eco``) and tile-14 (``12_droute``). They were built by a clean
+``make signoff`` of 9968d71, whose flow content is that of 190c540, and
+copied into this work tree's build folder once that run had streamed both
+GDS files. The top's ``13_eco.def`` and GDS have the SHA-256 of top-35's.
+Every input that the sign-off runs of this round recorded (38 for the top,
+34 for the tile, databases, views, RTL and constraints among them) has the
+SHA-256 of the file in this work tree. No flow stage ran again, since every
+stage's inputs matched its stamp, and the log begins with the tile's first
+hand-off session. The target took 2 min 32 s while the sign-off run shared
+the machine, and ``make check-views`` passed both levels::
+
+    pass  LEF size (369.792, 240.57) is the die 369.792 x 240.570
+    pass  LEF supply pins VDD and VSS on M9
+    pass  gemm_unit_slow.lib has arcs with tables on every data port (32 unread or constant, test_mode static)
+    pass  gemm_unit_physical.v holds the fill, tap and decap cells (48784)
+    gemm_unit views: 0 failed
+
+The tile's hand-off LEF and Liberty are byte for byte the views that top-35
+was built and signed off against. The top's pins and its 59 M9 straps of
+each net lie where they lay in top-33 (Integration notes, section Pins).
+The slow and fast SPEF files of the top differ in 63 lines, all in five
+nets that drive scan enable pins, whose resistor networks are split at other
+nodes for the same total capacitance. Those of the tile do not differ.
+
+Sign-off run
+~~~~~~~~~~~~
+
+The same ``make signoff`` ran the sign-off command on both levels::
+
+    SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gemm_unit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=9156.3 ... power_mw=308.76 period_ns=0.68 setup_slack_ns=0.004901 hold_slack_ns=0.004257 ...
+
+The tile's figures are those of tile-14 (+16.0 ps setup, +9.2 ps hold,
+15.105 mW, 0.260 % drop on ``VDD``). The top meets setup by 4.9 ps at SS
+and hold by 4.3 ps at FF in every mode, the port skew of ``clk`` is
+28.6 ps against 34 ps, and the static drop is 2.241 % on ``VDD`` and
+2.193 % on ``VSS``. The project's checks in the same target passed on the
+routed levels::
+
+    PASS flat_clock: insertion 547.3 ps (limit 640), skew 112.2 ps (limit 120) at slow
+    PASS ir_sum: VDD 0.260 % (gemm_tile) + 2.241 % (gemm_unit) = 2.501 %, limit 3 %
+
+The floorplan check reported the top's placed utilization as open, at
+68.4 % against 62 % and a band to 66 % (``top_utilization.rst``).
+
+Port timing
+~~~~~~~~~~~
+
+``make report-port-timing`` ran on the top's sign-off run once it had
+finished::
+
+    clk: reference register u_accumulator.g_group[7].g_lane[3].a2_sum_q[20]$_DFF_P_/CLK, late clock arrival 474.4 ps (from the shift mode); at the clock pin 22.3 ps late and 18.9 ps early, slew 45.2 ps
+    wgt_in_data    setup           clk           300   128   128   -151.5   -131.4   -40.8 to -13.4
+    scan_out[8]    clock to output clk           100     1     1    742.7    781.2   -38.5 to -38.5
+    DONE port_timing: 566 ports compared
+
+As in top-27 and top-33, no ``clk`` path of the functional and self-test
+modes at SS passes through the reference register, so its late arrival
+comes from the shift mode. Both corners compare 566 ports.
+
+.. list-table:: Liberty less sign-off, in ps
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - top-33, SS
+     - top-35, SS
+     - top-35, FF
+   * - ``act_in_*``, ``wgt_in_*``, ``res_out_ready``
+     - setup
+     - -40.8 to -2.5
+     - -40.8 to -9.9
+     - -16.8 to -2.2
+   * - ``scan_in[0]`` to ``[8]``
+     - setup
+     - -29.8 to -1.0
+     - -35.3 to -2.6
+     - -12.5 to +0.6
+   * - ``act_in_ready``, ``wgt_in_ready``, ``res_out_*``
+     - clock to output
+     - -38.7 to -19.9
+     - -39.1 to -17.3
+     - -26.0 to -10.1
+   * - ``scan_out[0]`` to ``[8]``
+     - clock to output
+     - -44.0 to -21.5
+     - -38.5 to -18.0
+     - -24.9 to -12.4
+   * - ``apb_paddr``
+     - setup
+     - +10.2
+     - +7.0
+     - +6.0
+   * - ``scan_in[9]``
+     - setup
+     - -34.4
+     - -15.0
+     - -1.4
+   * - ``done``, ``scan_out[9]``
+     - clock to output
+     - -17.6 to -15.0
+     - -14.7
+     - -9.7 to -7.0
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - from ``apb_paddr``
+     - -32.3 to -16.2
+     - -31.5 to -15.9
+     - -12.1 to -4.3
+
+The largest optimism of the Liberty is now 40.8 ps at SS on
+``wgt_in_data``, against 44.0 ps on ``scan_out[8]`` in top-33, and 26.0 ps
+at FF on ``res_out_data``. Only ``apb_paddr`` reads more pessimistic in the
+Liberty at SS, and at FF ``scan_in[1]`` does as well, by 0.6 ps. The
+``clk`` scan inputs range in Liberty setup from -213.0 ps (``scan_in[8]``)
+to -14.8 ps (``scan_in[6]``) at SS. The written SDCs name
+``u_drain.skid_data_q[66]`` as the reference register of ``clk``. Its
+arrival without derates is 1.4 ps after that of sign-off's register at SS
+and 0.6 ps after it at FF.
+
+Against handoff-4
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - handoff-4 on top-33
+     - handoff-5 on top-35
+   * - fill, tap and decap cells in the physical netlist
+     - 50,801
+     - 48,784
+   * - ``clk`` minimum period in the Liberty, SS / FF
+     - 668.9 / 514.2 ps
+     - 678.0 / 517.4 ps
+   * - ``clk`` clock tree path in the Liberty, SS, early / late
+     - 391.1 / 539.3 ps
+     - 401.3 / 544.0 ps
+   * - sign-off setup at SS / hold at FF
+     - +7.0 / +2.2 ps
+     - +4.9 / +4.3 ps
+   * - late arrival of the ``clk`` reference register, SS
+     - 466.3 ps
+     - 474.4 ps
+   * - largest Liberty optimism, SS / FF
+     - 44.0 / 30.0 ps
+     - 40.8 / 26.0 ps
+   * - flat ``clk`` skew and insertion at SS
+     - 127.8 / 542.3 ps
+     - 112.2 / 547.3 ps
+
+The flat window clocks 164 top registers on 13 leaf nets later
+(``top_grid_closure.rst``, section Flat clock window), and the Liberty's
+early clock tree path of ``clk`` rose by 10.2 ps at SS with it. The scan
+chains traced on top-35's ``13_eco`` have the lengths of top-33's, and all
+ten shift their pattern (``make -o scan-trace-gemm_tile check-scan-gemm_unit
+SCAN_STAGE=13_eco``, 31 s). The Liberty's
+recovery of ``rst_n`` moved from 33.3 to -25.3 ps at SS, and the cause was
+not traced.
+
+Not checked in handoff-5: hold in the Liberty against sign-off, the ports
+without a sign-off path of their own, and the shift mode at its own 5 ns
+period, as in handoff-3. The LEF's obstructions, the GDS beyond its header
+and top cell, and the hand-off netlists against the GDS were not checked,
+as in handoff-1.
