@@ -7,15 +7,14 @@ ports, multiplies them in eight compute tiles and accumulates 24-bit sums in
 SRAM, and returns BF16 results on a third port. Jobs are set up and started
 over APB. The design target is 680 ps (1.47 GHz) at SS, 0.63 V, 100 C.
 
-The figures are those of the final sign-off run of both levels, top-33 on
-tile-14, and of the hand-off views written from their databases (handoff-4,
-``runs/handoff.rst``). Each table names the run behind each figure. The
-tile passes its whole run. Top-33 meets setup (+7.0 ps at SS) and hold
-(+2.2 ps at FF) in every mode, its port skew and its static drop at the
-bumps, but the block is not signed off: the top's run fails its structure
-check on two scan outputs, the skew of ``clk`` timed flat over both levels
-is 127.8 ps against 120 ps, and the top's placed utilization is over its
-band (Integration notes, section Open items). Figures that rest on the SRAMs'
+The figures are those of the sign-off run of both levels, top-35 on
+tile-14, and of the hand-off views written from their databases (handoff-5,
+``runs/handoff.rst``). Each table names the run behind each figure. Both
+levels pass the sign-off command. Top-35 meets setup (+4.9 ps at SS) and
+hold (+4.3 ps at FF) in every mode, its port skew and its static drop at
+the bumps, and the skew of ``clk`` timed flat over both levels is 112.2 ps
+against 120 ps. The top's placed utilization is still over its band
+(Integration notes, section Open items). Figures that rest on the SRAMs'
 typical-only timing and power view are marked as estimates. Ports,
 registers and the job rules are given in the Interface document, and what
 the chip must provide in the Integration notes.
@@ -36,16 +35,16 @@ block, with ``M`` even from 2 to 512 and ``B`` from 1 to 64
      - source
    * - peak rate
      - 32 x 16 = 512 MAC a cycle, 512.00 measured in the steady window
-     - bench ``+test=workload``, top-33 sign-off run
+     - bench ``+test=workload``, top-35 sign-off run
    * - activation read to accumulator write
      - 7 cycles, fixed, no stall
      - Specification, section Pipeline
    * - first operand beat to first result beat, ``M = 2``, ``B = 1``
      - 86 cycles
-     - latency-2 on top-27's RTL, which top-33 shares
+     - latency-2 on top-27's RTL, which top-35 shares
    * - first operand beat to first result beat, ``M = 512``, ``B = 8``
      - 4,366 cycles
-     - latency-2 on top-27's RTL, which top-33 shares
+     - latency-2 on top-27's RTL, which top-35 shares
    * - rate of a block of fewer than 38 rows
      - ``M / 38`` of the peak rate, since each block waits for the loader
      - Specification, section Throughput and overhead
@@ -55,13 +54,13 @@ block, with ``M`` even from 2 to 512 and ``B`` from 1 to 64
    * - per-job overhead, back-to-back jobs of ``M = 512``, ``B = 8``
      - 2,058 cycles a job (12,308 cycles for two jobs against 8,192 of
        compute), 340.78 MAC a cycle
-     - bench ``+test=workload``, top-33 sign-off run
+     - bench ``+test=workload``, top-35 sign-off run
    * - self-test (March C- over all 20 SRAMs, eight backgrounds)
      - 20,492 cycles, 13.93 us at 680 ps, from the core's start to its end
      - Interface, section Self-test
    * - self-test seen at the ports, start write to ``done``
      - 20,530 cycles
-     - bench ``+test=selftest``, top-33 sign-off run
+     - bench ``+test=selftest``, top-35 sign-off run
 
 The first-beat latencies hold for a unit that is idle, with both operand
 streams offered back to back from the job's start. Of the 4,366 cycles of the
@@ -89,39 +88,39 @@ Clocks
      - 5 ns
      - same
    * - minimum period in the Liberty, SS / FF (estimate)
-     - 668.9 / 514.2 ps
-     - 1,125.3 / 552.3 ps
-     - handoff-4 on top-33
+     - 678.0 / 517.4 ps
+     - 1,115.5 / 546.5 ps
+     - handoff-5 on top-35
    * - clock tree path in the Liberty, SS, early / late
-     - 391.1 / 539.3 ps
-     - 56.5 / 61.0 ps
-     - handoff-4 on top-33
+     - 401.3 / 544.0 ps
+     - 56.7 / 61.4 ps
+     - handoff-5 on top-35
    * - clock tree path in the Liberty, FF, early / late
-     - 240.7 / 340.9 ps
-     - 32.0 / 35.9 ps
-     - handoff-4 on top-33
+     - 248.4 / 344.4 ps
+     - 32.2 / 36.4 ps
+     - handoff-5 on top-35
    * - mean register clock arrival in sign-off, SS / TT / FF
-     - 438.2 / 331.7 / 272.4 ps
-     - 59.8 / 44.2 / 35.9 ps
-     - top-33 sign-off run
+     - 440.1 / 332.8 / 273.2 ps
+     - 60.1 / 44.4 / 36.1 ps
+     - top-35 sign-off run
    * - pin capacitance, SS / FF
-     - 9.33 / 9.79 fF
-     - 3.27 / 3.72 fF
-     - handoff-4 on top-33
+     - 9.33 / 9.78 fF
+     - 3.26 / 3.72 fF
+     - handoff-5 on top-35
 
 The ``clk`` minimum period includes the paths out of the SRAMs, so it is an
 estimate. The clock tree figures are read at the clock pins' slews of the
-sign-off run (45.4 ps for ``clk`` and 22.1 ps for ``pclk`` at SS, 21.6 and
+sign-off run (45.2 ps for ``clk`` and 22.0 ps for ``pclk`` at SS, 21.5 and
 11.2 ps at FF).
 
 Port timing
 -----------
 
-The figures come from the hand-off Liberty of the top (handoff-4 on top-33),
+The figures come from the hand-off Liberty of the top (handoff-5 on top-35),
 read with ``make report-port-timing`` at the sign-off run's clock pin slews,
 20 ps of data slew and a 4 fF load. Times are in ps from the edge at the
 clock pin. A negative setup means that data may arrive after that edge,
-since the registers inside are clocked later. The Liberty is up to 44.0 ps
+since the registers inside are clocked later. The Liberty is up to 40.8 ps
 more optimistic than the sign-off run's own paths at SS (Integration notes,
 section Port budgets).
 
@@ -137,80 +136,80 @@ section Port budgets).
      - hold, FF
    * - ``act_in_data``
      - ``clk``
-     - -121.7
-     - -122.0
-     - 361.4
-     - 233.4
+     - -145.8
+     - -129.3
+     - 372.1
+     - 233.1
    * - ``act_in_valid``
      - ``clk``
-     - -146.2
-     - -94.4
-     - 342.8
-     - 208.3
+     - -125.4
+     - -85.5
+     - 346.4
+     - 214.3
    * - ``wgt_in_data``
      - ``clk``
-     - -138.8
-     - -125.3
-     - 358.0
-     - 232.9
+     - -151.5
+     - -133.5
+     - 363.9
+     - 233.7
    * - ``wgt_in_valid``
      - ``clk``
-     - -137.8
-     - -81.9
-     - 310.5
-     - 189.2
+     - -136.2
+     - -86.2
+     - 316.6
+     - 194.1
    * - ``res_out_ready``
      - ``clk``
-     - -114.1
-     - -65.7
-     - 353.7
-     - 218.6
+     - -119.9
+     - -73.1
+     - 361.7
+     - 225.3
    * - ``scan_in[0]`` to ``[8]``
      - ``clk``
-     - 19.8
-     - 0.4
-     - 341.8
-     - 227.5
+     - -14.8
+     - -14.1
+     - 322.6
+     - 217.7
    * - ``apb_paddr``
      - ``pclk``
-     - 1,108.7
-     - 524.8
-     - -83.1
-     - -34.7
+     - 1,101.8
+     - 520.9
+     - -81.0
+     - -34.1
    * - ``apb_psel``, ``apb_penable``
      - ``pclk``
-     - 1,001.8
-     - 476.2
-     - -113.1
-     - -47.2
+     - 991.1
+     - 469.5
+     - -115.0
+     - -47.4
    * - ``apb_pwrite``
      - ``pclk``
-     - 1,002.8
-     - 477.0
-     - -108.4
-     - -46.6
+     - 990.5
+     - 469.5
+     - -106.9
+     - -45.7
    * - ``apb_pwdata``
      - ``pclk``
-     - 948.8
-     - 454.0
+     - 931.0
+     - 445.0
+     - 11.6
      - 12.0
-     - 11.8
    * - ``scan_in[9]``
      - ``pclk``
-     - 31.2
-     - 14.3
-     - 14.2
-     - 13.2
+     - 34.8
+     - 17.8
+     - 11.4
+     - 10.4
    * - ``rst_n``, worst of both clocks
      - ``clk``, ``pclk``
-     - 33.3
-     - -6.1
+     - -25.3
+     - -12.8
      - none
      - none
    * - ``presetn``
      - ``pclk``
-     - -51.5
-     - -26.5
+     - -51.7
+     - -26.6
      - none
      - none
 
@@ -226,74 +225,74 @@ section Port budgets).
      - earliest, FF
    * - ``act_in_ready``
      - ``clk``
-     - 684.0
-     - 433.0
-     - 609.2
-     - 364.7
+     - 692.3
+     - 440.7
+     - 618.3
+     - 370.5
    * - ``wgt_in_ready``
      - ``clk``
-     - 688.8
-     - 442.5
-     - 607.7
-     - 387.2
+     - 691.4
+     - 445.9
+     - 625.6
+     - 389.9
    * - ``res_out_valid``
      - ``clk``
-     - 679.8
-     - 430.2
-     - 566.1
-     - 335.9
+     - 692.5
+     - 440.4
+     - 567.6
+     - 340.2
    * - ``res_out_data``
      - ``clk``
-     - 677.0
-     - 396.3
-     - 555.9
-     - 324.8
+     - 674.3
+     - 405.7
+     - 548.1
+     - 326.6
    * - ``scan_out[0]`` to ``[8]``
      - ``clk``
-     - 784.6
-     - 508.0
-     - 525.2
-     - 310.1
+     - 791.7
+     - 495.7
+     - 543.1
+     - 330.6
    * - ``apb_prdata``
      - ``pclk``
-     - 518.0
-     - 255.4
-     - 225.7
-     - 116.5
+     - 519.7
+     - 256.2
+     - 226.3
+     - 116.7
    * - ``apb_pready``
      - ``pclk``
-     - 462.3
-     - 226.2
-     - 231.3
-     - 119.6
+     - 467.6
+     - 228.5
+     - 232.1
+     - 120.3
    * - ``apb_pslverr``
      - ``pclk``
-     - 662.1
-     - 323.5
-     - 361.3
-     - 184.2
+     - 668.0
+     - 325.6
+     - 368.1
+     - 187.5
    * - ``done``
      - ``pclk``
-     - 235.4
-     - 117.6
-     - 216.0
-     - 111.4
+     - 234.4
+     - 117.7
+     - 215.1
+     - 111.5
    * - ``scan_out[9]``
      - ``pclk``
-     - 287.7
-     - 144.2
-     - 272.3
-     - 139.4
+     - 282.5
+     - 142.7
+     - 271.0
+     - 137.3
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` also follow
 ``apb_paddr`` within the cycle, through the address decode. The latest of
-these paths is 484.1, 427.1 and 543.7 ps at SS and 234.4, 204.5 and 258.9 ps
+these paths is 494.2, 432.9 and 553.1 ps at SS and 239.6, 208.3 and 264.1 ps
 at FF. The ``rst_n`` and ``presetn`` arcs are the recovery of their reset
 synchronizers, which the constraints bound by a 600 ps maximum delay.
 ``scan_en`` and ``test_mode`` are static in function and self-test. Each
 scan row gives the worst port of its group. The ``clk`` scan inputs differ by
-chain, from -238.0 ps (``scan_in[8]``) to
-19.8 ps (``scan_in[6]``) of setup at SS.
+chain, from -213.0 ps (``scan_in[8]``) to -14.8 ps (``scan_in[6]``) of setup
+at SS.
 
 The model has no arc on the 24 unread APB inputs (``apb_paddr[1:0]``,
 ``apb_pwdata[31:10]``) and the 8 ``apb_prdata`` bits that read as zero,
@@ -311,26 +310,26 @@ Area and outline
      - source
    * - die of ``gemm_unit``
      - 369.792 x 240.57 um, 88,961 um2
-     - top-33 sign-off run
+     - top-35 sign-off run
    * - die of each ``gemm_tile`` (8 placed)
      - 84.888 x 65.07 um, 5,524 um2
      - tile-14 sign-off run
    * - macro area in the top (8 tiles, 20 SRAMs)
      - 70,172 um2
-     - top-33 sign-off run
+     - top-35 sign-off run
    * - standard-cell area of the top's own logic
-     - 9,080 um2 in 68,834 placed cells
-     - top-33 sign-off run
+     - 9,156 um2 in 68,183 placed cells
+     - top-35 sign-off run
    * - standard-cell area of one tile
      - 3,540 um2 in 25,728 placed cells
      - tile-14 sign-off run
    * - signal pin layers
      - M7 on the north and south edges, M6 on the west edge
-     - handoff-4 LEF
+     - handoff-5 LEF
    * - supply pins
      - ``VDD`` and ``VSS`` on M9, 59 straps of 1.8 um over the full height
        of the die for each net
-     - handoff-4 LEF
+     - handoff-5 LEF
 
 Power
 -----
@@ -350,26 +349,26 @@ estimates.
      - value
      - source
    * - total (estimate)
-     - 308.2 mW, 3,994 nJ over the workload
-     - top-33 sign-off run
+     - 308.8 mW, 4,000 nJ over the workload
+     - top-35 sign-off run
    * - clock network of the top
-     - 7.1 mW
-     - top-33 sign-off run
+     - 7.2 mW
+     - top-35 sign-off run
    * - registers of the top
-     - 11.1 mW
-     - top-33 sign-off run
+     - 11.2 mW
+     - top-35 sign-off run
    * - logic of the top
-     - 24.3 mW
-     - top-33 sign-off run
+     - 24.7 mW
+     - top-35 sign-off run
    * - 8 tiles
      - 120.8 mW
      - tile-14 sign-off run
    * - 20 SRAMs (estimate)
      - 144.9 mW
-     - top-33 sign-off run
+     - top-35 sign-off run
    * - leakage, top's cells and SRAMs (estimate)
      - 2.9 mW, of which the SRAMs 2.6 mW
-     - top-33 sign-off run
+     - top-35 sign-off run
    * - leakage of one tile
      - 0.09 mW
      - tile-14 sign-off run
@@ -396,17 +395,17 @@ above, so the top's figures are estimates.
      - ``VSS``
      - source
    * - top, limit 2.5 % (estimate)
-     - 2.237 % (15.7 mV)
-     - 2.194 % (15.4 mV)
-     - top-33 sign-off run
+     - 2.241 % (15.7 mV)
+     - 2.193 % (15.4 mV)
+     - top-35 sign-off run
    * - tile, limit 0.5 %
      - 0.260 % (1.82 mV)
      - 0.235 % (1.64 mV)
      - tile-14 sign-off run
    * - both levels summed (``make check-ir-sum``), limit 3 %
-     - 2.497 %
-     - 2.429 %
-     - top-33, tile-14
+     - 2.501 %
+     - 2.428 %
+     - top-35, tile-14
 
 The top's worst points are the accumulator SRAMs at the two ends of the
 spine (``u_acc_sram11`` at (359.6, 119.7) um on ``VDD``, ``u_acc_sram0`` at

@@ -4,9 +4,9 @@ Integration notes
 ``gemm_unit`` is placed on the chip as one hard macro with two clocks,
 ``clk`` for the datapath and ``pclk`` for APB, and a supply mesh that ends in
 M9 straps. These notes give what the chip's floorplan, clock tree, power grid
-and timing must provide. The figures are those of the final sign-off run of
-both levels, top-33 on tile-14, and of the hand-off views written from their
-databases (handoff-4, ``runs/handoff.rst``). Each table names its run.
+and timing must provide. The figures are those of the sign-off run of both
+levels, top-35 on tile-14, and of the hand-off views written from their
+databases (handoff-5, ``runs/handoff.rst``). Each table names its run.
 
 Hand-off views
 --------------
@@ -44,8 +44,10 @@ The timing models are written from the function constraints without their
 ``set_driving_cell`` lines, because the model would otherwise count the
 driving cell into every arc. ``scan_en`` and ``test_mode`` are left free, as
 in the flow, so that the scan ports carry arcs. The platform's rules hold one
-RC corner, so the two SPEF files differ only in the last digit of a few values
-(127 lines of the top's and none of the tile's in handoff-4). The tile's views stand in
+RC corner, so the two SPEF files give every net the same total capacitance.
+In handoff-5 the top's files differ in 63 lines, which lie in the resistor
+networks of five nets to scan enable pins, and the tile's do not differ. The
+tile's views stand in
 ``build/handoff/gemm_tile`` in the same form.
 
 Each mode's SDC is the project's ``constraints/gemm_unit/MODE.sdc`` read on
@@ -56,27 +58,27 @@ at SS, so the file no longer needs the sign-off helper. Times are in ps and
 loads in fF, the units of the ASAP7 libraries, and the file carries no
 ``set_units`` line.
 
-.. list-table:: Reference register of ``clk``, arrivals from top-33's sign-off run
+.. list-table:: Reference register of ``clk``, arrivals from top-35's sign-off run
    :header-rows: 1
    :widths: 28 44 28
 
    * - where
      - register
      - arrival without derates, SS / FF (ps)
-   * - written SDCs (handoff-4)
-     - ``u_accumulator.g_group[6].g_lane[0].t2_sum_shift_q[2]``
-     - 436.5 / 270.7
-   * - sign-off at SS (top-33)
-     - ``u_feeder.s1_data_q[109]``
-     - 438.3 / 275.3
-   * - sign-off at FF (top-33)
-     - ``u_drain.g_pair[5].d1_word_q[5]``
-     - 443.8 / 272.4
+   * - written SDCs (handoff-5)
+     - ``u_drain.skid_data_q[66]``
+     - 441.6 / 273.7
+   * - sign-off at SS (top-35)
+     - ``u_accumulator.g_group[7].g_lane[3].a2_sum_q[20]``
+     - 440.1 / 271.3
+   * - sign-off at FF (top-35)
+     - ``u_accumulator.g_group[6].g_lane[2].a1_old_q[10]``
+     - 439.2 / 273.2
 
-The written register arrives 1.7 ps before sign-off's at SS and 1.7 ps
-before it at FF. For ``pclk`` the written SDCs name
-``u_control.u_apb.job_rows_q[7]``, within 0.3 ps of sign-off's registers
-at both corners.
+The written register arrives 1.4 ps after sign-off's at SS and 0.6 ps
+after it at FF. For ``pclk`` the written SDCs name
+``u_control.u_apb.selftest_result_q[13]``, within 0.2 ps of sign-off's
+registers at both corners.
 
 Pins
 ----
@@ -85,7 +87,7 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
 ``clk``, which is 0.4 um deep. The ports are given in the Interface document
 (section Top ports).
 
-.. list-table:: Pins in the handoff-4 LEF of top-33
+.. list-table:: Pins in the handoff-5 LEF of top-35
    :header-rows: 1
    :widths: 26 10 8 56
 
@@ -145,40 +147,40 @@ the APB registers of the control block.
      - SS
      - TT
      - FF
-   * - ``clk``, mean register clock arrival, top-33 sign-off run
-     - 438.2
-     - 331.7
-     - 272.4
-   * - ``clk``, clock tree path in the Liberty, early / late, handoff-4
-     - 391.1 / 539.3
+   * - ``clk``, mean register clock arrival, top-35 sign-off run
+     - 440.1
+     - 332.8
+     - 273.2
+   * - ``clk``, clock tree path in the Liberty, early / late, handoff-5
+     - 401.3 / 544.0
      -
-     - 240.7 / 340.9
-   * - ``clk``, port skew, top-33 sign-off run (limit 34)
-     - 27.4
-     - 18.7
-     - 14.9
-   * - ``pclk``, mean register clock arrival, top-33 sign-off run
-     - 59.8
-     - 44.2
-     - 35.9
-   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-4
-     - 56.5 / 61.0
+     - 248.4 / 344.4
+   * - ``clk``, port skew, top-35 sign-off run (limit 34)
+     - 28.6
+     - 19.8
+     - 15.4
+   * - ``pclk``, mean register clock arrival, top-35 sign-off run
+     - 60.1
+     - 44.4
+     - 36.1
+   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-5
+     - 56.7 / 61.4
      -
-     - 32.0 / 35.9
+     - 32.2 / 36.4
 
-The Liberty figures are read at the sign-off run's clock pin slews (45.4 ps
-for ``clk`` and 22.1 ps for ``pclk`` at SS, 21.6 and 11.2 ps at FF). Timed
-flat over both levels (``make check-flat-clock``), the insertion of ``clk``
-at its registers is 542.3 ps and the skew 127.8 ps at SS, against 640 and
-120 ps, so the skew is open (Open items).
+The Liberty figures are read at the sign-off run's clock pin slews (45.2 ps
+for ``clk`` and 22.0 ps for ``pclk`` at SS, 21.5 and 11.2 ps at FF). Timed
+flat over both levels (``make check-flat-clock`` on top-35 and tile-14), the
+insertion of ``clk`` at its registers is 547.3 ps and the skew 112.2 ps at
+SS, against limits of 640 and 120 ps.
 
 The port budgets below count from the mean clock arrival of the block's
 registers. The chip's tree must therefore balance the ``clk`` pin of the
 block against its neighbours' registers by the insertion of the block: a
 neighbour register is meant to be clocked together with the registers
-inside, about 438 ps after the edge at the ``clk`` pin at SS. We recommend
-balancing to the Liberty's clock tree path, which the chip's timing reads
-from the model. ``pclk`` needs the same at about 60 ps, and with the 4 ns APB
+inside, about 440 ps after the edge at the ``clk`` pin at SS (top-35). We
+recommend balancing to the Liberty's clock tree path, which the chip's
+timing reads from the model. ``pclk`` needs the same at about 60 ps, and with the 4 ns APB
 budgets it is not critical.
 
 Port budgets
@@ -223,18 +225,18 @@ the block against them.
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` follow ``apb_paddr``
 within the cycle, so the APB master sees a path through the block from its
-address to the read data: up to 543.7 ps in the Liberty at SS (handoff-4).
+address to the read data: up to 553.1 ps in the Liberty at SS (handoff-5).
 With 4 ns each way, sign-off reads 1.40 ns of slack on the worst of them
-(``apb_paddr[9]`` to ``apb_pslverr``, top-33).
+(``apb_paddr[9]`` to ``apb_pslverr``, top-35).
 
 The chip integration times the block against its Liberty. We compared the
-top's Liberty with the worst path of each port in top-33's sign-off run
-(``make report-port-timing``, handoff-4). Both figures are counted from the
+top's Liberty with the worst path of each port in top-35's sign-off run
+(``make report-port-timing``, handoff-5). Both figures are counted from the
 pins, and the Liberty tables are read at the sign-off run's clock pin slews,
 20 ps of data slew and 4 fF. The sign-off figures leave out the 20 ps setup
 uncertainty.
 
-.. list-table:: Liberty less sign-off, in ps (handoff-4 on top-33)
+.. list-table:: Liberty less sign-off, in ps (handoff-5 on top-35)
    :header-rows: 1
    :widths: 30 22 16 16 16
 
@@ -246,52 +248,51 @@ uncertainty.
    * - ``act_in_*``, ``wgt_in_*``, ``res_out_ready``
      - setup
      - ``clk``
-     - -40.8 to -2.5
-     - -16.6 to +2.7
+     - -40.8 to -9.9
+     - -16.8 to -2.2
    * - ``scan_in[0]`` to ``[8]``
      - setup
      - ``clk``
-     - -29.8 to -1.0
-     - -11.1 to +2.5
+     - -35.3 to -2.6
+     - -12.5 to +0.6
    * - ``act_in_ready``, ``wgt_in_ready``, ``res_out_*``
      - clock to output
      - ``clk``
-     - -38.7 to -19.9
-     - -26.5 to -11.3
+     - -39.1 to -17.3
+     - -26.0 to -10.1
    * - ``scan_out[0]`` to ``[8]``
      - clock to output
      - ``clk``
-     - -44.0 to -21.5
-     - -30.0 to -12.9
+     - -38.5 to -18.0
+     - -24.9 to -12.4
    * - ``apb_paddr`` (the one bit with a sign-off path)
      - setup
      - ``pclk``
-     - +10.2
-     - +7.4
+     - +7.0
+     - +6.0
    * - ``scan_in[9]``
      - setup
      - ``pclk``
-     - -34.4
-     - -10.5
+     - -15.0
+     - -1.4
    * - ``done``, ``scan_out[9]``
      - clock to output
      - ``pclk``
-     - -17.6 to -15.0
-     - -10.5 to -7.0
+     - -14.7
+     - -9.7 to -7.0
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - from ``apb_paddr``
      - ``pclk``
-     - -32.3 to -16.2
-     - -12.9 to -4.3
+     - -31.5 to -15.9
+     - -12.1 to -4.3
 
 A negative difference means that the Liberty is more optimistic than
 sign-off. At SS it is so on every compared port but ``apb_paddr``, and at FF
-also but some bits of ``act_in_data``, ``scan_in[0]`` to ``[3]`` and
-``apb_paddr``, by at most 10.2 ps the other way. 566 ports were compared at
-each corner. ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``
-and 11 bits of ``apb_paddr`` have no path of their own in the sign-off run,
-since another start point is worse at each of their endpoints, and so they
-were not compared.
+on every one but ``apb_paddr`` and ``scan_in[1]``, by at most 7.0 ps the
+other way. 566 ports were compared at each corner. ``apb_psel``,
+``apb_penable``, ``apb_pwrite``, ``apb_pwdata`` and 11 bits of ``apb_paddr``
+have no path of their own in the sign-off run, since another start point is
+worse at each of their endpoints, and so they were not compared.
 
 The differences have the size of the 5 % late derate on sign-off's paths
 (35 to 40 ps on ``clk`` paths of 700 to 800 ps from the pin), which the
@@ -299,7 +300,7 @@ Liberty's clock to output arcs do not carry (handoff-1), and at the inputs
 sign-off also counts the ``BUFx4_ASAP7_75t_R`` driving cell at each data
 pin, which the model leaves to the chip. Until the views carry the derate,
 the chip should add to each Liberty figure the worst difference of its row
-above, at most 44.0 ps at SS and 30.0 ps at FF, to see what sign-off sees.
+above, at most 40.8 ps at SS and 26.0 ps at FF, to see what sign-off sees.
 Hold was not compared.
 
 Resets
@@ -339,7 +340,7 @@ exponent SRAMs. Over each tile column, M7 landing straps meet the M8 mesh and
 carry the via stacks down to the tiles' M6 straps (Physical design flow,
 section Power grid plan). M8 and M9 carry the mesh only.
 
-.. list-table:: Grid of top-33 and the bump model of its sign-off run
+.. list-table:: Grid of top-35 and the bump model of its sign-off run
    :header-rows: 1
    :widths: 40 60
 
@@ -361,10 +362,10 @@ section Power grid plan). M8 and M9 carry the mesh only.
      - a 20 um square pad a bump, joined to every M9 strap of its net under
        it at points 2 um apart, 1,113 points a rail
        (``scripts/bump_sources.py``)
-   * - static drop at the top, limit 2.5 %
-     - 2.237 % on ``VDD``, 2.194 % on ``VSS``
-   * - summed with the tile (0.260 %), limit 3 %
-     - 2.497 % on ``VDD``
+   * - static drop at the top, limit 2.5 % (estimate)
+     - 2.241 % on ``VDD``, 2.193 % on ``VSS``
+   * - summed with the tile (0.260 %), limit 3 % (estimate)
+     - 2.501 % on ``VDD``
 
 No pad size was given for the bumps, so the model takes a 20 um pad, a usual
 micro-bump pad at a 50 um pitch. The chip's bump pads must join at least the
@@ -395,7 +396,7 @@ the chip must hold them by case analysis there, as the mode constraints do.
 The Liberty gives ``scan_en`` arcs, since the model is written with it free,
 and ``test_mode`` none.
 
-.. list-table:: Chains of top-33 (``make check-scan-gemm_unit SCAN_STAGE=13_eco``)
+.. list-table:: Chains of top-35 (``make check-scan-gemm_unit SCAN_STAGE=13_eco``)
    :header-rows: 1
    :widths: 20 15 20 45
 
@@ -438,7 +439,7 @@ of N patterns takes N x 2,594 + 2,591 cycles.
    :header-rows: 1
    :widths: 60 40
 
-   * - figure, top-33
+   * - figure, top-35
      - value
    * - longest chain
      - 2,591 flops
@@ -459,7 +460,7 @@ each of eight data backgrounds (Interface, section Self-test):
    and both operand readies stay low for the whole test.
 3. Wait for ``STATUS.DONE``, or for the ``done`` pin. The engine takes
    20,492 ``clk`` cycles, 13.93 us at 680 ps, and the ``done`` pin rises
-   20,530 cycles after the start write (bench ``+test=selftest``, top-33
+   20,530 cycles after the start write (bench ``+test=selftest``, top-35
    sign-off run).
 4. Read ``STATUS.SELFTEST_VALID`` and ``SELFTEST_FAIL``, and
    ``SELFTEST_RESULT`` for the failing macros, one bit each in the order of
@@ -472,8 +473,8 @@ after it. A core reset during the test aborts it without an end event.
 Open items
 ----------
 
-The top's open items that concern the chip follow. Of these, only the
-utilization is listed in ``signoff/pending`` so far.
+The top has one open item, its placed utilization, which is also the only
+entry of ``signoff/pending``. The outline (369.792 x 240.57 um) is locked.
 
 .. list-table::
    :header-rows: 1
@@ -482,29 +483,20 @@ utilization is listed in ``signoff/pending`` so far.
    * - item
      - state
      - run
-   * - scan outputs
-     - sign-off's structure check fails on ``scan_out[0]`` and
-       ``scan_out[1]`` as nets with drivers that can fight. The cause is
-       not yet traced. The hand-off netlist has one buffer driving each
-     - top-33
-   * - flat skew of ``clk``
-     - 127.8 ps over both levels against 120 ps, from
-       ``u_control.u_core.selftest_q[1]`` (414.5 ps) to a register of
-       ``u_tile7`` (542.3 ps)
-     - top-33 on tile-14
    * - utilization
      - the placed top fills 68.4 % of its rows against 62 % and a band to
-       66 %
-     - top-26, top-27, top-33
-   * - Liberty against sign-off
-     - up to 44.0 ps more optimistic at SS (Port budgets above). Hold was
-       not compared
-     - handoff-4
+       66 %. Three attempts did not bring it into the band
+       (``runs/top_utilization.rst``)
+     - top-35 (``make check-floorplan``), util-1 to util-3
 
-The static drop, the port skew of ``clk``, the tile scan inputs and the
-flat timing, open in top-27, pass in top-33.
+The structure check on ``scan_out[0]`` and ``scan_out[1]``, open in top-33,
+passes in top-35, and so does the flat skew of ``clk`` (112.2 ps against
+120 ps, Clocks above).
 
 Further limits of these figures:
+
+- The Liberty is up to 40.8 ps more optimistic than sign-off at SS (Port
+  budgets above), and hold was not compared (handoff-5).
 
 - Figures that touch the SRAMs rest on their typical-only view and are
   estimates, power and IR drop among them.
