@@ -54,7 +54,7 @@ Each mode's SDC is the project's ``constraints/gemm_unit/MODE.sdc`` read on
 the final database with extracted wires and written out with ``write_sdc``.
 The port budgets there name one reference register for each clock
 (``-reference_pin``), the one that the flow finds nearest the mean arrival
-at SS, so the file no longer needs the sign-off helper. Times are in ps and
+at SS, so the file reads without the sign-off procedures. Times are in ps and
 loads in fF, the units of the ASAP7 libraries, and the file carries no
 ``set_units`` line.
 

@@ -108,7 +108,7 @@ early and late. In top-27 the loader's and feeder's input registers hung on
 leaves of the wide gates' tap and came 45 ps early (``u_loader.s1_data_q``
 at 397 ps against a mean of 442.3 ps). The tree stage now finds the
 registers on port paths (the fan-out of the data inputs and the fan-in of
-the outputs), reads the mean as sign-off's own SDC helper gives it, and puts
+the outputs), reads the mean as sign-off's own SDC procedure gives it, and puts
 one buffer in front of the early registers of each leaf net until they are
 within 25 ps of it.
 
@@ -116,7 +116,7 @@ within 25 ps of it.
   sign-off's: 689 registers on 60 leaf nets, then 341 more. That cost the
   core reset synchronizer's paths to ``act_in_ready`` and ``wgt_in_ready``
   about 70 ps (+51.7 ps at sign-off in top-27, -20.8 ps here).
-- In top-29 the helper read 0, since it measures only once the tree is
+- In top-29 the procedure read 0, since it measures only once the tree is
   marked built, so no register moved. The stage now stops if the mean is 0.
 - Top-30 and top-31 move 150 to 350 registers; the port registers of top-31
   lie from 427 to 471 ps (nominal) at SS on the routed database.
