@@ -684,7 +684,10 @@ Records of the runs that decided something:
 - ``top_grid_closure.rst``: top-28 to top-35, the top on the bump-fed grid
   from the first run to sign-off, and the flat clock window;
 - ``top_utilization.rst``: util-1 to util-3, the attempts at the top's
-  placed utilization.
+  placed utilization;
+- ``release.rst``: clean-1 and clean-2, the builds and sign-off from clean
+  checkouts, and release-1, the sign-off command's release bars on release
+  1.0.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the routed
-levels of tile-14 and top-34 (``make pictures PICTURE_STAGE=routed``).
+levels of tile-14 and top-35 (``make pictures PICTURE_STAGE=routed``).

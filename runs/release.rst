@@ -1,0 +1,61 @@
+Release sign-off (clean-1, clean-2, release-1)
+===============================================
+
+Both levels were built and signed off from clean checkouts: a fresh clone of
+the repository with an empty ``build/``, ``make signoff`` at eight layout
+threads and eight sign-off jobs, on the shared machine.
+
+Clean-1: top-34 again (51075f7)
+-------------------------------
+
+Clean-1 is ``make signoff`` on a clone of 51075f7, the commit whose README
+gave top-34's figures. It took 1 h 42 min (flow 24 min, the tile's sign-off
+23 min, the top's 50 min, the project's checks 5 min), while another layout
+run and CI shared the machine. It rebuilt top-34: the tile's routed DEF is
+tile-14's, and both sign-off runs gave the same figures to the last digit::
+
+    SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gemm_unit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    gemm_unit: setup_slack_ns=0.006953 hold_slack_ns=0.002184 power_mw=308.23
+    OPEN flat_clock: skew ... 127.8 ps against 120 ps
+    OPEN  utilization 0.684 (cells 8325 um2 over rows 12169 um2) within 0.04 of the 0.62 target (0.58 to 0.66)
+
+Every other project check passed on its databases. Its ``9_repair`` database
+is the start of top-35 and of util-1 to util-3.
+
+Clean-2: release 1.0 (9968d71)
+------------------------------
+
+Clean-2 is ``make signoff`` on a clone of 9968d71, which adds the flat
+window to the top's tree stage (top-35) and the utilization attempts to the
+records. It took 1 h 39 min (flow 19 min, the tile's sign-off 22 min, the
+top's 57 min, the project's checks 2 min), while CI and the hand-off
+sessions shared the machine. The tile's routed DEF is again tile-14's, and
+the top's ``13_eco.def`` and GDS are top-35's byte for byte::
+
+    SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gemm_unit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    gemm_unit: setup_slack_ns=0.004901 hold_slack_ns=0.004257 power_mw=308.76 cell_area_um2=9156.3
+
+The project's checks on the same databases, as ``make signoff`` printed
+them::
+
+    PASS route_gate gemm_tile: 0 router violations, 0 unrouted nets, setup WNS 9.6 ps, hold WNS 8.5 ps
+    PASS route_gate gemm_unit: 0 router violations, 0 unrouted nets, setup WNS 1.8 ps, hold WNS 10.3 ps
+    PASS equiv gemm_tile 12_droute: equivalent (13 s)
+    PASS equiv gemm_unit 13_eco: equivalent (14 s)
+    PASS scan_shift gemm_unit netlist: 10 chains shift the pattern and the walking one out after their length
+    PASS reset_gemm_unit netlist: control outputs known in 824 clk and 56 pclk samples from reset on
+    PASS slvt_share gemm_unit 9_repair: SLVT 13856 of 63519 cells, share 0.218, limit 0.35
+    PASS stage_balance: spread 39.2 ps between A3 (slack 2.0) and F1 (slack 41.2), limit 100 ps
+    PASS clone_slack gemm_unit 13_eco: 24 groups of 6 families, 280 copies, extracted wires; every copy meets setup and is faster than the single register
+    PASS flat_timing: setup and hold slack not negative at slow, fast
+    PASS flat_clock: insertion 547.3 ps (limit 640), skew 112.2 ps (limit 120) at slow
+    PASS ir_sum: VDD 0.260 % (gemm_tile) + 2.241 % (gemm_unit) = 2.501 %, limit 3 %
+    OPEN  utilization 0.684 (cells 8325 um2 over rows 12169 um2) within 0.04 of the 0.62 target (0.58 to 0.66)
+
+The register fan-out, the copies at placement, the SLVT share of the tile,
+the four-state reset in RTL, the scan chains of both levels, the floorplan
+and route cases and the SRAM hold report (81 hold cells behind 69 of the
+2,568 SRAM inputs, +10.3 ps at FF) passed as well. The figures went to
+``runs/signoff.csv`` with ``--record``.
