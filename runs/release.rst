@@ -59,3 +59,49 @@ the four-state reset in RTL, the scan chains of both levels, the floorplan
 and route cases and the SRAM hold report (81 hold cells behind 69 of the
 2,568 SRAM inputs, +10.3 ps at FF) passed as well. The figures went to
 ``runs/signoff.csv`` with ``--record``.
+
+Release-1: the release bars (9968d71)
+-------------------------------------
+
+Release-1 is ``signoff run --release`` at each level, one after the other,
+on clean-2's checkout and build (tile 18 min, top 44 min). At a release the
+bench, coverage and mutants count the design's own bench alone, so the
+tile's own testbench does not count there, and the recorded figures are
+compared with ``runs/signoff.csv``::
+
+    SIGNOFF PASS gemm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gemm_unit: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       21 of 21 items passed (tile), 24 of 24 (top)
+
+The mutant draws at the release bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all
+     - control logic
+     - survivors
+   * - tile
+     - 30 of 30 (bar 85 %)
+     - 14 of 20, 70 % (bar 70 %)
+     - five in the reset terms of the column enables and of ``t0_swap_q``
+   * - top
+     - 29 of 30, 96.7 %
+     - 18 of 20, 90 %
+     - ``u_acc_sram5.m2_addr_q[1]`` inverted, ``tile_rst_n_q[0]`` stuck at 1,
+       ``job_start`` stuck at 1 in the sequencer's issue logic
+
+The tile's control draw sits on its bar with the unit's bench alone. The
+tile's own testbench catches all five (``tile_bench.rst``), but a release
+does not count it. The top's three survivors change nothing that the ports
+show, with good memories or with any fault of the bench's SRAM models, and
+``tb/README.rst`` gives the reason for each.
+
+Not run
+-------
+
+- No clean ``make signoff`` was run on the commits after 9968d71, which
+  change documents and run records only.
+- The sign-off command samples the top's DRC windows (185 of 925 in
+  clean-2), and the kit has no LVS deck.
