@@ -8,6 +8,13 @@ from pathlib import Path
 
 from check_views import Failure, liberty_pins, need, parse_liberty
 
+CORNERS = {"SS": "slow", "FF": "fast"}
+# Pessimism is the Liberty's figure less sign-off's, signed so that a positive figure is on
+# the safe side. The Liberty writes two decimals, hence the small allowance below zero.
+BAND = (-0.01, 10.0)
+LATE = {"setup", "hold", "clock to output latest", "input to output latest"}
+SCAN_PORT = re.compile(r"^scan_(in|out)\[\d+\]$")
+
 
 # LIBERTY TABLES
 def axis(text):
@@ -27,7 +34,6 @@ def templates(library):
 def interpolate(points, values, at):
     if len(points) == 1:
         return values[0]
-    at = min(max(at, points[0]), points[-1])
     upper = min(max(bisect.bisect_left(points, at), 1), len(points) - 1)
     low, high = points[upper - 1], points[upper]
     weight = (at - low) / (high - low) if high != low else 0.0
@@ -48,261 +54,259 @@ def lookup(table, shapes, point):
     return interpolate(indices[0], [interpolate(indices[1], row, second) for row in rows], first)
 
 
-def liberty_figures(path, clock_slews, data_slew, load):
-    """{(kind, port, related pin): ps} for setup, clock to output (late arcs) and input to output."""
-    library = parse_liberty(path).children("library")[0]
-    shapes = templates(library)
-    figures = {}
-    for name, pin in liberty_pins(library.children("cell")[0]).items():
-        for timing in pin.children("timing"):
-            kind = timing.attributes.get("timing_type")
-            related = timing.attributes.get("related_pin")
-            clock_slew = clock_slews.get(related, clock_slews.get(name, data_slew))
-            clocked = {"related_pin_transition": clock_slew, "constrained_pin_transition": data_slew,
-                       "input_net_transition": clock_slew, "total_output_net_capacitance": load}
-            through = dict(clocked, input_net_transition=data_slew)
-            early = "sdf_cond" in timing.attributes
-            if kind == "setup_rising":
-                key, tables, point = "setup", ("rise_constraint", "fall_constraint"), clocked
-            elif kind == "hold_rising":
-                key, tables, point = "hold", ("rise_constraint", "fall_constraint"), clocked
-            elif kind == "rising_edge" and early:
-                key, tables, point = "early clock to output", ("cell_rise", "cell_fall"), clocked
-            elif kind == "rising_edge":
-                key, tables, point = "clock to output", ("cell_rise", "cell_fall"), clocked
-            elif kind == "combinational" and "sdf_cond" not in timing.attributes:
-                key, tables, point = "input to output", ("cell_rise", "cell_fall"), through
-            elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                key, tables, point = kind, ("cell_rise", "cell_fall"), clocked
-            else:
-                continue
-            # A port may have one group for each unateness under the same key, so the groups are merged.
-            values = [lookup(table, shapes, point) for table in timing.groups if table.kind in tables]
-            values += [figures[(key, name, related)]] if (key, name, related) in figures else []
-            if values:
-                figures[(key, name, related)] = min(values) if key.startswith("early") else max(values)
-    return figures
+KINDS = {"setup_rising": "setup", "hold_rising": "hold", "recovery_rising": "recovery", "removal_rising": "removal",
+         "rising_edge": "clock to output", "combinational": "input to output"}
 
 
-# SIGN-OFF PORT PATHS
-EDGE = re.compile(r"^\s+[-\d.]+\s+([-\d.]+)\s+clock \S+ \((?:rise|fall) edge\)")
-POINT = re.compile(r"([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\^\s+(\S+(?: \(in\))?)")
+class Model:
+    """The arcs of a timing model, each evaluated at the slews and load that a comparison gives."""
+
+    def __init__(self, path):
+        library = parse_liberty(need(path)).children("library")[0]
+        self.path = path
+        self.shapes = templates(library)
+        self.arcs = defaultdict(list)
+        self.capacitance = {}
+        for name, pin in liberty_pins(library.children("cell")[0]).items():
+            self.capacitance[name] = float(pin.attributes.get("capacitance", "0"))
+            for timing in pin.children("timing"):
+                kind = KINDS.get(timing.attributes.get("timing_type", "combinational"))
+                if kind is None:
+                    continue
+                if kind in ("clock to output", "input to output"):
+                    kind += " earliest" if "sdf_cond" in timing.attributes else " latest"
+                related = timing.attributes.get("related_pin")
+                tables = ("rise_constraint", "fall_constraint") if kind in ("setup", "hold", "recovery", "removal") \
+                    else ("cell_rise", "cell_fall")
+                self.arcs[(kind, name, related)] += [table for table in timing.groups if table.kind in tables]
+
+    def figure(self, kind, pin, related, clock_slew, data_slew, load):
+        tables = self.arcs.get((kind, pin, related))
+        if not tables:
+            return None
+        point = {"related_pin_transition": clock_slew, "constrained_pin_transition": data_slew,
+                 "input_net_transition": clock_slew if kind.startswith("clock") else data_slew,
+                 "total_output_net_capacitance": load + self.capacitance.get(pin, 0.0)}
+        values = [lookup(table, self.shapes, point) for table in tables]
+        return min(values) if kind.endswith("earliest") else max(values)
 
 
-def rising_points(report):
-    """(side, point, slew, arrival) of each rising point in the report's paths, launch or capture
-    side, with the arrival counted from the clock edge of that side. An input port ends in " (in)"."""
-    part, side, edge = "launch", None, 0.0
+# SIGN-OFF
+EDGE = re.compile(r"^\s+[-\d.]+\s+([-\d.]+)\s+clock (\S+) \((?:rise|fall) edge\)")
+POINT = re.compile(r"([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\^\s+(\S+) \(in\)")
+
+
+def clock_pins(report, clocks):
+    """Slew and arrival in ps of each clock at its own pin, on the launch and capture side of the
+    report's paths."""
+    found = {}
+    part, edge = "launch", 0.0
     for line in need(report).read_text().splitlines():
         if line.startswith("Startpoint:"):
-            part, side = "launch", None
+            part = "launch"
         elif "data arrival time" in line:
-            part, side = "capture", None
-        elif found := EDGE.match(line):
-            side, edge = part, float(found[1])
-        elif side and (found := POINT.search(line)):
-            yield side, found[4], float(found[1]), float(found[3]) - edge
-
-
-def corner_facts(folder):
-    """The reference register of each clock with its arrival, and the derates, as sta.tsv gives them."""
-    references, derates = {}, set()
-    for line in need(folder / "sta.tsv").read_text().splitlines():
-        words = line.split("\t")
-        if words[0] == "reference":
-            references[words[1]] = tuple(words[2:4])
-        elif words[:2] == ["sdc", "set_timing_derate"]:
-            derates.add(line)
-    return references, derates
-
-
-def late_references(folder, references):
-    """The late clock arrival at each reference register, from the launch side of a path through it.
-    The report keeps the five worst paths of each group, which need not hold a port path of every
-    clock. A clock without one takes the arrival from another mode at the same corner, if that
-    mode has the same reference register at the same arrival and the same derates."""
-    late = {}
-    for side, point, _, arrival in rising_points(folder / "setup.rpt"):
-        for clock, pin in references.items():
-            if side == "launch" and point == pin:
-                late[clock] = arrival
-    borrowed = {}
-    own, derates = corner_facts(folder)
-    for other in sorted(folder.parent.parent.glob(f"*/{folder.name}")):
-        missing = [clock for clock in references if clock not in late]
-        if not missing or other == folder or not (other / "setup.rpt").is_file():
-            continue
-        facts, other_derates = corner_facts(other)
-        same = [clock for clock in missing if facts.get(clock) == own.get(clock)] if other_derates == derates else []
-        for side, point, _, arrival in rising_points(other / "setup.rpt"):
-            for clock in same:
-                if side == "launch" and point == references[clock]:
-                    late[clock] = arrival
-                    borrowed[clock] = other.parent.name
-    missing = sorted(set(references) - set(late))
-    if missing:
-        raise Failure(f"no path through the reference register of {', '.join(missing)} in {folder}/setup.rpt"
-                      " or in another mode at that corner with the same register and derates")
-    return late, borrowed
-
-
-def clock_pins(report, periods):
-    """Slew and arrival of each clock at its own pin in the report's paths, launch (late) and
-    capture (early) side."""
-    found = {}
-    for side, point, slew, arrival in rising_points(report):
-        clock = point.removesuffix(" (in)")
-        if clock != point and clock in periods:
-            found.setdefault(clock, {})[side] = (slew, arrival)
-    missing = [clock for clock in periods if set(found.get(clock, {})) != {"launch", "capture"}]
+            part = "capture"
+        elif match := EDGE.match(line):
+            edge = float(match[1])
+        elif (match := POINT.search(line)) and match[4] in clocks:
+            found.setdefault(match[4], {})[part] = (float(match[1]) * 1e3, (float(match[3]) - edge) * 1e3)
+    missing = [clock for clock in clocks if set(found.get(clock, {})) != {"launch", "capture"}]
     if missing:
         raise Failure(f"no path with the clock pin of {', '.join(missing)} on both sides in {report}")
     return found
 
 
-def signoff_figures(folder):
-    """{port: (kind, related pin, ps, budget ps)} implied by the worst sign-off path of each port."""
-    facts = folder / "sta.tsv"
-    periods, uncertainty, references, budgets, directions = {}, {}, {}, {}, {}
-    worst = {}
-    for line in need(facts).read_text().splitlines():
+def signoff_facts(folder):
+    uncertainty, slacks = defaultdict(dict), {}
+    for line in need(folder / "sta.tsv").read_text().splitlines():
         words = line.split("\t")
-        if words[0] == "clock":
+        if words[:2] == ["sdc", "set_clock_uncertainty"]:
+            uncertainty[words[2].lstrip("-")][words[4]] = float(words[3]) * 1e3
+        elif words[0] == "slack" and words[2] in ("setup", "hold", "output setup", "output hold"):
+            end, start = (words[5], words[6])
+            slacks[(words[1], end, start)] = float(words[4]) * 1e3
+    if not uncertainty:
+        raise Failure(f"no clock uncertainty in {folder}/sta.tsv")
+    return uncertainty, slacks
+
+
+# PORT PATHS OF THE VIEWS SESSION
+def session_paths(path):
+    periods, paths, slews = {}, {}, {}
+    for line in need(path).read_text().splitlines():
+        words = line.split("\t")
+        if words[0] == "period" and len(words) == 3:
             periods[words[1]] = float(words[2])
-        elif words[0] == "reference":
-            references[words[1]] = words[2]
-        elif words[0] == "port":
-            directions[words[1]] = words[2]
-        elif words[:3] == ["sdc", "set_clock_uncertainty", "-setup"]:
-            uncertainty[words[4]] = float(words[3])
-        elif words[0] == "sdc" and words[1] in ("set_input_delay", "set_output_delay") and "-max" in words:
-            clock = words[words.index("-clock") + 1].removeprefix("clocks:")
-            budgets[words[-1].removeprefix("ports:")] = (clock, float(words[2]))
-        elif words[:3] == ["slack", "max", "setup"] and words[6] in budgets:
-            port, slack = words[6], float(words[4])
-            if slack < worst.get(port, (float("inf"),))[0]:
-                worst[port] = (slack, None)
-        elif words[:3] == ["slack", "max", "output setup"]:
-            port, slack = words[5], float(words[4])
-            if slack < worst.get(port, (float("inf"),))[0]:
-                worst[port] = (slack, words[6])
-    if not budgets or not references:
-        raise Failure(f"no port budgets or reference registers in {facts}")
-    late, borrowed = late_references(folder, references)
-    pins = clock_pins(folder / "setup.rpt", periods)
-    for clock, pin in references.items():
-        launch, capture = pins[clock]["launch"], pins[clock]["capture"]
-        source = f" (from the {borrowed[clock]} mode)" if clock in borrowed else ""
-        print(f"{clock}: reference register {pin}, late clock arrival {late[clock] * 1e3:.1f} ps{source};"
-              f" at the clock pin {launch[1] * 1e3:.1f} ps late and {capture[1] * 1e3:.1f} ps early,"
-              f" slew {launch[0] * 1e3:.1f} ps")
-    figures = {}
-    for port, (slack, start) in worst.items():
-        clock, budget = budgets[port]
-        required = periods[clock] - uncertainty[clock] + late[clock]
-        launch, capture = pins[clock]["launch"][1], pins[clock]["capture"][1]
-        if directions.get(port) == "input":
-            figures[port] = ("setup", clock, (periods[clock] + capture - uncertainty[clock] - late[clock] - budget - slack)
-                             * 1e3, budget * 1e3)
-        elif start in budgets and directions.get(start) == "input":
-            start_clock, start_budget = budgets[start]
-            arrival = required - budget - slack
-            figures[port] = ("input to output", start, (arrival - late[start_clock] - start_budget) * 1e3, budget * 1e3)
+        elif words[0] == "path" and len(words) == 11:
+            paths[(words[1], words[3])] = {"direction": words[2], "slack": float(words[4]), "start": words[5],
+                                           "launch": words[6], "start_arrival": float(words[7]), "end": words[8],
+                                           "capture": words[9], "end_arrival": float(words[10])}
+        elif words[0] == "slew" and len(words) == 4:
+            slews[words[1]] = (float(words[2]), float(words[3]))
         else:
-            figures[port] = ("clock to output", clock, (required - budget - slack - launch) * 1e3, budget * 1e3)
-    slews = {clock: pins[clock]["launch"][0] * 1e3 for clock in pins}
-    return figures, directions, slews
+            raise Failure(f"unread line in {path}: {line!r}")
+    return periods, paths, slews
+
+
+def port_loads(path):
+    """The load that the constraints put on each output, in fF, as sign-off wrote them out."""
+    loads = {}
+    for line in need(path).read_text().splitlines():
+        if match := re.match(r"set_load\s+-pin_load\s+([\d.]+)\s+\[get_ports \{([^}]+)\}\]", line):
+            for port in match[2].split():
+                loads[port] = float(match[1])
+    return loads
+
+
+def compare(level, mode, corner, model, session, signoff, select):
+    """Rows (port, figure, clock, Liberty, sign-off, pessimism) and the cross-check of the session
+    against sign-off's slacks."""
+    periods, paths, slews = session_paths(session)
+    folder = signoff / "timing" / mode / corner
+    uncertainty, slacks = signoff_facts(folder)
+    loads = port_loads(folder / "effective.sdc")
+    setup_pins = clock_pins(folder / "setup.rpt", periods)
+    hold_pins = clock_pins(folder / "hold.rpt", periods)
+    rows, checked, disagree = [], 0, []
+    for (port, delay), path in sorted(paths.items()):
+        if not select(port) or path["direction"] not in ("input", "output"):
+            continue
+        # A port path that sign-off keeps must have the session's slack.
+        kind = ("setup" if delay == "max" else "hold") if path["direction"] == "input" else \
+               ("output setup" if delay == "max" else "output hold")
+        key = (delay, path["end"], path["start"])
+        if key in slacks:
+            checked += 1
+            if abs(slacks[key] - path["slack"]) > 1.0:
+                disagree.append(f"{port} {kind} {path['slack']:.1f} against {slacks[key]:.1f} ps")
+        if path["direction"] == "input":
+            clock = path["capture"]
+            if clock not in periods or path["launch"] not in periods:
+                continue
+            late, early = slews[port]
+            if delay == "max":
+                capture_slew, capture_arrival = setup_pins[clock]["capture"]
+                figure = periods[clock] - uncertainty["setup"][clock] - path["slack"] - path["start_arrival"] \
+                    + capture_arrival
+                liberty = model.figure("setup", port, clock, capture_slew, late, 0.0)
+                rows.append((port, "setup", clock, liberty, figure, None if liberty is None else liberty - figure))
+            else:
+                capture_slew, capture_arrival = hold_pins[clock]["capture"]
+                figure = -path["slack"] - uncertainty["hold"][clock] + path["start_arrival"] - capture_arrival
+                liberty = model.figure("hold", port, clock, capture_slew, early, 0.0)
+                rows.append((port, "hold", clock, liberty, figure, None if liberty is None else liberty - figure))
+            continue
+        start = path["start"]
+        through = start in slews
+        if port not in loads:
+            raise Failure(f"no load on {port} in {folder}/effective.sdc")
+        load = loads[port]
+        if through:
+            name = f"input to output {'latest' if delay == 'max' else 'earliest'}"
+            figure = path["end_arrival"] - path["start_arrival"]
+            data_slew = slews[start][0 if delay == "max" else 1]
+            liberty = model.figure(name, port, start, 0.0, data_slew, load)
+            related = start
+        else:
+            clock = path["launch"]
+            if clock not in periods:
+                continue
+            name = f"clock to output {'latest' if delay == 'max' else 'earliest'}"
+            pins = setup_pins if delay == "max" else hold_pins
+            clock_slew, launch_arrival = pins[clock]["launch"]
+            figure = path["end_arrival"] - launch_arrival
+            liberty = model.figure(name, port, clock, clock_slew, 0.0, load)
+            related = clock
+        pessimism = None if liberty is None else (liberty - figure if delay == "max" else figure - liberty)
+        rows.append((port, name, related, liberty, figure, pessimism))
+    if disagree:
+        raise Failure(f"the session's port paths disagree with sign-off's slacks: {', '.join(disagree[:4])}")
+    if not checked:
+        raise Failure(f"no port path of the session is among sign-off's slacks in {folder}/sta.tsv")
+    return rows, checked, setup_pins, hold_pins
 
 
 def group_of(port):
-    if port.startswith("scan_"):
-        return port
-    return re.sub(r"\[\d+\]$", "", port)
+    return port if port.startswith("scan_") else re.sub(r"\[\d+\]$", "", port)
+
+
+def reset_rows(model, slews, setup_pins, hold_pins):
+    rows = []
+    for (kind, pin, related), _ in sorted(model.arcs.items()):
+        if kind not in ("recovery", "removal") or related not in setup_pins:
+            continue
+        clock_slew = (setup_pins if kind == "recovery" else hold_pins)[related]["capture"][0]
+        data_slew = slews.get(pin, (0.0, 0.0))[0 if kind == "recovery" else 1]
+        rows.append((pin, kind, related, model.figure(kind, pin, related, clock_slew, data_slew, 0.0)))
+    return rows
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lib", required=True)
-    parser.add_argument("--signoff", required=True, help="the sign-off run's folder of the top")
-    parser.add_argument("--mode", default="func")
-    parser.add_argument("--corner", default="SS")
-    parser.add_argument("--data-slew", type=float, default=20.0, help="ps at the input pins")
-    parser.add_argument("--load", type=float, default=4.0, help="fF on every output")
+    parser.add_argument("level")
+    parser.add_argument("--views", required=True, help="folder of the level's timing models")
+    parser.add_argument("--sessions", required=True, help="folder of the views sessions' port paths")
+    parser.add_argument("--signoff", required=True, help="the level's sign-off run")
+    parser.add_argument("--raw", action="store_true", help="read the models as the timing tool wrote them")
     arguments = parser.parse_args()
-    folder = Path(arguments.signoff) / "timing" / arguments.mode / arguments.corner
-    try:
-        signoff, directions, slews = signoff_figures(folder)
-        library = liberty_figures(Path(arguments.lib), slews, arguments.data_slew, arguments.load)
-    except (Failure, OSError, KeyError, IndexError, ValueError) as error:
-        print(f"FAIL  port_timing could not run: {error}")
-        return 1
-    print(f"port_timing: {arguments.lib} at the clock pins' slews of sign-off, {arguments.data_slew:g} ps data"
-          f" slew and {arguments.load:g} fF load, against {folder}")
-    print("setup at an input, clock to output or input to output at an output, in ps from the pins, the worst port"
-          " of each group; sign-off figures from its worst path of each port, without the setup uncertainty;"
-          " difference is the Liberty's less sign-off's, port by port")
-    rows = defaultdict(lambda: {"ports": 0, "compared": 0, "liberty": [], "signoff": [], "differences": [],
-                                "related": set(), "budget": "-"})
-    for port in sorted(directions):
-        if directions[port] not in ("input", "output"):
+    level, views, sessions = arguments.level, Path(arguments.views), Path(arguments.sessions)
+    comparisons = [("func", corner, lambda port: True) for corner in CORNERS] + \
+                  [("shift", corner, lambda port: SCAN_PORT.match(port) is not None) for corner in CORNERS]
+    failed, compared = [], 0
+    print(f"port_timing {level}: the timing models against sign-off ({arguments.signoff}), port by port; pessimism is"
+          f" the Liberty's figure less sign-off's, positive on the safe side, and must lie in {BAND[0]:+g} to"
+          f" {BAND[1]:+g} ps")
+    for mode, corner, select in comparisons:
+        name = f"{level}_{CORNERS[corner]}" if mode == "func" else f"{level}_{mode}_{CORNERS[corner]}"
+        library = (sessions if arguments.raw else views) / f"{name}.lib"
+        session = sessions / f"{level}_{mode}_{CORNERS[corner]}_ports.tsv"
+        try:
+            model = Model(library)
+            rows, checked, setup_pins, hold_pins = compare(level, mode, corner, model, session,
+                                                           Path(arguments.signoff), select)
+            _, _, slews = session_paths(session)
+        except (Failure, OSError, KeyError, IndexError, ValueError) as error:
+            print(f"FAIL  port_timing {mode} {corner} could not run: {error}")
+            failed.append(f"{mode} {corner}")
             continue
-        if port in signoff:
-            kind, related, figure, budget = signoff[port]
-        else:
-            kind = "setup" if directions[port] == "input" else "clock to output"
-            related, figure, budget = None, None, None
-        matches = [(key, value) for key, value in library.items() if key[0] == kind and key[1] == port
-                   and (related is None or key[2] == related)]
-        row = rows[(group_of(port), kind)]
-        row["ports"] += 1
-        if budget is not None:
-            row["budget"] = f"{budget:.0f}"
-        if related is not None:
-            row["related"].add(group_of(related))
-        if matches:
-            row["liberty"].append(max(value for _, value in matches))
-            if related is None:
-                row["related"].add(matches[0][0][2])
-        if figure is not None:
-            row["signoff"].append(figure)
-        if matches and figure is not None:
-            row["compared"] += 1
-            row["differences"].append(max(value for _, value in matches) - figure)
-    print(f"{'group':14} {'figure':15} {'from':10} {'budget':>6} {'ports':>5} {'both':>5} {'Liberty':>8}"
-          f" {'sign-off':>8} {'difference':>16}")
-    compared = 0
-    silent = []
-    for (group, kind), row in rows.items():
-        if not row["liberty"] and not row["signoff"]:
-            silent.append(f"{group} ({row['ports']})")
-            continue
-        liberty = f"{max(row['liberty']):.1f}" if row["liberty"] else "-"
-        signed = f"{max(row['signoff']):.1f}" if row["signoff"] else "-"
-        spread = row["differences"]
-        spread = f"{min(spread):+.1f} to {max(spread):+.1f}" if spread else "-"
-        related = ",".join(sorted(row["related"])) or "-"
-        print(f"{group:14} {kind:15} {related:10} {row['budget']:>6} {row['ports']:>5} {row['compared']:>5}"
-              f" {liberty:>8} {signed:>8} {spread:>16}")
-        compared += row["compared"]
-    print(f"no figure in either: {', '.join(silent)}")
+        print()
+        print(f"{mode} at {corner}: {library}, {len(rows)} port figures, {checked} port paths equal to sign-off's"
+              f" slacks within 1 ps")
+        for clock in sorted(setup_pins):
+            print(f"  {clock} at its pin: setup launch {setup_pins[clock]['launch'][1]:.1f} ps late, capture"
+                  f" {setup_pins[clock]['capture'][1]:.1f} ps early, slew {setup_pins[clock]['launch'][0]:.1f} ps;"
+                  f" hold launch {hold_pins[clock]['launch'][1]:.1f} ps early, capture"
+                  f" {hold_pins[clock]['capture'][1]:.1f} ps late")
+        groups = defaultdict(list)
+        for port, figure, related, liberty, signed, pessimism in rows:
+            groups[(group_of(port), figure, group_of(related))].append((liberty, signed, pessimism))
+        print(f"  {'group':14} {'figure':24} {'from':10} {'ports':>5} {'Liberty':>8} {'sign-off':>8} {'pessimism':>16}")
+        for (group, figure, related), items in sorted(groups.items()):
+            missing = [item for item in items if item[2] is None]
+            present = [item for item in items if item[2] is not None]
+            spread = f"{min(item[2] for item in present):+.1f} to {max(item[2] for item in present):+.1f}" \
+                if present else "-"
+            worst = (max if figure in LATE else min)(item[0] for item in present) if present else None
+            signed = (max if figure in LATE else min)(item[1] for item in items)
+            outside = [item for item in present if not BAND[0] <= item[2] <= BAND[1]]
+            verdict = "" if not outside and not missing else \
+                f"  FAIL {len(outside)} outside, {len(missing)} without an arc"
+            liberty = f"{worst:.1f}" if worst is not None else "-"
+            print(f"  {group:14} {figure:24} {related:10} {len(items):>5} {liberty:>8} {signed:>8.1f} {spread:>16}{verdict}")
+            if verdict:
+                failed.append(f"{mode} {corner} {group} {figure}")
+            compared += len(present)
+        resets = reset_rows(model, slews, setup_pins, hold_pins)
+        if resets:
+            print("  resets in the Liberty, at sign-off's clock slews (no sign-off figure: the constraints bound"
+                  " the reset wires by a maximum delay and time no removal)")
+            for pin, kind, related, value in resets:
+                print(f"  {pin:14} {kind:24} {related:10} {value:8.1f}")
     print()
-    print("Liberty alone, by group: worst setup and hold, latest and earliest clock to output, in ps")
-    print(f"{'group':14} {'clock':5} {'setup':>8} {'hold':>8} {'latest':>8} {'earliest':>8}")
-    by_group = defaultdict(lambda: defaultdict(list))
-    for (kind, port, related), value in library.items():
-        if kind in ("setup", "hold", "clock to output", "early clock to output"):
-            by_group[(group_of(port), related)][kind].append(value)
-    for (group, related), kinds in sorted(by_group.items()):
-        cells = [f"{max(kinds[kind]):.1f}" if kinds[kind] else "-" for kind in ("setup", "hold", "clock to output")]
-        cells.append(f"{min(kinds['early clock to output']):.1f}" if kinds["early clock to output"] else "-")
-        print(f"{group:14} {related:5} {cells[0]:>8} {cells[1]:>8} {cells[2]:>8} {cells[3]:>8}")
-    for clock in sorted({key[1] for key in library if key[0].endswith("clock_tree_path")}):
-        print(f"clock tree path of {clock} in the Liberty: {library[('min_clock_tree_path', clock, None)]:.1f} ps"
-              f" early, {library[('max_clock_tree_path', clock, None)]:.1f} ps late")
-    if not compared:
-        print("FAIL  port_timing: no port has both figures")
+    if failed:
+        print(f"FAIL  port_timing {level}: {len(failed)} groups outside the band or unread: {', '.join(failed[:8])}")
         return 1
-    print(f"DONE port_timing: {compared} ports compared")
+    print(f"PASS  port_timing {level}: {compared} port figures within {BAND[0]:+g} to {BAND[1]:+g} ps of sign-off")
     return 0
 
 
