@@ -7,6 +7,7 @@ import subprocess
 import sys
 import tempfile
 import tomllib
+from collections import Counter
 from pathlib import Path
 
 # PIN PLAN
@@ -29,6 +30,11 @@ PLANS = {
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 PHYSICAL_CELLS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 TOLERANCE = 0.0005
+# The abstract may cut its obstruction back from a signal pin by a spacing, and 0.1 um is
+# above every spacing of M1 to M7, wide metal included.
+PIN_CLEARANCE = 0.1
+STRAP_TOLERANCE = 0.001
+STRAP_SPAN = 0.95
 
 
 class Failure(Exception):
@@ -117,10 +123,90 @@ def read_setup(path):
     return settings
 
 
+def read_straps(def_path, layer, die):
+    """Wires of the supply nets on a layer among the DEF's special nets, in microns from the die origin."""
+    with open(need(def_path), "rb") as channel, mmap.mmap(channel.fileno(), 0, access=mmap.ACCESS_READ) as data:
+        head = data[:8192].decode(errors="replace")
+        start = data.find(b"\nSPECIALNETS ")
+        end = data.find(b"\nEND SPECIALNETS", start)
+        if start < 0 or end < 0:
+            raise Failure(f"no SPECIALNETS in {def_path}")
+        section = data[start:end].decode(errors="replace")
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", head)[1])
+    straps = {name: [] for name in SUPPLIES}
+    for statement in section.split(";")[1:]:
+        words = statement.split()
+        if len(words) > 1 and words[0] == "-" and words[1] in SUPPLIES:
+            for x0, y0, x1, y1 in special_wires(words, layer, def_path):
+                straps[words[1]].append((x0 / scale - die[0], y0 / scale - die[1],
+                                         x1 / scale - die[0], y1 / scale - die[1]))
+    return straps
+
+
+def special_wires(words, layer, def_path):
+    """Rectangles of one special net's wiring on a layer, in database units. Special wires end
+    flush with their points unless a point gives an extension."""
+    boxes = []
+    wire = None
+    index = 2
+
+    def close(wire):
+        if wire is None or wire["layer"] != layer:
+            return
+        half = wire["width"] / 2
+        for start, end in zip(wire["points"], wire["points"][1:]):
+            first, last = sorted([start, end])
+            if start[1] == end[1]:
+                boxes.append((first[0] - first[2], start[1] - half, last[0] + last[2], start[1] + half))
+            elif start[0] == end[0]:
+                boxes.append((start[0] - half, first[1] - first[2], start[0] + half, last[1] + last[2]))
+            else:
+                raise Failure(f"diagonal wire on {layer} in {def_path}")
+
+    while index < len(words):
+        word = words[index]
+        following = words[index + 1] if index + 1 < len(words) else ""
+        if word == "NEW" or (word in ("ROUTED", "FIXED", "COVER") and words[index - 1] == "+"):
+            close(wire)
+            wire = {"layer": following, "width": int(words[index + 2]), "points": []}
+            index += 3
+        elif word == "+" and following in ("SHAPE", "MASK"):
+            index += 3
+        elif word == "+" and following == "STYLE" and wire is not None and wire["layer"] == layer:
+            raise Failure(f"wire of a style on {layer} in {def_path}")
+        elif word == "+" and following == "RECT":
+            close(wire)
+            wire = None
+            if words[index + 2] == layer:
+                x0, y0, x1, y1 = (int(words[index + offset]) for offset in (4, 5, 8, 9))
+                boxes.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            index += 11
+        elif word == "+" and following == "POLYGON" and words[index + 2] == layer:
+            raise Failure(f"polygon on {layer} in {def_path}")
+        elif word == "+":
+            close(wire)
+            wire = None
+            index += 1
+        elif word == "(":
+            end = words.index(")", index)
+            if wire is not None:
+                values = words[index + 1:end]
+                last = wire["points"][-1] if wire["points"] else None
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                wire["points"].append((x, y, int(values[2]) if len(values) > 2 else 0))
+            index = end + 1
+        else:
+            index += 1
+    close(wire)
+    return boxes
+
+
 def read_lef(path):
     macro = None
     pin = None
     layer = None
+    obstruction = False
     for line in need(path).read_text().splitlines():
         words = line.replace(";", " ").split()
         if not words or words[0].startswith("#"):
@@ -128,9 +214,22 @@ def read_lef(path):
         if words[0] == "MACRO":
             if macro is not None:
                 raise Failure(f"{path} holds more than one macro")
-            macro = {"name": words[1], "class": "", "size": None, "pins": {}}
+            macro = {"name": words[1], "class": "", "size": None, "pins": {}, "obstructions": {}}
         elif macro is None:
             continue
+        elif words[0] == "OBS" and pin is None:
+            obstruction = True
+            layer = None
+        elif obstruction:
+            if words[0] == "END":
+                obstruction = False
+            elif words[0] == "LAYER":
+                layer = words[1]
+                macro["obstructions"].setdefault(layer, [])
+            elif words[0] == "RECT" and layer is not None:
+                macro["obstructions"][layer].append(tuple(map(float, words[-4:])))
+            else:
+                raise Failure(f"unparsed obstruction line in {path}: {line.strip()!r}")
         elif words[0] == "CLASS" and pin is None:
             macro["class"] = " ".join(words[1:])
         elif words[0] == "SIZE":
@@ -159,7 +258,7 @@ def touches(shape, edge, width, height):
     return {"north": abs(y1 - height), "south": abs(y0), "west": abs(x0), "east": abs(x1 - width)}[edge] <= TOLERANCE
 
 
-def check_lef(level, path, ports, die, settings, report):
+def check_lef(level, path, ports, die, settings, straps, report):
     macro = read_lef(path)
     plan = PLANS[level]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -195,6 +294,101 @@ def check_lef(level, path, ports, die, settings, report):
         elif any(shape[0] != plan["supply_layer"] for shape in pin["shapes"]):
             bad_supplies.append(f"{name} off {plan['supply_layer']}")
     report.check(not bad_supplies, f"LEF supply pins VDD and VSS on {plan['supply_layer']}", bad_supplies)
+    check_obstructions(macro, signal, plan, settings, (width, height), report)
+    check_straps(macro, plan, (width, height), straps, report)
+
+
+def open_area(rectangles, width, height):
+    """Parts of the die that no rectangle covers, as rectangles of a sweep across x."""
+    boxes = [(max(x0, 0), max(y0, 0), min(x1, width), min(y1, height)) for x0, y0, x1, y1 in rectangles]
+    boxes = [box for box in boxes if box[2] - box[0] > TOLERANCE and box[3] - box[1] > TOLERANCE]
+    edges = sorted({0, width} | {box[0] for box in boxes} | {box[2] for box in boxes})
+    holes = []
+    for left, right in zip(edges, edges[1:]):
+        if right - left <= TOLERANCE:
+            continue
+        reach = 0
+        for bottom, top in sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right):
+            if bottom > reach + TOLERANCE:
+                holes.append((left, reach, right, bottom))
+            reach = max(reach, top)
+        if reach < height - TOLERANCE:
+            holes.append((left, reach, right, height))
+    return holes
+
+
+def surface(boxes):
+    return sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes)
+
+
+def metal(layer):
+    found = re.fullmatch(r"M(\d+)", layer)
+    if not found:
+        raise Failure(f"{layer} is not a metal layer")
+    return int(found[1])
+
+
+def check_obstructions(macro, signal, plan, settings, die, report):
+    found = re.fullmatch(r"M(\d+)-M(\d+)", settings.get("signal_layers", ""))
+    if not found:
+        raise Failure("setting signal_layers not found as a range of metal layers")
+    top = int(found[2])
+    width, height = die
+    shares = []
+    holes = []
+    for index in range(1, top + 1):
+        layer = f"M{index}"
+        obstructions = macro["obstructions"].get(layer, [])
+        if not obstructions:
+            holes.append(f"{layer} has no obstruction")
+            shares.append(0)
+            continue
+        pins = [(x0 - PIN_CLEARANCE, y0 - PIN_CLEARANCE, x1 + PIN_CLEARANCE, y1 + PIN_CLEARANCE)
+                for pin in signal.values() for shape_layer, x0, y0, x1, y1 in pin["shapes"] if shape_layer == layer]
+        shares.append(1 - surface(open_area(obstructions, width, height)) / (width * height))
+        open_parts = open_area(obstructions + pins, width, height)
+        if open_parts:
+            x0, y0, x1, y1 = open_parts[0]
+            holes.append(f"{layer} open over {surface(open_parts):.4f} um2 away from the pins,"
+                         f" first at {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}")
+    above = [f"M{index} {'blocked' if macro['obstructions'].get(f'M{index}') else 'open'}"
+             for index in range(top + 1, metal(plan["supply_layer"]) + 1)]
+    report.check(not holes, f"LEF blocks M1 to M{top} over the die but at the signal pins (obstructions on"
+                 f" {100 * min(shares, default=0):.1f} % of each at least; {', '.join(above) or 'no layer above'})",
+                 holes)
+
+
+def check_straps(macro, plan, die, straps, report):
+    layer = plan["supply_layer"]
+    width, height = die
+    wrong = []
+    spans = []
+    counts = []
+    for name in SUPPLIES:
+        pin = macro["pins"].get(name, {"shapes": []})
+        shapes = sorted(tuple(shape[1:]) for shape in pin["shapes"] if shape[0] == layer)
+        unmatched = sorted(straps[name])
+        counts.append(f"{len(shapes)} {name}")
+        if len(shapes) != len(unmatched):
+            wrong.append(f"{name} has {len(shapes)} pins on {layer} for {len(unmatched)} straps")
+        for shape in shapes:
+            x0, y0, x1, y1 = shape
+            where = " ".join(f"{value:.3f}" for value in shape)
+            span = max((x1 - x0) / width, (y1 - y0) / height)
+            spans.append(span)
+            if x1 - x0 <= TOLERANCE or y1 - y0 <= TOLERANCE:
+                wrong.append(f"{name} pin {where} is empty")
+            elif min(x0, y0) < -TOLERANCE or x1 > width + TOLERANCE or y1 > height + TOLERANCE or span < STRAP_SPAN:
+                wrong.append(f"{name} pin {where} does not run across the die")
+            strap = next((strap for strap in unmatched
+                          if all(abs(a - b) <= STRAP_TOLERANCE for a, b in zip(shape, strap))), None)
+            if strap is None:
+                wrong.append(f"{name} pin {where} is not a strap")
+            else:
+                unmatched.remove(strap)
+        wrong += [f"{name} strap {' '.join(f'{value:.3f}' for value in strap)} has no pin" for strap in unmatched]
+    report.check(not wrong, f"LEF supply pins are the {' and '.join(counts)} straps on {layer} of the routed DEF,"
+                 f" across {100 * min(spans, default=0):.1f} % of the die at least", wrong)
 
 
 # LIBERTY
@@ -381,13 +575,193 @@ def check_netlist(level, path, ports, physical, report):
         report.check(cells == 0, f"{path.name} holds no fill, tap or decap cell ({cells})")
 
 
+# NETLIST CONNECTIONS
+VERILOG_TOKENS = re.compile(r"\s*(?:\\(\S+)|([A-Za-z_][\w$]*)|(\d*'[sS]?[bBoOdDhH][\w?]+|\d+)|(\S))")
+DECLARATIONS = ("input", "output", "inout", "wire", "tri", "supply0", "supply1")
+
+
+class Nets:
+    """Net bits of a flat netlist with their connections, a port counting as one, and the
+    names that an assign joins into one net."""
+
+    def __init__(self):
+        self.connections = {}
+        self.joined = {}
+
+    def add(self, name, connections=0):
+        self.connections[name] = self.connections.get(name, 0) + connections
+
+    def root(self, name):
+        while self.joined.get(name, name) != name:
+            name = self.joined[name]
+        return name
+
+    def groups(self):
+        groups = {}
+        for name in self.connections:
+            groups.setdefault(self.root(name), []).append(name)
+        return list(groups.values())
+
+
+def verilog_tokens(text):
+    tokens = []
+    for found in VERILOG_TOKENS.finditer(text):
+        if found[1] is not None:
+            tokens.append(("name", found[1]))
+        elif found[2] is not None:
+            tokens.append(("name", found[2]))
+        elif found[3] is not None:
+            tokens.append(("number", found[3]))
+        else:
+            tokens.append(("mark", found[4]))
+    return tokens
+
+
+def expression_bits(tokens, ranges, statement):
+    """Net bits of a port connection or assign side, with None for each constant."""
+    bits_found = []
+    index = 0
+    while index < len(tokens):
+        kind, value = tokens[index]
+        if kind == "name":
+            if index + 2 < len(tokens) and tokens[index + 1] == ("mark", "["):
+                close = tokens.index(("mark", "]"), index)
+                inside = [word for _, word in tokens[index + 2:close]]
+                if len(inside) == 1:
+                    bits_found.append(f"{value}[{int(inside[0])}]")
+                elif len(inside) == 3 and inside[1] == ":":
+                    bits_found += list(bits("", value, int(inside[0]), int(inside[2]), False))
+                else:
+                    raise Failure(f"unparsed bit select in {statement}")
+                index = close + 1
+                continue
+            if value in ranges:
+                bits_found += list(bits("", value, *ranges[value], False))
+            else:
+                bits_found.append(value)
+        elif kind == "number":
+            bits_found.append(None)
+        elif value not in "{},":
+            raise Failure(f"unparsed connection in {statement}")
+        index += 1
+    return bits_found
+
+
+def netlist_nets(text, top):
+    found = re.search(rf"^module\s+{re.escape(top)}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
+    if not found:
+        raise Failure(f"no module {top}")
+    nets = Nets()
+    ranges = {}
+    statement = []
+    for token in verilog_tokens(found[2]):
+        if token != ("mark", ";"):
+            statement.append(token)
+            continue
+        words = [value for _, value in statement]
+        shown = " ".join(words)[:80]
+        if words[0] in DECLARATIONS:
+            names = words[1:]
+            width = None
+            if names[0] == "[":
+                width = (int(names[1]), int(names[3]))
+                names = names[5:]
+            for name in names[::2]:
+                if width:
+                    ranges[name] = width
+                declared = bits("", name, *width, False) if width else [name]
+                for bit in declared:
+                    nets.add(bit, 1 if words[0] in ("input", "output", "inout") else 0)
+        elif words[0] == "assign":
+            equals = words.index("=")
+            left = expression_bits(statement[1:equals], ranges, shown)
+            right = expression_bits(statement[equals + 1:], ranges, shown)
+            if len(left) != len(right):
+                raise Failure(f"assign of unequal widths: {shown}")
+            for target, source in zip(left, right):
+                nets.add(target)
+                if source is not None:
+                    nets.add(source)
+                    nets.joined[nets.root(target)] = nets.root(source)
+        elif len(words) > 3 and words[2] == "(" and words[-1] == ")":
+            index = 3
+            while index < len(statement) - 1:
+                if statement[index] != ("mark", ".") or statement[index + 2] != ("mark", "("):
+                    raise Failure(f"unparsed instance: {shown}")
+                depth = 0
+                close = index + 2
+                while True:
+                    depth += {"(": 1, ")": -1}.get(statement[close][1], 0) if statement[close][0] == "mark" else 0
+                    if depth == 0:
+                        break
+                    close += 1
+                for bit in expression_bits(statement[index + 3:close], ranges, shown):
+                    if bit is not None:
+                        nets.add(bit, 1)
+                index = close + 1
+                if statement[index] == ("mark", ","):
+                    index += 1
+        else:
+            raise Failure(f"unparsed netlist statement: {shown}")
+        statement = []
+    if statement:
+        raise Failure(f"netlist of {top} ends inside a statement")
+    return nets
+
+
 # OTHER VIEWS
-def check_spef(level, path, report):
+def spef_nets(path):
+    """Names of the nets that the SPEF gives wiring for, through its name map and unescaped."""
     with open(need(path), "rb") as channel, mmap.mmap(channel.fileno(), 0, access=mmap.ACCESS_READ) as data:
         head = data[:4096].decode(errors="replace")
-        nets = data.find(b"\n*D_NET ") >= 0
+        start = data.find(b"\n*NAME_MAP")
+        names = {}
+        if start >= 0:
+            start = data.find(b"\n", start + 1) + 1
+            section = re.compile(rb"^\*(?!\d)", re.M).search(data, start)
+            end = len(data) if section is None else section.start()
+            for line in data[start:end].decode(errors="replace").splitlines():
+                entry = re.fullmatch(r"\*(\d+)\s+(\S+)\s*", line)
+                if entry:
+                    names[entry[1]] = entry[2]
+                elif line.strip():
+                    raise Failure(f"unparsed name map line in {path}: {line!r}")
+        listed = [found[1].decode(errors="replace") for found in re.finditer(rb"^\*[DR]_NET\s+(\S+)", data, re.M)]
+    nets = []
+    for name in listed:
+        if name.startswith("*"):
+            if name[1:] not in names:
+                raise Failure(f"{name} is not in the name map of {path}")
+            name = names[name[1:]]
+        nets.append(re.sub(r"\\(.)", r"\1", name))
+    return head, nets
+
+
+def check_spef(level, path, netlist, report):
+    head, listed = spef_nets(path)
     design = re.search(r'^\*DESIGN\s+"([^"]*)"', head, re.M)
-    report.check(bool(design) and design[1] == level and nets, f"{path.name} is the extracted wiring of {level}")
+    report.check(bool(design) and design[1] == level and bool(listed),
+                 f"{path.name} is the extracted wiring of {level}")
+    names = set(listed)
+    unknown = sorted(names - set(netlist.connections))
+    twice = sorted(name for name, count in Counter(listed).items() if count > 1)
+    # A net of one connection, such as an unloaded output, has no wiring and may go without.
+    missing = []
+    required = 0
+    single = 0
+    for group in netlist.groups():
+        listed_here = any(name in names for name in group)
+        if sum(netlist.connections[name] for name in group) >= 2:
+            required += 1
+            if not listed_here:
+                missing.append(min(group))
+        elif not listed_here:
+            single += 1
+    report.check(not unknown and not twice and not missing,
+                 f"{path.name} names {len(names)} nets, all of the netlist, and each of its {required} nets of"
+                 f" two connections or more ({single} of one connection without)",
+                 [f"{name} is not in the netlist" for name in unknown] + [f"{name} twice" for name in twice]
+                 + [f"no net {name}" for name in sorted(missing)])
 
 
 def check_sdc(level, path, clocks, report):
@@ -434,11 +808,13 @@ def main():
         else:
             ports = rtl_ports(design, arguments.lib, level)
         print(f"RTL of {level}: {len(ports)} port bits, clocks {', '.join(clocks)}")
-        check_lef(level, views / f"{level}.lef", ports, read_die(Path(arguments.def_file)),
-                  read_setup(Path(arguments.setup)), report)
+        die = read_die(Path(arguments.def_file))
+        straps = read_straps(Path(arguments.def_file), PLANS[level]["supply_layer"], die)
+        check_lef(level, views / f"{level}.lef", ports, die, read_setup(Path(arguments.setup)), straps, report)
+        netlist = netlist_nets(need(views / f"{level}.v").read_text(), level)
         for corner in arguments.corners.split():
             check_liberty(level, views / f"{level}_{corner}.lib", ports, clocks, asynchronous, exempt, report)
-            check_spef(level, views / f"{level}_{corner}.spef", report)
+            check_spef(level, views / f"{level}_{corner}.spef", netlist, report)
         check_netlist(level, views / f"{level}.v", ports, False, report)
         check_netlist(level, views / f"{level}_physical.v", ports, True, report)
         for mode in arguments.modes.split():

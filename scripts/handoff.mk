@@ -71,6 +71,10 @@ check-views-cases:
 	$(call view_case,arc,gemm_tile_slow.lib,tests/cases/views_bad_arc.lib,slow,gemm_tile_slow.lib has arcs)
 	$(call view_case,port,gemm_tile_slow.lib,tests/cases/views_bad_port.lib,slow,gemm_tile_slow.lib has the)
 	$(call view_case,netlist,gemm_tile.v,tests/cases/views_bad_ports.v,slow,gemm_tile.v ports are the RTL)
+	$(call view_case,obstruction,gemm_tile.lef,tests/cases/views_bad_obstruction.lef,slow,LEF blocks M1 to M5)
+	$(call view_case,straps,gemm_tile.lef,tests/cases/views_bad_straps.lef,slow,LEF supply pins are the)
+	$(call view_case,net,gemm_tile_slow.spef,tests/cases/views_bad_net.spef,slow,gemm_tile_slow.spef names)
+	$(call view_case,unwired,gemm_tile_slow.spef,tests/cases/views_missing_net.spef,slow,gemm_tile_slow.spef names)
 	$(call view_case,missing,gemm_tile_slow.spef,,slow,the check could not run)
 	$(call view_case,corner,,,slow fast,the check could not run)
 	! python3 scripts/port_timing.py --lib tests/cases/views_good/gemm_tile_slow.lib --signoff tests/cases \

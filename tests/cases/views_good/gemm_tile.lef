@@ -80,6 +80,16 @@ MACRO gemm_tile
   OBS
     LAYER M1 ;
       RECT 0 0 84.888 65.07 ;
+    LAYER M2 ;
+      RECT 0 0 84.888 65.07 ;
+    LAYER M3 ;
+      RECT 0 0 84.888 65.07 ;
+    LAYER M4 ;
+      RECT 0 0 84.888 65.07 ;
+    LAYER M5 ;
+      RECT 0 0 42.4 65.07 ;
+      RECT 42.488 0 84.888 65.07 ;
+      RECT 42.4 0 42.488 64.95 ;
   END
 END gemm_tile
 

@@ -14,9 +14,12 @@ module gemm_tile (bc_valid,
  input [1:0] bc_mag;
  inout VDD;
  inout VSS;
+ wire \valid_q.qn ;
  DFFHQNx1_ASAP7_75t_R valid_q (.CLK(clk),
     .D(bc_valid),
-    .QN(ps_valid));
+    .QN(\valid_q.qn ));
+ BUFx2_ASAP7_75t_R \u_out.buf[0]  (.A(\valid_q.qn ),
+    .Y(ps_valid));
  TAPCELL_ASAP7_75t_R TAP_0 ();
  FILLER_ASAP7_75t_R FILLER_0 ();
 endmodule
