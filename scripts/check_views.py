@@ -501,7 +501,7 @@ def exempt_ports(configuration):
             for name in entry.get("names", [])}
 
 
-def check_liberty(level, path, ports, clocks, asynchronous, exempt, report):
+def check_liberty(level, path, ports, clocks, asynchronous, exempt, report, timed=None):
     root = parse_liberty(path)
     libraries = root.children("library")
     cells = [cell for library in libraries for cell in library.children("cell")]
@@ -525,6 +525,8 @@ def check_liberty(level, path, ports, clocks, asynchronous, exempt, report):
         pin = pins.get(name)
         if pin is None or name in clocks or name in static or name in exempt:
             continue
+        if timed is not None and not timed.match(name):
+            continue
         kinds = set()
         for timing in pin.children("timing"):
             kind = timing.attributes.get("timing_type")
@@ -533,16 +535,17 @@ def check_liberty(level, path, ports, clocks, asynchronous, exempt, report):
                 continue
             if related in clocks or (kind == "combinational" and related in inputs):
                 kinds.add(kind)
-        # An asynchronous reset is bounded by a maximum delay, and its hold is false.
+        # An asynchronous reset has its recovery and removal against the clocks it clears.
         if direction == "input" and name in asynchronous:
-            good = bool(kinds & {"setup_rising", "recovery_rising"})
+            good = {"recovery_rising", "removal_rising"} <= kinds
         elif direction == "input":
             good = {"setup_rising", "hold_rising"} <= kinds
         else:
             good = bool(kinds & {"rising_edge", "falling_edge", "combinational"})
         if not good:
             unarced.append(f"{name} ({', '.join(sorted(kind for kind in kinds if kind)) or 'none'})")
-    report.check(not unarced, f"{path.name} has arcs with tables on every data port"
+    what = "every data port" if timed is None else f"every port that matches {timed.pattern}"
+    report.check(not unarced, f"{path.name} has arcs with tables on {what}"
                  f" ({len(exempt)} unread or constant, {', '.join(static) or 'none'} static)", unarced)
 
 
@@ -786,6 +789,7 @@ def main():
     parser.add_argument("level", choices=sorted(PLANS))
     parser.add_argument("--views", required=True)
     parser.add_argument("--corners", required=True)
+    parser.add_argument("--shift-models", action="store_true", help="check the shift mode's timing models too")
     parser.add_argument("--modes", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -815,6 +819,10 @@ def main():
         for corner in arguments.corners.split():
             check_liberty(level, views / f"{level}_{corner}.lib", ports, clocks, asynchronous, exempt, report)
             check_spef(level, views / f"{level}_{corner}.spef", netlist, report)
+            # The shift mode's model times the scan ports alone, the others being held.
+            if arguments.shift_models:
+                check_liberty(level, views / f"{level}_shift_{corner}.lib", ports, clocks, set(), exempt, report,
+                              re.compile(r"^scan_(in|out)\["))
         check_netlist(level, views / f"{level}.v", ports, False, report)
         check_netlist(level, views / f"{level}_physical.v", ports, True, report)
         for mode in arguments.modes.split():

@@ -88,8 +88,8 @@ python3 scripts/check_views.py $(1) --views $(2) --corners "$(HANDOFF_CORNERS)" 
 endef
 
 check-views:
-	$(call check_views,gemm_tile,$(HANDOFF)/gemm_tile,--def $(BUILD)/gemm_tile/$(ROUTED_gemm_tile).def --setup flow/gemm_tile/setup.tcl)
-	$(call check_views,gemm_unit,$(HANDOFF)/gemm_unit,--def $(BUILD)/gemm_unit/$(ROUTED_gemm_unit).def --setup flow/gemm_unit/setup.tcl)
+	$(call check_views,gemm_tile,$(HANDOFF)/gemm_tile,--shift-models --def $(BUILD)/gemm_tile/$(ROUTED_gemm_tile).def --setup flow/gemm_tile/setup.tcl)
+	$(call check_views,gemm_unit,$(HANDOFF)/gemm_unit,--shift-models --def $(BUILD)/gemm_unit/$(ROUTED_gemm_unit).def --setup flow/gemm_unit/setup.tcl)
 
 # The check must fail on each bad view among the test cases and pass on the good set.
 # Each case is the good set with one file replaced or left out, or a corner without views.
