@@ -241,6 +241,33 @@ def reset_rows(model, slews, setup_pins, hold_pins):
     return rows
 
 
+def liberty_alone(model, slews, setup_pins, hold_pins, loads):
+    """The model's own figures by port group, at the conditions of the comparison: worst setup and
+    hold, latest and earliest clock to output."""
+    table = defaultdict(lambda: defaultdict(list))
+    for (kind, pin, related) in model.arcs:
+        if related not in setup_pins:
+            continue
+        late, early = slews.get(pin, (0.0, 0.0))
+        if kind == "setup":
+            value = model.figure(kind, pin, related, setup_pins[related]["capture"][0], late, 0.0)
+        elif kind == "hold":
+            value = model.figure(kind, pin, related, hold_pins[related]["capture"][0], early, 0.0)
+        elif kind == "clock to output latest":
+            value = model.figure(kind, pin, related, setup_pins[related]["launch"][0], 0.0, loads.get(pin, 0.0))
+        elif kind == "clock to output earliest":
+            value = model.figure(kind, pin, related, hold_pins[related]["launch"][0], 0.0, loads.get(pin, 0.0))
+        else:
+            continue
+        table[(group_of(pin), related)][kind].append(value)
+    print("  the Liberty alone by group: worst setup and hold, latest and earliest clock to output, in ps")
+    for (group, related), kinds in sorted(table.items()):
+        cells = [f"{max(kinds[kind]):.1f}" if kinds[kind] else "-"
+                 for kind in ("setup", "hold", "clock to output latest")]
+        cells.append(f"{min(kinds['clock to output earliest']):.1f}" if kinds["clock to output earliest"] else "-")
+        print(f"  {group:14} {related:5} {cells[0]:>8} {cells[1]:>8} {cells[2]:>8} {cells[3]:>8}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
@@ -296,6 +323,9 @@ def main():
             if verdict:
                 failed.append(f"{mode} {corner} {group} {figure}")
             compared += len(present)
+        if mode == "func":
+            liberty_alone(model, slews, setup_pins, hold_pins, port_loads(Path(arguments.signoff) / "timing" / mode
+                                                                            / corner / "effective.sdc"))
         resets = reset_rows(model, slews, setup_pins, hold_pins)
         if resets:
             print("  resets in the Liberty, at sign-off's clock slews (no sign-off figure: the constraints bound"
