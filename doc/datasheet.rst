@@ -8,7 +8,7 @@ SRAM, and returns BF16 results on a third port. Jobs are set up and started
 over APB. The design target is 680 ps (1.47 GHz) at SS, 0.63 V, 100 C.
 
 The figures are those of the sign-off run of both levels, top-35 on
-tile-14, and of the hand-off views written from their databases (handoff-5,
+tile-14, and of the hand-off views written from their databases (handoff-6,
 ``runs/handoff.rst``). Each table names the run behind each figure. Both
 levels pass the sign-off command. Top-35 meets setup (+4.9 ps at SS) and
 hold (+4.3 ps at FF) in every mode, its port skew and its static drop at
@@ -88,41 +88,42 @@ Clocks
      - 5 ns
      - same
    * - minimum period in the Liberty, SS / FF (estimate)
-     - 678.0 / 517.4 ps
-     - 1,115.5 / 546.5 ps
-     - handoff-5 on top-35
+     - 674.9 / 520.9 ps
+     - 1,112.3 / 545.8 ps
+     - handoff-6 on top-35
    * - clock tree path in the Liberty, SS, early / late
-     - 401.3 / 544.0 ps
-     - 56.7 / 61.4 ps
-     - handoff-5 on top-35
+     - 350.2 / 530.4 ps
+     - 46.0 / 62.2 ps
+     - handoff-6 on top-35
    * - clock tree path in the Liberty, FF, early / late
-     - 248.4 / 344.4 ps
-     - 32.2 / 36.4 ps
-     - handoff-5 on top-35
+     - 217.6 / 342.8 ps
+     - 26.1 / 39.3 ps
+     - handoff-6 on top-35
    * - mean register clock arrival in sign-off, SS / TT / FF
      - 440.1 / 332.8 / 273.2 ps
      - 60.1 / 44.4 / 36.1 ps
      - top-35 sign-off run
    * - pin capacitance, SS / FF
-     - 9.33 / 9.78 fF
-     - 3.26 / 3.72 fF
-     - handoff-5 on top-35
+     - 9.09 / 9.55 fF
+     - 3.20 / 3.66 fF
+     - handoff-6 on top-35
 
 The ``clk`` minimum period includes the paths out of the SRAMs, so it is an
-estimate. The clock tree figures are read at the clock pins' slews of the
-sign-off run (45.2 ps for ``clk`` and 22.0 ps for ``pclk`` at SS, 21.5 and
-11.2 ps at FF).
+estimate. The clock tree figures are the rising edge at the clock pins'
+slews of the sign-off run (45.2 ps for ``clk`` and 22.0 ps for ``pclk`` at
+SS, 21.5 and 11.2 ps at FF).
 
 Port timing
 -----------
 
-The figures come from the hand-off Liberty of the top (handoff-5 on top-35),
+The figures come from the hand-off Liberty of the top (handoff-6 on top-35),
 read with ``make report-port-timing`` at the sign-off run's clock pin slews,
-20 ps of data slew and a 4 fF load. Times are in ps from the edge at the
-clock pin. A negative setup means that data may arrive after that edge,
-since the registers inside are clocked later. The Liberty is up to 40.8 ps
-more optimistic than the sign-off run's own paths at SS (Integration notes,
-section Port budgets).
+the slew that the sign-off driving cell gives each input and the load of
+each output. Times are in ps from the edge at the clock pin. A negative
+setup means that data may arrive after that edge, since the registers inside
+are clocked later. The Liberty carries the derates of sign-off and a 3 ps
+guard, and no port of it is more optimistic than the sign-off run's own
+paths (Integration notes, section Port budgets).
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -136,82 +137,88 @@ section Port budgets).
      - hold, FF
    * - ``act_in_data``
      - ``clk``
-     - -145.8
-     - -129.3
-     - 372.1
-     - 233.1
+     - -139.6
+     - -126.6
+     - 363.0
+     - 233.4
    * - ``act_in_valid``
      - ``clk``
-     - -125.4
-     - -85.5
-     - 346.4
-     - 214.3
+     - -116.8
+     - -80.9
+     - 341.1
+     - 213.6
    * - ``wgt_in_data``
      - ``clk``
-     - -151.5
-     - -133.5
-     - 363.9
-     - 233.7
+     - -140.5
+     - -128.6
+     - 357.0
+     - 234.4
    * - ``wgt_in_valid``
      - ``clk``
-     - -136.2
-     - -86.2
-     - 316.6
-     - 194.1
+     - -125.2
+     - -80.5
+     - 312.5
+     - 195.2
    * - ``res_out_ready``
      - ``clk``
-     - -119.9
-     - -73.1
-     - 361.7
-     - 225.3
+     - -112.0
+     - -69.5
+     - 360.2
+     - 225.7
    * - ``scan_in[0]`` to ``[8]``
      - ``clk``
-     - -14.8
-     - -14.1
-     - 322.6
-     - 217.7
+     - -2.4
+     - -6.4
+     - 314.0
+     - 219.2
    * - ``apb_paddr``
      - ``pclk``
-     - 1,101.8
-     - 520.9
-     - -81.0
-     - -34.1
+     - 1,097.3
+     - 517.9
+     - -79.6
+     - -28.6
    * - ``apb_psel``, ``apb_penable``
      - ``pclk``
-     - 991.1
-     - 469.5
-     - -115.0
-     - -47.4
+     - 988.7
+     - 467.9
+     - -109.0
+     - -40.4
    * - ``apb_pwrite``
      - ``pclk``
-     - 990.5
-     - 469.5
-     - -106.9
-     - -45.7
+     - 987.2
+     - 467.5
+     - -102.6
+     - -39.3
    * - ``apb_pwdata``
      - ``pclk``
-     - 931.0
-     - 445.0
-     - 11.6
-     - 12.0
+     - 927.9
+     - 442.6
+     - 11.8
+     - 16.5
    * - ``scan_in[9]``
      - ``pclk``
-     - 34.8
-     - 17.8
-     - 11.4
-     - 10.4
-   * - ``rst_n``, worst of both clocks
-     - ``clk``, ``pclk``
-     - -25.3
-     - -12.8
-     - none
-     - none
-   * - ``presetn``
+     - 35.5
+     - 13.2
+     - 16.1
+     - 19.8
+   * - ``rst_n``, recovery and removal
+     - ``clk``
+     - -37.4
+     - -50.1
+     - 160.4
+     - 127.0
+   * - ``rst_n``, recovery and removal
      - ``pclk``
-     - -51.7
-     - -26.6
-     - none
-     - none
+     - -21.5
+     - -11.2
+     - 52.0
+     - 34.7
+   * - ``presetn``, recovery and removal
+     - ``pclk``
+     - -48.1
+     - -25.6
+     - 74.8
+     - 47.3
 
 .. list-table:: Outputs, clock to output
    :header-rows: 1
@@ -225,74 +232,76 @@ section Port budgets).
      - earliest, FF
    * - ``act_in_ready``
      - ``clk``
-     - 692.3
-     - 440.7
-     - 618.3
-     - 370.5
+     - 719.6
+     - 460.7
+     - 579.0
+     - 346.9
    * - ``wgt_in_ready``
      - ``clk``
-     - 691.4
-     - 445.9
-     - 625.6
-     - 389.9
+     - 720.3
+     - 466.6
+     - 586.8
+     - 364.9
    * - ``res_out_valid``
      - ``clk``
-     - 692.5
-     - 440.4
-     - 567.6
-     - 340.2
+     - 721.8
+     - 461.6
+     - 533.1
+     - 319.4
    * - ``res_out_data``
      - ``clk``
-     - 674.3
-     - 405.7
-     - 548.1
-     - 326.6
+     - 711.0
+     - 434.8
+     - 509.7
+     - 302.7
    * - ``scan_out[0]`` to ``[8]``
      - ``clk``
-     - 791.7
-     - 495.7
-     - 543.1
-     - 330.6
+     - 818.4
+     - 523.1
+     - 510.0
+     - 308.5
    * - ``apb_prdata``
      - ``pclk``
-     - 519.7
-     - 256.2
-     - 226.3
-     - 116.7
+     - 544.3
+     - 269.9
+     - 219.1
+     - 111.5
    * - ``apb_pready``
      - ``pclk``
-     - 467.6
-     - 228.5
-     - 232.1
-     - 120.3
+     - 494.0
+     - 243.9
+     - 224.3
+     - 114.7
    * - ``apb_pslverr``
      - ``pclk``
-     - 668.0
-     - 325.6
-     - 368.1
-     - 187.5
+     - 706.7
+     - 347.1
+     - 351.4
+     - 177.6
    * - ``done``
      - ``pclk``
-     - 234.4
-     - 117.7
-     - 215.1
-     - 111.5
+     - 252.4
+     - 127.8
+     - 202.8
+     - 103.7
    * - ``scan_out[9]``
      - ``pclk``
-     - 282.5
-     - 142.7
-     - 271.0
-     - 137.3
+     - 300.5
+     - 155.4
+     - 255.0
+     - 129.6
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` also follow
 ``apb_paddr`` within the cycle, through the address decode. The latest of
-these paths is 494.2, 432.9 and 553.1 ps at SS and 239.6, 208.3 and 264.1 ps
-at FF. The ``rst_n`` and ``presetn`` arcs are the recovery of their reset
-synchronizers, which the constraints bound by a 600 ps maximum delay.
-``scan_en`` and ``test_mode`` are static in function and self-test. Each
-scan row gives the worst port of its group. The ``clk`` scan inputs differ by
-chain, from -213.0 ps (``scan_in[8]``) to -14.8 ps (``scan_in[6]``) of setup
-at SS.
+these paths is 520.9, 462.1 and 585.3 ps at SS and 251.3, 221.1 and 278.5 ps
+at FF. The reset rows give the recovery in the setup columns and the removal
+in the hold columns, against the clock whose synchronizer the reset clears.
+The constraints bound the reset wires by a 600 ps maximum delay and time no
+removal. ``scan_en`` and ``test_mode`` are static in function and self-test.
+Each scan row gives the worst port of its group. The ``clk`` scan inputs
+differ by chain, from -200.6 ps (``scan_in[8]``) to -2.4 ps
+(``scan_in[6]``) of setup at SS. The shift mode has models of its own
+(``gemm_unit_shift_slow.lib``, ``gemm_unit_shift_fast.lib``).
 
 The model has no arc on the 24 unread APB inputs (``apb_paddr[1:0]``,
 ``apb_pwdata[31:10]``) and the 8 ``apb_prdata`` bits that read as zero,
@@ -325,11 +334,11 @@ Area and outline
      - tile-14 sign-off run
    * - signal pin layers
      - M7 on the north and south edges, M6 on the west edge
-     - handoff-5 LEF
+     - handoff-6 LEF
    * - supply pins
      - ``VDD`` and ``VSS`` on M9, 59 straps of 1.8 um over the full height
        of the die for each net
-     - handoff-5 LEF
+     - handoff-6 LEF
 
 Power
 -----

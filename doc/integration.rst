@@ -6,7 +6,7 @@ Integration notes
 M9 straps. These notes give what the chip's floorplan, clock tree, power grid
 and timing must provide. The figures are those of the sign-off run of both
 levels, top-35 on tile-14, and of the hand-off views written from their
-databases (handoff-5, ``runs/handoff.rst``). Each table names its run.
+databases (handoff-6, ``runs/handoff.rst``). Each table names its run.
 
 Hand-off views
 --------------
@@ -32,53 +32,56 @@ folder is committed.
    * - ``gemm_unit_physical.v``
      - netlist with all cells and the supply connections
    * - ``gemm_unit_slow.lib``, ``gemm_unit_fast.lib``
-     - timing model at SS and at FF, each written in a separate session
+     - timing model of function and self-test at SS and at FF
+   * - ``gemm_unit_shift_slow.lib``, ``gemm_unit_shift_fast.lib``
+     - timing model of scan shift at SS and at FF
    * - ``gemm_unit_slow.spef``, ``gemm_unit_fast.spef``
-     - extracted wiring, from the platform's extraction rules
+     - the extraction of the sign-off run at SS and at FF
    * - ``gemm_unit_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
-     - the constraints of each mode, written out for the final database
-   * - ``port_timing_SS.txt``, ``port_timing_FF.txt``
-     - the Liberty against the sign-off run (``make report-port-timing``)
+     - the constraints of each mode as the sign-off run applied them at SS
+   * - ``port_timing.txt``
+     - the Liberty against the sign-off run, port by port
+       (``make report-port-timing``)
 
-The timing models are written from the function constraints without their
-``set_driving_cell`` lines, because the model would otherwise count the
-driving cell into every arc. ``scan_en`` and ``test_mode`` are left free, as
-in the flow, so that the scan ports carry arcs. The platform's rules hold one
-RC corner, so the two SPEF files give every net the same total capacitance.
-In handoff-5 the top's files differ in 63 lines, which lie in the resistor
-networks of five nets to scan enable pins, and the tile's do not differ. The
-tile's views stand in
+``make handoff`` refuses to run unless the sign-off run of the level read the
+routed DEF and GDS that it hands off. The tile's views stand in
 ``build/handoff/gemm_tile`` in the same form.
 
-Each mode's SDC is the project's ``constraints/gemm_unit/MODE.sdc`` read on
-the final database with extracted wires and written out with ``write_sdc``.
-The port budgets there name one reference register for each clock
-(``-reference_pin``), the one that the flow finds nearest the mean arrival
-at SS, so the file reads without the sign-off procedures. Times are in ps and
+Timing model
+~~~~~~~~~~~~
+
+The models count what sign-off counts, and the chip must time the block
+with them as they are:
+
+- They are timed on the sign-off run's extraction, one corner and one mode
+  a session.
+- Their clock to output and input to output arcs and their clock tree paths
+  carry the 5 % late and early derates of the constraints, and their setup
+  and hold checks carry them too. The chip must therefore not derate the
+  block's arcs again: give the block's instances a cell derate of 1.
+- Every arc carries a guard of 3 ps to the safe side.
+- The input driving cell is not in the model, since the chip brings its own.
+  Sign-off drove every input with ``BUFx4_ASAP7_75t_R``, and the chip's
+  driver delay comes on top of the model's arcs.
+- Sign-off's timer folds the wire from an input pin to its first load into
+  the driver's delay. The models leave that wire out of their arcs to count
+  the same way, 5.3 ps late and 4.3 ps early at the top's ``clk`` pin at SS.
+  A chip timer that puts the wire after the pin instead sees the block's
+  clock to output up to that much later than sign-off.
+- ``scan_en`` and ``test_mode`` are free in the function model, so that the
+  scan ports carry arcs, and held high in the shift model, which times the
+  scan ports alone.
+
+Each mode's SDC is the sign-off run's own constraints at SS, written out
+with ``write_sdc``. Its port budgets name sign-off's reference registers,
+``u_accumulator.g_group[7].g_lane[3].a2_sum_q[20]`` for ``clk`` and
+``u_control.u_apb.selftest_result_q[0]`` for ``pclk``, so the file reads
+without the sign-off procedures. Sign-off picks the register nearest the
+mean arrival at each corner, and at FF it takes
+``u_accumulator.g_group[6].g_lane[2].a1_old_q[10]``, whose arrival without
+derates at FF is 1.9 ps after the SS register's (top-35). Times are in ps and
 loads in fF, the units of the ASAP7 libraries, and the file carries no
 ``set_units`` line.
-
-.. list-table:: Reference register of ``clk``, arrivals from top-35's sign-off run
-   :header-rows: 1
-   :widths: 28 44 28
-
-   * - where
-     - register
-     - arrival without derates, SS / FF (ps)
-   * - written SDCs (handoff-5)
-     - ``u_drain.skid_data_q[66]``
-     - 441.6 / 273.7
-   * - sign-off at SS (top-35)
-     - ``u_accumulator.g_group[7].g_lane[3].a2_sum_q[20]``
-     - 440.1 / 271.3
-   * - sign-off at FF (top-35)
-     - ``u_accumulator.g_group[6].g_lane[2].a1_old_q[10]``
-     - 439.2 / 273.2
-
-The written register arrives 1.4 ps after sign-off's at SS and 0.6 ps
-after it at FF. For ``pclk`` the written SDCs name
-``u_control.u_apb.selftest_result_q[13]``, within 0.2 ps of sign-off's
-registers at both corners.
 
 Pins
 ----
@@ -87,7 +90,7 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
 ``clk``, which is 0.4 um deep. The ports are given in the Interface document
 (section Top ports).
 
-.. list-table:: Pins in the handoff-5 LEF of top-35
+.. list-table:: Pins in the handoff-6 LEF of top-35
    :header-rows: 1
    :widths: 26 10 8 56
 
@@ -151,10 +154,10 @@ the APB registers of the control block.
      - 440.1
      - 332.8
      - 273.2
-   * - ``clk``, clock tree path in the Liberty, early / late, handoff-5
-     - 401.3 / 544.0
+   * - ``clk``, clock tree path in the Liberty, early / late, handoff-6
+     - 350.2 / 530.4
      -
-     - 248.4 / 344.4
+     - 217.6 / 342.8
    * - ``clk``, port skew, top-35 sign-off run (limit 34)
      - 28.6
      - 19.8
@@ -163,13 +166,14 @@ the APB registers of the control block.
      - 60.1
      - 44.4
      - 36.1
-   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-5
-     - 56.7 / 61.4
+   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-6
+     - 46.0 / 62.2
      -
-     - 32.2 / 36.4
+     - 26.1 / 39.3
 
-The Liberty figures are read at the sign-off run's clock pin slews (45.2 ps
-for ``clk`` and 22.0 ps for ``pclk`` at SS, 21.5 and 11.2 ps at FF). Timed
+The Liberty figures are the rising edge at the sign-off run's clock pin
+slews (45.2 ps for ``clk`` and 22.0 ps for ``pclk`` at SS, 21.5 and 11.2 ps
+at FF), with the derates, the pin wire and the guard of the models. Timed
 flat over both levels (``make check-flat-clock`` on top-35 and tile-14), the
 insertion of ``clk`` at its registers is 547.3 ps and the skew 112.2 ps at
 SS, against limits of 640 and 120 ps.
@@ -225,83 +229,64 @@ the block against them.
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` follow ``apb_paddr``
 within the cycle, so the APB master sees a path through the block from its
-address to the read data: up to 553.1 ps in the Liberty at SS (handoff-5).
+address to the read data: up to 585.3 ps in the Liberty at SS (handoff-6).
 With 4 ns each way, sign-off reads 1.40 ns of slack on the worst of them
 (``apb_paddr[9]`` to ``apb_pslverr``, top-35).
 
-The chip integration times the block against its Liberty. We compared the
-top's Liberty with the worst path of each port in top-35's sign-off run
-(``make report-port-timing``, handoff-5). Both figures are counted from the
-pins, and the Liberty tables are read at the sign-off run's clock pin slews,
-20 ps of data slew and 4 fF. The sign-off figures leave out the 20 ps setup
-uncertainty.
+The chip integration times the block against its Liberty.
+``make report-port-timing`` compares the models of both levels with the
+sign-off run of each, port by port: setup and hold at each input, the
+latest and earliest clock to output and input to output at each output, at
+SS and FF, in function and, for the scan ports, in shift. Both figures count
+from the pins at sign-off's clock pin slews, at the slew that sign-off's
+driving cell gives each input and at the load of each output. The port
+paths come from sign-off's timer on sign-off's extraction and constraints,
+and their slacks equal the sign-off run's. A port fails where the Liberty is
+more optimistic than sign-off or more than 10 ps more pessimistic.
 
-.. list-table:: Liberty less sign-off, in ps (handoff-5 on top-35)
+.. list-table:: Pessimism of the top's Liberty against sign-off, in ps (handoff-6 on top-35)
    :header-rows: 1
-   :widths: 30 22 16 16 16
+   :widths: 34 34 16 16
 
    * - ports
      - figure
-     - clock
      - SS
      - FF
-   * - ``act_in_*``, ``wgt_in_*``, ``res_out_ready``
-     - setup
-     - ``clk``
-     - -40.8 to -9.9
-     - -16.8 to -2.2
-   * - ``scan_in[0]`` to ``[8]``
-     - setup
-     - ``clk``
-     - -35.3 to -2.6
-     - -12.5 to +0.6
-   * - ``act_in_ready``, ``wgt_in_ready``, ``res_out_*``
-     - clock to output
-     - ``clk``
-     - -39.1 to -17.3
-     - -26.0 to -10.1
-   * - ``scan_out[0]`` to ``[8]``
-     - clock to output
-     - ``clk``
-     - -38.5 to -18.0
-     - -24.9 to -12.4
-   * - ``apb_paddr`` (the one bit with a sign-off path)
-     - setup
-     - ``pclk``
-     - +7.0
-     - +6.0
-   * - ``scan_in[9]``
-     - setup
-     - ``pclk``
-     - -15.0
-     - -1.4
-   * - ``done``, ``scan_out[9]``
-     - clock to output
-     - ``pclk``
-     - -14.7
-     - -9.7 to -7.0
+   * - ``clk`` inputs (``act_in_*``, ``wgt_in_*``, ``res_out_ready``,
+       ``scan_in[0]`` to ``[8]``)
+     - setup / hold
+     - +1.0 to +9.4 / +0.4 to +8.9
+     - +2.2 to +7.1 / +1.2 to +6.4
+   * - ``clk`` outputs
+     - clock to output, latest / earliest
+     - +2.9 to +3.9 / +3.0 to +3.6
+     - +3.0 to +3.5 / +3.2 to +3.7
+   * - APB inputs, ``scan_in[9]``
+     - setup / hold
+     - +0.4 to +6.7 / +1.4 to +19.0
+     - +1.8 to +4.5 / +2.1 to +10.9
+   * - APB outputs, ``done``, ``scan_out[9]``
+     - clock to output, latest / earliest
+     - +3.2 to +3.3 / +2.9 to +3.0
+     - +3.0 to +3.1 / +2.9 to +3.1
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
-     - from ``apb_paddr``
-     - ``pclk``
-     - -31.5 to -15.9
-     - -12.1 to -4.3
+     - from the APB inputs, latest / earliest
+     - +3.1 to +4.2 / +2.5 to +4.4
+     - +3.1 to +3.5 / +2.6 to +3.8
+   * - scan ports in shift
+     - all four
+     - +1.4 to +3.9
+     - +1.2 to +3.7
 
-A negative difference means that the Liberty is more optimistic than
-sign-off. At SS it is so on every compared port but ``apb_paddr``, and at FF
-on every one but ``apb_paddr`` and ``scan_in[1]``, by at most 7.0 ps the
-other way. 566 ports were compared at each corner. ``apb_psel``,
-``apb_penable``, ``apb_pwrite``, ``apb_pwdata`` and 11 bits of ``apb_paddr``
-have no path of their own in the sign-off run, since another start point is
-worse at each of their endpoints, and so they were not compared.
-
-The differences have the size of the 5 % late derate on sign-off's paths
-(35 to 40 ps on ``clk`` paths of 700 to 800 ps from the pin), which the
-Liberty's clock to output arcs do not carry (handoff-1), and at the inputs
-sign-off also counts the ``BUFx4_ASAP7_75t_R`` driving cell at each data
-pin, which the model leaves to the chip. Until the views carry the derate,
-the chip should add to each Liberty figure the worst difference of its row
-above, at most 40.8 ps at SS and 26.0 ps at FF, to see what sign-off sees.
-Hold was not compared.
+No port of either level is more optimistic in the Liberty than in sign-off,
+and the tile's ports all lie in the band. At the top the hold of
+``apb_paddr``, ``apb_pwdata`` and ``apb_pwrite`` at SS, and of
+``apb_pwdata`` at FF, is up to 19.0 ps more pessimistic, since the model's
+timer takes a faster arc through an ``AO32x1`` of the write path than
+sign-off's. It asks more hold of the APB master than sign-off does, which
+the 4 ns budgets absorb. ``scan_en``, ``test_mode``, the 24 unread APB
+inputs and the 8 ``apb_prdata`` bits that read as zero have no path of their
+own and were not compared.
 
 Resets
 ------
@@ -322,6 +307,35 @@ effect. They may be asserted at any time, for any length and in any order
   and returns the registers to their reset values. A running job continues,
   and its end still sets ``DONE``. A running self-test also continues, but
   its end sets neither ``DONE`` nor ``SELFTEST_VALID``.
+
+Both resets carry recovery and removal in the Liberty, measured against
+each clock whose registers they clear. Sign-off bounds the reset wires by a
+600 ps maximum delay and times no removal, since the synchronizers take the
+release, so these arcs only keep the chip's release away from the edge.
+
+.. list-table:: Reset arcs of the top's Liberty at sign-off's clock pin slews, in ps (handoff-6)
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - recovery, SS / FF
+     - removal, SS / FF
+   * - ``rst_n``
+     - ``clk``
+     - -37.4 / -50.1
+     - 160.4 / 127.0
+   * - ``rst_n``
+     - ``pclk``
+     - -21.5 / -11.2
+     - 52.0 / 34.7
+   * - ``presetn``
+     - ``pclk``
+     - -48.1 / -25.6
+     - 74.8 / 47.3
+
+The recovery of ``rst_n`` against ``clk`` fell from +35.7 to -32.7 ps at SS
+between top-34 and top-35, since nine buffers of its wire became LVT
+(``runs/handoff.rst``, section Views that agree with sign-off).
 
 At power-up we recommend asserting both with both clocks running and
 releasing them in either order. Software must then wait for
@@ -393,8 +407,11 @@ The block has ten scan chains. ``scan_en`` selects shift in all chains and
 is the test enable of all clock gates. ``test_mode`` is held high in the test
 modes and low in function. Both are static in function and self-test, and
 the chip must hold them by case analysis there, as the mode constraints do.
-The Liberty gives ``scan_en`` arcs, since the model is written with it free,
-and ``test_mode`` none.
+The function model gives ``scan_en`` arcs, since it is written with it free,
+and ``test_mode`` none. For shift the chip times the block with
+``gemm_unit_shift_slow.lib``, ``gemm_unit_shift_fast.lib`` and
+``gemm_unit_shift.sdc``, in which both are held high. Their scan port figures
+lie 1.2 to 3.9 ps on the safe side of sign-off's shift mode (handoff-6).
 
 .. list-table:: Chains of top-35 (``make check-scan-gemm_unit SCAN_STAGE=13_eco``)
    :header-rows: 1
@@ -473,8 +490,9 @@ after it. A core reset during the test aborts it without an end event.
 Open items
 ----------
 
-The top has one open item, its placed utilization, which is also the only
-entry of ``signoff/pending``. The outline (369.792 x 240.57 um) is locked.
+The top has two open items: its placed utilization, which is also the only
+entry of ``signoff/pending``, and the hold of four APB input groups in the
+Liberty, which lies more than 10 ps on the safe side of sign-off. The outline (369.792 x 240.57 um) is locked.
 
 .. list-table::
    :header-rows: 1
@@ -488,6 +506,11 @@ entry of ``signoff/pending``. The outline (369.792 x 240.57 um) is locked.
        66 %. Three attempts did not bring it into the band
        (``runs/top_utilization.rst``)
      - top-35 (``make check-floorplan``), util-1 to util-3
+   * - port timing of the Liberty
+     - the hold of ``apb_paddr``, ``apb_pwdata`` and ``apb_pwrite`` is up to
+       19.0 ps more pessimistic than sign-off, against a band to 10 ps
+       (Port budgets above)
+     - handoff-6
 
 The structure check on ``scan_out[0]`` and ``scan_out[1]``, open in top-33,
 passes in top-35, and so does the flat skew of ``clk`` (112.2 ps against
@@ -495,13 +518,10 @@ passes in top-35, and so does the flat skew of ``clk`` (112.2 ps against
 
 Further limits of these figures:
 
-- The Liberty is up to 40.8 ps more optimistic than sign-off at SS (Port
-  budgets above), and hold was not compared (handoff-5).
-
 - Figures that touch the SRAMs rest on their typical-only view and are
   estimates, power and IR drop among them.
 - Power in self-test and scan shift was not measured.
-- The written SDCs carry one reference register for each clock at every
-  corner (Hand-off views above).
+- The written SDCs carry sign-off's SS reference register for each clock at
+  every corner (Hand-off views above).
 - The platform has no layout for the SRAMs, so the hand-off GDS holds the
   twenty macros as empty cells, which the chip's GDS must fill.

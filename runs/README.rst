@@ -678,14 +678,14 @@ Records of the runs that decided something:
 - ``top_clock_design.rst``: tree-1 to tree-7 and top-22 to top-27, the
   top's designed clock tree and its integration with the RTL and floorplan
   changes;
-- ``handoff.rst``: handoff-1 to handoff-4, latency-1 and latency-2: the
-  hand-off views, the Liberty port timing against sign-off and the first
-  result beat's latency;
+- ``handoff.rst``: handoff-1 to handoff-6, latency-1 and latency-2: the
+  hand-off views, the Liberty port timing against sign-off, the views that
+  agree with sign-off and the first result beat's latency;
 - ``top_grid_closure.rst``: top-28 to top-35, the top on the bump-fed grid
   from the first run to sign-off, and the flat clock window;
 - ``top_utilization.rst``: util-1 to util-3, the attempts at the top's
   placed utilization;
-- ``release.rst``: clean-1 and clean-2, the builds and sign-off from clean
+- ``release.rst``: clean-1 to clean-4, the builds and sign-off from clean
   checkouts, and release-1, the sign-off command's release bars on release
   1.0.
 

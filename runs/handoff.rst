@@ -643,3 +643,237 @@ without a sign-off path of their own, and the shift mode at its own 5 ns
 period, as in handoff-3. The LEF's obstructions, the GDS beyond its header
 and top cell, and the hand-off netlists against the GDS were not checked,
 as in handoff-1.
+
+Views that agree with sign-off (handoff-6)
+------------------------------------------
+
+Handoff-5's Liberty of the top was up to 40.8 ps more optimistic than the
+top's sign-off at SS and 26.0 ps at FF. Handoff-6 makes the views of both
+levels count what sign-off counts and compares them port by port, in
+setup, hold and the latest and earliest clock to output, at SS and FF, in
+function and for the scan ports in shift. Handoff-6 is the ``make handoff``
+of release 1.0.1, run on clean-4's checkout and build at a1b3648 right after
+its ``make signoff`` (``release.rst``). The work before it ran on a copy of
+clean-2's build, whose databases are the same, and its last reports equal
+handoff-6's line for line.
+
+Causes
+~~~~~~
+
+Each cause was found by reading the same ports with one change at a time:
+
+- The timing model's clock to output and input to output arcs and its clock
+  tree paths carry none of the constraints' derates, while its setup and
+  hold checks do. With the derates set to 1 the setup of ``wgt_in_data``
+  moved from -151.5 to -184.4 ps and ``act_in_ready``'s clock to output
+  stayed at 692.2 ps.
+- The views were timed on the flow's own extraction. Sign-off extracts with
+  the cut resistance of each via layer set, and models written on its SPEF
+  gave clock to output figures up to 9 ps apart from those on the flow's.
+- Sign-off's figure at an input counted the ``BUFx4_ASAP7_75t_R`` driving
+  cell of the constraints (11.3 ps at ``act_in_valid``), which the model
+  leaves to the chip, and the comparison read every output at 4 fF, where
+  the timer adds the pin's own capacitance and the tile's outputs carry
+  8 fF.
+- Sign-off's timer folds the wire from an input pin to its first load into
+  the driving cell's delay and gives the arrival at that load as the pin's.
+  The model's arcs hold that wire. At the top's ``clk`` pin it is 5.3 ps
+  late and 4.3 ps early at SS, which left the model's earliest clock to
+  output 4.2 ps optimistic once the derates were in.
+- The comparison itself counted sign-off's figures from the reference
+  register's late arrival in its five reported paths, and had no early
+  arrival for hold. The place and route tool's own timer, tried first for
+  the port paths, gave 48.1 ps less slack than sign-off on
+  ``act_in_ready`` on the same wires and constraints, since it counts an
+  output budget from the reference register's early arrival with clock
+  reconvergence credit (``tools/README.rst``).
+
+Fix
+~~~
+
+- Every views session reads the extraction of the level's last sign-off run
+  at its corner, and ``make handoff`` first checks that the run read the
+  routed DEF and GDS that are handed off (``scripts/signoff_inputs.py``).
+  The hand-off SPEF files are that extraction.
+- ``scripts/finish_liberty.py`` scales the delay tables of the clock to
+  output and input to output arcs and of the clock tree paths by 1.05
+  (late) and 0.95 (early), which it reads from the constraints, and
+  leaves the slews and the checks as written. No port path runs through
+  an SRAM macro, whose derate is 1.10.
+- The same script shifts each arc by the wire behind its input pins, as
+  the views session measures it with the constraints' driving cells, and
+  by a guard of 3 ps to the safe side. The guard covers what remained
+  between the model and sign-off's timer once the rest was in, at most
+  2.6 ps optimistic on either level.
+- The models session also writes each asynchronous reset's removal, which
+  the model leaves out, and names its recovery as such (Resets below).
+- The shift mode gets its own models at SS and FF, from the shift
+  constraints without driving cells.
+- ``scripts/port_paths.tcl`` gives the worst path from and to every port
+  with the timer that the sign-off command runs, on sign-off's database,
+  extraction, libraries and constraints of each mode and corner. Its
+  slacks equal sign-off's within 1 ps on every port path that sign-off
+  records (1,141 of the top's at each function corner), and the report
+  fails where one does not.
+- ``make report-port-timing`` fails on a port whose Liberty figure is more
+  optimistic than sign-off's or more than 10 ps more pessimistic. It also
+  runs on the models as the timing tool wrote them, and must fail there.
+
+Handoff-6
+~~~~~~~~~
+
+The target took 15 min 23 s: four sessions of models and four of port
+paths for the tile, four and six for the top. ``make check-views``
+passed both levels, with the new lines::
+
+    pass  signoff_inputs: build/flow/gemm_unit/13_eco.def is the file that the sign-off run in build/signoff/gemm_unit read
+    pass  LEF blocks M1 to M7 over the die but at the signal pins (obstructions on 100.0 % of each at least; M8 blocked, M9 open)
+    pass  LEF supply pins are the 59 VDD and 59 VSS straps on M9 of the routed DEF, across 99.6 % of the die at least
+    pass  gemm_unit_slow.spef names 71857 nets, all of the netlist, and each of its 71857 nets of two connections or more (32 of one connection without)
+    pass  gemm_unit_shift_slow.lib has arcs with tables on every port that matches ^scan_(in|out)\[ (32 unread or constant, test_mode static)
+    gemm_unit views: 0 failed
+
+Pessimism is the Liberty's figure less sign-off's, signed so that a
+positive figure is on the safe side, over every port of the group.
+
+.. list-table:: Pessimism of the Liberty against sign-off, in ps (handoff-6)
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - level and mode
+     - figure
+     - SS
+     - FF
+   * - ``gemm_unit``, function
+     - setup
+     - +0.4 to +9.4
+     - +1.8 to +7.1
+   * -
+     - hold
+     - +0.4 to +19.0
+     - +1.2 to +10.9
+   * -
+     - clock to output, latest / earliest
+     - +2.9 to +3.9 / +2.9 to +3.6
+     - +3.0 to +3.5 / +2.9 to +3.7
+   * -
+     - input to output, latest / earliest
+     - +3.1 to +4.2 / +2.5 to +4.4
+     - +3.1 to +3.5 / +2.6 to +3.8
+   * - ``gemm_unit``, shift, scan ports
+     - setup / hold
+     - +1.4 to +3.6 / +1.4 to +2.9
+     - +1.2 to +2.9 / +1.9 to +3.4
+   * -
+     - clock to output, latest / earliest
+     - +3.1 to +3.9 / +3.0 to +3.6
+     - +3.0 to +3.5 / +3.1 to +3.7
+   * - ``gemm_tile``, function
+     - setup / hold
+     - +1.3 to +4.0 / +0.6 to +3.0
+     - +0.5 to +3.3 / +1.5 to +4.1
+   * -
+     - clock to output, latest / earliest
+     - +2.6 to +3.3 / +2.9 to +3.9
+     - +2.5 to +3.2 / +3.0 to +3.5
+
+The tile passes at both corners and in shift. The top fails on four groups,
+all on the pessimistic side and all hold at APB inputs::
+
+    apb_paddr      hold                     pclk          10    -79.6    -90.5    +2.5 to +11.2  FAIL 7 outside, 0 without an arc
+    apb_pwdata     hold                     pclk          10     11.8      3.0    +2.4 to +19.0  FAIL 9 outside, 0 without an arc
+    apb_pwrite     hold                     pclk           1   -102.6   -114.1   +11.5 to +11.5  FAIL 1 outside, 0 without an arc
+    FAIL  port_timing gemm_unit: 4 groups outside the band or unread: func SS apb_paddr hold, func SS apb_pwdata hold, func SS apb_pwrite hold, func FF apb_pwdata hold
+
+The worst, ``apb_pwdata[0]``, was traced in both timers. Its hold path runs
+through ``input270`` (``BUFx3_ASAP7_75t_R``) and ``_061059_``
+(``AO32x1_ASAP7_75t_R``) into ``u_control.u_apb.job_rows_q[0]``. The timing
+model's timer takes 29.9 ps for the ``AO32x1``, its fastest conditional
+arc, where sign-off's timer takes 45.1 ps, so the model asks 15 ps more
+hold than sign-off at these ports. The figure stays outside the band, on
+the safe side, and the item is open (README, section Status).
+
+On the models as the timing tool wrote them, without derates, wires and
+guard, the report fails at both levels, as it must::
+
+    FAIL  port_timing gemm_tile: 68 groups outside the band or unread: ...
+    FAIL  port_timing gemm_unit: 170 groups outside the band or unread: ...
+
+Resets
+~~~~~~
+
+The model writes an asynchronous reset's recovery as a setup check and no
+removal. The views session measures both against each clock whose
+registers the reset clears, without the reset's path exceptions and without
+uncertainty, at clock and reset slews of 0, 40 and 160 ps. The model's
+setup table agreed with the measured recovery within 0.1 ps, is renamed
+``recovery_rising`` and gets a ``removal_rising`` table beside it. At
+sign-off's clock pin slews:
+
+.. list-table:: Reset arcs of the top's Liberty, in ps (handoff-6)
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - recovery, SS / FF
+     - removal, SS / FF
+   * - ``rst_n``
+     - ``clk`` (``u_control.u_core_rst_sync``)
+     - -37.4 / -50.1
+     - 160.4 / 127.0
+   * - ``rst_n``
+     - ``pclk`` (``u_control.u_core_reset_sync``)
+     - -21.5 / -11.2
+     - 52.0 / 34.7
+   * - ``presetn``
+     - ``pclk`` (``u_control.u_apb_rst_sync``)
+     - -48.1 / -25.6
+     - 74.8 / 47.3
+
+Handoff-5 read -25.3 ps for ``rst_n`` at SS, the larger of its two arcs,
+against +33.3 ps in handoff-4. To trace it, top-34 was rebuilt from 51075f7
+(its flow, with tile-14 and the top's synthesis of release 1.0), and the
+recovery against ``clk`` was timed on both routed databases with the same
+script and the flow's extraction, at zero slews:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS (ps)
+     - top-34
+     - top-35
+   * - ``rst_n`` to ``u_core_rst_sync/stage_q[0]/RESETN``
+     - 432.9
+     - 369.7
+   * - early clock at that register
+     - 364.5
+     - 369.9
+   * - recovery against ``clk``
+     - +35.7
+     - -32.7
+   * - recovery against ``pclk``
+     - -10.8
+     - -25.4
+
+The ten buffers from ``rst_n`` to the core reset synchronizer are the same
+instances in both, but in top-35 nine of them are LVT where top-34 had RVT.
+The stage that chose them was not traced. The wire is 63.2 ps faster, and
+the recovery falls by about as much. The move is safe
+for the synchronizer, which takes the release on its second stage, and the
+constraints bound the wire by a 600 ps maximum delay, which it meets.
+
+Not checked in handoff-6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Ports without a path: ``scan_en`` and ``test_mode``, which every mode
+  holds, the 24 unread APB inputs and the 8 ``apb_prdata`` bits that read
+  as zero. The resets have no sign-off figure to compare, since the
+  constraints time no removal.
+- The guard is set from this run's residue, and a later layout may leave
+  more. The report would then fail.
+- A chip timer that splits a pin's wire as the model's timer does, and not
+  as sign-off's, would see the clock to output and clock tree paths up to
+  5.3 ps later than sign-off and the earliest up to 4.3 ps later, which is
+  optimistic for hold (Integration notes, section Timing model).
+- The GDS beyond its header and top cell, and the hand-off netlists against
+  the GDS (``make lvs`` fails as installed), as in handoff-1.

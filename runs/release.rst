@@ -1,5 +1,5 @@
-Release sign-off (clean-1, clean-2, release-1)
-===============================================
+Release sign-off (clean-1 to clean-4, release-1)
+================================================
 
 Both levels were built and signed off from clean checkouts: a fresh clone of
 the repository with an empty ``build/``, ``make signoff`` at eight layout
@@ -98,10 +98,61 @@ does not count it. The top's three survivors change nothing that the ports
 show, with good memories or with any fault of the bench's SRAM models, and
 ``tb/README.rst`` gives the reason for each.
 
+Clean-3: release 1.0 on this machine (ce65ba1)
+----------------------------------------------
+
+Clean-3 is ``make signoff`` on a clone of ce65ba1, whose flow content is
+release 1.0's, at the start of the work on release 1.0.1. It took 1 h 26 min
+(flow 11 min, the tile's sign-off 20 min, the top's 50 min, the project's
+checks 5 min). The GDS and routed DEF of both levels have the SHA-256 of
+clean-2's, and both sign-off runs gave clean-2's figures::
+
+    SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gemm_unit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    gemm_unit: setup_slack_ns=0.004901 hold_slack_ns=0.004257 power_mw=308.76
+
+Every project check passed but the top's utilization, as in clean-2.
+
+Clean-4: release 1.0.1 (a1b3648)
+--------------------------------
+
+Clean-4 is ``make signoff`` and then ``make handoff`` on a clone of a1b3648,
+which changes the hand-off views and their checks and nothing that the flow
+or sign-off reads. ``make signoff`` took 1 h 35 min (flow 18 min, the
+tile's sign-off 20 min, the top's 53 min, the project's checks 4 min) while
+CI ran beside it for 43 minutes. The GDS and routed DEF of both levels have
+the SHA-256 of clean-2's, release 1.0's, and both sign-off runs gave its
+figures::
+
+    SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gemm_unit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    gemm_tile: setup_slack_ns=0.016038 hold_slack_ns=0.009177 power_mw=15.105
+    gemm_unit: setup_slack_ns=0.004901 hold_slack_ns=0.004257 power_mw=308.76
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256, first 16 digits, clean-2 and clean-4
+   * - ``build/flow/gemm_tile/12_droute.def``
+     - ``13b4c29104b04f4d``
+   * - ``build/flow/gemm_tile/gemm_tile.gds``
+     - ``6e69e005bdb8c8ea``
+   * - ``build/flow/gemm_unit/13_eco.def``
+     - ``b5880d7685a2a6bd``
+   * - ``build/flow/gemm_unit/gemm_unit.gds``
+     - ``21e6846dc362d0a7``
+
+Every project check passed but the top's utilization, as in clean-2. The
+``make handoff`` that followed is handoff-6 (``handoff.rst``). It took
+15 min 23 s and ended with exit status 2, since its port timing report fails
+at the top on the hold of four APB input groups, on the safe side. Its views
+are those that the Datasheet and the Integration notes state.
+
 Not run
 -------
 
-- No clean ``make signoff`` was run on the commits after 9968d71, which
-  change documents and run records only.
+- No clean ``make signoff`` was run on the commits after a1b3648, which
+  change documents, run records and the view check's cases only.
 - The sign-off command samples the top's DRC windows (185 of 925 in
   clean-2), and the kit has no LVS deck.
