@@ -24,6 +24,15 @@ read_rtl {*}$read_options {*}$::env(SYNTH_FILES)
 # Synchronizers stay modules, so that the scan swap can find and leave out their flops.
 set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP)
 
+# Area by module (SYNTH_BY_MODULE=1), a run of its own beside the flow's: the design is
+# optimised across module borders as in the flat run, and its cells are then grouped
+# back into the modules, which report_cell_usage lists each with its own cells
+# (cells_by_module.txt). Its netlist is not the flow's.
+set by_module [expr {[info exists ::env(SYNTH_BY_MODULE)] && $::env(SYNTH_BY_MODULE) eq "1"}]
+if {$by_module} {
+    set_keep_hierarchy -all -across
+}
+
 # REGISTERS
 set_register_policy keep
 set_keep_registers
@@ -50,6 +59,9 @@ write_register_record $out/registers.tsv
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
 report_cell_usage -flat > $out/cells.txt
+if {$by_module} {
+    report_cell_usage > $out/cells_by_module.txt
+}
 report_checks -path_count 20 > $out/paths.txt
 
 # SYNCHRONIZER INSTANCES
