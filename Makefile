@@ -245,6 +245,7 @@ clean-flow:
 FORCE:
 
 include scripts/checks.mk
+include scripts/area.mk
 include scripts/equiv.mk
 
 include flow/gds.mk

@@ -80,12 +80,16 @@ report-sram-hold:
 REPORT_LEVEL ?= gemm_unit
 REPORT_STAGE ?= $(CHECK_STAGE)
 
-report-repair-buffers:
+# The table alone (repair-buffers-table) is also read by report-area-classes.
+.PHONY: repair-buffers-table
+repair-buffers-table:
 	@mkdir -p $(CHECK_BUILD)/$(REPORT_LEVEL)
 	@CHECK_LEVEL=$(REPORT_LEVEL) CHECK_STAGE=$(REPORT_STAGE) CHECK_OUT=$(CHECK_BUILD)/$(REPORT_LEVEL)/buffers_$(REPORT_STAGE).tsv \
 	  $(call check_layout,scripts/repair_buffers.tcl,$(CHECK_BUILD)/$(REPORT_LEVEL)/buffers_$(REPORT_STAGE).log) \
 	  || { tail -5 $(CHECK_BUILD)/$(REPORT_LEVEL)/buffers_$(REPORT_STAGE).log; exit 1; }
 	@grep -q '^DONE repair_buffers' $(CHECK_BUILD)/$(REPORT_LEVEL)/buffers_$(REPORT_STAGE).log
+
+report-repair-buffers: repair-buffers-table
 	@python3 scripts/repair_buffers.py $(CHECK_BUILD)/$(REPORT_LEVEL)/buffers_$(REPORT_STAGE).tsv
 
 HOLD_WIRES ?= $(if $(filter 12_droute 13_eco,$(REPORT_STAGE)),extracted,placement)
