@@ -184,6 +184,8 @@ ci:
 	python3 scripts/pending_gate.py stage_balance -- $(MAKE) check-stages-routed
 	$(MAKE) check-fanout check-clones check-slvt check-reset check-reset-netlist check-scan check-cases report-sram-hold
 	$(MAKE) check-fanout-routed report-repair-buffers check-views-cases tile-bench-case
+	$(MAKE) check-sram-wrapper check-sram-wrapper-case
+	$(MAKE) report-area-units report-area-classes report-area-cases
 	! python3 scripts/pending_gate.py register_fanout --pending tests/cases/pending_other -- false
 
 # SIGN-OFF
@@ -196,7 +198,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS := check-floorplan check-floorplan-cases check-route check-route-cases check-fanout check-clones check-slvt \
               check-reset check-reset-netlist check-scan check-cases report-sram-hold equiv equiv-case \
-              check-fanout-routed report-repair-buffers
+              check-fanout-routed report-repair-buffers check-sram-wrapper
 signoff:
 	$(MAKE) gds-tile gds-top $(BUILD)/gemm_tile/views/gemm_tile_typical.lib
 	mkdir -p $(SIGNOFF_OUT)

@@ -7,7 +7,8 @@ with a concrete failing case worked through the plan. A second reading of the
 plan added the cases R1 to R6, and a reading of the plan's changes at the RTL
 freeze added R7 and the cases 12 and 13. R1 to R5 were fixed in the
 specification before the RTL was written, R6 and R7 in the RTL after the
-freeze. The last column names the test or run that covers the case. Bench runs
+freeze. R8 came from a reading, by a reader with no part in it, of the SRAM
+wrapper's rewrite after release 1.0.1 (``runs/top_area.rst``). The last column names the test or run that covers the case. Bench runs
 are named by their plusargs (see ``tb/README.rst``).
 
 .. list-table::
@@ -217,3 +218,24 @@ are named by their plusargs (see ``tb/README.rst``).
        6,830 cycles into a self-test, a job start and a self-test start
        refused while it runs, and no ``DONE``, ``SELFTEST_VALID`` or result
        at its end
+   * - R8
+     - Self-test logic of the SRAM wrappers. The wrapper of release 1.0.1
+       builds a per-bit background word and a per-bit expected word, 58.1 um2
+       of logic in each 128-bit wrapper. The rewrite forms one value for each
+       low class (bit ``i mod 8``) and high class (bit ``i div 8``) and
+       compares the read word by class reductions. It equals the old wrapper
+       while the select is one-hot or zero, but synthesized alone its read
+       data reach ``m4_fail_q`` with 55.1 ps of slack in place of 101.7 ps,
+       and ``m2_on_q`` reaches the write data with 71.5 ps in place of
+       142.4 ps. A compare that never flags a high class expected at 0 still
+       passes every bench run.
+     - moderate
+     - The rewrite is kept. In the routed top (top-36) the worst compare
+       endpoint has +4.3 ps and the worst write data pin +20.0 ps in the
+       self-test mode at SS, and the design's worst paths lie in the
+       accumulator. The one-hot assertion also covers the compare after the
+       last read. The bench, locked since release 1.0, has no fault that
+       needs the high class compare at 0, which stays a listed weakness.
+     - ``make check-sram-wrapper`` (SAT proof against release 1.0.1's wrapper
+       at both widths, and ``check-sram-wrapper-case``), ``+test=selftest``
+       and ``+test=selftest_faults``, sign-off of the top in every mode

@@ -332,9 +332,14 @@ parallel at core speed, once for each of eight data backgrounds: solid words,
 then alternating runs of 1, 2, 4, 8, 16, 32 and 64 bits, each with its
 complement (Interface, Self-test). Address, control and a one-hot background
 select go out through an equal number of register stages to every wrapper,
-and each wrapper builds the background word, compares its own read data with
-the expected word and keeps a sticky fail bit. During a self-test
-``act_in_ready`` and ``wgt_in_ready`` are low.
+and each wrapper keeps a sticky fail bit. Since the select is one-hot or zero,
+bit ``i`` of a background depends either on ``i mod 8`` (solid words and runs
+of 1 to 4 bits) or on ``i div 8`` (runs of 8 bits and more). A wrapper
+therefore forms one value for each of these classes rather than a whole word:
+bit ``i`` of the write data is the OR of its two classes' values, of which the
+unused one is 0, and the read word is compared class by class, a class
+failing when it holds a 0 where 1 is expected or a 1 where 0 is expected.
+During a self-test ``act_in_ready`` and ``wgt_in_ready`` are low.
 
 Clocks, resets and modes
 ------------------------

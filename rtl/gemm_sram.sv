@@ -65,12 +65,36 @@ module gemm_sram #(
 
   // BACKGROUND
   // Bit i of the background is bit k of i for a run length of 2**k, so every pair
-  // of bits in a word differs in one of the backgrounds.
-  logic [WIDTH-1:0] background;
+  // of bits in a word differs in one of the backgrounds. The select is one-hot or
+  // zero (an assertion below), so a background is set by the low three bits of the
+  // bit index (solid words and runs of 1 to 4 bits) or by the high bits alone
+  // (runs of 8 bits and more). The wrapper builds one value for each of the 8 low
+  // classes and each of the high classes from registers, in place of a word, and
+  // bit i of a self-test word is the OR of its two classes' values, of which the
+  // unselected one is 0.
+  localparam int LOW_BITS = 3;
+  localparam int HIGH_BITS = SELECT_BITS - LOW_BITS;
+  localparam int LOWS = 1 << LOW_BITS;
+  localparam int HIGHS = 1 << HIGH_BITS;
 
-  always_comb
-    for (int i = 0; i < WIDTH; i++)
-      background[i] = |(m2_select_q & SELECT_BITS'(i));
+  logic [LOW_BITS-1:0]  low_select;
+  logic [HIGH_BITS-1:0] high_select;
+  logic                 high_run;
+
+  assign low_select = m2_select_q[LOW_BITS-1:0];
+  assign high_select = m2_select_q[SELECT_BITS-1:LOW_BITS];
+  assign high_run = |high_select;
+
+  // Value of each class in the word that the macro is written with.
+  logic [LOWS-1:0]  write_low;
+  logic [HIGHS-1:0] write_high;
+
+  always_comb begin
+    for (int j = 0; j < LOWS; j++)
+      write_low[j] = m2_on_q && !high_run && (|(low_select & LOW_BITS'(j)) ^ m2_wdata_q);
+    for (int h = 0; h < HIGHS; h++)
+      write_high[h] = m2_on_q && high_run && (|(high_select & HIGH_BITS'(h)) ^ m2_wdata_q);
+  end
 
   // MACRO
   logic             macro_ce;
@@ -81,7 +105,10 @@ module gemm_sram #(
   assign macro_ce = m2_on_q ? m2_ce_q : ce;
   assign macro_we = m2_on_q ? m2_we_q : we;
   assign macro_addr = m2_on_q ? m2_addr_q : addr;
-  assign macro_wdata = m2_on_q ? background ^ {WIDTH{m2_wdata_q}} : wdata;
+
+  always_comb
+    for (int i = 0; i < WIDTH; i++)
+      macro_wdata[i] = (wdata[i] && !m2_on_q) || write_low[i % LOWS] || write_high[i / LOWS];
 
   if (WIDTH == 32) begin : g_narrow
     fakeram7_256x32 u_macro (
@@ -104,14 +131,24 @@ module gemm_sram #(
   end
 
   // READ COMPARE
-  // The expected word comes from registers only, so the read data meet one gate
-  // before the OR tree. The background is that of the access behind the read,
-  // which the engine keeps equal across the compare.
-  logic             m3_check_q;
-  logic             m3_expect_q;
-  logic             m4_fail_q;
-  logic [WIDTH-1:0] expected;
-  logic             mismatch;
+  // The read word is compared class by class, with no expected word: a low class
+  // (the bits i + 8n) or a high class (the bits 8h to 8h + 7) fails when one of
+  // its bits is 0 where the class expects 1, or 1 where it expects 0. The expected
+  // value of each class comes from registers only, so the read data meet only the
+  // class reductions before the OR. The background is that of the access behind
+  // the read, which the engine keeps equal across the compare.
+  logic                  m3_check_q;
+  logic                  m3_expect_q;
+  logic                  m4_fail_q;
+  logic [LOWS-1:0]       expect_low_one;
+  logic [LOWS-1:0]       expect_low_zero;
+  logic [HIGHS-1:0]      expect_high_one;
+  logic [HIGHS-1:0]      expect_high_zero;
+  logic [LOWS-1:0]       low_any_one;
+  logic [LOWS-1:0]       low_any_zero;
+  logic [HIGHS-1:0]      high_any_one;
+  logic [HIGHS-1:0]      high_any_zero;
+  logic                  mismatch;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -124,8 +161,29 @@ module gemm_sram #(
     m3_expect_q <= m2_expect_q;
   end
 
-  assign expected = background ^ {WIDTH{m3_expect_q}};
-  assign mismatch = |(rdata ^ expected);
+  always_comb begin
+    for (int j = 0; j < LOWS; j++) begin
+      expect_low_one[j] = !high_run && (|(low_select & LOW_BITS'(j)) ^ m3_expect_q);
+      expect_low_zero[j] = !high_run && !(|(low_select & LOW_BITS'(j)) ^ m3_expect_q);
+    end
+    for (int h = 0; h < HIGHS; h++) begin
+      expect_high_one[h] = high_run && (|(high_select & HIGH_BITS'(h)) ^ m3_expect_q);
+      expect_high_zero[h] = high_run && !(|(high_select & HIGH_BITS'(h)) ^ m3_expect_q);
+    end
+    low_any_one = '0;
+    low_any_zero = '0;
+    high_any_one = '0;
+    high_any_zero = '0;
+    for (int i = 0; i < WIDTH; i++) begin
+      low_any_one[i % LOWS] = low_any_one[i % LOWS] | rdata[i];
+      low_any_zero[i % LOWS] = low_any_zero[i % LOWS] | !rdata[i];
+      high_any_one[i / LOWS] = high_any_one[i / LOWS] | rdata[i];
+      high_any_zero[i / LOWS] = high_any_zero[i / LOWS] | !rdata[i];
+    end
+  end
+
+  assign mismatch = |(expect_low_one & low_any_zero) || |(expect_low_zero & low_any_one)
+                 || |(expect_high_one & high_any_zero) || |(expect_high_zero & high_any_one);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -143,5 +201,10 @@ module gemm_sram #(
   // over two cycles, so the select must not move in the cycle before a compare.
   assert property (@(posedge clk) disable iff (!rst_n) m3_check_q |-> $stable(m2_select_q))
     else $error("background select moved in the cycle before a compare");
+
+  // The class values stand for the background only while the select is one-hot or
+  // zero, in a self-test and in the compare after its last read.
+  assert property (@(posedge clk) disable iff (!rst_n) (m2_on_q || m3_check_q) |-> $onehot0(m2_select_q))
+    else $error("background select is not one-hot or zero during a self-test");
 
 endmodule

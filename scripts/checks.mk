@@ -262,3 +262,32 @@ check-cases: scan-trace-gemm_tile
 	  $(call check_layout,scripts/hold_cells.tcl,$(CASE_BUILD)/hold_cells.log)
 	@$(call expect_failure,hold_cells,no hold cell,$(CASE_BUILD)/hold_cells.log)
 	@echo "PASS check_cases: each of the nine checks and the three reports fail on their cases, and the routed checks on theirs"
+
+# SRAM WRAPPER
+# The self-test logic of rtl/gemm_sram.sv against the wrapper of 7a4173e
+# (tests/reference/gemm_sram_reference.sv), at both widths: one step of both with the same
+# state and read data, proved equal by Yosys' SAT solver while the background select is
+# one-hot or zero, and outside a self-test for any select. It reads the RTL alone.
+SRAM_PROOF_BUILD := $(CHECK_BUILD)/sram_wrapper
+.PHONY: check-sram-wrapper check-sram-wrapper-case
+
+check-sram-wrapper:
+	@python3 scripts/sram_wrapper_proof.py --build $(SRAM_PROOF_BUILD)
+
+# The proof must find a compare fault, a write fault and the lack of the one-hot select,
+# each by a counterexample at both widths.
+check-sram-wrapper-case:
+	@mkdir -p $(SRAM_PROOF_BUILD)/cases
+	@! python3 scripts/sram_wrapper_proof.py --build $(SRAM_PROOF_BUILD)/cases --case high_class \
+	  > $(SRAM_PROOF_BUILD)/cases/high_class.log
+	@$(call expect_failure,sram_wrapper high_class 128,compare: counterexample,$(SRAM_PROOF_BUILD)/cases/high_class.log)
+	@$(call expect_failure,sram_wrapper high_class 32,compare: counterexample,$(SRAM_PROOF_BUILD)/cases/high_class.log)
+	@! python3 scripts/sram_wrapper_proof.py --build $(SRAM_PROOF_BUILD)/cases --case write_class \
+	  > $(SRAM_PROOF_BUILD)/cases/write_class.log
+	@$(call expect_failure,sram_wrapper write_class 128,write: counterexample,$(SRAM_PROOF_BUILD)/cases/write_class.log)
+	@$(call expect_failure,sram_wrapper write_class 32,write: counterexample,$(SRAM_PROOF_BUILD)/cases/write_class.log)
+	@! python3 scripts/sram_wrapper_proof.py --build $(SRAM_PROOF_BUILD)/cases --case no_onehot \
+	  > $(SRAM_PROOF_BUILD)/cases/no_onehot.log
+	@$(call expect_failure,sram_wrapper no_onehot 128,compare: counterexample,$(SRAM_PROOF_BUILD)/cases/no_onehot.log)
+	@$(call expect_failure,sram_wrapper no_onehot 32,write: counterexample,$(SRAM_PROOF_BUILD)/cases/no_onehot.log)
+	@echo "PASS check_sram_wrapper_case: the proof finds the compare fault, the write fault and a select that is not one-hot"
