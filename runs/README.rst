@@ -492,6 +492,42 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - -
      - 69.0 % placed
+   * - top-36
+     - top
+     - 13_eco, sign-off's slack
+     - +0.3
+     - 0
+     - +10.2
+     - 0.10
+     - 0
+     - 71.3 % (63.4 % placed)
+   * - util-4
+     - top
+     - 13_eco
+     - -22.7
+     - -0.33
+     - +10.1
+     - 0.10
+     - 0
+     - 70.8 % (63.8 % placed)
+   * - util-5
+     - top
+     - 13_eco
+     - -9.9
+     - -0.10
+     - +10.0
+     - 0.10
+     - 2
+     - 71.7 % (64.6 % placed)
+   * - util-6
+     - top
+     - 13_eco
+     - +2.4
+     - 0
+     - +10.1
+     - 0.10
+     - 0
+     - 55.8 % (49.8 % placed)
 
 Top-28 to top-34 (``top_grid_closure.rst``) take the bump-fed power grid,
 the scan segments after the tiles and the port registers clocked near the
@@ -503,7 +539,11 @@ and top-34 renames two scan nets that the netlist wrote as second drivers
 of their ports. Top-35 buffers the leaf nets of top registers that the tree left
 more than 108 ps ahead of the latest tile register (flat skew 112.2 ps).
 Util-1 to util-3 (``top_utilization.rst``) are three attempts at the top's
-placed utilization, judged at ``9_repair``.
+placed utilization, judged at ``9_repair``. Top-36 (``top_area.rst``) forms the SRAM
+wrappers' self-test background by bit class and fills 63.4 % of the rows at
+``9_repair``. Util-4 to util-6 are top-36 with setup repair at the default
+area price, with the weight fill registers started at the spine's middle,
+and with 0.54 um macro halos.
 
 Tile-14 is the tile with its short SLVT clock tree (``tile_clock.rst``),
 built at eight threads. Top-22 to top-27 (``top_clock_design.rst``) build
@@ -685,6 +725,8 @@ Records of the runs that decided something:
   from the first run to sign-off, and the flat clock window;
 - ``top_utilization.rst``: util-1 to util-3, the attempts at the top's
   placed utilization;
+- ``top_area.rst``: the top's area by unit and by class, top-36 and util-4
+  to util-6, the attempts at its causes;
 - ``release.rst``: clean-1 to clean-4, the builds and sign-off from clean
   checkouts, and release-1, the sign-off command's release bars on release
   1.0.

@@ -105,6 +105,10 @@ taller, all of it rows) or with less logic, and the locked die area (at
 most 88,961 um2, and the die is 88,960.9 um2) allows no more rows. The
 item stays open in ``signoff/pending``.
 
+Later, top-36 (``top_area.rst``) went after the first cause. With the SRAM
+wrappers' self-test logic rewritten the placed top fills 63.4 % of its rows,
+and the item left ``signoff/pending``.
+
 Not done
 --------
 
