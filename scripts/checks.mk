@@ -102,9 +102,10 @@ report-hold-cells:
 	@grep -q '^DONE hold_cells' $(CHECK_BUILD)/$(REPORT_LEVEL)/hold_$(REPORT_STAGE).log
 	@python3 scripts/hold_cells.py $(CHECK_BUILD)/$(REPORT_LEVEL)/hold_$(REPORT_STAGE).tsv
 
+# The share is read on the routed database, whose hold, tree and ECO cells count too.
 check-slvt-%:
 	@mkdir -p $(CHECK_BUILD)/$*
-	@CHECK_LEVEL=$* CHECK_STAGE=$(CHECK_STAGE) $(call check_layout,scripts/slvt_share.tcl,$(CHECK_BUILD)/$*/slvt.log); \
+	@CHECK_LEVEL=$* CHECK_STAGE=$(ROUTED_$*) $(call check_layout,scripts/slvt_share.tcl,$(CHECK_BUILD)/$*/slvt.log); \
 	python3 scripts/verdict.py slvt_share $(CHECK_BUILD)/$*/slvt.log $$? --show '^(flavour|R|L|SL) '
 
 # FOUR-STATE RESET
