@@ -42,7 +42,7 @@ and the tool command lines in ``tools/checks_tools.mk``. All outputs go to
      - ``CHECK_STAGE`` database of the top
    * - ``check-slvt``, ``check-slvt-LEVEL``
      - SLVT share
-     - ``CHECK_STAGE`` database
+     - the routed database of each level (``12_droute``, ``13_eco``)
    * - ``check-reset``, ``check-reset-LEVEL``
      - four-state reset on the RTL
      - ``RESET_RTL`` folder (default ``rtl``)
@@ -79,6 +79,17 @@ and the tool command lines in ``tools/checks_tools.mk``. All outputs go to
      - a report with no limit: every hold cell with the hold path it delays and
        the clock gates behind its launch and capture registers
      - as ``report-repair-buffers``, extracted wires on a routed stage
+   * - ``report-area-units``
+     - a report with no limit: the top's synthesized cells and area by unit
+     - a synthesis of its own under ``build/area`` and the flow's ``1_synth``
+   * - ``report-area-classes``
+     - a report with no limit: every placed standard cell by class, with the
+       utilization, and the repair buffers by net group
+     - as ``report-repair-buffers``
+   * - ``check-sram-wrapper``
+     - proof of the SRAM wrapper's self-test logic against its earlier form
+       (``doc/equivalence.rst``)
+     - ``rtl/gemm_sram.sv`` and ``tests/reference/gemm_sram_reference.sv``
    * - ``check-cases``
      - each check on its failing case
      - ``tests/cases``, the placed and routed tile and the routed top
@@ -345,12 +356,26 @@ Run ``make report-repair-buffers`` and ``make report-hold-cells``, with
 ``REPORT_STAGE=13_eco`` for the routed top. The figures of top-21 are in the
 run records of the repair buffers and the hold cells.
 
+Two more reports tell where the top's area lies. ``make report-area-units``
+synthesizes the top as the flow does and then groups the optimized cells
+back into the modules, which gives cells and area by unit next to the flow's
+flat synthesis. The two runs differ by a few percent, so the shares locate
+the area and the flat figures stand for the design. ``make
+report-area-classes`` sorts every standard cell of a stage by class
+(registers, clock gates, logic, port buffers and the repair classes above)
+and by region, sums them to the cell area and utilization of the floorplan
+check, which it must match, and adds the repair buffers by net group from
+the table of ``report-repair-buffers``. ``make report-area-cases`` feeds
+both reports cut and corrupted tables and must see each fail. The figures
+of top-35 and top-36 are in ``runs/top_area.rst``.
+
 SLVT share
 ----------
 
 At most 35% of the standard cells of each level may be SLVT.
 ``scripts/slvt_share.tcl`` counts the instances whose master ends in ``_SL``
-over all standard cells of a database. Macros, taps, fill and decaps are left
+over all standard cells of the routed database, hold, tree and ECO cells
+included. Macros, taps, fill and decaps are left
 out, and a master of no known threshold fails the check. Run
 ``make check-slvt``.
 

@@ -188,3 +188,23 @@ equal in 12 s. A netlist older than its RTL therefore fails the check.
 
 The routed netlist has not been proved yet, because the flow does not reach
 ``12_droute`` so far.
+
+SRAM wrapper
+------------
+
+The self-test logic of the SRAM wrapper was rewritten after release 1.0.1 to
+save area (``runs/top_area.rst``). ``make check-sram-wrapper`` proves the
+wrapper of ``rtl/`` equal to release 1.0.1's, kept under
+``tests/reference``, at both widths. Yosys reads both, cuts every register
+into its state and its next state and the macro into its pins and its read
+data, and its SAT solver proves one step of both equal from the same state
+and inputs: the macro's write data and controls, the compare and the fail
+register's next state, and every other output. The proof holds while the
+background select is one-hot or zero, which the wrapper's assertions state
+for every self-test cycle, and outside a self-test for any select. Equal
+steps from equal states make the two wrappers equal cycle by cycle.
+
+``make check-sram-wrapper-case`` proves three wrappers that must fail: one
+high class compared against the wrong value, one low class written with the
+wrong value, and the wrapper of ``rtl/`` without the one-hot assumption.
+Each ends with a counterexample at both widths.

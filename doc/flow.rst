@@ -109,7 +109,11 @@ figure, since the SRAM channels and the die ends are fixed by the macros:
 - with 9.18 um strips and 8.64 um channels, 10,990 um2 (60 to 62 %).
 
 The last is the outline above. The floorplan check measures the figure after
-each placement (Runs).
+each placement (Runs). These sizes date from the RTL freeze. The self-test
+backgrounds later took the placed top to 68.4 % of its 12,169 um2 of rows,
+and the wrappers' compare by bit class brought it back to 63.4 % (7,719 um2,
+top-36, ``runs/top_area.rst``). The halos stay at 1.08 um: at 0.54 um the
+rows grow to 15,271 um2 and the top falls below the band (util-6).
 
 Pins: activations and weights enter at the middle of the south edge and
 results leave at the middle of the north edge, on M7, which crosses the tiles. APB, resets, ``done`` and the test pins are on the
