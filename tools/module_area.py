@@ -1,27 +1,4 @@
 #!/usr/bin/env python3
-"""Cells and area by module, from gatesyn's report_cell_usage without -flat.
-
-A synthesis run under SYNTH_BY_MODULE=1 (synth.tcl) writes cells_by_module.txt: one
-section a module with its own cells by master, the modules it instantiates, and the
-module's area, exclusive of those submodules; then a section "design hierarchy" with
-the whole design. This turns it into a neutral table, one row a module:
-
-  module            the module's name as the report gives it
-  cells, area_um2   the module's own cells and their area, macros and black boxes included
-  macro_cells, macro_area_um2, macros
-                    of those, the cells whose master matches --macro, and those masters as
-                    name:count
-  registers, register_area_um2
-                    of those, the cells whose master matches --register
-  children          the submodules as name:count
-
-and a last row with module '*' for the design hierarchy section, the whole design as
-the tool counts it, against which the rows are checked. A flat report (-flat) gives its
-one module and the same figures as '*'. A line the converter does not
-know, a figure that does not add up or a missing file fails (exit 1), and no table is
-written.
-"""
-
 import argparse
 import fnmatch
 import re
@@ -214,7 +191,7 @@ def dropped_constraints(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Cells and area by module from the synthesis report.")
     parser.add_argument("report", type=Path, help="cells_by_module.txt of a SYNTH_BY_MODULE run")
     parser.add_argument("table", type=Path, help="the TSV to write")
     parser.add_argument("--macro", action="append", default=[], help="master pattern of a macro or black box")
