@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Placed area of a level by class of cell, and of its repair buffers by net group.
-
-Reads the table of area_classes.tcl (one row a standard cell: registers, clock gates,
-logic, and the buffers and inverters by the command that put them in) with the row area
-it writes beside it, and the table of repair_buffers.tcl for the module routes of the
-buffers. With --def and --lef, the cell and row area are also taken as
-scripts/check_floorplan.py takes them and must agree. A missing or empty table, an
-unknown class or region, or an unparsed line fails.
-"""
-
 import argparse
 import csv
 import sys
@@ -105,7 +95,7 @@ def group(row):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Placed area of a level by class, and its repair buffers by net group.")
     parser.add_argument("table", type=Path, help="one row a cell, as area_classes.tcl writes it")
     parser.add_argument("--rows", type=Path, help="the row area beside it (default: TABLE's stem + _rows.tsv)")
     parser.add_argument("--buffers", type=Path, help="the table of repair_buffers.tcl of the same stage")

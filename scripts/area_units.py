@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Synthesized cells and area of the top by unit.
-
-Reads the table of cells and area by module (tools/module_area.py, from a synthesis that
-keeps the modules after optimising across them), adds each unit up from the top with
-the modules it instantiates, and takes the SRAM macros and the tiles out. The register
-copies of the accumulator are counted in the flow's flat netlist, by the copy families
-that scripts/clone_slack.tcl judges. A missing file, an empty or cut table, a module
-that belongs to no unit or a line that does not parse fails.
-"""
-
 import argparse
 import csv
 import fnmatch
@@ -231,7 +221,7 @@ def register_copies(netlist, top, families, masters):
 
 # REPORT
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Synthesized cells and area of the top by unit.")
     parser.add_argument("modules", type=Path, help="cells and area by module of the attribution run (module_area.py)")
     parser.add_argument("--flat", type=Path, required=True,
                         help="the same table of the flow's flat synthesis (module_area.py on its cell report)")

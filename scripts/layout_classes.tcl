@@ -1,7 +1,3 @@
-# Classes, modules and die regions of the top's cells, shared by the layout reports
-# (repair_buffers.tcl, area_classes.tcl). Sourced after the database is read; region_of
-# needs find_regions first and the global micron.
-
 # CLASSES BY INSTANCE NAME
 # The flow's commands name what they insert. A buffer or inverter under any other name
 # came from synthesis.
@@ -52,6 +48,7 @@ proc module_of {name} {
 # DIE REGIONS
 # The top's rows lie in strips between the spine and the tile rows, in the channels
 # between the SRAM pairs and between the tiles, and at the ends of the spine.
+# Run once the database is read: region_of takes its result and the global micron.
 proc find_regions {block} {
     global spine_low spine_high tile_low_top tile_high_bottom tile_boxes has_macros
     set die [$block getDieArea]
