@@ -718,7 +718,7 @@ Records of the runs that decided something:
 - ``top_clock_design.rst``: tree-1 to tree-7 and top-22 to top-27, the
   top's designed clock tree and its integration with the RTL and floorplan
   changes;
-- ``handoff.rst``: handoff-1 to handoff-6, latency-1 and latency-2: the
+- ``handoff.rst``: handoff-1 to handoff-7, latency-1 and latency-2: the
   hand-off views, the Liberty port timing against sign-off, the views that
   agree with sign-off and the first result beat's latency;
 - ``top_grid_closure.rst``: top-28 to top-35, the top on the bump-fed grid
@@ -727,7 +727,7 @@ Records of the runs that decided something:
   placed utilization;
 - ``top_area.rst``: the top's area by unit and by class, top-36 and util-4
   to util-6, the attempts at its causes;
-- ``release.rst``: clean-1 to clean-4, the builds and sign-off from clean
+- ``release.rst``: clean-1 to clean-5, the builds and sign-off from clean
   checkouts, and release-1, the sign-off command's release bars on release
   1.0.
 

@@ -1,4 +1,4 @@
-Hand-off views, port timing and the first-beat latency (handoff-1 to handoff-5, latency-1, latency-2)
+Hand-off views, port timing and the first-beat latency (handoff-1 to handoff-7, latency-1, latency-2)
 =====================================================================================================
 
 Handoff-1 is ``make handoff`` on the current databases, which are those of
@@ -877,3 +877,86 @@ Not checked in handoff-6
   optimistic for hold (Integration notes, section Timing model).
 - The GDS beyond its header and top cell, and the hand-off netlists against
   the GDS (``make lvs`` fails as installed), as in handoff-1.
+
+Handoff-7: release 1.1
+----------------------
+
+Handoff-7 is ``make handoff`` on clean-5's build of b3be965 (top-36 on
+tile-14), with the view scripts of release 1.0.1. The views of both levels
+read back clean (``gemm_tile views: 0 failed``, ``gemm_unit views: 0
+failed``), and each sign-off run had read the DEF and GDS handed off. The
+tile's port timing passes as in handoff-6, and the top's fails::
+
+    PASS  port_timing gemm_tile: 1684 port figures within -0.01 to +10 ps of sign-off
+    FAIL  port_timing gemm_unit: 10 groups outside the band or unread: func SS apb_paddr hold, func SS apb_prdata clock to output earliest, func SS apb_prdata input to output earliest, func SS apb_prdata input to output latest, func SS apb_pwdata hold, func SS apb_pwdata setup, func FF act_in_data setup, func FF apb_prdata clock to output earliest
+
+.. list-table:: Groups of the top outside the band, Liberty less sign-off (ps)
+   :header-rows: 1
+
+   * - group
+     - SS
+     - FF
+   * - ``apb_paddr`` hold
+     - +9.1 to +11.7
+     - within
+   * - ``apb_pwdata`` hold
+     - +3.5 to +18.7
+     - +3.0 to +10.6
+   * - ``apb_prdata`` clock to output, earliest
+     - +2.8 to +24.8
+     - +3.0 to +12.2
+   * - ``apb_prdata`` from ``apb_paddr``, earliest
+     - +2.4 to +25.7
+     - +3.0 to +14.4
+   * - ``apb_prdata`` from ``apb_paddr``, latest
+     - +3.3 to +12.7
+     - within
+   * - ``apb_pwdata`` setup
+     - -0.1 to +6.3
+     - within
+   * - ``act_in_data`` setup
+     - within
+     - -0.2 to +3.2
+
+Eight groups lie on the safe side, beyond the 10 ps band, on the APB paths
+as in handoff-6, where the model's timer takes faster arcs through the APB
+logic's complex gates than sign-off's timer (the ``AO32x1`` traced there).
+The resynthesized top gives the APB read paths such gates too. Two groups
+lie up to 0.2 ps on the optimistic side: one ``apb_pwdata`` setup at SS
+and one ``act_in_data`` setup at FF. The guard of 3 ps came from
+handoff-6's residue of 2.6 ps, and this layout leaves up to 3.2 ps, as the
+record of handoff-6 foresaw. Neither was traced further, and the views
+were not rewritten, since this release keeps the scripts of release 1.0.1.
+
+The reset arcs at sign-off's clock pin slews, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - FF
+   * - ``rst_n`` recovery against ``clk``
+     - -69.4
+     - -80.7
+   * - ``rst_n`` removal against ``clk``
+     - 199.8
+     - 160.1
+   * - ``rst_n`` recovery against ``pclk``
+     - -45.6
+     - -26.6
+   * - ``rst_n`` removal against ``pclk``
+     - 75.9
+     - 49.1
+   * - ``presetn`` recovery against ``pclk``
+     - -53.3
+     - -31.0
+   * - ``presetn`` removal against ``pclk``
+     - 87.1
+     - 52.8
+
+The shift mode's scan port arcs lie 0.4 to 3.8 ps on the safe side of
+sign-off's shift mode at both corners. The models written without derates,
+wires and guard fail at both levels, as they must (tile 68 groups, top
+186). ``make handoff`` took 11 min 20 s and exited 2.
+

@@ -1,4 +1,4 @@
-Release sign-off (clean-1 to clean-4, release-1)
+Release sign-off (clean-1 to clean-5, release-1)
 ================================================
 
 Both levels were built and signed off from clean checkouts: a fresh clone of
@@ -149,10 +149,65 @@ Every project check passed but the top's utilization, as in clean-2. The
 at the top on the hold of four APB input groups, on the safe side. Its views
 are those that the Datasheet and the Integration notes state.
 
+Clean-5: release 1.1 (b3be965)
+------------------------------
+
+Clean-5 is ``make signoff`` and then ``make handoff`` on a clone of b3be965,
+which rewrites the SRAM wrappers' self-test compare by bit class (top-36,
+``top_area.rst``) and reads the SLVT share on the routed databases. ``make
+signoff`` took 42 min 46 s and exited 0, while CI ran beside it. The tile's
+GDS and routed DEF have the SHA-256 of release 1.0.1's, and the top's routed
+DEF is top-36's::
+
+    SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gemm_unit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    gemm_unit: setup_slack_ns=0.001377 hold_slack_ns=0.006261 power_mw=309.6 synth_cells=40821 cell_area_um2=8670.6
+
+The project's checks on the same databases, as ``make signoff`` printed
+them::
+
+    PASS route_gate gemm_unit: 0 router violations, 0 unrouted nets, setup WNS 0.3 ps, hold WNS 10.2 ps
+    PASS equiv gemm_unit 13_eco: equivalent (5 s)
+    PASS sram_wrapper: the wrapper of rtl/ equals its reference of 7a4173e at WIDTH 128 and 32, 8 proofs
+    PASS slvt_share gemm_unit 13_eco: SLVT 20588 of 63431 cells, share 0.325, limit 0.35
+    PASS stage_balance: spread 71.6 ps between A1 (slack 2.4) and F1 (slack 74.0), limit 100 ps
+    PASS clone_slack gemm_unit 13_eco: 24 groups of 6 families, 280 copies, extracted wires; every copy meets setup and is faster than the single register
+    PASS flat_timing: setup and hold slack not negative at slow, fast
+    PASS flat_clock: insertion 554.6 ps (limit 640), skew 108.1 ps (limit 120) at slow
+    PASS ir_sum: VDD 0.260 % (gemm_tile) + 2.244 % (gemm_unit) = 2.504 %, limit 3 %
+    pass  utilization 0.634 (cells 7719 um2 over rows 12169 um2) within 0.04 of the 0.62 target (0.58 to 0.66)
+
+Every project check passed, the top's utilization among them, so
+``signoff/pending`` is empty. The SRAM hold report gave 148 hold cells
+behind 106 of the 2,568 SRAM inputs and +10.2 ps at FF. The top's mutants
+came to 28 of 30 (18 of 20 in control logic), against 29 of 30 at release
+1.0: the draw now holds eight mutants in the rewritten wrappers, and two of
+them survive, a compare term of ``u_acc_sram5`` for a high class expected at
+1 and one bit of a low class reduction of ``u_acc_sram9``, since the bench
+places its faults in other macros. The bench is locked, and both are listed
+in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256, first 16 digits, clean-5
+   * - ``build/flow/gemm_tile/12_droute.def``
+     - ``13b4c29104b04f4d`` (as release 1.0.1)
+   * - ``build/flow/gemm_tile/gemm_tile.gds``
+     - ``6e69e005bdb8c8ea`` (as release 1.0.1)
+   * - ``build/flow/gemm_unit/13_eco.def``
+     - ``cb08604129572b86`` (top-36)
+   * - ``build/flow/gemm_unit/gemm_unit.gds``
+     - ``65ba7ed22a2ee81c``
+
+The ``make handoff`` that followed is handoff-7 (``handoff.rst``). It took
+11 min 20 s and exited 2, since its port timing report fails at the top.
+
 Not run
 -------
 
-- No clean ``make signoff`` was run on the commits after a1b3648, which
-  change documents, run records and the view check's cases only.
+- No clean ``make signoff`` was run on the commits after b3be965, which
+  change documents, run records and the area reports' text only.
 - The sign-off command samples the top's DRC windows (185 of 925 in
   clean-2), and the kit has no LVS deck.

@@ -25,18 +25,18 @@ gemm_unit,bench_macs_per_cycle,512
 gemm_unit,bench_selftest_cycles,20530
 gemm_unit,bench_steady_end_ns,2064.1
 gemm_unit,bench_steady_start_ns,671.5
-gemm_unit,cell_area_um2,9156.31
+gemm_unit,cell_area_um2,8670.59
 gemm_unit,core_area_um2,88302.8
 gemm_unit,die_area_um2,88960.9
 gemm_unit,excepted_endpoints,474
 gemm_unit,exceptions,12
-gemm_unit,hold_slack_ns,0.004257
+gemm_unit,hold_slack_ns,0.006261
 gemm_unit,mac_rate_ratio,1
 gemm_unit,max_delays_ns,0.6
 gemm_unit,multicycles,3
 gemm_unit,period_ns,0.68
-gemm_unit,power_mw,308.758
-gemm_unit,setup_slack_ns,0.004901
-gemm_unit,synth_cells,45418
+gemm_unit,power_mw,309.602
+gemm_unit,setup_slack_ns,0.001377
+gemm_unit,synth_cells,40821
 gemm_unit,timed_endpoints,55287
-gemm_unit,wire_length_um,1.2192e+06
+gemm_unit,wire_length_um,1.16654e+06
