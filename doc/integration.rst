@@ -4,9 +4,10 @@ Integration notes
 ``gemm_unit`` is placed on the chip as one hard macro with two clocks,
 ``clk`` for the datapath and ``pclk`` for APB, and a supply mesh that ends in
 M9 straps. These notes give what the chip's floorplan, clock tree, power grid
-and timing must provide. The figures are those of the sign-off run of both
-levels, top-35 on tile-14, and of the hand-off views written from their
-databases (handoff-6, ``runs/handoff.rst``). Each table names its run.
+and timing must provide. The figures are those of release 1.1, the sign-off
+run of both levels, top-36 on tile-14 (clean-5), and the hand-off views
+written from their databases (handoff-7, ``runs/handoff.rst``). Each table
+names its run.
 
 Hand-off views
 --------------
@@ -65,7 +66,8 @@ with them as they are:
   driver delay comes on top of the model's arcs.
 - Sign-off's timer folds the wire from an input pin to its first load into
   the driver's delay. The models leave that wire out of their arcs to count
-  the same way, 5.3 ps late and 4.3 ps early at the top's ``clk`` pin at SS.
+  the same way, 5.3 ps late and 4.3 ps early at the top's ``clk`` pin at SS
+  (handoff-6).
   A chip timer that puts the wire after the pin instead sees the block's
   clock to output up to that much later than sign-off.
 - ``scan_en`` and ``test_mode`` are free in the function model, so that the
@@ -74,12 +76,13 @@ with them as they are:
 
 Each mode's SDC is the sign-off run's own constraints at SS, written out
 with ``write_sdc``. Its port budgets name sign-off's reference registers,
-``u_accumulator.g_group[7].g_lane[3].a2_sum_q[20]`` for ``clk`` and
-``u_control.u_apb.selftest_result_q[0]`` for ``pclk``, so the file reads
+``u_accumulator.g_group[5].g_lane[3].a1_old_q[22]`` for ``clk`` and
+``u_control.u_apb.seen_q[1]`` for ``pclk`` (top-36), so the file reads
 without the sign-off procedures. Sign-off picks the register nearest the
-mean arrival at each corner, and at FF it takes
-``u_accumulator.g_group[6].g_lane[2].a1_old_q[10]``, whose arrival without
-derates at FF is 1.9 ps after the SS register's (top-35). Times are in ps and
+mean arrival at each corner, and at FF it takes ``u_drain.d2_sums_q[143]``
+and ``u_control.u_apb.u_core_sync/meta_q[0]``. In top-35 the FF register of
+``clk`` was clocked 1.9 ps after the SS register at FF, without derates.
+That difference was not read for top-36. Times are in ps and
 loads in fF, the units of the ASAP7 libraries, and the file carries no
 ``set_units`` line.
 
@@ -90,7 +93,7 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
 ``clk``, which is 0.4 um deep. The ports are given in the Interface document
 (section Top ports).
 
-.. list-table:: Pins in the handoff-6 LEF of top-35
+.. list-table:: Pins in the handoff-7 LEF of top-36
    :header-rows: 1
    :widths: 26 10 8 56
 
@@ -101,15 +104,15 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
    * - ``act_in_*``
      - south
      - M7
-     - x 139.33 to 182.11
+     - x 138.43 to 188.13
    * - ``wgt_in_*``
      - south
      - M7
-     - x 205.89 to 225.89
+     - x 188.22 to 226.02
    * - ``res_out_*``
      - north
      - M7
-     - x 180.29 to 223.84
+     - x 179.26 to 210.78
    * - ``clk``
      - north
      - M7
@@ -117,7 +120,7 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
    * - APB, ``done``, ``pclk``, ``rst_n``, ``presetn``
      - west
      - M6
-     - y 69.95 to 172.00
+     - y 69.57 to 172.00
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - west
      - M6
@@ -127,8 +130,8 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
      - M9
      - straps running north to south (Power grid below)
 
-The operand pins sit within 46 um of the middle of the south edge and the
-result pins within 40 um of the middle of the north edge, on M7, which
+The operand pins sit within 47 um of the middle of the south edge and the
+result pins within 26 um of the middle of the north edge, on M7, which
 crosses the tiles. The west pins face the west end of the SRAM spine. No
 pin is on the east edge.
 
@@ -150,42 +153,43 @@ the APB registers of the control block.
      - SS
      - TT
      - FF
-   * - ``clk``, mean register clock arrival, top-35 sign-off run
-     - 440.1
-     - 332.8
-     - 273.2
-   * - ``clk``, clock tree path in the Liberty, early / late, handoff-6
-     - 350.2 / 530.4
+   * - ``clk``, mean register clock arrival, top-36 sign-off run
+     - 448.8
+     - 340.0
+     - 279.6
+   * - ``clk``, clock tree path in the Liberty, early / late, handoff-7
+     - 368.3 / 533.6
      -
-     - 217.6 / 342.8
-   * - ``clk``, port skew, top-35 sign-off run (limit 34)
-     - 28.6
-     - 19.8
-     - 15.4
-   * - ``pclk``, mean register clock arrival, top-35 sign-off run
-     - 60.1
-     - 44.4
-     - 36.1
-   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-6
-     - 46.0 / 62.2
+     - 226.0 / 345.1
+   * - ``clk``, port skew, top-36 sign-off run (limit 34)
+     - 27.9
+     - 22.5
+     - 21.0
+   * - ``pclk``, mean register clock arrival, top-36 sign-off run
+     - 78.9
+     - 57.1
+     - 45.2
+   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-7
+     - 58.2 / 76.1
      -
-     - 26.1 / 39.3
+     - 31.9 / 47.0
 
 The Liberty figures are the rising edge at the sign-off run's clock pin
-slews (45.2 ps for ``clk`` and 22.0 ps for ``pclk`` at SS, 21.5 and 11.2 ps
-at FF), with the derates, the pin wire and the guard of the models. Timed
-flat over both levels (``make check-flat-clock`` on top-35 and tile-14), the
-insertion of ``clk`` at its registers is 547.3 ps and the skew 112.2 ps at
-SS, against limits of 640 and 120 ps.
+slews (45.3 ps for ``clk`` and 32.4 ps for ``pclk`` at SS, 21.5 and 15.9 ps
+at FF), with the derates, the pin wire and the guard of the models. None of
+the 695 port registers of ``clk`` lies outside the port skew limit at any
+corner. Timed flat over both levels (``make check-flat-clock`` on top-36 and
+tile-14), the insertion of ``clk`` at its registers is 554.6 ps and the skew
+108.1 ps at SS, against limits of 640 and 120 ps.
 
 The port budgets below count from the mean clock arrival of the block's
 registers. The chip's tree must therefore balance the ``clk`` pin of the
 block against its neighbours' registers by the insertion of the block: a
 neighbour register is meant to be clocked together with the registers
-inside, about 440 ps after the edge at the ``clk`` pin at SS (top-35). We
+inside, about 449 ps after the edge at the ``clk`` pin at SS (top-36). We
 recommend balancing to the Liberty's clock tree path, which the chip's
-timing reads from the model. ``pclk`` needs the same at about 60 ps, and with the 4 ns APB
-budgets it is not critical.
+timing reads from the model. ``pclk`` needs the same at about 79 ps, and
+with the 4 ns APB budgets it is not critical.
 
 Port budgets
 ------------
@@ -229,9 +233,9 @@ the block against them.
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` follow ``apb_paddr``
 within the cycle, so the APB master sees a path through the block from its
-address to the read data: up to 585.3 ps in the Liberty at SS (handoff-6).
-With 4 ns each way, sign-off reads 1.40 ns of slack on the worst of them
-(``apb_paddr[9]`` to ``apb_pslverr``, top-35).
+address to the read data: up to 559.2 ps in the Liberty at SS (handoff-7).
+With 4 ns each way, sign-off reads 1.42 ns of slack on the worst of them
+(``apb_paddr[9]`` to ``apb_prdata[0]``, top-36).
 
 The chip integration times the block against its Liberty.
 ``make report-port-timing`` compares the models of both levels with the
@@ -244,7 +248,7 @@ paths come from sign-off's timer on sign-off's extraction and constraints,
 and their slacks equal the sign-off run's. A port fails where the Liberty is
 more optimistic than sign-off or more than 10 ps more pessimistic.
 
-.. list-table:: Pessimism of the top's Liberty against sign-off, in ps (handoff-6 on top-35)
+.. list-table:: Pessimism of the top's Liberty against sign-off, in ps (handoff-7 on top-36)
    :header-rows: 1
    :widths: 34 34 16 16
 
@@ -255,38 +259,73 @@ more optimistic than sign-off or more than 10 ps more pessimistic.
    * - ``clk`` inputs (``act_in_*``, ``wgt_in_*``, ``res_out_ready``,
        ``scan_in[0]`` to ``[8]``)
      - setup / hold
-     - +1.0 to +9.4 / +0.4 to +8.9
-     - +2.2 to +7.1 / +1.2 to +6.4
+     - +0.8 to +7.6 / +0.1 to +8.3
+     - -0.2 to +3.2 / +0.9 to +6.3
    * - ``clk`` outputs
      - clock to output, latest / earliest
-     - +2.9 to +3.9 / +3.0 to +3.6
-     - +3.0 to +3.5 / +3.2 to +3.7
+     - +3.0 to +3.8 / +2.9 to +3.7
+     - +3.0 to +3.4 / +3.1 to +3.5
    * - APB inputs, ``scan_in[9]``
      - setup / hold
-     - +0.4 to +6.7 / +1.4 to +19.0
-     - +1.8 to +4.5 / +2.1 to +10.9
+     - -0.1 to +6.3 / +2.5 to +18.7
+     - +1.4 to +4.3 / +2.4 to +10.6
    * - APB outputs, ``done``, ``scan_out[9]``
      - clock to output, latest / earliest
-     - +3.2 to +3.3 / +2.9 to +3.0
-     - +3.0 to +3.1 / +2.9 to +3.1
+     - +3.2 to +3.4 / +2.8 to +24.8
+     - +3.1 to +3.1 / +3.0 to +12.2
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - from the APB inputs, latest / earliest
-     - +3.1 to +4.2 / +2.5 to +4.4
-     - +3.1 to +3.5 / +2.6 to +3.8
+     - +3.3 to +12.7 / +2.4 to +25.7
+     - +3.1 to +7.6 / +3.0 to +14.4
    * - scan ports in shift
      - all four
-     - +1.4 to +3.9
-     - +1.2 to +3.7
+     - +0.4 to +3.8
+     - +2.1 to +3.5
 
-No port of either level is more optimistic in the Liberty than in sign-off,
-and the tile's ports all lie in the band. At the top the hold of
-``apb_paddr``, ``apb_pwdata`` and ``apb_pwrite`` at SS, and of
-``apb_pwdata`` at FF, is up to 19.0 ps more pessimistic, since the model's
-timer takes a faster arc through an ``AO32x1`` of the write path than
-sign-off's. It asks more hold of the APB master than sign-off does, which
-the 4 ns budgets absorb. ``scan_en``, ``test_mode``, the 24 unread APB
-inputs and the 8 ``apb_prdata`` bits that read as zero have no path of their
-own and were not compared.
+The tile's report passes, with all of its 1,684 port figures in the band
+(handoff-7, as in handoff-6). The top's report fails on ten groups:
+
+.. list-table:: Groups of the top outside the band, Liberty less sign-off, in ps (handoff-7)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - group
+     - SS
+     - FF
+   * - ``apb_paddr``, hold
+     - up to +11.7
+     - in the band
+   * - ``apb_pwdata``, hold
+     - up to +18.7
+     - up to +10.6
+   * - ``apb_prdata``, clock to output, earliest
+     - up to +24.8
+     - up to +12.2
+   * - ``apb_prdata`` from ``apb_paddr``, earliest
+     - up to +25.7
+     - up to +14.4
+   * - ``apb_prdata`` from ``apb_paddr``, latest
+     - up to +12.7
+     - in the band
+   * - ``apb_pwdata``, setup
+     - down to -0.1
+     - in the band
+   * - ``act_in_data``, setup
+     - in the band
+     - down to -0.2
+
+Eight groups lie on the safe side, up to 25.7 ps more pessimistic than
+sign-off. On the APB paths the model's timer takes faster arcs through
+complex gates than sign-off's timer, as was traced in handoff-6 for an
+``AO32x1`` of the write path. These groups ask more hold of the APB master
+and give it earlier read data than sign-off does, and the 4 ns budgets
+absorb that. Two groups are more optimistic than sign-off, by at most
+0.1 ps (one ``apb_pwdata`` port at SS) and 0.2 ps (one ``act_in_data`` port
+at FF). That is below the report's floor of -0.01 ps and against the rule
+that the Liberty is never more optimistic than sign-off. Neither was traced
+further, and the item is open (Open items below). ``scan_en``,
+``test_mode``, the 24 unread APB inputs and the 8 ``apb_prdata`` bits that
+read as zero have no path of their own and were not compared.
 
 Resets
 ------
@@ -313,7 +352,7 @@ each clock whose registers they clear. Sign-off bounds the reset wires by a
 600 ps maximum delay and times no removal, since the synchronizers take the
 release, so these arcs only keep the chip's release away from the edge.
 
-.. list-table:: Reset arcs of the top's Liberty at sign-off's clock pin slews, in ps (handoff-6)
+.. list-table:: Reset arcs of the top's Liberty at sign-off's clock pin slews, in ps (handoff-7)
    :header-rows: 1
 
    * - reset
@@ -322,16 +361,16 @@ release, so these arcs only keep the chip's release away from the edge.
      - removal, SS / FF
    * - ``rst_n``
      - ``clk``
-     - -37.4 / -50.1
-     - 160.4 / 127.0
+     - -69.4 / -80.7
+     - 199.8 / 160.1
    * - ``rst_n``
      - ``pclk``
-     - -21.5 / -11.2
-     - 52.0 / 34.7
+     - -45.6 / -26.6
+     - 75.9 / 49.1
    * - ``presetn``
      - ``pclk``
-     - -48.1 / -25.6
-     - 74.8 / 47.3
+     - -53.3 / -31.0
+     - 87.1 / 52.8
 
 The recovery of ``rst_n`` against ``clk`` fell from +35.7 to -32.7 ps at SS
 between top-34 and top-35, since nine buffers of its wire became LVT
@@ -354,7 +393,7 @@ exponent SRAMs. Over each tile column, M7 landing straps meet the M8 mesh and
 carry the via stacks down to the tiles' M6 straps (Physical design flow,
 section Power grid plan). M8 and M9 carry the mesh only.
 
-.. list-table:: Grid of top-35 and the bump model of its sign-off run
+.. list-table:: Grid of top-36 and the bump model of its sign-off run
    :header-rows: 1
    :widths: 40 60
 
@@ -377,9 +416,9 @@ section Power grid plan). M8 and M9 carry the mesh only.
        it at points 2 um apart, 1,113 points a rail
        (``scripts/bump_sources.py``)
    * - static drop at the top, limit 2.5 % (estimate)
-     - 2.241 % on ``VDD``, 2.193 % on ``VSS``
+     - 2.244 % on ``VDD``, 2.251 % on ``VSS``
    * - summed with the tile (0.260 %), limit 3 % (estimate)
-     - 2.501 % on ``VDD``
+     - 2.504 % on ``VDD``
 
 No pad size was given for the bumps, so the model takes a 20 um pad, a usual
 micro-bump pad at a 50 um pitch. The chip's bump pads must join at least the
@@ -411,7 +450,7 @@ The function model gives ``scan_en`` arcs, since it is written with it free,
 and ``test_mode`` none. For shift the chip times the block with
 ``gemm_unit_shift_slow.lib``, ``gemm_unit_shift_fast.lib`` and
 ``gemm_unit_shift.sdc``, in which both are held high. Their scan port figures
-lie 1.2 to 3.9 ps on the safe side of sign-off's shift mode (handoff-6).
+lie 0.4 to 3.8 ps on the safe side of sign-off's shift mode (handoff-7).
 
 .. list-table:: Chains of top-35 (``make check-scan-gemm_unit SCAN_STAGE=13_eco``)
    :header-rows: 1
@@ -477,7 +516,7 @@ each of eight data backgrounds (Interface, section Self-test):
    and both operand readies stay low for the whole test.
 3. Wait for ``STATUS.DONE``, or for the ``done`` pin. The engine takes
    20,492 ``clk`` cycles, 13.93 us at 680 ps, and the ``done`` pin rises
-   20,530 cycles after the start write (bench ``+test=selftest``, top-35
+   20,530 cycles after the start write (bench ``+test=selftest``, top-36
    sign-off run).
 4. Read ``STATUS.SELFTEST_VALID`` and ``SELFTEST_FAIL``, and
    ``SELFTEST_RESULT`` for the failing macros, one bit each in the order of
