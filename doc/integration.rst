@@ -452,7 +452,7 @@ and ``test_mode`` none. For shift the chip times the block with
 ``gemm_unit_shift.sdc``, in which both are held high. Their scan port figures
 lie 0.4 to 3.8 ps on the safe side of sign-off's shift mode (handoff-7).
 
-.. list-table:: Chains of top-35 (``make check-scan-gemm_unit SCAN_STAGE=13_eco``)
+.. list-table:: Chains of top-36 (``make check-scan``, traced at ``7_stitch`` in clean-5)
    :header-rows: 1
    :widths: 20 15 20 45
 
@@ -495,7 +495,7 @@ of N patterns takes N x 2,594 + 2,591 cycles.
    :header-rows: 1
    :widths: 60 40
 
-   * - figure, top-35
+   * - figure, top-36
      - value
    * - longest chain
      - 2,591 flops
@@ -529,9 +529,9 @@ after it. A core reset during the test aborts it without an end event.
 Open items
 ----------
 
-The top has two open items: its placed utilization, which is also the only
-entry of ``signoff/pending``, and the hold of four APB input groups in the
-Liberty, which lies more than 10 ps on the safe side of sign-off. The outline (369.792 x 240.57 um) is locked.
+The top has one open item, the port timing of its Liberty. The placed
+utilization, open in release 1.0.1, is within its band in top-36, and
+``signoff/pending`` is empty. The outline (369.792 x 240.57 um) is locked.
 
 .. list-table::
    :header-rows: 1
@@ -540,19 +540,21 @@ Liberty, which lies more than 10 ps on the safe side of sign-off. The outline (3
    * - item
      - state
      - run
-   * - utilization
-     - the placed top fills 68.4 % of its rows against 62 % and a band to
-       66 %. Three attempts did not bring it into the band
-       (``runs/top_utilization.rst``)
-     - top-35 (``make check-floorplan``), util-1 to util-3
    * - port timing of the Liberty
-     - the hold of ``apb_paddr``, ``apb_pwdata`` and ``apb_pwrite`` is up to
-       19.0 ps more pessimistic than sign-off, against a band to 10 ps
-       (Port budgets above)
-     - handoff-6
+     - ``make report-port-timing`` fails on ten groups of the top. Eight lie
+       more than 10 ps on the safe side of sign-off, up to +25.7 ps, all on
+       APB ports. Two are optimistic, the setup of ``apb_pwdata`` at SS by
+       0.1 ps and of ``act_in_data`` at FF by 0.2 ps, against the rule that
+       the Liberty is never more optimistic than sign-off (Port budgets
+       above). The tile's report passes.
+     - handoff-7
+   * - utilization, closed
+     - the placed top fills 63.4 % of its rows (7,719 um2 of cells over
+       12,169 um2) against 62 % and a band of 58 % to 66 %
+     - top-36 (``make check-floorplan``)
 
 The structure check on ``scan_out[0]`` and ``scan_out[1]``, open in top-33,
-passes in top-35, and so does the flat skew of ``clk`` (112.2 ps against
+passes in top-36, and so does the flat skew of ``clk`` (108.1 ps against
 120 ps, Clocks above).
 
 Further limits of these figures:
