@@ -45,7 +45,8 @@ block, with ``M`` even from 2 to 512 and ``B`` from 1 to 64
      - latency-2 on top-27's RTL (top-36 differs from it only in the
        SRAM wrappers' self-test logic)
    * - first operand beat to first result beat, ``M = 512``, ``B = 8``
-     - 4,366 cycles
+     - 4,366 or 4,367 cycles, by the parity of the edge at which the first
+       row can be issued
      - latency-2 on top-27's RTL (top-36 differs from it only in the
        SRAM wrappers' self-test logic)
    * - rate of a block of fewer than 38 rows
@@ -315,7 +316,8 @@ is open (Integration notes, sections Port budgets and Open items).
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` also follow
 ``apb_paddr`` within the cycle, through the address decode. The latest of
 these paths is 559.2, 470.7 and 483.2 ps at SS and 264.5, 217.2 and 223.5 ps
-at FF. The reset rows give the recovery in the setup columns and the removal
+at FF. ``apb_pready`` and ``apb_pslverr`` follow the other APB inputs in the
+same way. The reset rows give the recovery in the setup columns and the removal
 in the hold columns, against the clock whose synchronizer the reset clears.
 The constraints bound the reset wires by a 600 ps maximum delay and time no
 removal. ``scan_en`` and ``test_mode`` are static in function and self-test.

@@ -130,9 +130,10 @@ are named by their plusargs (see ``tb/README.rst``).
        busy set for ever.
      - serious
      - ``CORE_RESET`` comes from a ``pclk`` synchronizer that ``rst_n`` clears
-       asynchronously, so every pulse is seen for at least four ``pclk``
-       edges. The core takes a request only after it has seen the request low
-       since its reset.
+       asynchronously, followed by two plain ``pclk`` flops, so every pulse is
+       seen, at ``pclk`` edges, for at least three ``pclk`` edges. The core
+       takes a request only after it has seen the request low since its
+       reset, and the request sent to it is cleared by ``rst_n`` itself.
      - bench run with a 3 ns core reset just after a start write
    * - R3
      - The pending job could not be submitted, because a start while busy was
@@ -158,7 +159,10 @@ are named by their plusargs (see ``tb/README.rst``).
        vanished.
      - serious
      - ``apb_pready`` is gated by the ``pclk`` reset synchronizer output.
-       Starts are refused with ``apb_pslverr`` while ``CORE_RESET`` is 1.
+       Starts are refused with ``apb_pslverr`` while ``CORE_RESET`` is 1. A
+       start that completes in the two ``pclk`` edges before ``CORE_RESET``
+       rises is still accepted and then dropped with no ``DONE``, because
+       ``CORE_RESET`` changes only at ``pclk`` edges (Interface, Resets).
      - bench run with APB accesses during each reset
    * - 12
      - Paths whose ends sit under opposite halves of the clock H-tree share

@@ -340,12 +340,20 @@ effect. They may be asserted at any time, for any length and in any order
   with no end event, marks all banks empty, and holds ``act_in_ready``,
   ``wgt_in_ready`` and ``res_out_valid`` low from the assertion until the
   synchronizer releases. APB keeps answering and the registers keep their
-  values. ``STATUS.CORE_RESET`` reads 1 until four ``pclk`` edges after the
-  release.
-- ``presetn`` alone holds ``apb_pready`` low until its synchronizer releases
-  and returns the registers to their reset values. A running job continues,
-  and its end still sets ``DONE``. A running self-test also continues, but
-  its end sets neither ``DONE`` nor ``SELFTEST_VALID``.
+  values. ``STATUS.CORE_RESET`` changes only at ``pclk`` edges: it rises at
+  the second ``pclk`` edge after ``rst_n`` falls and falls at the fifth
+  after ``rst_n`` rises (the third and the sixth when its synchronizer
+  resolves late), however short the pulse. A start write that completes
+  before it rises can still be accepted, and is then dropped with no
+  ``DONE``; once it reads 1 every start is refused. The core reset reaches
+  the APB outputs only through ``CORE_RESET``, so ``apb_pready``,
+  ``apb_pslverr`` and ``apb_prdata`` change only after a rising ``pclk``
+  edge or together with the APB inputs.
+- ``presetn`` alone drops ``apb_pready`` at once, holds it low until its
+  synchronizer releases and returns the registers to their reset values. A
+  running job continues, and its end still sets ``DONE``, after the release
+  when the end falls during the reset. A running self-test also continues,
+  but its end sets neither ``DONE`` nor ``SELFTEST_VALID``.
 
 Both resets carry recovery and removal in the Liberty, measured against
 each clock whose registers they clear. Sign-off bounds the reset wires by a

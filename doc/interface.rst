@@ -190,7 +190,8 @@ Registers
 Every register is 32 bits wide at a word address. Reads of an unlisted
 address return 0 with ``apb_pslverr`` high. Writes to an unlisted or read-only
 address are ignored and answered with ``apb_pslverr`` high. Bits not listed
-read 0.
+read 0. Outside an APB reset, every access other than a start write that
+waits for the handshake (Starting work) completes without wait states.
 
 .. list-table::
    :header-rows: 1
@@ -209,13 +210,15 @@ read 0.
      - WO
      - bit 0 ``START`` (write 1 to start a job with ``JOB_*``), bit 1
        ``SELFTEST`` (write 1 to start a self-test). Writing both bits at once
-       is refused. Reads 0.
+       is refused. A write with both bits 0 does nothing and completes
+       without ``apb_pslverr``. Reads 0.
    * - 0x008
      - ``STATUS``
-     - RO, W1C
+     - W1C (bits 2 and 5), the rest RO
      - bit 0 ``BUSY``, bit 1 ``PENDING``, bit 2 ``DONE`` (W1C), bit 3
        ``CORE_RESET``, bit 4 ``SELFTEST_RUN``, bit 5 ``NAN_SEEN`` (W1C), bit 6
-       ``SELFTEST_FAIL``, bit 7 ``SELFTEST_VALID``
+       ``SELFTEST_FAIL``, bit 7 ``SELFTEST_VALID``. A write to ``STATUS``
+       completes without ``apb_pslverr``.
    * - 0x00C
      - ``JOB_ROWS``
      - RW
@@ -246,16 +249,24 @@ Status bits
 - ``BUSY`` is 1 while any job or self-test that was accepted has not ended, and
   while the core reports itself active (see APB reset alone). It is set by the
   accepted start write itself.
-- ``PENDING`` is 1 while a second job waits behind a running one.
+- ``PENDING`` is 1 while two accepted jobs have not ended at the APB side
+  (Starting work gives when an end reaches it).
 - ``DONE`` is set when a job or a self-test ends, and cleared by writing 1. A
   write of 1 to ``DONE`` in the same cycle as an end event leaves it set.
-- ``CORE_RESET`` is 1 while the core domain is in reset, from the assertion of
-  ``rst_n`` (asynchronously) until four ``pclk`` edges after its release.
+- ``CORE_RESET`` is the APB side's copy of the core reset and changes only
+  at ``pclk`` edges. It rises at the second ``pclk`` edge after ``rst_n``
+  falls (the third when its synchronizer resolves late), however short the
+  pulse, so a transfer that completes at the third edge (the fourth when
+  late) or later reads it 1 and sees starts refused. It falls at the fifth
+  ``pclk`` edge after ``rst_n`` rises (the sixth when late). A start that
+  completes before it rises is given under Resets.
 - ``SELFTEST_RUN`` is 1 while an accepted self-test has not ended.
 - ``NAN_SEEN`` is set at the end of a job in which any operand was a NaN or an
-  infinity, and cleared by writing 1.
+  infinity, and cleared by writing 1. A write of 1 in the same cycle as such
+  an end leaves it set.
 - ``SELFTEST_FAIL`` is the OR of ``SELFTEST_RESULT``. ``SELFTEST_VALID`` is set
-  at the end of a self-test and cleared at the start of the next one.
+  at the end of a self-test and cleared by the accepted ``SELFTEST`` write of
+  the next one.
 
 Starting work
 -------------
@@ -280,7 +291,12 @@ change ``JOB_*`` as soon as the start write has completed.
 
 Each accepted job and self-test ends exactly once with one end event, which
 sets ``DONE``. A job ends when its last result beat has been taken. A
-self-test ends when its last read has been compared.
+self-test ends when its last read has been compared. The core's end count
+moves two ``clk`` edges after the edge that takes the job's last result beat,
+or the self-test's result. ``DONE`` and the ``done`` pin rise at the fourth
+``pclk`` edge after the count moves (the fifth when a synchronizer resolves
+late), and at the same edge ``PENDING`` falls, or ``BUSY`` when no other
+work is in flight.
 
 Requests that meet
 ------------------
@@ -303,8 +319,13 @@ Requests that meet
      - refused
    * - start or self-test start while ``CORE_RESET`` is 1
      - refused
+   * - start or self-test start that completes after ``rst_n`` falls but
+       before ``CORE_RESET`` rises
+     - may be accepted, and is then dropped with no ``DONE`` (Resets, Core
+       reset alone)
    * - APB access while the core is in reset
      - answered normally, registers keep their values, starts are refused
+       once ``CORE_RESET`` reads 1
    * - south beats for a bank that compute reads
      - not taken (``ready`` low) until the feeder or loader frees the bank
    * - south beats of the next job during a drain
@@ -313,8 +334,10 @@ Requests that meet
        read every row
    * - south beats offered during a self-test
      - not taken, both ``ready`` outputs are low for the whole test
-   * - write of 1 to ``DONE`` with an end event in the same cycle
-     - ``DONE`` stays 1
+   * - write of 1 to ``DONE`` or ``NAN_SEEN`` with an end event in the same
+       cycle
+     - each bit that the end sets stays 1: ``DONE``, and ``NAN_SEEN`` when
+       the job's operands had a NaN or an infinity
 
 Resets
 ------
@@ -331,26 +354,51 @@ Core reset alone (``rst_n``):
 - The running and the pending job are aborted, with no end event and no
   ``DONE``. Every bank is marked empty, so beats taken for the aborted jobs are
   dropped. A self-test in progress is aborted in the same way.
-- ``CORE_RESET`` is 1 from the assertion until four ``pclk`` edges after the
-  release, however short the reset pulse. In that time the APB side drops any
-  request and clears every job and self-test in flight, so ``BUSY`` and
-  ``PENDING`` read 0 once ``CORE_RESET`` falls.
+- ``CORE_RESET`` rises and falls at the ``pclk`` edges given under Status
+  bits, however short the reset pulse. While it is 1 the APB side refuses
+  every start, drops any request, clears every job and self-test in flight
+  and drops every end, so ``BUSY`` and ``PENDING`` read 0 once
+  ``CORE_RESET`` falls.
+- A start write that completes before ``CORE_RESET`` rises (at the first or
+  second ``pclk`` edge after ``rst_n`` falls, or the third when late) can
+  still be accepted. It is dropped with the other work in flight and sets no
+  ``DONE``. Its request never reaches the core, because the request sent to
+  the core is cleared by ``rst_n`` itself, through the first stages of the
+  ``CORE_RESET`` synchronizer, for the whole reset however short.
+- A job whose end has not reached the APB side by the edge at which
+  ``CORE_RESET`` rises sets no ``DONE`` and no ``NAN_SEEN``, like an aborted
+  job, although all its results were taken. The end reaches the APB side at
+  the fourth ``pclk`` edge after the end count moves (the fifth when late,
+  Starting work), so this happens when ``rst_n`` falls less than about two
+  ``pclk`` cycles (20 ns) after the count moves.
 - After its reset, the core accepts a request only after it has seen the
   request low, so a request raised before the reset never starts work.
-- APB keeps answering, and the registers keep their values.
+- APB keeps answering, and the registers keep their values. The core reset
+  reaches the APB side only through ``CORE_RESET``, so ``apb_pready``,
+  ``apb_pslverr`` and ``apb_prdata`` change only after a rising ``pclk``
+  edge or together with the APB inputs.
 
 APB reset alone (``presetn``):
 
-- ``apb_pready`` is low from the assertion until the synchronizer releases, so
-  no APB transfer completes while the registers are being reset.
+- ``apb_pready`` falls at once with ``presetn`` and is low until the
+  synchronizer releases, so no APB transfer completes while the registers
+  are being reset. A transfer in its access phase when ``presetn`` falls
+  completes after the release, with its effect on the reset registers.
 - Every register returns to its reset value and ``DONE`` is 0.
 - A running job and a pending job continue. Their end events still set
-  ``DONE``. While the core reports any job in flight, ``BUSY`` reads 1 and
-  every start is refused.
+  ``DONE`` (and ``NAN_SEEN`` when the job's operands had a NaN or an
+  infinity). The APB side keeps its count of seen ends through the reset, so
+  an end that reaches it during the reset raises its event at the first
+  ``pclk`` edge after the synchronizer releases, the edge at which the first
+  transfer can complete (a read completing there still returns ``DONE`` 0).
+- While the core reports a job or a self-test in flight, ``BUSY`` reads 1
+  from the first access after the release, as long as the core holds work,
+  and every start is refused. ``PENDING`` reads 0 after the release until a
+  start is accepted.
 
 Neither reset alone ever starts a job or a self-test, and neither sets
-``DONE``. The first transfer after a reset ends may come in the first cycle in
-which ``ready`` (or ``apb_pready``) is high again.
+``DONE`` by itself. The first transfer after a reset ends may come in the
+first cycle in which ``ready`` (or ``apb_pready``) is high again.
 
 Self-test
 ---------
@@ -385,8 +433,8 @@ parts two passes, and the start and the tail that waits for the last compare
 add 5 cycles. From the cycle in which the core starts the self-test to the
 cycle in which it ends, a self-test therefore takes 8 x 2,560 + 7 + 5 =
 20,492 ``clk`` cycles, 13.93 us at 680 ps. At the ports, the start write and
-the ``done`` port lie about 40 cycles further apart because of the two
-crossings (20,529 or 20,530 cycles in ``+test=selftest``).
+the ``done`` port lie about 50 cycles further apart because of the two
+crossings (20,544 or 20,545 cycles in ``+test=selftest``).
 
 ``SELFTEST_RESULT`` bit ``m`` is 1 when any read of macro ``m`` returned a
 word other than the one expected.

@@ -315,17 +315,35 @@ are in the Interface document. Starts and ends cross between the domains as foll
   with the held configuration. The core captures the configuration (qualified
   by the synchronized request) while its own acknowledge is low, then raises
   the acknowledge. The APB side drops the request on the acknowledge or on
-  ``CORE_RESET``.
+  ``CORE_RESET``. The request sent to the core is also cleared by ``rst_n``
+  itself, through the three-stage synchronizer below, so a start accepted
+  after ``rst_n`` falls but before ``CORE_RESET`` rises never reaches the
+  core, whatever the length of the reset.
 - End: the core counts ended jobs and self-tests in a two-bit Gray counter,
-  synchronized into the APB domain. Each change is one end event. The
-  self-test result and the job's NaN flag are held stable in the core from
-  before the count changes until the next start, and are captured by the APB
-  side on the event.
+  which moves two ``clk`` edges after the edge that takes a job's last result
+  beat or a self-test's result. The count crosses through a two-stage
+  synchronizer and one more ``pclk`` register, one stage more than
+  ``CORE_RESET``, so a count that a core reset moves is never seen before the
+  reset is. Each change is one end event (Interface, Starting work, gives
+  when it sets ``DONE``). The self-test result and the job's NaN flag are
+  held stable in the core from before the count changes until the next
+  start, and are captured by the APB side on the event. The APB side's
+  count of seen ends is held through an APB reset, so an end in it raises
+  its event after the release, and follows the end count while
+  ``CORE_RESET`` is 1, which drops those ends.
 - Core active: a level from the core, high while it holds a running or
   pending job or a self-test, synchronized into the APB domain for ``BUSY``.
-- Core in reset: a reset synchronizer clocked by ``pclk`` and cleared
-  asynchronously by ``rst_n`` gives ``CORE_RESET``, so even a short core reset
-  is seen.
+- Core in reset: ``CORE_RESET`` comes from a three-stage reset synchronizer
+  clocked by ``pclk`` and cleared asynchronously by ``rst_n``, so even a
+  short pulse between two ``pclk`` edges is caught, followed by two plain
+  ``pclk`` flops. It changes only at ``pclk`` edges: it rises at the second
+  edge after ``rst_n`` falls and falls at the fifth edge after ``rst_n``
+  rises (the third and the sixth when the synchronizer resolves late). It
+  refuses starts and clears the request and the jobs in flight. Since it
+  changes only at ``pclk`` edges, ``apb_pready``, ``apb_pslverr`` and
+  ``apb_prdata`` change only after a rising ``pclk`` edge or together with
+  the APB inputs, and only ``presetn`` (the APB reset) drops ``apb_pready``
+  at once.
 
 The self-test engine runs the six elements of March C- over all 20 macros in
 parallel at core speed, once for each of eight data backgrounds: solid words,
@@ -352,10 +370,21 @@ Clocks, resets and modes
      - notes
    * - ``clk``
      - 0.68 ns
-     - core, enters at the northeast corner
+     - core, enters at the northeast corner. In function and self-test
+       ``clk`` must run at least five times as fast as ``pclk``
    * - ``pclk``
      - 10 ns
      - APB, asynchronous to ``clk``
+
+The requirements fix only the periods of the table (a ratio of 14.7), and
+the crossings set the bound on the ratio. An APB reset right after a start
+clears the held configuration at the next ``pclk`` edge, so one ``pclk``
+period must cover the 600 ps crossing bound and the core's synchronizer and
+capture edges, about four ``clk`` cycles, which allows a ``clk`` period of
+up to about 2.3 ns against a 10 ns ``pclk``. With ``clk`` at 4 or 5 ns
+against a 10 ns ``pclk`` the core can capture the cleared configuration,
+and with ``clk`` at 100 ns or slower ``CORE_RESET`` can fall before the
+core's own reset synchronizer has released.
 
 In scan shift both clocks run at 5 ns (200 MHz). Setup uncertainty is 20 ps
 and hold uncertainty 8 ps in every mode, with 5% OCV on cells and nets.
@@ -373,14 +402,17 @@ and hold uncertainty 8 ps in every mode, with 5% OCV on cells and nets.
      - scan shift at 200 MHz, with ``scan_en`` and ``test_mode`` high
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a
-two-stage synchronizer in each domain. All other flops reset synchronously,
-because the ASAP7 scan flop has no asynchronous reset. Every clock gate is
-enabled while its domain is in reset, so that the reset reaches the flops
-behind it. The ready and valid outputs are gated by the synchronizer output,
-which falls as soon as the reset is asserted.
+two-stage synchronizer in each domain; ``rst_n`` also clears the three-stage
+``pclk`` synchronizer of ``CORE_RESET`` (Control and self-test). All other
+flops reset synchronously, because the ASAP7 scan flop has no asynchronous
+reset, except the request flop that sends the start request to the core,
+which that synchronizer clears. Every clock gate is enabled while its domain
+is in reset, so that the reset reaches the flops behind it. The ready and
+valid outputs are gated by the synchronizer output, which falls as soon as
+the reset is asserted.
 
 Clock gating is used for the weight registers, pipeline stages, accumulator
 lanes and the self-test engine. Every gate is the ASAP7 ICG behind the wrapper
 ``gemm_icg``, with its test enable on ``scan_en``. Full scan replaces every
-flop but the synchronizers. Chains are per clock domain, so no lockup latch is
-needed.
+flop but the synchronizers and the request flop. Chains are per clock
+domain, so no lockup latch is needed.

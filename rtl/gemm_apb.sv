@@ -4,7 +4,8 @@ module gemm_apb
 (
   input  logic        pclk,
   input  logic        rst_n,
-  input  logic        core_reset,
+  input  logic        core_running_n,    // falls with rst_n, rises at a pclk edge
+  input  logic        core_reset,        // rises and falls at pclk edges
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -143,16 +144,37 @@ module gemm_apb
   logic [6:0] held_blocks_q;
   logic [1:0] held_format_q;
   logic       held_selftest_q;
+  logic       req_next;
+  logic       req_out_q;
+
+  always_comb begin
+    if (core_reset)
+      req_next = 1'b0;
+    else if (accept_job || accept_test)
+      req_next = 1'b1;
+    else if (ack_sync)
+      req_next = 1'b0;
+    else
+      req_next = req_q;
+  end
 
   always_ff @(posedge pclk) begin
     if (!rst_n)
       req_q <= 1'b0;
-    else if (core_reset)
-      req_q <= 1'b0;
-    else if (accept_job || accept_test)
-      req_q <= 1'b1;
-    else if (ack_sync)
-      req_q <= 1'b0;
+    else
+      req_q <= req_next;
+  end
+
+  // The copy sent to the core is also cleared by the core reset's first stages. A
+  // start accepted after rst_n fell but before CORE_RESET rose must not reach a core
+  // that a short reset pulse has already released.
+  always_ff @(posedge pclk or negedge core_running_n) begin
+    if (!core_running_n)
+      req_out_q <= 1'b0;
+    else if (!rst_n)
+      req_out_q <= 1'b0;
+    else
+      req_out_q <= req_next;
   end
 
   always_ff @(posedge pclk) begin
@@ -169,7 +191,7 @@ module gemm_apb
     end
   end
 
-  assign req = req_q;
+  assign req = req_out_q;
   assign req_rows = held_rows_q;
   assign req_blocks = held_blocks_q;
   assign req_act_fmt = held_format_q[0];
@@ -177,8 +199,11 @@ module gemm_apb
   assign req_selftest = held_selftest_q;
 
   // END EVENTS
-  // The seen count follows the synchronized count in every cycle, also in reset, so
-  // an APB reset takes the current count as seen and raises no event.
+  // The end count takes one pclk stage more than core_reset, so a count that a core
+  // reset moves is never seen before the reset is. The seen count is held through an
+  // APB reset, so ends in it raise their events after the release, and it follows
+  // the count while the core is in reset, which drops those ends.
+  logic [1:0] count_q;
   logic [1:0] seen_q;
   logic [1:0] count_binary;
   logic [1:0] seen_binary;
@@ -190,10 +215,12 @@ module gemm_apb
   logic       counted_end;
 
   always_ff @(posedge pclk) begin
-    seen_q <= count_sync;
+    count_q <= count_sync;
+    if (rst_n || core_reset)
+      seen_q <= count_q;
   end
 
-  assign count_binary = {count_sync[1], ^count_sync};
+  assign count_binary = {count_q[1], ^count_q};
   assign seen_binary = {seen_q[1], ^seen_q};
   assign steps = count_binary - seen_binary;
   assign end_event = steps != 2'd0 && !core_reset;

@@ -67,17 +67,25 @@ module gemm_control (
     .rst_n  (apb_rst_n)
   );
 
-  // Cleared by rst_n itself, so the APB side sees even a core reset that falls
-  // between two pclk edges, and released four pclk edges after rst_n.
+  // Cleared by rst_n itself, so the APB side sees even a core reset pulse that falls
+  // between two pclk edges. The two plain flops behind it make the APB side's copy
+  // rise only at pclk edges, since it reaches apb_pready, apb_pslverr and registers
+  // that a core reset does not clear.
   gemm_rst_sync #(
-    .STAGES (4)
+    .STAGES (3)
   ) u_core_reset_sync (
     .clk    (pclk),
     .arst_n (rst_n),
     .rst_n  (core_running_n)
   );
 
-  assign core_reset = !core_running_n;
+  gemm_sync #(
+    .WIDTH (1)
+  ) u_core_reset_edge (
+    .clk (pclk),
+    .d   (!core_running_n),
+    .q   (core_reset)
+  );
 
   // APB SIDE
   logic        req;
@@ -96,6 +104,7 @@ module gemm_control (
   gemm_apb u_apb (
     .pclk            (pclk),
     .rst_n           (apb_rst_n),
+    .core_running_n  (core_running_n),
     .core_reset      (core_reset),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
