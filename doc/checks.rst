@@ -519,15 +519,16 @@ among them.
      - latest arrival at any register or SRAM clock pin
      - ``FLAT_INSERTION``, 640 ps
    * - skew
-     - latest minus earliest arrival over the registers
+     - latest minus earliest arrival over the registers and the SRAMs
      - ``FLAT_SKEW``, 120 ps
 
-The SRAMs are left out of the skew, since the hold plan of the flow notes
-clocks them early on purpose. Clock gates are no sinks. Registers on the
-falling edge of ``clk`` and clock pins that have no arrival are counted and
-printed but left out. ``pclk`` is not measured. The verdict ``flat_clock``
-gives both figures and the pins that set them, and fails as well when a
-level's wires were not extracted clean. These figures differ from the sign-off
+The twenty SRAMs are sinks of the one tree (flow notes, SRAM hold plan) and
+count in both figures. Clock gates are no sinks. Registers on the falling
+edge of ``clk`` and clock pins that have no arrival are counted and printed
+but left out. ``pclk`` is not measured. The verdict ``flat_clock`` gives both
+figures and the pins that set them. It fails as well when a level's wires
+were not extracted clean, or when fewer or more than 20 SRAM clock pins were
+timed. These figures differ from the sign-off
 command's clock latency and skew, which count each level's own registers
 alone. Run ``make check-flat-clock``,
 which shares the slow session with ``check-flat-timing`` in one make call.
@@ -608,10 +609,14 @@ cannot run does not count.
        fast corner
      - ``FAIL flat_timing: hold WNS -6.3 ps at fast``
    * - flat clock
-     - the made-up slow table with 140 ps between the latest and the earliest
-       register
+     - the made-up slow table with 140 ps between the latest register and
+       the earliest SRAM clock pin
      - ``FAIL flat_clock: insertion 612.0 ps (limit 640), skew 140.0 ps
        (limit 120) at slow``
+   * - flat clock, SRAMs left out
+     - the same table with its 20 SRAM clock pins missing
+     - ``FAIL flat_clock: insertion 612.0 ps (limit 640), skew 100.0 ps
+       (limit 120) at slow; 0 of 20 SRAM clock pins timed``
    * - summed IR drop
      - made-up sign-off reports with 0.38% in the tile and 2.72% at the top
        on VSS

@@ -190,11 +190,10 @@ designed clock tree of the top):
 - The port registers are buffered at their leaf nets until they lie within
   25 ps of the mean clock arrival that sign-off reads (8 ps for registers
   that only capture from inputs).
-- Top registers that arrive more than 108 ps before the latest tile
-  register (a tile's clock pin plus its own tree, derated) get a buffer on
-  their leaf net, so that the registers of both levels stay within the
-  120 ps skew cap once routed. In top-35 this moved 164 registers on 13 leaf
-  nets, and the flat skew came to 112.2 ps.
+- Top registers and SRAM clock pins that arrive more than 108 ps before the
+  latest tile register (a tile's clock pin plus its own tree, derated) get a
+  buffer on their leaf net, so that the sinks of both levels stay within the
+  120 ps skew cap once routed.
 
 SRAM hold plan
 ~~~~~~~~~~~~~~

@@ -237,6 +237,8 @@ check-cases: scan-trace-gemm_tile
 	@$(call expect_failure,flat_timing,hold WNS -[0-9.]* ps at fast,$(CASE_BUILD)/flat_timing.log)
 	@! python3 scripts/flat_verdict.py clock tests/cases/flat_bad_slow.tsv > $(CASE_BUILD)/flat_clock.log
 	@$(call expect_failure,flat_clock,skew [0-9.]* ps (limit 120),$(CASE_BUILD)/flat_clock.log)
+	@! python3 scripts/flat_verdict.py clock tests/cases/flat_no_srams_slow.tsv > $(CASE_BUILD)/flat_clock_srams.log
+	@$(call expect_failure,flat_clock,0 of 20 SRAM clock pins timed,$(CASE_BUILD)/flat_clock_srams.log)
 	@! python3 scripts/ir_sum.py tests/cases/ir_sum_tile tests/cases/ir_sum_top > $(CASE_BUILD)/ir_sum.log
 	@$(call expect_failure,ir_sum,= [0-9.]* %.*over 3 %,$(CASE_BUILD)/ir_sum.log)
 	@! python3 scripts/ir_sum.py tests/cases/ir_sum_tile tests/cases/ir_sum_ideal > $(CASE_BUILD)/ir_sum_ideal.log

@@ -184,12 +184,10 @@ foreach {check delay} {setup max hold min} {
 
 # CLOCK ARRIVAL
 # Late arrival of the rising edge of clk at every register and SRAM clock pin of both
-# levels, derate included. The SRAMs stay out of the skew, since the hold plan clocks
-# them early on purpose.
+# levels, derate included. The SRAMs are sinks of the one tree and count in the skew.
 if {$corner eq "slow"} {
     set latest {-1e30 -}
-    set register_latest {-1e30 -}
-    set register_earliest {1e30 -}
+    set earliest {1e30 -}
     set registers 0
     set macros 0
     set unclocked 0
@@ -200,24 +198,22 @@ if {$corner eq "slow"} {
             continue
         }
         set name [get_full_name $pin]
+        if {[get_property [get_property $pin instance] is_memory]} {
+            incr macros
+        } else {
+            incr registers
+        }
         if {$arrival > [lindex $latest 0]} {
             set latest [list $arrival $name]
         }
-        if {[get_property [get_property $pin instance] is_memory]} {
-            incr macros
-            continue
-        }
-        incr registers
-        if {$arrival > [lindex $register_latest 0]} {
-            set register_latest [list $arrival $name]
-        }
-        if {$arrival < [lindex $register_earliest 0]} {
-            set register_earliest [list $arrival $name]
+        if {$arrival < [lindex $earliest 0]} {
+            set earliest [list $arrival $name]
         }
     }
     set falling [llength [all_registers -fall_clock clk -clock_pins]]
-    puts $summary [join [list $corner clock_pins $registers "registers, $macros SRAMs, $unclocked pins without arrival and $falling on the falling edge left out"] \t]
-    foreach {item figure} [list insertion $latest register_latest $register_latest register_earliest $register_earliest] {
+    puts $summary [join [list $corner clock_pins [expr {$registers + $macros}] "$registers registers and $macros SRAMs, $unclocked pins without arrival and $falling on the falling edge left out"] \t]
+    puts $summary [join [list $corner sram_clock_pins $macros -] \t]
+    foreach {item figure} [list insertion $latest sink_latest $latest sink_earliest $earliest] {
         if {[lindex $figure 1] ne "-"} {
             puts $summary [join [list $corner $item [format %.1f [lindex $figure 0]] [lindex $figure 1]] \t]
         }

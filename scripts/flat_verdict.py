@@ -81,23 +81,26 @@ def judge_timing(paths):
     return 0
 
 
-def judge_clock(path, insertion_limit, skew_limit):
+def judge_clock(path, insertion_limit, skew_limit, srams):
     corner, items = read_summary(path)
     insertion, insertion_pin = figure(items, "insertion", path)
-    latest, latest_pin = figure(items, "register_latest", path)
-    earliest, earliest_pin = figure(items, "register_earliest", path)
+    latest, latest_pin = figure(items, "sink_latest", path)
+    earliest, earliest_pin = figure(items, "sink_earliest", path)
     pins, pins_detail = figure(items, "clock_pins", path)
+    sram_pins, _ = figure(items, "sram_clock_pins", path)
     skew = latest - earliest
-    print(f"clock pins    {int(pins)} {pins_detail}")
-    print(f"insertion     {insertion:7.1f} ps  {insertion_pin}")
-    print(f"latest reg    {latest:7.1f} ps  {latest_pin}")
-    print(f"earliest reg  {earliest:7.1f} ps  {earliest_pin}")
+    print(f"clock pins     {int(pins)} ({pins_detail})")
+    print(f"insertion      {insertion:7.1f} ps  {insertion_pin}")
+    print(f"latest sink    {latest:7.1f} ps  {latest_pin}")
+    print(f"earliest sink  {earliest:7.1f} ps  {earliest_pin}")
     summary = f"insertion {insertion:.1f} ps (limit {insertion_limit:g}), skew {skew:.1f} ps (limit {skew_limit:g}) at {corner}"
     faults = wire_faults(items, path)
+    if sram_pins != srams:
+        faults.append(f"{sram_pins:.0f} of {srams} SRAM clock pins timed")
     if faults or insertion > insertion_limit or skew > skew_limit:
         print(f"FAIL flat_clock: {'; '.join([summary] + faults)}")
         return 1
-    print(f"PASS flat_clock: {summary}")
+    print(f"PASS flat_clock: {summary}, SRAM clock pins included")
     return 0
 
 
@@ -110,13 +113,14 @@ def main():
     clock.add_argument("summary", type=Path, help="slow.tsv")
     clock.add_argument("--insertion", type=float, default=640.0, help="ps")
     clock.add_argument("--skew", type=float, default=120.0, help="ps")
+    clock.add_argument("--srams", type=int, default=20, help="SRAM clock pins that must be timed")
     arguments = parser.parse_args()
 
     name = f"flat_{arguments.command}"
     try:
         if arguments.command == "timing":
             return judge_timing(arguments.summaries)
-        return judge_clock(arguments.summary, arguments.insertion, arguments.skew)
+        return judge_clock(arguments.summary, arguments.insertion, arguments.skew, arguments.srams)
     except Unreadable as reason:
         print(f"FAIL {name}: {reason}")
         return 1

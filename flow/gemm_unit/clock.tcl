@@ -285,12 +285,12 @@ puts "port registers from [format %.1f [expr {[tcl::mathfunc::min {*}$arrivals] 
       [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - $sink_mean}]] ps of the mean"
 
 # FLAT CLOCK WINDOW
-# Over both levels, the registers of clk arrive within 120 ps of each other at SS (the
-# specification's skew cap). The latest are a tile's: its clock pin plus its own tree,
-# taken from its slow view and derated as the top's clock. Top registers that the tree
-# below the taps left more than the window ahead of them get a buffer on their leaf net:
-# in top-34, u_control.u_core.selftest_q[1] came 127.8 ps before a u_tile7 register.
-# The window keeps 12 ps for the routed wires.
+# Over both levels, the registers and SRAM clock pins of clk arrive within 120 ps of
+# each other at SS (the specification's skew cap). The latest are a tile's: its clock
+# pin plus its own tree, taken from its slow view and derated as the top's clock. Top
+# sinks that the tree below the taps left more than the window ahead of them get a
+# buffer on their leaf net: in top-34, u_control.u_core.selftest_q[1] came 127.8 ps
+# before a u_tile7 register. The window keeps 12 ps for the routed wires.
 set flat_window 108.0
 proc flat_latest {} {
     global tile_tree tile_lags
@@ -308,6 +308,15 @@ foreach pin [get_pins -hierarchical */CLK] {
     if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] name] ne "clk"} continue
     lappend top_clocks $pin
 }
+set macro_clocks 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {![get_property [get_property $pin instance] is_memory]} continue
+    lappend top_clocks $pin
+    incr macro_clocks
+}
+if {$macro_clocks != 20} {
+    error "found $macro_clocks SRAM clock pins on clk, not 20"
+}
 for {set step 0} {$step < 3} {incr step} {
     set floor [expr {[flat_latest] - $flat_window}]
     set early [dict create]
@@ -318,8 +327,8 @@ for {set step 0} {$step < 3} {incr step} {
         if {$arrival >= $floor} continue
         dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
     }
-    puts "flat window, round $step: latest tile register [format %.1f [flat_latest]] ps, earliest top register\
-          [format %.1f $earliest] ps, [llength [concat {*}[dict values $early]]] registers on [dict size $early] leaf nets\
+    puts "flat window, round $step: latest tile register [format %.1f [flat_latest]] ps, earliest top sink\
+          [format %.1f $earliest] ps, [llength [concat {*}[dict values $early]]] sinks on [dict size $early] leaf nets\
           before [format %.1f $floor] ps"
     if {![dict size $early]} break
     dict for {net pins} $early {
