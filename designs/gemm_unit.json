@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=starts",
-      "+test=selftest"
+      "+test=selftest",
+      "+test=crossings"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,6 +6,9 @@ package gemm_test_pkg;
   import gemm_bench_pkg::*;
   import gemm_fault_pkg::*;
 
+  // Where a test drops rst_n in an APB access.
+  typedef enum {FALL_SETUP, FALL_ACCESS, FALL_WAIT} fall_place_t;
+
   class Tests extends Bench;
 
     function new(virtual gemm_inputs inputs, virtual gemm_outputs outputs, real period_ns);
@@ -582,7 +585,10 @@ package gemm_test_pkg;
     // CORE_RESET falls on the fourth pclk edge after the release. A read that
     // completes by the third edge must still see it high, and one that starts
     // two cycles after the fourth must see it low.
+    // CORE_RESET rises at the second pclk edge after rst_n falls, so the first read
+    // starts after two edges.
     task wait_core_reset_end(output logic [31:0] status);
+      repeat (2) @(posedge inputs.pclk);
       for (int i = 0; i < 20; i++) begin
         read_status(status);
         if (status[CORE_RESET] === 1'b0) begin
@@ -636,6 +642,7 @@ package gemm_test_pkg;
       while (first.act_taken < 10)
         @(posedge inputs.clk);
       core_reset_before_edge();
+      repeat (2) @(posedge inputs.pclk);
       read_status(status);
       if (status[CORE_RESET] !== 1'b1)
         fail($sformatf("CORE_RESET low during the core reset (STATUS %h)", status));
@@ -712,6 +719,7 @@ package gemm_test_pkg;
           release_core();
         end
       join
+      repeat (2) @(posedge inputs.pclk);
       read_status(status);
       if (status[CORE_RESET] !== 1'b1)
         fail($sformatf("CORE_RESET missed the short pulse (STATUS %h)", status));
@@ -885,6 +893,363 @@ package gemm_test_pkg;
       run_job(probe);
       run_selftest(0);
       phase_end();
+    endtask
+
+    // APB RESET OVER JOB ENDS
+    // presetn falls once the first result beat of the first job is offered, and
+    // the results go on being taken, so every job ends while presetn is low. It
+    // is released distance_ns after the last job's last beat was taken (20 pclk
+    // cycles after it when distance_ns is 0), and STATUS is read eight pclk
+    // cycles after the release. The ends must have set DONE and, when a job saw
+    // a NaN or an infinity, NAN_SEEN, with the unit idle again.
+    task apb_reset_over_ends(Job jobs[$], input real distance_ns);
+      logic [31:0] status;
+      logic        nan;
+      realtime     fell_at;
+      realtime     released_at;
+      int          waited;
+      Job          last;
+
+      nan = 0;
+      foreach (jobs[i]) begin
+        jobs[i].predict();
+        nan |= jobs[i].nan_seen;
+      end
+      last = jobs[jobs.size() - 1];
+      // The operands wait until every start is accepted, so all the jobs are in
+      // flight when presetn falls.
+      foreach (jobs[i])
+        start_job(jobs[i], 1, 0);
+      if (jobs.size() > 1)
+        expect_status(PENDING, 1, "second job before the APB reset");
+      foreach (jobs[i])
+        offer(jobs[i]);
+
+      waited = 0;
+      while (outputs.res_out_valid !== 1'b1 && waited < 5000) begin
+        @(posedge inputs.clk);
+        waited++;
+      end
+      #0.17;
+      inputs.presetn = 0;
+      fell_at = $realtime;
+      if (jobs[0].results_taken > 1 || outputs.res_out_valid !== 1'b1)
+        fail($sformatf("presetn fell after %0d result beats of job %0d, expected at the first",
+                       jobs[0].results_taken, jobs[0].id));
+
+      waited = 0;
+      while (!last.ended && waited < 5000) begin
+        @(posedge inputs.clk);
+        waited++;
+      end
+      if (!last.ended)
+        fail($sformatf("%s did not end in the APB reset", last.describe()));
+      if (distance_ns == 0.0) begin
+        repeat (20) @(posedge inputs.pclk);
+        #2.3;
+      end else if (last.last_result_time + distance_ns > $realtime) begin
+        #(last.last_result_time + distance_ns - $realtime);
+      end
+      inputs.presetn = 1;
+      released_at = $realtime;
+      if (last.last_result_time < fell_at)
+        fail("the last result beat was taken before presetn fell");
+
+      repeat (8) @(posedge inputs.pclk);
+      read_status(status);
+      $display("  %0d job(s) ended in the APB reset, the last %0.1f ns before the release: STATUS %h, done %b",
+               jobs.size(), released_at - last.last_result_time, status, outputs.done);
+      if (status[DONE] !== 1'b1 || status[NAN_SEEN] !== nan || status[BUSY] !== 1'b0
+          || status[PENDING] !== 1'b0 || outputs.done !== 1'b1)
+        fail($sformatf("STATUS %h, done %b after %0d job end(s) in the APB reset, the last %0.1f ns before the release: expected DONE 1, NAN_SEEN %b, BUSY 0, PENDING 0, done 1",
+                       status, outputs.done, jobs.size(), released_at - last.last_result_time, nan));
+      write_register(ADDR_STATUS, 32'h24);
+      idle(100);
+      read_status(status);
+      if (status[DONE] !== 1'b0 || status[NAN_SEEN] !== 1'b0 || status[BUSY] !== 1'b0 || outputs.done !== 1'b0)
+        fail($sformatf("STATUS %h (done %b) after DONE and NAN_SEEN were cleared", status, outputs.done));
+    endtask
+
+    task test_apb_reset_end();
+      Job  jobs[$];
+      Job  first;
+      Job  second;
+      real distances[5];
+
+      // 0 stands for 20 pclk cycles.
+      distances = '{0.0, 10.0, 60.0, 200.0, 30.0};
+
+      // JOB_ROWS 4, JOB_BLOCKS 1, E4M3, two activation beats with one 0xFF.
+      phase_begin("apb_reset_end_running");
+      foreach (distances[i]) begin
+        first = new(4, 1, 0, 0);
+        first.fill(DATA_GROUPED);
+        if (i != 2)
+          first.set_act(0, 1, 5, 8'hff);
+        jobs = '{first};
+        apb_reset_over_ends(jobs, distances[i]);
+      end
+      phase_end();
+
+      // A running and a pending job, the NaN or infinity in the first, the
+      // second, neither, the first again, then the second.
+      phase_begin("apb_reset_end_pending");
+      foreach (distances[i]) begin
+        first = new(4, 1, 0, 0);
+        second = new(4, 1, 1, 1);
+        first.fill(DATA_GROUPED);
+        second.fill(DATA_GROUPED);
+        if (i == 0 || i == 3)
+          first.set_act(0, 2, 9, 8'hff);
+        if (i == 1 || i == 4)
+          second.set_wgt(0, 17, 3, 8'h7c);
+        jobs = '{first, second};
+        apb_reset_over_ends(jobs, distances[i]);
+      end
+      phase_end();
+    endtask
+
+    // CORE RESET INSIDE AN APB ACCESS
+    int ghost_long = 0;    // starts accepted after rst_n fell, long reset
+    int ghost_short = 0;   // and with a short pulse
+
+    // Runs one APB access and drops rst_n before_ns ahead of a rising pclk edge:
+    // the edge that ends the setup phase, the first edge of the access phase, or
+    // the edge that ends the wait cycle after the first wait edge. All APB inputs
+    // are held from the fall to that edge, and apb_pready, apb_pslverr and
+    // apb_prdata must keep their values. pulse_ns > 0 releases rst_n that long
+    // after the fall, before or after the edge, and 0 leaves it low. Returns the response and the number of the
+    // pclk edge, counted from the fall, that completed the access.
+    task access_core_reset(input logic write, input logic [11:0] address, input logic [31:0] data,
+                           input fall_place_t place, input real before_ns, input real pulse_ns,
+                           input string what, output logic [31:0] read_data, output logic error,
+                           output int edge_number);
+      logic [33:0] at_fall;
+      logic [33:0] at_edge;
+      realtime     fell_at;
+
+      fork
+        apb_access(write, address, data, read_data, error);
+        begin
+          @(negedge inputs.pclk);    // setup phase driven
+          if (place != FALL_SETUP) begin
+            @(negedge inputs.pclk);  // access phase driven
+            if (place == FALL_WAIT) begin
+              @(posedge inputs.pclk);
+              #0.1;
+              if (!apb_busy)
+                fail($sformatf("%s: the access had no wait state", what));
+              #4.9;
+            end
+          end
+          #(5.0 - before_ns);
+          at_fall = {outputs.apb_pready, outputs.apb_pslverr, outputs.apb_prdata};
+          fell_at = $realtime;
+          inputs.rst_n = 0;
+          if (pulse_ns > 0.0 && pulse_ns < before_ns - 0.01) begin
+            #(pulse_ns);
+            release_core();
+            #(before_ns - 0.01 - pulse_ns);
+          end else begin
+            #(before_ns - 0.01);
+          end
+          at_edge = {outputs.apb_pready, outputs.apb_pslverr, outputs.apb_prdata};
+          if (at_edge !== at_fall)
+            fail($sformatf("%s: rst_n fell %0.0f ps before the pclk edge and apb_pready %b -> %b, apb_pslverr %b -> %b, apb_prdata %h -> %h before the edge",
+                           what, before_ns * 1000.0, at_fall[33], at_edge[33], at_fall[32], at_edge[32],
+                           at_fall[31:0], at_edge[31:0]));
+          if (pulse_ns > 0.0 && pulse_ns >= before_ns - 0.01) begin
+            #(pulse_ns - before_ns + 0.01);
+            release_core();
+          end
+        end
+      join
+      edge_number = $rtoi((apb_completed_at - fell_at - before_ns) / 10.0 + 0.5) + 1;
+    endtask
+
+    function string reset_kind(input real pulse_ns);
+      if (pulse_ns > 0.0)
+        return $sformatf("%0.0f ns pulse", pulse_ns);
+      return "long reset";
+    endfunction
+
+    // A long core reset is held ten pclk cycles, and CORE_RESET must read 1 in it.
+    task hold_core_reset(input string what);
+      logic [31:0] status;
+
+      repeat (2) @(posedge inputs.pclk);
+      read_status(status);
+      if (status[CORE_RESET] !== 1'b1)
+        fail($sformatf("%s: CORE_RESET low in a long core reset (STATUS %h)", what, status));
+      repeat (5) @(posedge inputs.pclk);
+      #3.1;
+      release_core();
+    endtask
+
+    // Once CORE_RESET falls no job or self-test is left, BUSY and PENDING read 0,
+    // and no end comes later, so DONE stays 0: also for a start that the unit
+    // accepted after rst_n fell. A fresh job then runs as usual, so no start
+    // reached the core and took its operands.
+    task after_core_reset_access(input string what, input bit accepted, input bit run_next);
+      logic [31:0] status;
+      Job          next;
+      string       note;
+
+      note = accepted ? ", with a start accepted after rst_n fell" : "";
+      wait_core_reset_end(status);
+      if (status[BUSY] !== 1'b0 || status[PENDING] !== 1'b0 || status[DONE] !== 1'b0
+          || status[SELFTEST_RUN] !== 1'b0 || status[SELFTEST_VALID] !== 1'b0 || outputs.done !== 1'b0)
+        fail($sformatf("%s: STATUS %h (done %b) once CORE_RESET fell%s", what, status, outputs.done, note));
+      idle(300);
+      read_status(status);
+      if (status[BUSY] !== 1'b0 || status[PENDING] !== 1'b0 || status[DONE] !== 1'b0
+          || status[SELFTEST_VALID] !== 1'b0 || outputs.done !== 1'b0)
+        fail($sformatf("%s: STATUS %h (done %b) 300 cycles after CORE_RESET fell%s", what, status,
+                       outputs.done, note));
+      if (run_next) begin
+        next = new(2, 1, 0, 1);
+        next.fill(DATA_GROUPED);
+        run_job(next);
+      end
+    endtask
+
+    // Job start (M 8, B 2) accepted, and at once a second start, which waits with
+    // apb_pready low for the handshake. rst_n falls in a wait cycle.
+    task core_reset_in_wait(input real before_ns, input real pulse_ns);
+      Job          first;
+      logic [31:0] unused;
+      logic        error;
+      int          edge_number;
+      string       what;
+
+      what = $sformatf("start in a wait cycle, rst_n %0.0f ps before the edge, %s", before_ns * 1000.0,
+                       reset_kind(pulse_ns));
+      first = new(8, 2, 0, 0);
+      first.fill(DATA_GROUPED);
+      first.predict();
+      start_job(first);
+      access_core_reset(1, ADDR_CTRL, 32'h1, FALL_WAIT, before_ns, pulse_ns, what, unused, error, edge_number);
+      $display("  %s: completed at pclk edge %0d after the fall, pslverr %b", what, edge_number, error);
+      if (edge_number < 2)
+        fail($sformatf("%s: completed at the first pclk edge after rst_n fell", what));
+      if (error !== 1'b1)
+        fail($sformatf("%s: accepted at pclk edge %0d after the fall, expected refused", what, edge_number));
+      if (pulse_ns == 0.0)
+        hold_core_reset(what);
+      after_core_reset_access(what, error === 1'b0, 1);
+    endtask
+
+    // A job start (ctrl 1) or self-test start (ctrl 2) with the handshake idle,
+    // so without wait states, while the unit is idle or runs one job. rst_n falls
+    // in its setup or access phase. The start may be accepted at the first or
+    // second edge after the fall, before CORE_RESET reads 1, and must then be
+    // dropped; from the fourth it must be refused.
+    task core_reset_in_start(input logic [31:0] ctrl, input fall_place_t place, input real before_ns,
+                             input real pulse_ns, input bit job_running);
+      Job          first;
+      logic [31:0] unused;
+      logic        error;
+      int          edge_number;
+      string       what;
+
+      if (ctrl == 1)
+        what = "job start";
+      else
+        what = "self-test start";
+      if (job_running)
+        what = {what, " behind a running job"};
+      if (place == FALL_SETUP)
+        what = $sformatf("%s, rst_n %0.0f ps before the setup edge", what, before_ns * 1000.0);
+      else
+        what = $sformatf("%s, rst_n %0.0f ps before the access edge", what, before_ns * 1000.0);
+      what = {what, ", ", reset_kind(pulse_ns)};
+      if (job_running) begin
+        first = new(8, 2, 1, 0);
+        first.fill(DATA_GROUPED);
+        first.predict();
+        start_job(first);
+        idle(150);
+      end else begin
+        write_register(ADDR_JOB_ROWS, 8);
+        write_register(ADDR_JOB_BLOCKS, 2);
+        write_register(ADDR_JOB_FORMAT, 0);
+      end
+      access_core_reset(1, ADDR_CTRL, ctrl, place, before_ns, pulse_ns, what, unused, error, edge_number);
+      $display("  %s: completed at pclk edge %0d after the fall, pslverr %b", what, edge_number, error);
+      if (edge_number != (place == FALL_SETUP ? 2 : 1))
+        fail($sformatf("%s: completed at pclk edge %0d after the fall, expected no wait state", what,
+                       edge_number));
+      if (error === 1'b0) begin
+        if (edge_number >= 4)
+          fail($sformatf("%s: accepted at pclk edge %0d after the fall", what, edge_number));
+        if (pulse_ns > 0.0)
+          ghost_short++;
+        else
+          ghost_long++;
+      end
+      if (pulse_ns == 0.0)
+        hold_core_reset(what);
+      after_core_reset_access(what, error === 1'b0, 1);
+    endtask
+
+    // A STATUS read with rst_n falling in its access phase.
+    task core_reset_in_read(input real before_ns, input real pulse_ns);
+      logic [31:0] status;
+      logic        error;
+      int          edge_number;
+      string       what;
+
+      what = $sformatf("STATUS read, rst_n %0.0f ps before the access edge, %s", before_ns * 1000.0,
+                       reset_kind(pulse_ns));
+      access_core_reset(0, ADDR_STATUS, 0, FALL_ACCESS, before_ns, pulse_ns, what, status, error, edge_number);
+      $display("  %s: STATUS %h at pclk edge %0d after the fall", what, status, edge_number);
+      if (error !== 1'b0 || edge_number != 1)
+        fail($sformatf("%s: pslverr %b at pclk edge %0d after the fall", what, error, edge_number));
+      if (pulse_ns == 0.0)
+        hold_core_reset(what);
+      after_core_reset_access(what, 0, 0);
+    endtask
+
+    task test_core_reset_apb();
+      real offsets[4];
+
+      offsets = '{0.05, 0.3, 1.0, 2.0};
+
+      phase_begin("core_reset_apb_wait");
+      foreach (offsets[i])
+        core_reset_in_wait(offsets[i], 0.0);
+      core_reset_in_wait(1.0, 3.0);
+      phase_end();
+
+      phase_begin("core_reset_apb_start");
+      foreach (offsets[i])
+        core_reset_in_start(1, FALL_ACCESS, offsets[i], 0.0, 0);
+      foreach (offsets[i])
+        core_reset_in_start(1, FALL_ACCESS, offsets[i], 3.0, 0);
+      // A pulse that ends before the edge that completes the start.
+      core_reset_in_start(1, FALL_ACCESS, 2.0, 1.0, 0);
+      core_reset_in_start(1, FALL_SETUP, 1.0, 0.0, 0);
+      core_reset_in_start(1, FALL_SETUP, 0.3, 3.0, 0);
+      core_reset_in_start(1, FALL_ACCESS, 0.3, 0.0, 1);
+      core_reset_in_start(1, FALL_ACCESS, 2.0, 3.0, 1);
+      phase_end();
+
+      phase_begin("core_reset_apb_selftest");
+      core_reset_in_start(2, FALL_ACCESS, 0.05, 0.0, 0);
+      core_reset_in_start(2, FALL_ACCESS, 1.0, 0.0, 0);
+      core_reset_in_start(2, FALL_ACCESS, 2.0, 3.0, 0);
+      core_reset_in_start(2, FALL_ACCESS, 2.0, 1.0, 0);
+      core_reset_in_start(2, FALL_SETUP, 0.3, 3.0, 0);
+      phase_end();
+
+      phase_begin("core_reset_apb_read");
+      foreach (offsets[i])
+        core_reset_in_read(offsets[i], 0.0);
+      core_reset_in_read(1.0, 3.0);
+      phase_end();
+
+      $display("starts accepted after rst_n fell and dropped: %0d with a long reset, %0d with a short pulse",
+               ghost_long, ghost_short);
     endtask
 
     task expect_refused_start(input int rows, input int blocks);
@@ -1216,6 +1581,12 @@ package gemm_test_pkg;
         "stalls":     test_stalls();
         "core_reset": test_core_reset();
         "apb_reset":  test_apb_reset();
+        "apb_reset_end":  test_apb_reset_end();
+        "core_reset_apb": test_core_reset_apb();
+        "crossings": begin
+          test_apb_reset_end();
+          test_core_reset_apb();
+        end
         "starts":     test_starts();
         "selftest":   test_selftest();
         "selftest_faults": test_selftest_faults();
