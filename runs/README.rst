@@ -528,6 +528,15 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - 0
      - 55.8 % (49.8 % placed)
+   * - top-37
+     - top
+     - 13_eco, sign-off's slack
+     - +0.9
+     - 0
+     - +10.1
+     - 0.10
+     - 0
+     - 71.6 % (64.0 % placed)
 
 Top-28 to top-34 (``top_grid_closure.rst``) take the bump-fed power grid,
 the scan segments after the tiles and the port registers clocked near the
@@ -543,7 +552,9 @@ placed utilization, judged at ``9_repair``. Top-36 (``top_area.rst``) forms the 
 wrappers' self-test background by bit class and fills 63.4 % of the rows at
 ``9_repair``. Util-4 to util-6 are top-36 with setup repair at the default
 area price, with the weight fill registers started at the spine's middle,
-and with 0.54 um macro halos.
+and with 0.54 um macro halos. Top-37 (``apb_crossings.rst``) takes the
+mended APB side of the crossings and the flat window over the SRAM clock
+pins, and is release 1.2.
 
 Tile-14 is the tile with its short SLVT clock tree (``tile_clock.rst``),
 built at eight threads. Top-22 to top-27 (``top_clock_design.rst``) build
@@ -727,7 +738,10 @@ Records of the runs that decided something:
   placed utilization;
 - ``top_area.rst``: the top's area by unit and by class, top-36 and util-4
   to util-6, the attempts at its causes;
-- ``release.rst``: clean-1 to clean-5, the builds and sign-off from clean
+- ``apb_crossings.rst``: top-37, the APB side of the crossings (ends lost
+  in an APB reset, the core reset inside a ``pclk`` cycle) and the SRAM
+  clock pins in the flat skew;
+- ``release.rst``: clean-1 to clean-6, the builds and sign-off from clean
   checkouts, and release-1, the sign-off command's release bars on release
   1.0.
 

@@ -960,3 +960,81 @@ sign-off's shift mode at both corners. The models written without derates,
 wires and guard fail at both levels, as they must (tile 68 groups, top
 186). ``make handoff`` took 11 min 20 s and exited 2.
 
+
+Handoff-8: release 1.2
+----------------------
+
+Handoff-8 is ``make handoff`` on clean-6's build of 259d3bf (top-37 on
+tile-14), with the view scripts of release 1.0.1. The views of both levels
+read back clean (``gemm_tile views: 0 failed``, ``gemm_unit views: 0
+failed``), and each sign-off run had read the DEF and GDS handed off. The
+tile's port timing passes as in handoff-7, and the top's fails::
+
+    PASS  port_timing gemm_tile: 1684 port figures within -0.01 to +10 ps of sign-off
+    FAIL  port_timing gemm_unit: 8 groups outside the band or unread: func SS apb_paddr hold, func SS apb_prdata clock to output earliest, func SS apb_prdata input to output latest, func SS apb_pwdata hold, func SS apb_pwdata setup, func SS scan_in[9] setup, func FF apb_pwdata hold, shift SS scan_in[9] setup
+
+.. list-table:: Groups of the top outside the band, Liberty less sign-off (ps)
+   :header-rows: 1
+
+   * - group
+     - SS
+     - FF
+   * - ``apb_paddr`` hold
+     - +9.2 to +11.7
+     - within
+   * - ``apb_pwdata`` hold
+     - +3.3 to +18.6
+     - +2.7 to +10.4
+   * - ``apb_prdata`` clock to output, earliest
+     - +2.8 to +15.8
+     - within
+   * - ``apb_prdata`` from ``apb_paddr``, latest
+     - +3.4 to +12.8
+     - within
+   * - ``apb_pwdata`` setup
+     - -0.5 to +1.9
+     - within
+   * - ``scan_in[9]`` setup, in function and in shift
+     - -0.9
+     - within
+
+Five groups lie on the safe side beyond the 10 ps band, on the APB paths as
+in handoff-6 and handoff-7. Three lie on the optimistic side: one
+``apb_pwdata`` setup by 0.5 ps, and the setup of ``scan_in[9]``, the input
+of the ``pclk`` chain, by 0.9 ps in both modes at SS. The 3 ps guard came
+from handoff-6's residue of 2.6 ps, and this layout leaves up to 3.9 ps.
+Neither side was traced further, and the views were not rewritten, since
+the views keep the scripts of release 1.0.1. ``apb_prdata`` from
+``apb_paddr`` at its earliest, beyond the band in handoff-7, now lies within
+it (+2.4 to +3.7 ps at SS).
+
+The reset arcs at sign-off's clock pin slews, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - FF
+   * - ``rst_n`` recovery against ``clk``
+     - -28.8
+     - -55.9
+   * - ``rst_n`` removal against ``clk``
+     - 145.8
+     - 125.6
+   * - ``rst_n`` recovery against ``pclk``
+     - -37.8
+     - -22.3
+   * - ``rst_n`` removal against ``pclk``
+     - 65.7
+     - 43.1
+   * - ``presetn`` recovery against ``pclk``
+     - -35.1
+     - -21.6
+   * - ``presetn`` removal against ``pclk``
+     - 68.2
+     - 43.5
+
+The models written without derates, wires and guard fail at both levels, as
+they must (tile 68 groups, top 177). ``make handoff`` took 10 min 53 s and
+exited 2.

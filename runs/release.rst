@@ -1,4 +1,4 @@
-Release sign-off (clean-1 to clean-5, release-1)
+Release sign-off (clean-1 to clean-6, release-1)
 ================================================
 
 Both levels were built and signed off from clean checkouts: a fresh clone of
@@ -204,10 +204,62 @@ in the README.
 The ``make handoff`` that followed is handoff-7 (``handoff.rst``). It took
 11 min 20 s and exited 2, since its port timing report fails at the top.
 
+Clean-6: release 1.2 (259d3bf)
+------------------------------
+
+Clean-6 is ``make signoff`` and then ``make handoff`` on a clone of 259d3bf,
+which mends the APB side of the crossings and counts the SRAM clock pins in
+the flat skew (top-37, ``apb_crossings.rst``). ``make signoff`` took
+52 min 20 s and exited 0, with no other job on the machine after its first
+minute. The tile's GDS and routed DEF have the SHA-256 of release 1.0.1, and
+the top's routed DEF is the one that the same commit's layout gave in the
+work tree::
+
+    SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gemm_unit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    gemm_unit: setup_slack_ns=0.00211 hold_slack_ns=0.001886 power_mw=309.18 synth_cells=41220 cell_area_um2=8710.1
+
+The project's checks on the same databases, as ``make signoff`` printed
+them::
+
+    PASS route_gate gemm_unit: 0 router violations, 0 unrouted nets, setup WNS 0.9 ps, hold WNS 10.1 ps
+    PASS equiv gemm_unit 13_eco: equivalent (8 s)
+    PASS sram_wrapper: the wrapper of rtl/ equals its reference of 7a4173e at WIDTH 128 and 32, 8 proofs
+    PASS slvt_share gemm_unit 13_eco: SLVT 21351 of 65083 cells, share 0.328, limit 0.35
+    PASS stage_balance: spread 40.0 ps between A1 (slack 0.9) and F1 (slack 40.9), limit 100 ps
+    PASS clone_slack gemm_unit 13_eco: 24 groups of 6 families, 280 copies, extracted wires; every copy meets setup and is faster than the single register
+    PASS flat_timing: setup and hold slack not negative at slow, fast
+    PASS flat_clock: insertion 546.8 ps (limit 640), skew 116.8 ps (limit 120) at slow, SRAM clock pins included
+    PASS ir_sum: VDD 0.260 % (gemm_tile) + 2.242 % (gemm_unit) = 2.502 %, limit 3 %
+    pass  utilization 0.640 (cells 7783 um2 over rows 12169 um2) within 0.04 of the 0.62 target (0.58 to 0.66)
+
+Every project check passed, and ``signoff/pending`` stays empty. The SRAM
+hold report gave 235 hold cells behind 140 of the 2,568 SRAM inputs and
++10.7 ps at FF. The top's coverage is 100 % of 924 lines and 359 branches,
+and its mutants 28 of 30 (18 of 20 in control logic), with the survivors of
+clean-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256, first 16 digits, clean-6
+   * - ``build/flow/gemm_tile/12_droute.def``
+     - ``13b4c29104b04f4d`` (as release 1.0.1)
+   * - ``build/flow/gemm_tile/gemm_tile.gds``
+     - ``6e69e005bdb8c8ea`` (as release 1.0.1)
+   * - ``build/flow/gemm_unit/13_eco.def``
+     - ``93a2f785c38186b8`` (top-37)
+   * - ``build/flow/gemm_unit/gemm_unit.gds``
+     - ``59613cb2fa92307f``
+
+The ``make handoff`` that followed is handoff-8 (``handoff.rst``). It took
+10 min 53 s and exited 2, since its port timing report fails at the top.
+
 Not run
 -------
 
-- No clean ``make signoff`` was run on the commits after b3be965, which
-  change documents, run records and the area reports' text only.
+- No clean ``make signoff`` was run on the commits after 259d3bf, which
+  change documents and run records only.
 - The sign-off command samples the top's DRC windows (185 of 925 in
   clean-2), and the kit has no LVS deck.
