@@ -746,4 +746,5 @@ Records of the runs that decided something:
   1.0.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the routed
-levels of tile-14 and top-35 (``make pictures PICTURE_STAGE=routed``).
+levels of tile-14 and top-37 (``make pictures PICTURE_STAGE=routed`` on
+clean-6's build).
