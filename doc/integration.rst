@@ -4,9 +4,9 @@ Integration notes
 ``gemm_unit`` is placed on the chip as one hard macro with two clocks,
 ``clk`` for the datapath and ``pclk`` for APB, and a supply mesh that ends in
 M9 straps. These notes give what the chip's floorplan, clock tree, power grid
-and timing must provide. The figures are those of release 1.1, the sign-off
-run of both levels, top-36 on tile-14 (clean-5), and the hand-off views
-written from their databases (handoff-7, ``runs/handoff.rst``). Each table
+and timing must provide. The figures are those of release 1.2, the sign-off
+run of both levels, top-37 on tile-14 (clean-6), and the hand-off views
+written from their databases (handoff-8, ``runs/handoff.rst``). Each table
 names its run.
 
 Hand-off views
@@ -66,8 +66,8 @@ with them as they are:
   driver delay comes on top of the model's arcs.
 - Sign-off's timer folds the wire from an input pin to its first load into
   the driver's delay. The models leave that wire out of their arcs to count
-  the same way, 5.3 ps late and 4.3 ps early at the top's ``clk`` pin at SS
-  (handoff-6).
+  the same way, 5.2 ps late and 4.2 ps early at the top's ``clk`` pin at SS
+  (handoff-8).
   A chip timer that puts the wire after the pin instead sees the block's
   clock to output up to that much later than sign-off.
 - ``scan_en`` and ``test_mode`` are free in the function model, so that the
@@ -76,13 +76,14 @@ with them as they are:
 
 Each mode's SDC is the sign-off run's own constraints at SS, written out
 with ``write_sdc``. Its port budgets name sign-off's reference registers,
-``u_accumulator.g_group[5].g_lane[3].a1_old_q[22]`` for ``clk`` and
-``u_control.u_apb.seen_q[1]`` for ``pclk`` (top-36), so the file reads
+``u_feeder.s1_data_q[232]`` for ``clk`` and
+``u_control.u_apb.held_format_q[1]`` for ``pclk`` (top-37), so the file reads
 without the sign-off procedures. Sign-off picks the register nearest the
-mean arrival at each corner, and at FF it takes ``u_drain.d2_sums_q[143]``
-and ``u_control.u_apb.u_core_sync/meta_q[0]``. In top-35 the FF register of
+mean arrival at each corner, and at FF it takes
+``u_accumulator.g_group[0].g_lane[0].a2_sum_q[20]`` and
+``u_control.u_apb.seen_q[1]``. In top-35 the FF register of
 ``clk`` was clocked 1.9 ps after the SS register at FF, without derates.
-That difference was not read for top-36. Times are in ps and
+That difference was not read for top-37. Times are in ps and
 loads in fF, the units of the ASAP7 libraries, and the file carries no
 ``set_units`` line.
 
@@ -93,7 +94,7 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
 ``clk``, which is 0.4 um deep. The ports are given in the Interface document
 (section Top ports).
 
-.. list-table:: Pins in the handoff-7 LEF of top-36
+.. list-table:: Pins in the handoff-8 LEF of top-37
    :header-rows: 1
    :widths: 26 10 8 56
 
@@ -104,15 +105,15 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
    * - ``act_in_*``
      - south
      - M7
-     - x 138.43 to 188.13
+     - x 137.54 to 185.44
    * - ``wgt_in_*``
      - south
      - M7
-     - x 188.22 to 226.02
+     - x 185.54 to 225.76
    * - ``res_out_*``
      - north
      - M7
-     - x 179.26 to 210.78
+     - x 182.21 to 224.86
    * - ``clk``
      - north
      - M7
@@ -120,7 +121,7 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
    * - APB, ``done``, ``pclk``, ``rst_n``, ``presetn``
      - west
      - M6
-     - y 69.57 to 172.00
+     - y 69.18 to 172.00
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - west
      - M6
@@ -130,8 +131,8 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
      - M9
      - straps running north to south (Power grid below)
 
-The operand pins sit within 47 um of the middle of the south edge and the
-result pins within 26 um of the middle of the north edge, on M7, which
+The operand pins sit within 48 um of the middle of the south edge and the
+result pins within 40 um of the middle of the north edge, on M7, which
 crosses the tiles. The west pins face the west end of the SRAM spine. No
 pin is on the east edge.
 
@@ -140,7 +141,7 @@ Clocks
 
 ``clk`` enters on M7 at the northeast corner. The top's tree is a designed
 trunk and H-tree with the tree builder below its taps (Physical design flow,
-section Top tree), and it reaches 6,639 clock pins: the top's 6,611
+section Top tree), and it reaches 6,643 clock pins: the top's 6,615
 registers, the twenty SRAMs and the eight tiles, whose own trees add about
 124 ps at SS (tile-14). ``pclk`` enters on the west edge and reaches only
 the APB registers of the control block.
@@ -153,42 +154,43 @@ the APB registers of the control block.
      - SS
      - TT
      - FF
-   * - ``clk``, mean register clock arrival, top-36 sign-off run
-     - 448.8
-     - 340.0
-     - 279.6
-   * - ``clk``, clock tree path in the Liberty, early / late, handoff-7
-     - 368.3 / 533.6
+   * - ``clk``, mean register clock arrival, top-37 sign-off run
+     - 442.5
+     - 335.2
+     - 275.5
+   * - ``clk``, clock tree path in the Liberty, early / late, handoff-8
+     - 359.3 / 528.4
      -
-     - 226.0 / 345.1
-   * - ``clk``, port skew, top-36 sign-off run (limit 34)
-     - 27.9
-     - 22.5
-     - 21.0
-   * - ``pclk``, mean register clock arrival, top-36 sign-off run
-     - 78.9
-     - 57.1
-     - 45.2
-   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-7
-     - 58.2 / 76.1
+     - 228.1 / 342.0
+   * - ``clk``, port skew, top-37 sign-off run (limit 34)
+     - 24.6
+     - 23.6
+     - 23.7
+   * - ``pclk``, mean register clock arrival, top-37 sign-off run
+     - 71.1
+     - 51.6
+     - 41.0
+   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-8
+     - 51.0 / 66.6
      -
-     - 31.9 / 47.0
+     - 28.3 / 40.5
 
 The Liberty figures are the rising edge at the sign-off run's clock pin
-slews (45.3 ps for ``clk`` and 32.4 ps for ``pclk`` at SS, 21.5 and 15.9 ps
+slews (44.9 ps for ``clk`` and 32.5 ps for ``pclk`` at SS, 21.3 and 16.1 ps
 at FF), with the derates, the pin wire and the guard of the models. None of
 the 695 port registers of ``clk`` lies outside the port skew limit at any
-corner. Timed flat over both levels (``make check-flat-clock`` on top-36 and
-tile-14), the insertion of ``clk`` at its registers is 554.6 ps and the skew
-108.1 ps at SS, against limits of 640 and 120 ps.
+corner. Timed flat over both levels (``make check-flat-clock`` on top-37 and
+tile-14), the insertion of ``clk`` at its registers and the 20 SRAM clock
+pins is 546.8 ps and the skew 116.8 ps at SS, against limits of 640 and
+120 ps.
 
 The port budgets below count from the mean clock arrival of the block's
 registers. The chip's tree must therefore balance the ``clk`` pin of the
 block against its neighbours' registers by the insertion of the block: a
 neighbour register is meant to be clocked together with the registers
-inside, about 449 ps after the edge at the ``clk`` pin at SS (top-36). We
+inside, about 443 ps after the edge at the ``clk`` pin at SS (top-37). We
 recommend balancing to the Liberty's clock tree path, which the chip's
-timing reads from the model. ``pclk`` needs the same at about 79 ps, and
+timing reads from the model. ``pclk`` needs the same at about 71 ps, and
 with the 4 ns APB budgets it is not critical.
 
 Port budgets
@@ -233,9 +235,9 @@ the block against them.
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` follow ``apb_paddr``
 within the cycle, so the APB master sees a path through the block from its
-address to the read data: up to 559.2 ps in the Liberty at SS (handoff-7).
+address to the read data: up to 568.5 ps in the Liberty at SS (handoff-8).
 With 4 ns each way, sign-off reads 1.42 ns of slack on the worst of them
-(``apb_paddr[9]`` to ``apb_prdata[0]``, top-36).
+(``apb_paddr[11]`` to ``apb_prdata[6]``, top-37).
 
 The chip integration times the block against its Liberty.
 ``make report-port-timing`` compares the models of both levels with the
@@ -248,7 +250,7 @@ paths come from sign-off's timer on sign-off's extraction and constraints,
 and their slacks equal the sign-off run's. A port fails where the Liberty is
 more optimistic than sign-off or more than 10 ps more pessimistic.
 
-.. list-table:: Pessimism of the top's Liberty against sign-off, in ps (handoff-7 on top-36)
+.. list-table:: Pessimism of the top's Liberty against sign-off, in ps (handoff-8 on top-37)
    :header-rows: 1
    :widths: 34 34 16 16
 
@@ -259,33 +261,34 @@ more optimistic than sign-off or more than 10 ps more pessimistic.
    * - ``clk`` inputs (``act_in_*``, ``wgt_in_*``, ``res_out_ready``,
        ``scan_in[0]`` to ``[8]``)
      - setup / hold
-     - +0.8 to +7.6 / +0.1 to +8.3
-     - -0.2 to +3.2 / +0.9 to +6.3
+     - +0.2 to +7.3 / +0.4 to +6.0
+     - +2.1 to +6.3 / +1.0 to +3.6
    * - ``clk`` outputs
      - clock to output, latest / earliest
-     - +3.0 to +3.8 / +2.9 to +3.7
-     - +3.0 to +3.4 / +3.1 to +3.5
+     - +3.2 to +4.3 / +2.9 to +3.7
+     - +2.9 to +3.5 / +3.2 to +3.7
    * - APB inputs, ``scan_in[9]``
      - setup / hold
-     - -0.1 to +6.3 / +2.5 to +18.7
-     - +1.4 to +4.3 / +2.4 to +10.6
+     - -0.9 to +1.9 / +2.3 to +18.6
+     - +1.5 to +2.5 / +2.4 to +10.4
    * - APB outputs, ``done``, ``scan_out[9]``
      - clock to output, latest / earliest
-     - +3.2 to +3.4 / +2.8 to +24.8
-     - +3.1 to +3.1 / +3.0 to +12.2
+     - +3.2 to +3.5 / +2.8 to +15.8
+     - +2.9 to +3.1 / +3.0 to +9.1
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - from the APB inputs, latest / earliest
-     - +3.3 to +12.7 / +2.4 to +25.7
-     - +3.1 to +7.6 / +3.0 to +14.4
+     - +3.4 to +12.8 / +2.4 to +3.7
+     - +3.2 to +7.7 / +3.0 to +3.4
    * - scan ports in shift
      - all four
-     - +0.4 to +3.8
-     - +2.1 to +3.5
+     - -0.9 to +4.3
+     - +1.2 to +3.6
 
 The tile's report passes, with all of its 1,684 port figures in the band
-(handoff-7, as in handoff-6). The top's report fails on ten groups:
+(handoff-8, as in handoff-6 and handoff-7). The top's report fails on eight
+groups:
 
-.. list-table:: Groups of the top outside the band, Liberty less sign-off, in ps (handoff-7)
+.. list-table:: Groups of the top outside the band, Liberty less sign-off, in ps (handoff-8)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -293,37 +296,34 @@ The tile's report passes, with all of its 1,684 port figures in the band
      - SS
      - FF
    * - ``apb_paddr``, hold
-     - up to +11.7
+     - +9.2 to +11.7
      - in the band
    * - ``apb_pwdata``, hold
-     - up to +18.7
-     - up to +10.6
+     - +3.3 to +18.6
+     - +2.7 to +10.4
    * - ``apb_prdata``, clock to output, earliest
-     - up to +24.8
-     - up to +12.2
-   * - ``apb_prdata`` from ``apb_paddr``, earliest
-     - up to +25.7
-     - up to +14.4
+     - +2.8 to +15.8
+     - in the band
    * - ``apb_prdata`` from ``apb_paddr``, latest
-     - up to +12.7
+     - +3.4 to +12.8
      - in the band
    * - ``apb_pwdata``, setup
-     - down to -0.1
+     - -0.5 to +1.9
      - in the band
-   * - ``act_in_data``, setup
+   * - ``scan_in[9]``, setup, in function and in shift
+     - -0.9
      - in the band
-     - down to -0.2
 
-Eight groups lie on the safe side, up to 25.7 ps more pessimistic than
+Five groups lie on the safe side, up to 18.6 ps more pessimistic than
 sign-off. On the APB paths the model's timer takes faster arcs through
 complex gates than sign-off's timer, as was traced in handoff-6 for an
 ``AO32x1`` of the write path. These groups ask more hold of the APB master
 and give it earlier read data than sign-off does, and the 4 ns budgets
-absorb that. Two groups are more optimistic than sign-off, by at most
-0.1 ps (one ``apb_pwdata`` port at SS) and 0.2 ps (one ``act_in_data`` port
-at FF). That is below the report's floor of -0.01 ps and against the rule
-that the Liberty is never more optimistic than sign-off. Neither was traced
-further, and the item is open (Open items below). ``scan_en``,
+absorb that. Three groups are more optimistic than sign-off, by at most
+0.5 ps (five ``apb_pwdata`` ports at SS) and 0.9 ps (``scan_in[9]`` at SS,
+in function and in shift). That is below the report's floor of -0.01 ps and
+against the rule that the Liberty is never more optimistic than sign-off.
+None was traced further, and the item is open (Open items below). ``scan_en``,
 ``test_mode``, the 24 unread APB inputs and the 8 ``apb_prdata`` bits that
 read as zero have no path of their own and were not compared.
 
@@ -360,7 +360,7 @@ each clock whose registers they clear. Sign-off bounds the reset wires by a
 600 ps maximum delay and times no removal, since the synchronizers take the
 release, so these arcs only keep the chip's release away from the edge.
 
-.. list-table:: Reset arcs of the top's Liberty at sign-off's clock pin slews, in ps (handoff-7)
+.. list-table:: Reset arcs of the top's Liberty at sign-off's clock pin slews, in ps (handoff-8)
    :header-rows: 1
 
    * - reset
@@ -369,23 +369,25 @@ release, so these arcs only keep the chip's release away from the edge.
      - removal, SS / FF
    * - ``rst_n``
      - ``clk``
-     - -69.4 / -80.7
-     - 199.8 / 160.1
+     - -28.8 / -55.9
+     - 145.8 / 125.6
    * - ``rst_n``
      - ``pclk``
-     - -45.6 / -26.6
-     - 75.9 / 49.1
+     - -37.8 / -22.3
+     - 65.7 / 43.1
    * - ``presetn``
      - ``pclk``
-     - -53.3 / -31.0
-     - 87.1 / 52.8
+     - -35.1 / -21.6
+     - 68.2 / 43.5
 
 The recovery of ``rst_n`` against ``clk`` fell from +35.7 to -32.7 ps at SS
 between top-34 and top-35, since nine buffers of its wire became LVT
 (``runs/handoff.rst``, section Views that agree with sign-off).
 
-At power-up we recommend asserting both with both clocks running and
-releasing them in either order. Software must then wait for
+At power-up both must be asserted with both clocks running, and may be
+released in either order. ``rst_n`` is needed there for the APB side as
+well, since it takes its count of ended jobs from the core while the core is
+in reset. Software must then wait for
 ``STATUS.CORE_RESET`` to read 0 before it starts a job or a self-test, since
 a start is refused while it is 1.
 
@@ -401,7 +403,7 @@ exponent SRAMs. Over each tile column, M7 landing straps meet the M8 mesh and
 carry the via stacks down to the tiles' M6 straps (Physical design flow,
 section Power grid plan). M8 and M9 carry the mesh only.
 
-.. list-table:: Grid of top-36 and the bump model of its sign-off run
+.. list-table:: Grid of top-37 and the bump model of its sign-off run
    :header-rows: 1
    :widths: 40 60
 
@@ -424,9 +426,9 @@ section Power grid plan). M8 and M9 carry the mesh only.
        it at points 2 um apart, 1,113 points a rail
        (``scripts/bump_sources.py``)
    * - static drop at the top, limit 2.5 % (estimate)
-     - 2.244 % on ``VDD``, 2.251 % on ``VSS``
+     - 2.242 % on ``VDD``, 2.251 % on ``VSS``
    * - summed with the tile (0.260 %), limit 3 % (estimate)
-     - 2.504 % on ``VDD``
+     - 2.502 % on ``VDD``
 
 No pad size was given for the bumps, so the model takes a 20 um pad, a usual
 micro-bump pad at a 50 um pitch. The chip's bump pads must join at least the
@@ -458,9 +460,10 @@ The function model gives ``scan_en`` arcs, since it is written with it free,
 and ``test_mode`` none. For shift the chip times the block with
 ``gemm_unit_shift_slow.lib``, ``gemm_unit_shift_fast.lib`` and
 ``gemm_unit_shift.sdc``, in which both are held high. Their scan port figures
-lie 0.4 to 3.8 ps on the safe side of sign-off's shift mode (handoff-7).
+lie 1.2 to 4.3 ps on the safe side of sign-off's shift mode, but for the setup
+of ``scan_in[9]`` at SS, which is 0.9 ps on the optimistic side (handoff-8).
 
-.. list-table:: Chains of top-36 (``make check-scan``, traced at ``7_stitch`` in clean-5)
+.. list-table:: Chains of top-37 (``make check-scan``, traced at ``7_stitch`` in clean-6)
    :header-rows: 1
    :widths: 20 15 20 45
 
@@ -479,7 +482,7 @@ lie 0.4 to 3.8 ps on the safe side of sign-off's shift mode (handoff-7).
      - the rest of the top's core flops
    * - 9
      - ``pclk``
-     - 66
+     - 68
      - the APB registers
 
 The tile chains come first, so each tile's ``scan_in[0]`` keeps the driver
@@ -503,7 +506,7 @@ of N patterns takes N x 2,594 + 2,591 cycles.
    :header-rows: 1
    :widths: 60 40
 
-   * - figure, top-36
+   * - figure, top-37
      - value
    * - longest chain
      - 2,591 flops
@@ -524,8 +527,8 @@ each of eight data backgrounds (Interface, section Self-test):
    and both operand readies stay low for the whole test.
 3. Wait for ``STATUS.DONE``, or for the ``done`` pin. The engine takes
    20,492 ``clk`` cycles, 13.93 us at 680 ps, and the ``done`` pin rises
-   20,530 cycles after the start write (bench ``+test=selftest``, top-36
-   sign-off run).
+   20,544 or 20,545 cycles after the start write (bench ``+test=selftest``,
+   top-37 sign-off run).
 4. Read ``STATUS.SELFTEST_VALID`` and ``SELFTEST_FAIL``, and
    ``SELFTEST_RESULT`` for the failing macros, one bit each in the order of
    the memory table (Specification, section Memories). Write 1 to ``DONE``
@@ -538,7 +541,7 @@ Open items
 ----------
 
 The top has one open item, the port timing of its Liberty. The placed
-utilization, open in release 1.0.1, is within its band in top-36, and
+utilization, open in release 1.0.1, is within its band in top-37, and
 ``signoff/pending`` is empty. The outline (369.792 x 240.57 um) is locked.
 
 .. list-table::
@@ -549,21 +552,21 @@ utilization, open in release 1.0.1, is within its band in top-36, and
      - state
      - run
    * - port timing of the Liberty
-     - ``make report-port-timing`` fails on ten groups of the top. Eight lie
-       more than 10 ps on the safe side of sign-off, up to +25.7 ps, all on
-       APB ports. Two are optimistic, the setup of ``apb_pwdata`` at SS by
-       0.1 ps and of ``act_in_data`` at FF by 0.2 ps, against the rule that
-       the Liberty is never more optimistic than sign-off (Port budgets
-       above). The tile's report passes.
-     - handoff-7
+     - ``make report-port-timing`` fails on eight groups of the top. Five
+       lie more than 10 ps on the safe side of sign-off, up to +18.6 ps, all
+       on APB ports. Three are optimistic, the setup of ``apb_pwdata`` at SS
+       by 0.5 ps and of ``scan_in[9]`` at SS by 0.9 ps in function and in
+       shift, against the rule that the Liberty is never more optimistic
+       than sign-off (Port budgets above). The tile's report passes.
+     - handoff-8
    * - utilization, closed
-     - the placed top fills 63.4 % of its rows (7,719 um2 of cells over
+     - the placed top fills 64.0 % of its rows (7,783 um2 of cells over
        12,169 um2) against 62 % and a band of 58 % to 66 %
-     - top-36 (``make check-floorplan``)
+     - top-37 (``make check-floorplan``)
 
 The structure check on ``scan_out[0]`` and ``scan_out[1]``, open in top-33,
-passes in top-36, and so does the flat skew of ``clk`` (108.1 ps against
-120 ps, Clocks above).
+passes in top-37, and so does the flat skew of ``clk`` (116.8 ps against
+120 ps with the SRAM clock pins, Clocks above).
 
 Further limits of these figures:
 
