@@ -91,6 +91,13 @@ module gemm_apb
   assign read_only = word == ADDR_ID || word == ADDR_SELFTEST_RESULT;
 
   // START RULES
+  // The core's activity is read through as many pclk stages as its end count (the
+  // synchronizer and then active_q beside count_q, END EVENTS). The core drops
+  // core_active one clk cycle after its count moves, so with equal lengths this side
+  // sees the core idle at the edge at which it sees the end, or later, and never
+  // before: a start accepted while the core finishes work that outlived an APB reset
+  // is then counted after that end, not retired by it.
+  logic       active_q;
   logic [9:0] job_rows_q;
   logic [6:0] job_blocks_q;
   logic [1:0] job_format_q;
@@ -106,10 +113,10 @@ module gemm_apb
 
   assign rows_legal = !job_rows_q[0] && job_rows_q != 10'd0 && job_rows_q <= 10'd512;
   assign blocks_legal = job_blocks_q != 7'd0 && job_blocks_q <= 7'd64;
-  assign busy = inflight_q != 2'd0 || active_sync;
+  assign busy = inflight_q != 2'd0 || active_q;
 
   assign job_allowed = !core_reset && !selftest_run_q && rows_legal && blocks_legal
-                       && ((inflight_q == 2'd0 && !active_sync) || inflight_q == 2'd1);
+                       && ((inflight_q == 2'd0 && !active_q) || inflight_q == 2'd1);
   assign test_allowed = !core_reset && !busy;
 
   assign accept_job = complete && start_job && job_allowed;
@@ -200,7 +207,8 @@ module gemm_apb
 
   // END EVENTS
   // The end count takes one pclk stage more than core_reset, so a count that a core
-  // reset moves is never seen before the reset is. The seen count is held through an
+  // reset moves is never seen before the reset is, and the same stages as the core's
+  // activity (START RULES). The seen count is held through an
   // APB reset, so ends in it raise their events after the release, and it follows
   // the count while the core is in reset, which drops those ends.
   logic [1:0] count_q;
@@ -216,6 +224,7 @@ module gemm_apb
 
   always_ff @(posedge pclk) begin
     count_q <= count_sync;
+    active_q <= active_sync;
     if (rst_n || core_reset)
       seen_q <= count_q;
   end

@@ -170,8 +170,9 @@ module gemm_core_ctrl (
   assign end_selftest = selftest_q;
 
   // CORE ACTIVE
-  // Rises with the acknowledge and falls one cycle after the count moves, so the APB
-  // side never sees the core idle before it has seen the end.
+  // Rises with the acknowledge and falls one cycle after the count moves. The APB side
+  // reads both through the same number of pclk stages, so it never sees the core idle
+  // before it has seen the end.
   logic active_q;
 
   always_ff @(posedge clk) begin
