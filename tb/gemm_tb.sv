@@ -172,16 +172,17 @@ module gemm_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       case (test_name)
-        "workload":        watchdog_us = 30.0;
-        "special":         watchdog_us = 30.0;
-        "starts":          watchdog_us = 40.0;
-        "apb_reset":       watchdog_us = 60.0;
-        "apb_reset_end":   watchdog_us = 20.0;
-        "core_reset_apb":  watchdog_us = 40.0;
-        "crossings":       watchdog_us = 60.0;
-        "selftest":        watchdog_us = 80.0;
-        "selftest_faults": watchdog_us = 130.0;
-        default:           watchdog_us = 16.0;
+        "workload":          watchdog_us = 30.0;
+        "special":           watchdog_us = 30.0;
+        "starts":            watchdog_us = 40.0;
+        "apb_reset":         watchdog_us = 60.0;
+        "apb_reset_end":     watchdog_us = 20.0;
+        "core_reset_apb":    watchdog_us = 40.0;
+        "apb_reset_restart": watchdog_us = 40.0;
+        "crossings":         watchdog_us = 90.0;
+        "selftest":          watchdog_us = 80.0;
+        "selftest_faults":   watchdog_us = 130.0;
+        default:             watchdog_us = 16.0;
       endcase
     void'($urandom(seed));
 

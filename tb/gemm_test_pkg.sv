@@ -1252,6 +1252,306 @@ package gemm_test_pkg;
                ghost_long, ghost_short);
     endtask
 
+    // APB RESET BEFORE A RESTART
+    // After presetn alone the APB side counts no work in flight while the core
+    // still holds some. A start that completes at the last pclk edge before the
+    // end reaches the APB side (the third after the end count moves) must find
+    // the core busy. Accepted there, it would be counted as the only job and
+    // then retired by the old end.
+
+    function realtime pclk_edge_after(realtime t);
+      return apb_completed_at + 10.0 * ($floor((t - apb_completed_at) / 10.0) + 1.0);
+    endfunction
+
+    // Returns the first pclk edge after the end count moves. The core's
+    // activity falls one clk cycle after the count, and the cases need both
+    // sampled at that same edge.
+    task end_edge(input realtime count_at, output realtime edge_at);
+      edge_at = pclk_edge_after(count_at);
+      if (edge_at - count_at < period_ns + 0.05)
+        fail($sformatf("end count moves %0.2f ns before a pclk edge, so no edge can see the core idle before the end",
+                       edge_at - count_at));
+    endtask
+
+    task start_until_accepted(input logic [31:0] ctrl, Job job, output int refused,
+                              output realtime first_at, output realtime accepted_at);
+      logic [31:0] unused;
+      logic        error;
+
+      refused = 0;
+      accepted_at = 0;
+      forever begin
+        apb_access(1, ADDR_CTRL, ctrl, unused, error);
+        if (refused == 0)
+          first_at = apb_completed_at;
+        if (error === 1'b0)
+          break;
+        refused++;
+        if (refused == 50) begin
+          fail($sformatf("%0d writes of CTRL %h refused", refused, ctrl));
+          return;
+        end
+      end
+      accepted_at = apb_completed_at;
+      if (job != null) begin
+        job.started = 1;
+        result_queue.push_back(job);
+      end
+    endtask
+
+    task expect_third_edge(Job job, input realtime edge_at, input realtime first_at);
+      if (first_at - edge_at < 19.9 || first_at - edge_at > 20.1)
+        fail($sformatf("first start completed %0.1f ns after the first pclk edge past the end count of job %0d, expected 20 ns",
+                       first_at - edge_at, job.id));
+    endtask
+
+    // The start written at once after the restart must be taken as the pending
+    // job. Both jobs then run, and each end sets DONE.
+    task restart_pending(Job first, Job second, Job third);
+      logic [31:0] status;
+      int          waited;
+
+      write_start(third);
+      read_status(status);
+      if (status[BUSY] !== 1'b1 || status[PENDING] !== 1'b1 || status[DONE] !== 1'b1
+          || status[SELFTEST_RUN] !== 1'b0)
+        fail($sformatf("STATUS %h with job %0d started behind job %0d, expected BUSY, PENDING and DONE of job %0d",
+                       status, third.id, second.id, first.id));
+      write_register(ADDR_STATUS, 32'h4);
+
+      gate_after_job = second.id;
+      offer(second);
+      offer(third);
+      waited = 0;
+      while (!second.ended && waited < 2000) begin
+        @(posedge inputs.clk);
+        waited++;
+      end
+      if (!second.ended)
+        fail($sformatf("%s did not end", second.describe()));
+      wait_status(DONE, 1, 20, status);
+      if (status[PENDING] !== 1'b0 || status[BUSY] !== 1'b1 || outputs.done !== 1'b1)
+        fail($sformatf("STATUS %h (done %b) at the end of job %0d with job %0d held", status, outputs.done,
+                       second.id, third.id));
+      write_register(ADDR_STATUS, 32'h4);
+      gate_after_job = -1;
+      result_gate = 0;
+      expect_end(first.nan_seen | second.nan_seen | third.nan_seen);
+    endtask
+
+    // presetn falls for 10.3 ns 20 clk cycles into a job of six rows, and the
+    // job registers are written again. The first start completes at the third
+    // pclk edge after the end count moves, and starts follow back to back.
+    task restart_job();
+      Job      first;
+      Job      second;
+      Job      third;
+      realtime edge_at;
+      realtime first_at;
+      realtime accepted_at;
+      int      refused;
+      int      waited;
+
+      first = new(6, 1, 0, 0);
+      second = new(6, 1, 0, 0);
+      third = new(6, 1, 0, 0);
+      first.fill(DATA_GROUPED);
+      second.fill(DATA_GROUPED);
+      third.fill(DATA_GROUPED);
+      first.predict();
+      second.predict();
+      third.predict();
+
+      // job and APB reset
+      expect_register(ADDR_STATUS, 0);
+      start_job(first);
+      idle(20);
+      inputs.presetn = 0;
+      #10.3;
+      inputs.presetn = 1;
+      configure(second);
+
+      // restart
+      waited = 0;
+      while (!first.ended && waited < 2000) begin
+        @(posedge inputs.clk);
+        waited++;
+      end
+      end_edge(first.last_result_time + 2.0 * period_ns, edge_at);
+      if ($realtime > edge_at)
+        fail($sformatf("job registers written again %0.1f ns after the first pclk edge past the end count of job %0d",
+                       $realtime - edge_at, first.id));
+      else
+        #(edge_at - $realtime);
+      start_until_accepted(1, second, refused, first_at, accepted_at);
+      expect_third_edge(first, edge_at, first_at);
+      $display("  job %0d accepted %0.1f ns after the last beat of job %0d, %0d starts refused", second.id,
+               accepted_at - first.last_result_time, first.id, refused);
+      restart_pending(first, second, third);
+    endtask
+
+    // The job's last result beat is held until presetn is low, and taken 1 ns
+    // before presetn rises. A start waits in its access phase through the
+    // reset, so it is the first access after the release. The restarted jobs
+    // run on the reset values of the job registers.
+    task restart_in_reset();
+      Job      first;
+      Job      second;
+      Job      third;
+      realtime edge_at;
+      realtime first_at;
+      realtime accepted_at;
+      int      refused;
+      int      waited;
+
+      first = new(6, 1, 0, 0);
+      second = new(2, 1, 0, 0);
+      third = new(2, 1, 0, 0);
+      first.fill(DATA_GROUPED);
+      second.fill(DATA_GROUPED);
+      third.fill(DATA_GROUPED);
+      first.predict();
+      second.predict();
+      third.predict();
+
+      expect_register(ADDR_STATUS, 0);
+      gate_after_job = first.id;
+      gate_after_beats = first.result_beats() - 1;
+      start_job(first);
+      waited = 0;
+      while (first.results_taken < gate_after_beats && waited < 2000) begin
+        @(posedge inputs.clk);
+        waited++;
+      end
+
+      // restart from inside the APB reset
+      #0.17;
+      inputs.presetn = 0;
+      fork
+        start_until_accepted(1, second, refused, first_at, accepted_at);
+        begin
+          // The beat is released 1 ns after a pclk edge, so the end count and
+          // the core's activity both move well before the next one.
+          repeat (2) @(posedge inputs.pclk);
+          #1.0;
+          gate_after_job = -1;
+          gate_after_beats = -1;
+          result_gate = 0;
+          while (!first.ended)
+            @(posedge inputs.clk);
+          #(first.last_result_time + 1.0 - $realtime);
+          inputs.presetn = 1;
+          end_edge(first.last_result_time + 2.0 * period_ns, edge_at);
+        end
+      join
+      expect_third_edge(first, edge_at, first_at);
+      $display("  job %0d accepted %0.1f ns after the last beat of job %0d, %0d starts refused", second.id,
+               accepted_at - first.last_result_time, first.id, refused);
+      restart_pending(first, second, third);
+    endtask
+
+    realtime done_rose_at;
+
+    // The count moves SELFTEST_CYCLES + 4 clk edges after the first edge
+    // behind the start write, two for the request to reach the engine and two
+    // for the end to reach the count.
+    function realtime selftest_count_at(realtime clk_at);
+      return clk_at + (SELFTEST_CYCLES + 4) * period_ns;
+    endfunction
+
+    // presetn falls 300 clk cycles before the end count of a self-test moves,
+    // and self-test starts are written back to back, the first completing at
+    // the first pclk edge after it. The accepted one must run to its own end
+    // with SELFTEST_RUN and BUSY high, and only that end may set DONE and
+    // SELFTEST_VALID.
+    task restart_selftest();
+      logic [31:0] status;
+      longint      began;
+      longint      accepted;
+      realtime     count_at;
+      realtime     edge_at;
+      realtime     done_at;
+      realtime     first_at;
+      realtime     accepted_at;
+      int          refused;
+      int          reads;
+
+      expect_register(ADDR_STATUS, 0);
+      write_selftest(1);
+      began = cycle;
+
+      // No port shows this end after an APB reset, so it is placed from the
+      // start. The done pin of the restarted self-test checks the placement.
+      @(posedge inputs.clk);
+      count_at = selftest_count_at($realtime);
+      end_edge(count_at, edge_at);
+      #(count_at - 300 * period_ns - $realtime);
+      inputs.presetn = 0;
+      #10.3;
+      inputs.presetn = 1;
+      read_status(status);
+      if (status[BUSY] !== 1'b1 || status[SELFTEST_RUN] !== 1'b0 || status[DONE] !== 1'b0
+          || status[SELFTEST_VALID] !== 1'b0 || outputs.done !== 1'b0)
+        fail($sformatf("STATUS %h (done %b) after the APB reset in the self-test", status, outputs.done));
+
+      // restart
+      done_rose_at = 0;
+      fork
+        begin
+          @(posedge outputs.done);
+          done_rose_at = $realtime;
+        end
+      join_none
+      #(edge_at - 20.0 - $realtime);
+      start_until_accepted(2, null, refused, first_at, accepted_at);
+      accepted = cycle;
+      @(posedge inputs.clk);
+      done_at = pclk_edge_after(selftest_count_at($realtime)) + 30.0;
+      $display("  self-test accepted %0d clk cycles after the first, %0d starts refused", accepted - began,
+               refused);
+
+      // restarted self-test to its end
+      reads = 0;
+      do begin
+        read_status(status);
+        reads++;
+        if (status[DONE] !== 1'b1 && (status[BUSY] !== 1'b1 || status[SELFTEST_RUN] !== 1'b1
+                                      || status[SELFTEST_VALID] !== 1'b0 || outputs.done !== 1'b0))
+          fail($sformatf("STATUS %h (done %b) while the restarted self-test runs", status, outputs.done));
+      end while (status[DONE] !== 1'b1 && reads < SELFTEST_READS);
+
+      if (status[DONE] !== 1'b1) begin
+        fail("DONE never set by the restarted self-test");
+      end else if (cycle - accepted < SELFTEST_CYCLES) begin
+        fail($sformatf("STATUS %h (done %b) %0d clk cycles after the restarted self-test was accepted, before it can end",
+                       status, outputs.done, cycle - accepted));
+      end else begin
+        if (status[BUSY] !== 1'b0 || status[SELFTEST_RUN] !== 1'b0 || status[SELFTEST_VALID] !== 1'b1
+            || status[SELFTEST_FAIL] !== 1'b0 || outputs.done !== 1'b1)
+          fail($sformatf("STATUS %h (done %b) at the end of the restarted self-test", status, outputs.done));
+        if (done_rose_at < done_at - 0.1 || done_rose_at > done_at + 0.1)
+          fail($sformatf("done pin rose at %0.1f ns, expected at %0.1f ns, the fourth pclk edge after the end count as placed",
+                         done_rose_at, done_at));
+        expect_register(ADDR_SELFTEST_RESULT, 0);
+      end
+      write_register(ADDR_STATUS, 32'h4);
+      expect_status(DONE, 0, "DONE cleared after the restarted self-test");
+    endtask
+
+    task test_apb_reset_restart();
+      phase_begin("apb_reset_restart_job");
+      restart_job();
+      phase_end();
+
+      phase_begin("apb_reset_restart_release");
+      restart_in_reset();
+      phase_end();
+
+      phase_begin("apb_reset_restart_selftest");
+      restart_selftest();
+      phase_end();
+    endtask
+
     task expect_refused_start(input int rows, input int blocks);
       Job probe;
 
@@ -1583,9 +1883,11 @@ package gemm_test_pkg;
         "apb_reset":  test_apb_reset();
         "apb_reset_end":  test_apb_reset_end();
         "core_reset_apb": test_core_reset_apb();
+        "apb_reset_restart": test_apb_reset_restart();
         "crossings": begin
           test_apb_reset_end();
           test_core_reset_apb();
+          test_apb_reset_restart();
         end
         "starts":     test_starts();
         "selftest":   test_selftest();
