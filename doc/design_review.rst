@@ -120,10 +120,14 @@ are named by their plusargs (see ``tb/README.rst``).
        self-test was accepted while A still ran and overwrote its
        configuration or its sums.
      - serious
-     - ``BUSY`` also follows a synchronized core-active level, and starts are
-       refused while the core reports work. The end of a job that survived an
-       APB reset sets ``DONE``.
-     - bench run with an APB reset mid-job and starts during it
+     - ``BUSY`` also follows the core-active level, which crosses through
+       the same ``pclk`` stages as the end count, and starts are refused while
+       the core reports work. The end of a job that survived an APB reset sets
+       ``DONE``.
+     - bench run with an APB reset mid-job and starts during it;
+       ``+test=crossings``, phases ``apb_reset_restart_job`` and
+       ``apb_reset_restart_release``: starts written back to back across the
+       end of such a job
    * - R2
      - A short core reset between two ``pclk`` edges restarted a job whose
        request was still high, or was never seen by the APB side, which left
@@ -214,14 +218,17 @@ are named by their plusargs (see ``tb/README.rst``).
        the self-test's end set ``DONE`` for a job that had not run, or the
        job took the macros from the engine.
      - moderate
-     - ``BUSY`` follows the synchronized core-active level, which an APB
-       reset does not clear, and starts are refused while it is high. The end
-       of a self-test with no self-test start outstanding at the APB side
-       sets nothing.
+     - ``BUSY`` follows the core-active level, which an APB reset does not
+       clear, and starts are refused while it is high. The end of a
+       self-test with no self-test start outstanding at the APB side sets
+       nothing.
      - ``+test=apb_reset``, phase ``apb_reset_selftest``: an APB reset
        6,830 cycles into a self-test, a job start and a self-test start
        refused while it runs, and no ``DONE``, ``SELFTEST_VALID`` or result
-       at its end
+       at its end; ``+test=crossings``, phase ``apb_reset_restart_selftest``:
+       a self-test start written back to back across such an end runs with
+       ``SELFTEST_RUN`` 1 and sets ``DONE`` and ``SELFTEST_VALID`` only at
+       its own end
    * - R8
      - Self-test logic of the SRAM wrappers. The wrapper of release 1.0.1
        builds a per-bit background word and a per-bit expected word, 58.1 um2

@@ -395,6 +395,11 @@ APB reset alone (``presetn``):
   from the first access after the release, as long as the core holds work,
   and every start is refused. ``PENDING`` reads 0 after the release until a
   start is accepted.
+- ``BUSY`` then falls at the third or fourth ``pclk`` edge after the core's
+  end count moves (the fifth when a synchronizer resolves late), never before
+  the APB side sees that end. A start accepted from then on is counted after
+  the end, so a second ``START`` is accepted as the pending job, and a new
+  self-test reads ``SELFTEST_RUN`` 1 until its own end.
 
 Neither reset alone ever starts a job or a self-test, and neither sets
 ``DONE`` by itself. The first transfer after a reset ends may come in the

@@ -332,7 +332,14 @@ are in the Interface document. Starts and ends cross between the domains as foll
   its event after the release, and follows the end count while
   ``CORE_RESET`` is 1, which drops those ends.
 - Core active: a level from the core, high while it holds a running or
-  pending job or a self-test, synchronized into the APB domain for ``BUSY``.
+  pending job or a self-test. It falls one ``clk`` cycle after the end count
+  moves and crosses through the same stages as the count (a two-stage
+  synchronizer and one more ``pclk`` register), so the APB side never reads
+  the core idle before it has seen the end. The crossing's 600 ps bound on
+  each path keeps the two changes in order at the synchronizer, since they
+  leave the core 680 ps apart. ``BUSY`` and the start rules read it, which
+  matters after an APB reset, when the APB side counts no work in flight
+  while the core may still hold some.
 - Core in reset: ``CORE_RESET`` comes from a three-stage reset synchronizer
   clocked by ``pclk`` and cleared asynchronously by ``rst_n``, so even a
   short pulse between two ``pclk`` edges is caught, followed by two plain
