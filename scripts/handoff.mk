@@ -126,6 +126,9 @@ check-views-cases:
 	! python3 scripts/port_timing.py gemm_tile --views $(VIEW_CASES)/good --sessions tests/cases \
 	  --signoff tests/cases > $(VIEW_CASES)/port_timing.log
 	grep '^FAIL  port_timing func SS could not run' $(VIEW_CASES)/port_timing.log
+	! python3 scripts/port_timing.py gemm_tile --views $(VIEW_CASES)/good --sessions tests/cases/views_no_clock_pins \
+	  --signoff tests/cases > $(VIEW_CASES)/port_timing_pins.log
+	grep '^FAIL  port_timing func SS could not run: no pin arrival of clk' $(VIEW_CASES)/port_timing_pins.log
 	! python3 scripts/signoff_inputs.py tests/cases/signoff_run tests/cases/views_die.def > $(VIEW_CASES)/signoff_inputs.log
 	grep '^FAIL  signoff_inputs: tests/cases/views_die.def is not the file' $(VIEW_CASES)/signoff_inputs.log
 

@@ -81,9 +81,31 @@ foreach port [concat [all_inputs] [all_outputs]] {
                 [get_property [lindex $points end] arrival]] \t]
         }
     }
+    # A port's slew_max and slew_min are those of its falling edge alone.
     if {$direction eq "input"} {
-        puts $channel [join [list slew $name [get_property $port slew_max] [get_property $port slew_min]] \t]
+        puts $channel [join [list slew $name [get_property $port slew_max_rise] [get_property $port slew_max_fall] \
+            [get_property $port slew_min_rise] [get_property $port slew_min_fall]] \t]
     }
 }
+
+# CLOCK PINS
+# The arrival and rising slew of each clock at its pin, early and late. The timer ends
+# the driving cell at the first loads of the clock net and gives their arrival as the
+# pin's. A register captures at the early arrival for setup and at the late one for hold.
+# They are read after the port paths, since the timer crashes on a pin's arrival before
+# timing has been updated.
+foreach clock [all_clocks] {
+    set port [get_ports [get_name $clock]]
+    set loads [get_pins -quiet -of_objects [get_nets [get_name $port]] -filter "direction == input"]
+    if {![llength $loads]} {
+        puts "FAIL port_paths: no load on the clock pin [get_name $port]"
+        exit 1
+    }
+    set early [tcl::mathfunc::min {*}[lmap load $loads {get_property $load arrival_min_rise}]]
+    set late [tcl::mathfunc::max {*}[lmap load $loads {get_property $load arrival_max_rise}]]
+    puts $channel [join [list pin [get_name $clock] $early $late [get_property $port slew_min_rise] \
+        [get_property $port slew_max_rise]] \t]
+}
+
 close $channel
 puts "port_paths: [file tail $out] written"

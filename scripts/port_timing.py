@@ -54,6 +54,19 @@ def lookup(table, shapes, point):
     return interpolate(indices[0], [interpolate(indices[1], row, second) for row in rows], first)
 
 
+# A check table reads the slew of its own data edge, a delay table that of the input edge
+# which its arc's sense gives for the output edge (both edges where the arc is not unate).
+def data_edges(table, sense):
+    if table in ("rise_constraint", "fall_constraint"):
+        return (table.split("_")[0],)
+    rising = table == "cell_rise"
+    if sense == "positive_unate":
+        return ("rise",) if rising else ("fall",)
+    if sense == "negative_unate":
+        return ("fall",) if rising else ("rise",)
+    return ("rise", "fall")
+
+
 KINDS = {"setup_rising": "setup", "hold_rising": "hold", "recovery_rising": "recovery", "removal_rising": "removal",
          "rising_edge": "clock to output", "combinational": "input to output"}
 
@@ -76,46 +89,27 @@ class Model:
                 if kind in ("clock to output", "input to output"):
                     kind += " earliest" if "sdf_cond" in timing.attributes else " latest"
                 related = timing.attributes.get("related_pin")
+                sense = timing.attributes.get("timing_sense")
                 tables = ("rise_constraint", "fall_constraint") if kind in ("setup", "hold", "recovery", "removal") \
                     else ("cell_rise", "cell_fall")
-                self.arcs[(kind, name, related)] += [table for table in timing.groups if table.kind in tables]
+                self.arcs[(kind, name, related)] += [(table, sense) for table in timing.groups if table.kind in tables]
 
-    def figure(self, kind, pin, related, clock_slew, data_slew, load):
+    def figure(self, kind, pin, related, clock_slew, data_slews, load):
+        """The arc's worst figure; data_slews holds the slew of each data edge at the pin."""
         tables = self.arcs.get((kind, pin, related))
         if not tables:
             return None
-        point = {"related_pin_transition": clock_slew, "constrained_pin_transition": data_slew,
-                 "input_net_transition": clock_slew if kind.startswith("clock") else data_slew,
-                 "total_output_net_capacitance": load + self.capacitance.get(pin, 0.0)}
-        values = [lookup(table, self.shapes, point) for table in tables]
+        values = []
+        for table, sense in tables:
+            for edge in data_edges(table.kind, sense):
+                point = {"related_pin_transition": clock_slew, "constrained_pin_transition": data_slews[edge],
+                         "input_net_transition": clock_slew if kind.startswith("clock") else data_slews[edge],
+                         "total_output_net_capacitance": load + self.capacitance.get(pin, 0.0)}
+                values.append(lookup(table, self.shapes, point))
         return min(values) if kind.endswith("earliest") else max(values)
 
 
 # SIGN-OFF
-EDGE = re.compile(r"^\s+[-\d.]+\s+([-\d.]+)\s+clock (\S+) \((?:rise|fall) edge\)")
-POINT = re.compile(r"([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\^\s+(\S+) \(in\)")
-
-
-def clock_pins(report, clocks):
-    """Slew and arrival in ps of each clock at its own pin, on the launch and capture side of the
-    report's paths."""
-    found = {}
-    part, edge = "launch", 0.0
-    for line in need(report).read_text().splitlines():
-        if line.startswith("Startpoint:"):
-            part = "launch"
-        elif "data arrival time" in line:
-            part = "capture"
-        elif match := EDGE.match(line):
-            edge = float(match[1])
-        elif (match := POINT.search(line)) and match[4] in clocks:
-            found.setdefault(match[4], {})[part] = (float(match[1]) * 1e3, (float(match[3]) - edge) * 1e3)
-    missing = [clock for clock in clocks if set(found.get(clock, {})) != {"launch", "capture"}]
-    if missing:
-        raise Failure(f"no path with the clock pin of {', '.join(missing)} on both sides in {report}")
-    return found
-
-
 def signoff_facts(folder):
     uncertainty, slacks = defaultdict(dict), {}
     for line in need(folder / "sta.tsv").read_text().splitlines():
@@ -131,21 +125,34 @@ def signoff_facts(folder):
 
 
 # PORT PATHS OF THE VIEWS SESSION
+NO_SLEWS = {"max": {"rise": 0.0, "fall": 0.0}, "min": {"rise": 0.0, "fall": 0.0}}
+
+
 def session_paths(path):
-    periods, paths, slews = {}, {}, {}
+    """Clock periods, each clock's early and late arrival and slew at its pin, the port paths and
+    each input's slews by edge, in ps."""
+    periods, pins, paths, slews = {}, {}, {}, {}
     for line in need(path).read_text().splitlines():
         words = line.split("\t")
         if words[0] == "period" and len(words) == 3:
             periods[words[1]] = float(words[2])
+        elif words[0] == "pin" and len(words) == 6:
+            early, late, early_slew, late_slew = map(float, words[2:])
+            pins[words[1]] = {"early": (early, early_slew), "late": (late, late_slew)}
         elif words[0] == "path" and len(words) == 11:
             paths[(words[1], words[3])] = {"direction": words[2], "slack": float(words[4]), "start": words[5],
                                            "launch": words[6], "start_arrival": float(words[7]), "end": words[8],
                                            "capture": words[9], "end_arrival": float(words[10])}
-        elif words[0] == "slew" and len(words) == 4:
-            slews[words[1]] = (float(words[2]), float(words[3]))
+        elif words[0] == "slew" and len(words) == 6:
+            values = list(map(float, words[2:]))
+            slews[words[1]] = {"max": {"rise": values[0], "fall": values[1]},
+                               "min": {"rise": values[2], "fall": values[3]}}
         else:
             raise Failure(f"unread line in {path}: {line!r}")
-    return periods, paths, slews
+    missing = [clock for clock in periods if clock not in pins]
+    if missing:
+        raise Failure(f"no pin arrival of {', '.join(missing)} in {path}")
+    return periods, pins, paths, slews
 
 
 def port_loads(path):
@@ -161,12 +168,10 @@ def port_loads(path):
 def compare(level, mode, corner, model, session, signoff, select):
     """Rows (port, figure, clock, Liberty, sign-off, pessimism) and the cross-check of the session
     against sign-off's slacks."""
-    periods, paths, slews = session_paths(session)
+    periods, pins, paths, slews = session_paths(session)
     folder = signoff / "timing" / mode / corner
     uncertainty, slacks = signoff_facts(folder)
     loads = port_loads(folder / "effective.sdc")
-    setup_pins = clock_pins(folder / "setup.rpt", periods)
-    hold_pins = clock_pins(folder / "hold.rpt", periods)
     rows, checked, disagree = [], 0, []
     for (port, delay), path in sorted(paths.items()):
         if not select(port) or path["direction"] not in ("input", "output"):
@@ -183,17 +188,16 @@ def compare(level, mode, corner, model, session, signoff, select):
             clock = path["capture"]
             if clock not in periods or path["launch"] not in periods:
                 continue
-            late, early = slews[port]
             if delay == "max":
-                capture_slew, capture_arrival = setup_pins[clock]["capture"]
+                capture_arrival, capture_slew = pins[clock]["early"]
                 figure = periods[clock] - uncertainty["setup"][clock] - path["slack"] - path["start_arrival"] \
                     + capture_arrival
-                liberty = model.figure("setup", port, clock, capture_slew, late, 0.0)
+                liberty = model.figure("setup", port, clock, capture_slew, slews[port]["max"], 0.0)
                 rows.append((port, "setup", clock, liberty, figure, None if liberty is None else liberty - figure))
             else:
-                capture_slew, capture_arrival = hold_pins[clock]["capture"]
+                capture_arrival, capture_slew = pins[clock]["late"]
                 figure = -path["slack"] - uncertainty["hold"][clock] + path["start_arrival"] - capture_arrival
-                liberty = model.figure("hold", port, clock, capture_slew, early, 0.0)
+                liberty = model.figure("hold", port, clock, capture_slew, slews[port]["min"], 0.0)
                 rows.append((port, "hold", clock, liberty, figure, None if liberty is None else liberty - figure))
             continue
         start = path["start"]
@@ -204,18 +208,16 @@ def compare(level, mode, corner, model, session, signoff, select):
         if through:
             name = f"input to output {'latest' if delay == 'max' else 'earliest'}"
             figure = path["end_arrival"] - path["start_arrival"]
-            data_slew = slews[start][0 if delay == "max" else 1]
-            liberty = model.figure(name, port, start, 0.0, data_slew, load)
+            liberty = model.figure(name, port, start, 0.0, slews[start][delay], load)
             related = start
         else:
             clock = path["launch"]
             if clock not in periods:
                 continue
             name = f"clock to output {'latest' if delay == 'max' else 'earliest'}"
-            pins = setup_pins if delay == "max" else hold_pins
-            clock_slew, launch_arrival = pins[clock]["launch"]
+            launch_arrival, clock_slew = pins[clock]["late" if delay == "max" else "early"]
             figure = path["end_arrival"] - launch_arrival
-            liberty = model.figure(name, port, clock, clock_slew, 0.0, load)
+            liberty = model.figure(name, port, clock, clock_slew, NO_SLEWS[delay], load)
             related = clock
         pessimism = None if liberty is None else (liberty - figure if delay == "max" else figure - liberty)
         rows.append((port, name, related, liberty, figure, pessimism))
@@ -223,40 +225,41 @@ def compare(level, mode, corner, model, session, signoff, select):
         raise Failure(f"the session's port paths disagree with sign-off's slacks: {', '.join(disagree[:4])}")
     if not checked:
         raise Failure(f"no port path of the session is among sign-off's slacks in {folder}/sta.tsv")
-    return rows, checked, setup_pins, hold_pins
+    return rows, checked, pins, slews
 
 
 def group_of(port):
     return port if port.startswith("scan_") else re.sub(r"\[\d+\]$", "", port)
 
 
-def reset_rows(model, slews, setup_pins, hold_pins):
+def reset_rows(model, slews, pins):
     rows = []
     for (kind, pin, related), _ in sorted(model.arcs.items()):
-        if kind not in ("recovery", "removal") or related not in setup_pins:
+        if kind not in ("recovery", "removal") or related not in pins:
             continue
-        clock_slew = (setup_pins if kind == "recovery" else hold_pins)[related]["capture"][0]
-        data_slew = slews.get(pin, (0.0, 0.0))[0 if kind == "recovery" else 1]
-        rows.append((pin, kind, related, model.figure(kind, pin, related, clock_slew, data_slew, 0.0)))
+        clock_slew = pins[related]["early" if kind == "recovery" else "late"][1]
+        data_slews = slews.get(pin, NO_SLEWS)["max" if kind == "recovery" else "min"]
+        rows.append((pin, kind, related, model.figure(kind, pin, related, clock_slew, data_slews, 0.0)))
     return rows
 
 
-def liberty_alone(model, slews, setup_pins, hold_pins, loads):
+def liberty_alone(model, slews, pins, loads):
     """The model's own figures by port group, at the conditions of the comparison: worst setup and
     hold, latest and earliest clock to output."""
     table = defaultdict(lambda: defaultdict(list))
     for (kind, pin, related) in model.arcs:
-        if related not in setup_pins:
+        if related not in pins:
             continue
-        late, early = slews.get(pin, (0.0, 0.0))
+        data = slews.get(pin, NO_SLEWS)
+        early_slew, late_slew = pins[related]["early"][1], pins[related]["late"][1]
         if kind == "setup":
-            value = model.figure(kind, pin, related, setup_pins[related]["capture"][0], late, 0.0)
+            value = model.figure(kind, pin, related, early_slew, data["max"], 0.0)
         elif kind == "hold":
-            value = model.figure(kind, pin, related, hold_pins[related]["capture"][0], early, 0.0)
+            value = model.figure(kind, pin, related, late_slew, data["min"], 0.0)
         elif kind == "clock to output latest":
-            value = model.figure(kind, pin, related, setup_pins[related]["launch"][0], 0.0, loads.get(pin, 0.0))
+            value = model.figure(kind, pin, related, late_slew, NO_SLEWS["max"], loads.get(pin, 0.0))
         elif kind == "clock to output earliest":
-            value = model.figure(kind, pin, related, hold_pins[related]["launch"][0], 0.0, loads.get(pin, 0.0))
+            value = model.figure(kind, pin, related, early_slew, NO_SLEWS["min"], loads.get(pin, 0.0))
         else:
             continue
         table[(group_of(pin), related)][kind].append(value)
@@ -289,9 +292,7 @@ def main():
         session = sessions / f"{level}_{mode}_{CORNERS[corner]}_ports.tsv"
         try:
             model = Model(library)
-            rows, checked, setup_pins, hold_pins = compare(level, mode, corner, model, session,
-                                                           Path(arguments.signoff), select)
-            _, _, slews = session_paths(session)
+            rows, checked, pins, slews = compare(level, mode, corner, model, session, Path(arguments.signoff), select)
         except (Failure, OSError, KeyError, IndexError, ValueError) as error:
             print(f"FAIL  port_timing {mode} {corner} could not run: {error}")
             failed.append(f"{mode} {corner}")
@@ -299,11 +300,10 @@ def main():
         print()
         print(f"{mode} at {corner}: {library}, {len(rows)} port figures, {checked} port paths equal to sign-off's"
               f" slacks within 1 ps")
-        for clock in sorted(setup_pins):
-            print(f"  {clock} at its pin: setup launch {setup_pins[clock]['launch'][1]:.1f} ps late, capture"
-                  f" {setup_pins[clock]['capture'][1]:.1f} ps early, slew {setup_pins[clock]['launch'][0]:.1f} ps;"
-                  f" hold launch {hold_pins[clock]['launch'][1]:.1f} ps early, capture"
-                  f" {hold_pins[clock]['capture'][1]:.1f} ps late")
+        for clock in sorted(pins):
+            (early, early_slew), (late, late_slew) = pins[clock]["early"], pins[clock]["late"]
+            print(f"  {clock} at its pin: early {early:.1f} ps at a slew of {early_slew:.1f} ps (setup capture,"
+                  f" earliest launch), late {late:.1f} ps at {late_slew:.1f} ps (hold capture, latest launch)")
         groups = defaultdict(list)
         for port, figure, related, liberty, signed, pessimism in rows:
             groups[(group_of(port), figure, group_of(related))].append((liberty, signed, pessimism))
@@ -324,9 +324,9 @@ def main():
                 failed.append(f"{mode} {corner} {group} {figure}")
             compared += len(present)
         if mode == "func":
-            liberty_alone(model, slews, setup_pins, hold_pins, port_loads(Path(arguments.signoff) / "timing" / mode
+            liberty_alone(model, slews, pins, port_loads(Path(arguments.signoff) / "timing" / mode
                                                                             / corner / "effective.sdc"))
-        resets = reset_rows(model, slews, setup_pins, hold_pins)
+        resets = reset_rows(model, slews, pins)
         if resets:
             print("  resets in the Liberty, at sign-off's clock slews (no sign-off figure: the constraints bound"
                   " the reset wires by a maximum delay and time no removal)")
