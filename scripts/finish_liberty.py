@@ -39,8 +39,9 @@ def derates(files):
 # PIN WIRES
 # The wire from an input pin to its first load is inside the model's arcs, while the
 # timer of sign-off, and a chip timed the same way, folds it into the driving cell's
-# delay. Each arc is shifted by the wires at its two ends, as the views session measured
-# them, late for a late figure and early for an early one.
+# delay. Each delay arc and clock tree path, and each check that the session did not
+# measure, is shifted by the wires at its two ends, as the views session measured them,
+# late for a late figure and early for an early one.
 def read_wires(path):
     wires = {}
     for line in Path(path).read_text().splitlines():
@@ -73,7 +74,51 @@ def number(value):
     return f"{value:.4f}".rstrip("0").rstrip(".")
 
 
-def scale_group(lines, pin, late, early, wires, guard, counts):
+# CHECKS
+# The views session measures each input's setup and hold as sign-off counts them, with the
+# driving cells on and from the first loads, by data edge and at the driving cells' slews.
+# Each check table is moved by a constant so that it gives that figure at those slews; a
+# table without a figure of its own takes its arc's other edge, and an arc without any
+# keeps the wire shift.
+def read_checks(path):
+    slews, figures = {}, {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split("\t")
+        if words[0] == "clock" and len(words) == 4:
+            slews[words[1]] = {"setup": float(words[2]), "hold": float(words[3])}
+        elif words[0] in ("setup", "hold") and len(words) == 6:
+            figures[(words[0], words[1], words[2], words[3])] = (float(words[4]), float(words[5]))
+        else:
+            raise Failure(f"unread line in {path}: {line!r}")
+    if not slews:
+        raise Failure(f"no clock slews in {path}")
+    return slews, figures
+
+
+def check_shifts(lines, kind, pin, related, checks, templates):
+    """Shift of each constraint table of a setup or hold group that the measured checks give."""
+    if not checks or kind not in ("setup_rising", "hold_rising"):
+        return {}
+    slews, figures = checks
+    check = kind.split("_")[0]
+    body = "".join(lines)
+    shifts = {}
+    for edge in ("rise", "fall"):
+        found = figures.get((check, pin, related, edge))
+        table = re.search(rf"{edge}_constraint\((\w+)\)\s*\{{(.*?)\}}", body, re.S)
+        if not found or not table or related not in slews:
+            continue
+        if table[1] not in templates:
+            raise Failure(f"the {check} of {pin} against {related} has no known table")
+        axes, values = table_values([table[2]], templates[table[1]])
+        shifts[f"{edge}_constraint"] = found[0] - interpolate(axes, values, slews[related][check], found[1])
+    if len(shifts) == 1:
+        only = next(iter(shifts.values()))
+        shifts = {"rise_constraint": only, "fall_constraint": only}
+    return shifts
+
+
+def scale_group(lines, pin, late, early, wires, guard, counts, checks=None, templates=None):
     body = "".join(lines)
     kind = re.search(r"timing_type\s*:\s*(\w+)", body)
     kind = kind[1] if kind else "combinational"
@@ -85,10 +130,17 @@ def scale_group(lines, pin, late, early, wires, guard, counts):
     if kind not in SCALED_TYPES | CHECK_TYPES:
         return lines
     shift = shift_of(kind, side, pin, related, wires, guard)
-    if factor == 1.0 and shift == 0.0:
+    measured = {table: value + guard for table, value in check_shifts(lines, kind, pin, related, checks,
+                                                                      templates).items()}
+    if measured:
+        counts[f"{kind} measured"] += 1
+        counts["largest move from the wire shift"] = max(counts["largest move from the wire shift"],
+                                                         *(abs(move - shift) for move in measured.values()))
+    elif factor == 1.0 and shift == 0.0:
         return lines
-    counts[f"{kind} {side}"] += 1
-    counts["largest shift"] = max(counts["largest shift"], abs(shift))
+    else:
+        counts[f"{kind} {side}"] += 1
+    counts["largest shift"] = max(counts["largest shift"], *(abs(move) for move in [shift, *measured.values()]))
     tables = DELAY_TABLES if kind in SCALED_TYPES else {"rise_constraint", "fall_constraint"}
     result, table = [], None
     for line in lines:
@@ -99,7 +151,8 @@ def scale_group(lines, pin, late, early, wires, guard, counts):
         if table in tables and ("values" in line or line.lstrip().startswith('"')):
             head, quote, rest = line.partition('"') if "values" in line else line.partition('"')
             if "index_" not in line:
-                line = head + quote + NUMBER.sub(lambda match: number(float(match[0]) * factor + shift), rest)
+                move = measured.get(table, shift)
+                line = head + quote + NUMBER.sub(lambda match: number(float(match[0]) * factor + move), rest)
         if line.strip() == "}":
             table = None
         result.append(line)
@@ -205,6 +258,7 @@ def main():
     parser.add_argument("--constraints", nargs="+", required=True, help="files that set the derates")
     parser.add_argument("--resets", help="recovery and removal measured in the model's session")
     parser.add_argument("--wires", help="wires behind the input pins measured in the views session")
+    parser.add_argument("--checks", help="setup and hold of the inputs measured in the views session")
     parser.add_argument("--guard", type=float, default=0.0, help="ps added to every check and delay, to the safe side")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
@@ -214,12 +268,14 @@ def main():
             raise Failure(f"no library {source}")
         late, early = derates(arguments.constraints)
         wires = read_wires(arguments.wires) if arguments.wires else {}
+        checks = read_checks(arguments.checks) if arguments.checks else None
         text, notes = source.read_text(), []
         if arguments.resets:
             measured = read_resets(arguments.resets)
             if measured:
                 text = finish_resets(text, measured, templates_of(text), notes)
         output, group, depth, pin, counts = [], None, 0, None, defaultdict(float)
+        templates = templates_of(text)
         for line in text.splitlines(keepends=True):
             if group is None and re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
                 group, depth = [], 0
@@ -229,14 +285,16 @@ def main():
                 output.append(line)
                 if re.match(r"\s*library\s*\(", line):
                     output.append(f"  /* Delay arcs and clock tree paths scaled by {late:g} (late) and {early:g}"
-                                  f" (early), the derates of the constraints. Arcs shifted by the wire behind each"
-                                  f" input pin, and by a guard of {arguments.guard:g} ps to the safe side. Reset"
-                                  f" removal measured. */\n")
+                                  f" (early), the derates of the constraints. Setup and hold set to the checks"
+                                  f" measured with the driving cells at their slews, other arcs shifted by the wire"
+                                  f" behind each input pin, all by a guard of {arguments.guard:g} ps to the safe"
+                                  f" side. Reset removal measured. */\n")
                 continue
             group.append(line)
             depth += line.count("{") - line.count("}")
             if depth == 0:
-                output.extend(scale_group(group, pin, late, early, wires, arguments.guard, counts))
+                output.extend(scale_group(group, pin, late, early, wires, arguments.guard, counts, checks,
+                                          templates))
                 group = None
         if group is not None or not any(kind.endswith(("late", "early")) for kind in counts):
             raise Failure(f"{source} ends inside a timing group or has no delay arc")
@@ -246,7 +304,7 @@ def main():
     Path(arguments.output).write_text("".join(output))
     summary = ", ".join(f"{count:g} {kind}" for kind, count in sorted(counts.items()))
     print(f"finish_liberty {source.name}: scaled by {late:g} and {early:g}, guard {arguments.guard:g} ps, wires from"
-          f" {arguments.wires or 'nowhere'}: {summary}")
+          f" {arguments.wires or 'nowhere'}, checks from {arguments.checks or 'nowhere'}: {summary}")
     for note in notes:
         print(f"finish_liberty {source.name}: {note}")
     return 0

@@ -46,15 +46,17 @@ HANDOFF_BLOCK_LIBS_gemm_unit_slow := $(BUILD)/gemm_tile/views/gemm_tile_slow.lib
 HANDOFF_BLOCK_LIBS_gemm_unit_fast := $(BUILD)/gemm_tile/views/gemm_tile_fast.lib
 
 # The timing model's delay arcs take the late and early derates of the level's constraints,
-# and every arc the wires behind its input pins and a guard. The guard covers what the
-# model's tables and timer leave apart from sign-off's timer, 2.6 ps at most on both
-# levels in handoff-6.
+# its setup and hold the checks measured with the driving cells, its other arcs the wires
+# behind their input pins, and every arc a guard. The guard covers what the model's tables
+# and timer leave apart from sign-off's timer. Before it, release 1.2's views lay at most
+# 0.2 ps on the optimistic side of sign-off in the checks and 0.5 ps in the delay arcs.
 HANDOFF_GUARD := 3
 # $(call finish_liberty,LEVEL,NAME,CORNER)
 define finish_liberty
 python3 scripts/finish_liberty.py $(BUILD)/$(1)/handoff_raw/$(2).lib --constraints constraints/$(1)/*.sdc \
   --resets $(BUILD)/$(1)/handoff_raw/$(2)_resets.tsv --wires $(BUILD)/$(1)/handoff_raw/$(1)_$(3)_wires.tsv \
-  --guard $(HANDOFF_GUARD) -o $(HANDOFF)/$(1)/$(2).lib | tee -a $(HANDOFF)/$(1)/logs/liberty.log
+  --checks $(BUILD)/$(1)/handoff_raw/$(2)_checks.tsv --guard $(HANDOFF_GUARD) -o $(HANDOFF)/$(1)/$(2).lib \
+  | tee -a $(HANDOFF)/$(1)/logs/liberty.log
 
 endef
 

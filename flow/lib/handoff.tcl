@@ -79,23 +79,85 @@ if {[llength $::env(HANDOFF_RESETS)]} {
 }
 close $channel
 
-# WIRES BEHIND THE INPUT PINS
-# The model's arcs start at each input pin, with the wire from the pin to its first load
-# inside. Sign-off's timer folds that wire into the delay of the driving cell that the
-# constraints set, so its arrival at a pin is the arrival at the first load, and a chip
-# timed the same way would count the wire twice. The wire is measured here as this
-# timer splits it, with the constraints' driving cells back on the inputs, from the rows
-# of each input's worst path and of the clocks' paths.
-if {$mode eq "func"} {
-    foreach file [glob constraints/$level/*.sdc] {
-        set channel [open $file]
-        foreach line [split [read $channel] \n] {
-            if {[regexp {^\s*set_driving_cell\s} $line]} {
-                eval $line
+# DRIVING CELLS
+# The constraints' driving cells go back on the inputs for the measurements below, which
+# count the ports as sign-off does.
+foreach file [glob constraints/$level/*.sdc] {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_driving_cell\s} $line]} {
+            eval $line
+        }
+    }
+    close $channel
+}
+
+# CHECKS AS SIGN-OFF COUNTS THEM
+# The model's checks start at an input pin driven by an ideal ramp, which the wire behind
+# the pin delays and degrades before the first cell. Sign-off's timer drives the pin
+# through the driving cell, whose delay takes in that wire and whose slew reaches the
+# first load nearly whole, and counts the input from that load: at act_in_data[19] (SS)
+# the model's first cell took 6.3 ps more and its wire 2.5 ps less than the wire shift
+# assumed, so its hold came out 3.9 ps short. Setup and hold of each input are measured
+# here that way instead, by data edge, against the clock's first loads and without
+# uncertainty as in the model, and the finished model takes them at the driving cells'
+# slews. The resets keep their own measurement above.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+set measured {}
+foreach port [all_inputs] {
+    set name [get_name $port]
+    if {$name in $clock_names || $name in $::env(HANDOFF_RESETS)} continue
+    foreach delay {max min} {
+        foreach edge {rise fall} {
+            foreach path [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 100 \
+                -endpoint_path_count 1 -sort_by_slack] {
+                set points [get_property $path points]
+                set launch [get_property $path startpoint_clock]
+                set capture [get_property $path endpoint_clock]
+                if {[[get_property [lindex $points end] pin] is_top_level_port] || $launch in {NULL {}}
+                    || $capture in {NULL {}} || [get_name $launch] ne [get_name $capture]} continue
+                foreach point $points {
+                    if {![[get_property $point pin] is_top_level_port]} break
+                }
+                lappend measured [list $name [get_name $capture] $delay $edge [get_property $path slack] \
+                    [get_property $point arrival] [get_property $port slew_${delay}_$edge]]
+                break
             }
         }
-        close $channel
     }
+}
+set channel [open $raw/${level}_${suffix}_checks.tsv w]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    set pin_early($name) [tcl::mathfunc::min {*}[lmap load $loads {get_property $load arrival_min_rise}]]
+    set pin_late($name) [tcl::mathfunc::max {*}[lmap load $loads {get_property $load arrival_max_rise}]]
+    set periods($name) [get_property $clock period]
+    puts $channel [join [list clock $name [get_property [get_ports $name] slew_min_rise] \
+        [get_property [get_ports $name] slew_max_rise]] \t]
+}
+foreach item $measured {
+    lassign $item name clock delay edge slack load slew
+    if {$delay eq "max"} {
+        set check setup
+        set figure [expr {$periods($clock) - $slack - $load + $pin_early($clock)}]
+    } else {
+        set check hold
+        set figure [expr {-$slack + $load - $pin_late($clock)}]
+    }
+    puts $channel [join [list $check $name $clock $edge [format %.3f $figure] [format %.3f $slew]] \t]
+}
+close $channel
+
+# WIRES BEHIND THE INPUT PINS
+# The model's delay arcs and clock tree paths start at each input pin, with the wire from
+# the pin to its first load inside. Sign-off's timer folds that wire into the delay of the
+# driving cell, so its arrival at a pin is the arrival at the first load, and a chip
+# timed the same way would count the wire twice. The wire is measured here as this
+# timer splits it, from the rows of each input's worst path and of the clocks' paths.
+if {$mode eq "func"} {
     set report $raw/wires.rpt
     set channel [open $raw/${level}_${corner}_wires.tsv w]
     foreach port [all_inputs] {
