@@ -537,6 +537,15 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - 0
      - 71.6 % (64.0 % placed)
+   * - top-38
+     - top
+     - 13_eco, sign-off's slack
+     - +0.6
+     - 0
+     - +10.1
+     - 0.10
+     - 0
+     - 70.6 % (63.3 % placed)
 
 Top-28 to top-34 (``top_grid_closure.rst``) take the bump-fed power grid,
 the scan segments after the tiles and the port registers clocked near the
@@ -554,7 +563,9 @@ wrappers' self-test background by bit class and fills 63.4 % of the rows at
 area price, with the weight fill registers started at the spine's middle,
 and with 0.54 um macro halos. Top-37 (``apb_crossings.rst``) takes the
 mended APB side of the crossings and the flat window over the SRAM clock
-pins, and is release 1.2.
+pins, and is release 1.2. Top-38 (``apb_restart.rst``) reads the core's
+activity through the same ``pclk`` stages as the end count, and is release
+1.3.
 
 Tile-14 is the tile with its short SLVT clock tree (``tile_clock.rst``),
 built at eight threads. Top-22 to top-27 (``top_clock_design.rst``) build
@@ -729,7 +740,7 @@ Records of the runs that decided something:
 - ``top_clock_design.rst``: tree-1 to tree-7 and top-22 to top-27, the
   top's designed clock tree and its integration with the RTL and floorplan
   changes;
-- ``handoff.rst``: handoff-1 to handoff-7, latency-1 and latency-2: the
+- ``handoff.rst``: handoff-1 to handoff-9, latency-1 and latency-2: the
   hand-off views, the Liberty port timing against sign-off, the views that
   agree with sign-off and the first result beat's latency;
 - ``top_grid_closure.rst``: top-28 to top-35, the top on the bump-fed grid
@@ -741,10 +752,14 @@ Records of the runs that decided something:
 - ``apb_crossings.rst``: top-37, the APB side of the crossings (ends lost
   in an APB reset, the core reset inside a ``pclk`` cycle) and the SRAM
   clock pins in the flat skew;
-- ``release.rst``: clean-1 to clean-6, the builds and sign-off from clean
+- ``apb_restart.rst``: top-38, starts written across the end of work that
+  outlived an APB reset;
+- ``view_residue.rst``: views-1 to views-3, the hand-off Liberty's residue
+  against sign-off at the ``pclk`` inputs and the pin wires under its checks;
+- ``release.rst``: clean-1 to clean-7, the builds and sign-off from clean
   checkouts, and release-1, the sign-off command's release bars on release
   1.0.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the routed
-levels of tile-14 and top-37 (``make pictures PICTURE_STAGE=routed`` on
-clean-6's build).
+levels of tile-14 and top-38 (``make pictures PICTURE_STAGE=routed`` on
+clean-7's build).

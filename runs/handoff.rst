@@ -1,4 +1,4 @@
-Hand-off views, port timing and the first-beat latency (handoff-1 to handoff-7, latency-1, latency-2)
+Hand-off views, port timing and the first-beat latency (handoff-1 to handoff-9, latency-1, latency-2)
 =====================================================================================================
 
 Handoff-1 is ``make handoff`` on the current databases, which are those of
@@ -1038,3 +1038,89 @@ The reset arcs at sign-off's clock pin slews, in ps:
 The models written without derates, wires and guard fail at both levels, as
 they must (tile 68 groups, top 177). ``make handoff`` took 10 min 53 s and
 exited 2.
+
+
+Handoff-9: release 1.3
+----------------------
+
+Handoff-9 is ``make handoff`` on clean-7's build (top-38 on tile-14),
+with the view scripts of bd5f61c, which set every input's setup and hold
+to the checks measured with the driving cells and read sign-off's clock at
+its pin (``view_residue.rst``). It took 11 min 7 s and exited 2. The views
+of both levels read back clean (``gemm_tile views: 0 failed``,
+``gemm_unit views: 0 failed``), and each sign-off run had read the DEF and
+GDS handed off::
+
+    PASS  port_timing gemm_tile: 1684 port figures within -0.01 to +10 ps of sign-off
+    FAIL  port_timing gemm_unit: 4 groups outside the band or unread: func SS apb_paddr hold, func SS apb_prdata input to output latest, func SS apb_pslverr input to output earliest, func SS apb_pwdata hold
+
+No group of either level is optimistic. Every group lies at least 2.5 ps
+(tile) and 2.8 ps (top) on the safe side, at both corners, in function
+and in shift. The four groups outside the band are APB groups on the safe
+side:
+
+.. list-table:: Groups of the top outside the band, Liberty less sign-off (ps)
+   :header-rows: 1
+
+   * - group
+     - handoff-8, SS
+     - handoff-9, SS
+   * - ``apb_paddr`` hold
+     - +9.2 to +11.7
+     - +10.1 to +11.6
+   * - ``apb_pwdata`` hold
+     - +3.3 to +18.6
+     - +3.4 to +16.3
+   * - ``apb_prdata`` from ``apb_paddr``, latest
+     - +3.4 to +12.8
+     - +3.3 to +10.0
+   * - ``apb_pslverr`` from ``apb_pwrite``, earliest
+     - within
+     - +15.7
+   * - ``apb_prdata`` clock to output, earliest
+     - +2.8 to +15.8
+     - +2.9 to +6.4
+   * - ``apb_pwdata`` setup
+     - -0.5 to +1.9
+     - +3.0 to +7.1
+   * - ``scan_in[9]`` setup, function and shift
+     - -0.9
+     - +3.0
+
+At FF, ``apb_pwdata`` hold came inside the band (+10.4 ps in handoff-8).
+The new group, ``apb_pslverr`` from ``apb_pwrite`` at its earliest, is an
+APB path through the same kind of complex gate as the others, where the
+model's timer takes a faster arc than sign-off's. It was not traced
+further. The models as the timing tool wrote them fail at both levels, as
+they must (tile 68 groups, top 163).
+
+The reset arcs at zero slews, from the Liberty log, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - FF
+   * - ``rst_n`` recovery / removal against ``clk``
+     - +48.3 / 72.7
+     - -18.8 / 89.4
+   * - ``rst_n`` recovery / removal against ``pclk``
+     - -52.5 / 71.5
+     - -29.4 / 44.4
+   * - ``presetn`` recovery / removal against ``pclk``
+     - -50.2 / 68.3
+     - -31.9 / 44.3
+
+At zero slews handoff-8 read -32.0 / 142.1 ps for ``rst_n`` against
+``clk`` at SS, so in top-38 the release reaches the core reset synchronizer
+about 80 ps later against its clock. The buffers of that wire come from the
+new synthesis and placement, and the move was not traced further. The
+synchronizer takes the release on its second stage, and the constraints
+bound the wire by its 600 ps maximum delay, which sign-off meets.
+
+Not checked in handoff-9: the ports without a path of their own, the check
+tables at driver slews other than the constraints' driving cells, the GDS
+beyond its header and top cell, and the hand-off netlists against the GDS,
+as before.
+

@@ -1,4 +1,4 @@
-Release sign-off (clean-1 to clean-6, release-1)
+Release sign-off (clean-1 to clean-7, release-1)
 ================================================
 
 Both levels were built and signed off from clean checkouts: a fresh clone of
@@ -256,10 +256,67 @@ clean-5.
 The ``make handoff`` that followed is handoff-8 (``handoff.rst``). It took
 10 min 53 s and exited 2, since its port timing report fails at the top.
 
+Clean-7: release 1.3 (2710323, views at bd5f61c)
+------------------------------------------------
+
+Clean-7 is ``make signoff`` on a clone of 2710323, which reads the core's
+activity through the same ``pclk`` stages as the end count (top-38,
+``apb_restart.rst``) and adds the bench test ``apb_reset_restart``. It took
+47 min 4 s and exited 0, while the view residue runs used four threads for
+its first half hour. The clone stood outside the work tree, where the
+sign-off command finds no locked limits, so its lock check reads not
+applicable. ``signoff run --only lock`` in the work tree passed at both
+levels (3 of 3 items each). The tile's GDS and routed DEF have the SHA-256
+of release 1.0.1, and the top's routed DEF is the one that the same RTL's
+layout gave in the work tree::
+
+    SIGNOFF PASS gemm_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gemm_unit: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    gemm_unit: setup_slack_ns=0.007294 hold_slack_ns=0.008931 power_mw=308.55 synth_cells=41443 cell_area_um2=8588.7
+
+The project's checks on the same databases, as ``make signoff`` printed
+them::
+
+    PASS route_gate gemm_unit: 0 router violations, 0 unrouted nets, setup WNS 0.6 ps, hold WNS 10.1 ps
+    PASS equiv gemm_unit 13_eco: equivalent (6 s)
+    PASS slvt_share gemm_unit 13_eco: SLVT 20969 of 63932 cells, share 0.328, limit 0.35
+    PASS stage_balance: spread 66.2 ps between A1 (slack 5.7) and F1 (slack 71.9), limit 100 ps
+    PASS clone_slack gemm_unit 13_eco: 24 groups of 6 families, 280 copies, extracted wires; every copy meets setup and is faster than the single register
+    PASS flat_timing: setup and hold slack not negative at slow, fast
+    PASS flat_clock: insertion 544.3 ps (limit 640), skew 113.0 ps (limit 120) at slow, SRAM clock pins included
+    PASS ir_sum: VDD 0.260 % (gemm_tile) + 2.236 % (gemm_unit) = 2.496 %, limit 3 %
+    pass  utilization 0.633 (cells 7702 um2 over rows 12169 um2) within 0.04 of the 0.62 target (0.58 to 0.66)
+
+Every project check passed, and ``signoff/pending`` stays empty. The SRAM
+hold report gave 167 hold cells behind 115 of the 2,568 SRAM inputs and
++11.0 ps at FF. The top's coverage is 100 % of 925 lines and 359 branches,
+and its mutants 28 of 30 (18 of 20 in control logic), with the survivors of
+clean-6. The bench step noted 50 s for its twelve runs on the shared
+machine, above the 40 s after which gate-level and mutant runs slow down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256, first 16 digits, clean-7
+   * - ``build/flow/gemm_tile/12_droute.def``
+     - ``13b4c29104b04f4d`` (as release 1.0.1)
+   * - ``build/flow/gemm_tile/gemm_tile.gds``
+     - ``6e69e005bdb8c8ea`` (as release 1.0.1)
+   * - ``build/flow/gemm_unit/13_eco.def``
+     - ``097ee0f11ddd59d4`` (top-38)
+   * - ``build/flow/gemm_unit/gemm_unit.gds``
+     - ``1cde822b09d0903d``
+
+The ``make handoff`` that followed is handoff-9 (``handoff.rst``), run on
+the same clone once it had been brought to bd5f61c, whose view scripts count
+each input's checks with the driving cells (``view_residue.rst``).
+
 Not run
 -------
 
-- No clean ``make signoff`` was run on the commits after 259d3bf, which
-  change documents and run records only.
+- No clean ``make signoff`` was run on the commits after 2710323. They
+  change the view scripts, which sign-off does not read, documents and run
+  records.
 - The sign-off command samples the top's DRC windows (185 of 925 in
   clean-2), and the kit has no LVS deck.
