@@ -7,18 +7,19 @@ ports, multiplies them in eight compute tiles and accumulates 24-bit sums in
 SRAM, and returns BF16 results on a third port. Jobs are set up and started
 over APB. The design target is 680 ps (1.47 GHz) at SS, 0.63 V, 100 C.
 
-The figures are those of release 1.2, the sign-off run of both levels,
-top-37 on tile-14 (clean-6), and the hand-off views written from their
-databases (handoff-8, ``runs/handoff.rst``). Each table names the run behind
-each figure. Both levels pass the sign-off command. Top-37 meets setup
-(+2.1 ps at SS) and hold (+1.9 ps at FF) in every mode, its port skew and
+The figures are those of release 1.3, the sign-off run of both levels,
+top-38 on tile-14 (clean-7), and the hand-off views written from their
+databases (handoff-9, ``runs/handoff.rst``). Each table names the run behind
+each figure. Both levels pass the sign-off command. Top-38 meets setup
+(+7.3 ps at SS) and hold (+8.9 ps at FF) in every mode, its port skew and
 its static drop at the bumps, and the skew of ``clk`` timed flat over both
-levels, with the 20 SRAM clock pins, is 116.8 ps against 120 ps. The top's
-placed utilization is within its band (64.0 %). The port timing report of
-the top's Liberty fails on eight groups (Port timing below). Figures that
-rest on the SRAMs' typical-only timing and power view are marked as
-estimates. Ports, registers and the job rules are given in the Interface
-document, and what the chip must provide in the Integration notes.
+levels, with the 20 SRAM clock pins, is 113.0 ps against 120 ps. The top's
+placed utilization is within its band (63.3 %). No port figure of the top's
+Liberty is more optimistic than sign-off, and its port timing report fails
+on four APB groups with ports more than 10 ps on the safe side (Port timing
+below). Figures that rest on the SRAMs' typical-only timing and power view
+are marked as estimates. Ports, registers and the job rules are given in the
+Interface document, and what the chip must provide in the Integration notes.
 
 Function and performance
 ------------------------
@@ -36,18 +37,19 @@ block, with ``M`` even from 2 to 512 and ``B`` from 1 to 64
      - source
    * - peak rate
      - 32 x 16 = 512 MAC a cycle, 512.0 measured in the steady window
-     - bench ``+test=workload``, top-37 sign-off run
+       (691.9 to 2,084.5 ns of the run)
+     - bench ``+test=workload``, top-38 sign-off run
    * - activation read to accumulator write
      - 7 cycles, fixed, no stall
      - Specification, section Pipeline
    * - first operand beat to first result beat, ``M = 2``, ``B = 1``
      - 86 cycles
-     - latency-2 on top-27's RTL (top-37 differs from it only in the
+     - latency-2 on top-27's RTL (top-38 differs from it only in the
        SRAM wrappers' self-test logic and the APB side of the crossings)
    * - first operand beat to first result beat, ``M = 512``, ``B = 8``
      - 4,366 or 4,367 cycles, by the parity of the edge at which the first
        row can be issued
-     - latency-2 on top-27's RTL (top-37 differs from it only in the
+     - latency-2 on top-27's RTL (top-38 differs from it only in the
        SRAM wrappers' self-test logic and the APB side of the crossings)
    * - rate of a block of fewer than 38 rows
      - ``M / 38`` of the peak rate, since each block waits for the loader
@@ -58,22 +60,22 @@ block, with ``M`` even from 2 to 512 and ``B`` from 1 to 64
    * - per-job overhead, back-to-back jobs of ``M = 512``, ``B = 8``
      - 2,058 cycles a job (12,308 cycles for two jobs against 8,192 of
        compute), 340.78 MAC a cycle
-     - bench ``+test=workload``, top-37 sign-off run
+     - bench ``+test=workload``, top-38 sign-off run
    * - self-test (March C- over all 20 SRAMs, eight backgrounds)
      - 20,492 cycles, 13.93 us at 680 ps, from the core's start to its end
      - Interface, section Self-test
    * - self-test seen at the ports, start write to ``done``
      - 20,544 or 20,545 cycles
-     - bench ``+test=selftest``, top-37 sign-off run
+     - bench ``+test=selftest``, top-38 sign-off run
 
 The first-beat latencies hold for a unit that is idle, with both operand
 streams offered back to back from the job's start. Of the 4,366 cycles of the
 larger job, 256 are the first block's activation beats and 4,096 the eight
 blocks of 512 rows, which leaves 14 cycles for the pipeline and the start of
 the drain. Other job sizes were not measured. The latencies were measured on
-top-27's RTL. Top-37 changes only the self-test logic of the SRAM wrappers
+top-27's RTL. Top-38 changes only the self-test logic of the SRAM wrappers
 and the APB side of the crossings, so the data path is the same. The wrapper
-proof that ``make signoff`` ran in clean-6 shows the wrappers equal to their
+proof that ``make signoff`` ran in clean-7 shows the wrappers equal to their
 reference in function mode.
 
 Clocks
@@ -96,52 +98,66 @@ Clocks
      - 5 ns
      - same
    * - minimum period in the Liberty, SS / FF (estimate)
-     - 678.6 / 515.2 ps
-     - 788.2 / 377.9 ps
-     - handoff-8 on top-37
+     - 672.4 / 514.2 ps
+     - 685.3 / 341.2 ps
+     - handoff-9 on top-38
    * - clock tree path in the Liberty, SS, early / late
-     - 359.3 / 528.4 ps
-     - 51.0 / 66.6 ps
-     - handoff-8 on top-37
+     - 355.6 / 525.2 ps
+     - 50.9 / 67.3 ps
+     - handoff-9 on top-38
    * - clock tree path in the Liberty, FF, early / late
-     - 228.1 / 342.0 ps
-     - 28.3 / 40.5 ps
-     - handoff-8 on top-37
+     - 223.4 / 338.9 ps
+     - 27.9 / 40.4 ps
+     - handoff-9 on top-38
    * - mean register clock arrival in sign-off, SS / TT / FF
-     - 442.5 / 335.2 / 275.5 ps
-     - 71.1 / 51.6 / 41.0 ps
-     - top-37 sign-off run
+     - 445.5 / 336.6 / 276.2 ps
+     - 74.5 / 53.4 / 42.2 ps
+     - top-38 sign-off run
    * - pin capacitance, SS / FF
-     - 9.01 / 9.47 fF
-     - 5.98 / 6.43 fF
-     - handoff-8 on top-37
+     - 9.16 / 9.62 fF
+     - 7.35 / 7.81 fF
+     - handoff-9 on top-38
 
 The ``clk`` minimum period includes the paths out of the SRAMs, so it is an
-estimate. The clock tree figures are the rising edge at the clock pins'
-slews of the sign-off run (44.9 ps for ``clk`` and 32.5 ps for ``pclk`` at
-SS, 21.3 and 16.1 ps at FF), as the port timing report of handoff-8 reads
-them.
+estimate. The clock tree figures are the rising edge. The early path is read
+at the slew of the clock's early arrival at its pin in the sign-off run, and
+the late path at the slew of its late arrival, as the port timing report of
+handoff-9 gives them:
+
+.. list-table:: Rising clock slew at the pins in sign-off, early / late, in ps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clock
+     - SS
+     - FF
+   * - ``clk``
+     - 42.9 / 45.6
+     - 20.4 / 21.7
+   * - ``pclk``
+     - 35.3 / 37.7
+     - 17.2 / 18.4
 
 Port timing
 -----------
 
-The figures come from the hand-off Liberty of the top (handoff-8 on top-37),
-read with ``make report-port-timing`` at the sign-off run's clock pin slews,
-the slew that the sign-off driving cell gives each input and the load of
-each output. Times are in ps from the edge at the clock pin. A negative
-setup means that data may arrive after that edge, since the registers inside
-are clocked later. The Liberty carries the derates of sign-off and a 3 ps
-guard.
+The figures come from the hand-off Liberty of the top (handoff-9 on top-38),
+read with ``make report-port-timing`` at the clock slews above, the slew of
+each edge that the sign-off driving cell gives each input, and the load of
+each output. Setup, recovery and the earliest clock to output are read at
+the early clock slew, hold, removal and the latest clock to output at the
+late one. Times are in ps from the edge at the clock pin. A negative setup
+means that data may arrive after that edge, since the registers inside are
+clocked later. The Liberty carries the derates of sign-off and a 3 ps guard,
+and its setup and hold are the checks that sign-off counts with the driving
+cells at the inputs.
 
-The comparison of this Liberty with the sign-off run fails on eight groups
-of ports. Five lie on the safe side, more than 10 ps more pessimistic than
-sign-off, all of them on APB ports. Three are more optimistic than sign-off
-by a fraction of a picosecond, the setup of ``apb_pwdata`` at SS (-0.5 ps)
-and the setup of ``scan_in[9]`` at SS in function and in shift (-0.9 ps).
-The report allows no more than 0.01 ps on that side, and the Liberty must
-never be more optimistic than sign-off, so these three groups break the rule
-by up to 0.9 ps. The item is open (Integration notes, sections Port budgets
-and Open items).
+No group of ports is more optimistic than sign-off. The lowest pessimism is
++2.8 ps, at both corners, in function and in shift. The comparison fails on
+four APB groups at SS, each with ports more than 10 ps on the safe side: the
+hold of ``apb_paddr`` and of ``apb_pwdata``, the latest path from
+``apb_paddr`` to ``apb_prdata`` and the earliest path from ``apb_pwrite`` to
+``apb_pslverr`` (Integration notes, section Port budgets).
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -155,94 +171,94 @@ and Open items).
      - hold, FF
    * - ``act_in_data``
      - ``clk``
-     - -167.9
-     - -115.3
-     - 367.0
-     - 243.7
+     - -132.2
+     - -111.4
+     - 354.6
+     - 232.3
    * - ``act_in_valid``
      - ``clk``
-     - -123.5
-     - -84.6
-     - 323.2
-     - 211.6
+     - -162.5
+     - -104.2
+     - 339.3
+     - 212.9
    * - ``wgt_in_data``
      - ``clk``
-     - -146.0
-     - -107.0
-     - 367.7
-     - 238.8
+     - -132.1
+     - -94.8
+     - 361.7
+     - 230.0
    * - ``wgt_in_valid``
      - ``clk``
-     - -121.4
-     - -68.2
-     - 339.6
-     - 210.7
+     - -139.9
+     - -81.0
+     - 329.4
+     - 202.2
    * - ``res_out_ready``
      - ``clk``
-     - -107.6
-     - -75.8
-     - 353.1
-     - 228.2
+     - -111.0
+     - -77.3
+     - 347.6
+     - 223.0
    * - ``scan_in[0]`` to ``[8]``
      - ``clk``
-     - -21.0
-     - 0.0
-     - 323.8
-     - 229.8
+     - -31.7
+     - -25.9
+     - 312.2
+     - 222.9
    * - ``apb_paddr``
      - ``pclk``
-     - 725.8
-     - 342.5
-     - -74.7
-     - -28.8
+     - 772.0
+     - 365.2
+     - -66.2
+     - -25.3
    * - ``apb_psel``
      - ``pclk``
-     - 584.5
-     - 279.9
-     - -94.5
-     - -37.2
+     - 623.5
+     - 294.5
+     - -115.6
+     - -48.2
    * - ``apb_penable``
      - ``pclk``
-     - 585.3
-     - 280.1
-     - -93.5
-     - -36.3
+     - 622.5
+     - 293.7
+     - -114.2
+     - -47.2
    * - ``apb_pwrite``
      - ``pclk``
-     - 559.5
-     - 266.5
-     - -72.6
-     - -27.0
+     - 597.7
+     - 283.2
+     - -75.4
+     - -27.8
    * - ``apb_pwdata``
      - ``pclk``
-     - 541.5
-     - 254.5
-     - 10.4
-     - 14.0
+     - 600.0
+     - 284.8
+     - 5.6
+     - 12.4
    * - ``scan_in[9]``
      - ``pclk``
-     - 137.1
-     - 59.8
-     - -66.8
-     - -25.3
+     - 29.1
+     - 13.0
+     - 27.5
+     - 19.9
    * - ``rst_n``, recovery and removal
      - ``clk``
-     - -28.8
-     - -55.9
-     - 145.8
-     - 125.6
+     - 49.4
+     - -13.1
+     - 78.6
+     - 89.1
    * - ``rst_n``, recovery and removal
      - ``pclk``
-     - -37.8
-     - -22.3
-     - 65.7
-     - 43.1
+     - -53.0
+     - -26.1
+     - 79.8
+     - 47.0
    * - ``presetn``, recovery and removal
      - ``pclk``
-     - -35.1
-     - -21.6
-     - 68.2
-     - 43.5
+     - -46.7
+     - -27.1
+     - 73.6
+     - 45.9
 
 .. list-table:: Outputs, clock to output
    :header-rows: 1
@@ -256,75 +272,75 @@ and Open items).
      - earliest, FF
    * - ``act_in_ready``
      - ``clk``
-     - 705.9
-     - 439.4
-     - 590.6
-     - 367.2
+     - 698.5
+     - 442.6
+     - 596.9
+     - 370.9
    * - ``wgt_in_ready``
      - ``clk``
-     - 705.6
-     - 434.8
-     - 558.2
-     - 342.2
+     - 693.6
+     - 438.5
+     - 595.9
+     - 367.7
    * - ``res_out_valid``
      - ``clk``
-     - 706.3
-     - 444.3
-     - 577.0
-     - 339.5
+     - 702.6
+     - 439.8
+     - 567.3
+     - 339.4
    * - ``res_out_data``
      - ``clk``
-     - 706.7
-     - 416.5
-     - 506.2
-     - 306.2
+     - 689.4
+     - 399.0
+     - 507.6
+     - 309.3
    * - ``scan_out[0]`` to ``[8]``
      - ``clk``
-     - 845.5
-     - 507.8
-     - 495.3
-     - 291.4
+     - 857.9
+     - 531.8
+     - 518.5
+     - 306.3
    * - ``apb_prdata``
      - ``pclk``
-     - 499.7
-     - 247.0
-     - 239.9
-     - 121.1
+     - 498.0
+     - 243.5
+     - 258.4
+     - 127.8
    * - ``apb_pready``
      - ``pclk``
-     - 394.4
-     - 189.3
-     - 286.6
-     - 139.8
+     - 479.4
+     - 232.3
+     - 324.0
+     - 156.3
    * - ``apb_pslverr``
      - ``pclk``
-     - 660.0
-     - 316.5
-     - 301.0
-     - 144.4
+     - 688.5
+     - 336.2
+     - 358.8
+     - 174.5
    * - ``done``
      - ``pclk``
-     - 261.6
-     - 129.6
-     - 211.7
-     - 105.9
+     - 271.4
+     - 134.0
+     - 220.4
+     - 109.9
    * - ``scan_out[9]``
      - ``pclk``
-     - 306.5
-     - 156.5
-     - 248.5
-     - 129.4
+     - 272.3
+     - 144.4
+     - 229.8
+     - 121.0
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` also follow
 ``apb_paddr`` within the cycle, through the address decode. The latest of
-these paths is 568.5, 508.1 and 470.0 ps at SS and 267.9, 240.4 and 220.6 ps
+these paths is 564.2, 611.3 and 565.9 ps at SS and 263.8, 290.6 and 268.4 ps
 at FF. ``apb_pready`` and ``apb_pslverr`` follow the other APB inputs in the
 same way. The reset rows give the recovery in the setup columns and the removal
 in the hold columns, against the clock whose synchronizer the reset clears.
 The constraints bound the reset wires by a 600 ps maximum delay and time no
 removal. ``scan_en`` and ``test_mode`` are static in function and self-test.
 Each scan row gives the worst port of its group. The ``clk`` scan inputs
-differ by chain, from -201.6 ps (``scan_in[0]``) to -21.0 ps
+differ by chain, from -191.2 ps (``scan_in[1]``) to -31.7 ps
 (``scan_in[5]``) of setup at SS. The shift mode has models of its own
 (``gemm_unit_shift_slow.lib``, ``gemm_unit_shift_fast.lib``).
 
@@ -344,26 +360,26 @@ Area and outline
      - source
    * - die of ``gemm_unit``
      - 369.792 x 240.57 um, 88,961 um2
-     - top-37 sign-off run
+     - top-38 sign-off run
    * - die of each ``gemm_tile`` (8 placed)
      - 84.888 x 65.07 um, 5,524 um2
      - tile-14 sign-off run
    * - macro area in the top (8 tiles, 20 SRAMs)
      - 70,172 um2
-     - top-37 sign-off run
+     - top-38 sign-off run
    * - standard-cell area of the top's own logic
-     - 8,710 um2 in 65,083 placed cells
-     - top-37 sign-off run
+     - 8,589 um2 in 63,932 placed cells
+     - top-38 sign-off run
    * - standard-cell area of one tile
      - 3,540 um2 in 25,728 placed cells
      - tile-14 sign-off run
    * - signal pin layers
      - M7 on the north and south edges, M6 on the west edge
-     - handoff-8 LEF
+     - handoff-9 LEF
    * - supply pins
      - ``VDD`` and ``VSS`` on M9, 59 straps of 1.8 um over the full height
        of the die for each net
-     - handoff-8 LEF
+     - handoff-9 LEF
 
 Power
 -----
@@ -383,26 +399,26 @@ estimates.
      - value
      - source
    * - total (estimate)
-     - 309.2 mW, 4,018 nJ over the workload
-     - top-37 sign-off run
+     - 308.5 mW, 4,010 nJ over the workload
+     - top-38 sign-off run
    * - clock network of the top
      - 7.5 mW
-     - top-37 sign-off run
+     - top-38 sign-off run
    * - registers of the top
-     - 11.4 mW
-     - top-37 sign-off run
+     - 11.2 mW
+     - top-38 sign-off run
    * - logic of the top
-     - 25.2 mW
-     - top-37 sign-off run
+     - 24.8 mW
+     - top-38 sign-off run
    * - 8 tiles
      - 120.5 mW
      - tile-14 sign-off run
    * - 20 SRAMs (estimate)
-     - 144.6 mW
-     - top-37 sign-off run
+     - 144.5 mW
+     - top-38 sign-off run
    * - leakage, top's cells and SRAMs (estimate)
      - 2.9 mW, of which the SRAMs 2.6 mW
-     - top-37 sign-off run
+     - top-38 sign-off run
    * - leakage of one tile
      - 0.09 mW
      - tile-14 sign-off run
@@ -429,17 +445,17 @@ above, so the top's figures are estimates.
      - ``VSS``
      - source
    * - top, limit 2.5 % (estimate)
-     - 2.242 % (15.7 mV)
-     - 2.251 % (15.8 mV)
-     - top-37 sign-off run
+     - 2.236 % (15.7 mV)
+     - 2.241 % (15.7 mV)
+     - top-38 sign-off run
    * - tile, limit 0.5 %
      - 0.260 % (1.82 mV)
      - 0.235 % (1.64 mV)
      - tile-14 sign-off run
    * - both levels summed (``make check-ir-sum``), limit 3 %
-     - 2.502 %
-     - 2.486 %
-     - top-37, tile-14
+     - 2.496 %
+     - 2.476 %
+     - top-38, tile-14
 
 The top's worst points are the accumulator SRAMs at the two ends of the
 spine (``u_acc_sram11`` at (359.6, 119.7) um on ``VDD``, ``u_acc_sram0`` at

@@ -4,9 +4,9 @@ Integration notes
 ``gemm_unit`` is placed on the chip as one hard macro with two clocks,
 ``clk`` for the datapath and ``pclk`` for APB, and a supply mesh that ends in
 M9 straps. These notes give what the chip's floorplan, clock tree, power grid
-and timing must provide. The figures are those of release 1.2, the sign-off
-run of both levels, top-37 on tile-14 (clean-6), and the hand-off views
-written from their databases (handoff-8, ``runs/handoff.rst``). Each table
+and timing must provide. The figures are those of release 1.3, the sign-off
+run of both levels, top-38 on tile-14 (clean-7), and the hand-off views
+written from their databases (handoff-9, ``runs/handoff.rst``). Each table
 names its run.
 
 Hand-off views
@@ -57,35 +57,40 @@ with them as they are:
 - They are timed on the sign-off run's extraction, one corner and one mode
   a session.
 - Their clock to output and input to output arcs and their clock tree paths
-  carry the 5 % late and early derates of the constraints, and their setup
-  and hold checks carry them too. The chip must therefore not derate the
-  block's arcs again: give the block's instances a cell derate of 1.
+  carry the 5 % late and early derates of the constraints. The setup and
+  hold of every input are the checks that sign-off counts, derates
+  included, measured by data edge with sign-off's driving cells at the
+  inputs. The chip must therefore not derate the block's arcs again: give
+  the block's instances a cell derate of 1.
 - Every arc carries a guard of 3 ps to the safe side.
 - The input driving cell is not in the model, since the chip brings its own.
   Sign-off drove every input with ``BUFx4_ASAP7_75t_R``, and the chip's
-  driver delay comes on top of the model's arcs.
+  driver delay comes on top of the model's arcs. Each check table gives
+  sign-off's figure and the guard at the slews of that driver, and keeps
+  the model's own slope at other slews. A slower edge at the pins was not
+  compared with sign-off.
 - Sign-off's timer folds the wire from an input pin to its first load into
-  the driver's delay. The models leave that wire out of their arcs to count
-  the same way, 5.2 ps late and 4.2 ps early at the top's ``clk`` pin at SS
-  (handoff-8).
-  A chip timer that puts the wire after the pin instead sees the block's
-  clock to output up to that much later than sign-off.
+  the driver's delay. The delay arcs, the clock tree paths and the reset
+  arcs leave that wire out to count the same way, 5.4 ps late and 4.3 ps
+  early at the top's ``clk`` pin at SS (handoff-9). A chip timer that puts
+  the wire after the pin instead sees the block's clock to output up to
+  that much later than sign-off.
 - ``scan_en`` and ``test_mode`` are free in the function model, so that the
   scan ports carry arcs, and held high in the shift model, which times the
   scan ports alone.
 
 Each mode's SDC is the sign-off run's own constraints at SS, written out
 with ``write_sdc``. Its port budgets name sign-off's reference registers,
-``u_feeder.s1_data_q[232]`` for ``clk`` and
-``u_control.u_apb.held_format_q[1]`` for ``pclk`` (top-37), so the file reads
+``u_accumulator.g_group[4].g_lane[3].a1_part_q[3]`` for ``clk`` and
+``u_control.u_apb.job_format_q[0]`` for ``pclk`` (top-38), so the file reads
 without the sign-off procedures. Sign-off picks the register nearest the
 mean arrival at each corner, and at FF it takes
-``u_accumulator.g_group[0].g_lane[0].a2_sum_q[20]`` and
-``u_control.u_apb.seen_q[1]``. In top-35 the FF register of
-``clk`` was clocked 1.9 ps after the SS register at FF, without derates.
-That difference was not read for top-37. Times are in ps and
-loads in fF, the units of the ASAP7 libraries, and the file carries no
-``set_units`` line.
+``u_accumulator.g_group[4].g_lane[1].a1_old_q[13]`` and
+``u_control.u_apb.nan_seen_q``. In the sign-off run at FF, the SS register
+of ``clk`` is clocked 0.65 ps after the FF register (276.80 against
+276.15 ps), and the two ``pclk`` registers lie within 0.01 ps of each other.
+Times are in ps and loads in fF, the units of the ASAP7 libraries, and the
+file carries no ``set_units`` line.
 
 Pins
 ----
@@ -94,7 +99,7 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
 ``clk``, which is 0.4 um deep. The ports are given in the Interface document
 (section Top ports).
 
-.. list-table:: Pins in the handoff-8 LEF of top-37
+.. list-table:: Pins in the handoff-9 LEF of top-38
    :header-rows: 1
    :widths: 26 10 8 56
 
@@ -105,15 +110,15 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
    * - ``act_in_*``
      - south
      - M7
-     - x 137.54 to 185.44
+     - x 137.41 to 185.06
    * - ``wgt_in_*``
      - south
      - M7
-     - x 185.54 to 225.76
+     - x 208.58 to 225.63
    * - ``res_out_*``
      - north
      - M7
-     - x 182.21 to 224.86
+     - x 182.34 to 224.86
    * - ``clk``
      - north
      - M7
@@ -121,7 +126,7 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
    * - APB, ``done``, ``pclk``, ``rst_n``, ``presetn``
      - west
      - M6
-     - y 69.18 to 172.00
+     - y 69.70 to 172.00
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - west
      - M6
@@ -141,7 +146,7 @@ Clocks
 
 ``clk`` enters on M7 at the northeast corner. The top's tree is a designed
 trunk and H-tree with the tree builder below its taps (Physical design flow,
-section Top tree), and it reaches 6,643 clock pins: the top's 6,615
+section Top tree), and it reaches 6,644 clock pins: the top's 6,616
 registers, the twenty SRAMs and the eight tiles, whose own trees add about
 124 ps at SS (tile-14). ``pclk`` enters on the west edge and reaches only
 the APB registers of the control block.
@@ -154,43 +159,44 @@ the APB registers of the control block.
      - SS
      - TT
      - FF
-   * - ``clk``, mean register clock arrival, top-37 sign-off run
-     - 442.5
-     - 335.2
-     - 275.5
-   * - ``clk``, clock tree path in the Liberty, early / late, handoff-8
-     - 359.3 / 528.4
+   * - ``clk``, mean register clock arrival, top-38 sign-off run
+     - 445.5
+     - 336.6
+     - 276.2
+   * - ``clk``, clock tree path in the Liberty, early / late, handoff-9
+     - 355.6 / 525.2
      -
-     - 228.1 / 342.0
-   * - ``clk``, port skew, top-37 sign-off run (limit 34)
-     - 24.6
-     - 23.6
-     - 23.7
-   * - ``pclk``, mean register clock arrival, top-37 sign-off run
-     - 71.1
-     - 51.6
-     - 41.0
-   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-8
-     - 51.0 / 66.6
+     - 223.4 / 338.9
+   * - ``clk``, port skew, top-38 sign-off run (limit 34)
+     - 30.6
+     - 20.8
+     - 15.9
+   * - ``pclk``, mean register clock arrival, top-38 sign-off run
+     - 74.5
+     - 53.4
+     - 42.2
+   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-9
+     - 50.9 / 67.3
      -
-     - 28.3 / 40.5
+     - 27.9 / 40.4
 
-The Liberty figures are the rising edge at the sign-off run's clock pin
-slews (44.9 ps for ``clk`` and 32.5 ps for ``pclk`` at SS, 21.3 and 16.1 ps
-at FF), with the derates, the pin wire and the guard of the models. None of
-the 695 port registers of ``clk`` lies outside the port skew limit at any
-corner. Timed flat over both levels (``make check-flat-clock`` on top-37 and
-tile-14), the insertion of ``clk`` at its registers and the 20 SRAM clock
-pins is 546.8 ps and the skew 116.8 ps at SS, against limits of 640 and
-120 ps.
+The Liberty figures are the rising edge, with the derates, the pin wire and
+the guard of the models. The early path is read at the slew of the clock's
+early arrival at its pin in sign-off and the late path at that of its late
+arrival (``clk`` 42.9 and 45.6 ps, ``pclk`` 35.3 and 37.7 ps at SS, 20.4
+and 21.7 ps, 17.2 and 18.4 ps at FF). None of the 696 port registers of
+``clk`` lies outside the port skew limit at any corner. Timed flat over
+both levels (``make check-flat-clock`` on top-38 and tile-14), the
+insertion of ``clk`` at its registers and the 20 SRAM clock pins is
+544.3 ps and the skew 113.0 ps at SS, against limits of 640 and 120 ps.
 
 The port budgets below count from the mean clock arrival of the block's
 registers. The chip's tree must therefore balance the ``clk`` pin of the
 block against its neighbours' registers by the insertion of the block: a
 neighbour register is meant to be clocked together with the registers
-inside, about 443 ps after the edge at the ``clk`` pin at SS (top-37). We
+inside, about 446 ps after the edge at the ``clk`` pin at SS (top-38). We
 recommend balancing to the Liberty's clock tree path, which the chip's
-timing reads from the model. ``pclk`` needs the same at about 71 ps, and
+timing reads from the model. ``pclk`` needs the same at about 75 ps, and
 with the 4 ns APB budgets it is not critical.
 
 Port budgets
@@ -235,22 +241,25 @@ the block against them.
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` follow ``apb_paddr``
 within the cycle, so the APB master sees a path through the block from its
-address to the read data: up to 568.5 ps in the Liberty at SS (handoff-8).
-With 4 ns each way, sign-off reads 1.42 ns of slack on the worst of them
-(``apb_paddr[11]`` to ``apb_prdata[6]``, top-37).
+address to the read data and the response: up to 611.3 ps in the Liberty at
+SS (``apb_pready``, handoff-9). With 4 ns each way, sign-off reads 1.38 ns
+of slack on the worst of them (``apb_paddr[11]`` to ``apb_pready``, top-38).
 
 The chip integration times the block against its Liberty.
 ``make report-port-timing`` compares the models of both levels with the
 sign-off run of each, port by port: setup and hold at each input, the
 latest and earliest clock to output and input to output at each output, at
 SS and FF, in function and, for the scan ports, in shift. Both figures count
-from the pins at sign-off's clock pin slews, at the slew that sign-off's
-driving cell gives each input and at the load of each output. The port
-paths come from sign-off's timer on sign-off's extraction and constraints,
-and their slacks equal the sign-off run's. A port fails where the Liberty is
-more optimistic than sign-off or more than 10 ps more pessimistic.
+from the clock's arrival at its pin in sign-off, the early arrival for setup
+and the earliest clock to output, the late one for hold and the latest
+clock to output. Each table of the Liberty is read at the slew of its own
+clock and data edges, as sign-off's driving cell gives them at each input,
+and at the load of each output. The port paths come from sign-off's timer
+on sign-off's extraction and constraints, and their slacks equal the
+sign-off run's. A port fails where the Liberty is more optimistic than
+sign-off or more than 10 ps more pessimistic.
 
-.. list-table:: Pessimism of the top's Liberty against sign-off, in ps (handoff-8 on top-37)
+.. list-table:: Pessimism of the top's Liberty against sign-off, in ps (handoff-9 on top-38)
    :header-rows: 1
    :widths: 34 34 16 16
 
@@ -261,34 +270,35 @@ more optimistic than sign-off or more than 10 ps more pessimistic.
    * - ``clk`` inputs (``act_in_*``, ``wgt_in_*``, ``res_out_ready``,
        ``scan_in[0]`` to ``[8]``)
      - setup / hold
-     - +0.2 to +7.3 / +0.4 to +6.0
-     - +2.1 to +6.3 / +1.0 to +3.6
+     - +2.9 to +6.5 / +2.8 to +8.6
+     - +2.9 to +5.1 / +2.9 to +6.4
    * - ``clk`` outputs
      - clock to output, latest / earliest
-     - +3.2 to +4.3 / +2.9 to +3.7
-     - +2.9 to +3.5 / +3.2 to +3.7
+     - +3.1 to +4.0 / +3.0 to +3.6
+     - +2.9 to +3.3 / +3.2 to +3.5
    * - APB inputs, ``scan_in[9]``
      - setup / hold
-     - -0.9 to +1.9 / +2.3 to +18.6
-     - +1.5 to +2.5 / +2.4 to +10.4
+     - +3.0 to +9.9 / +3.0 to +16.3
+     - +3.0 to +6.2 / +3.0 to +8.5
    * - APB outputs, ``done``, ``scan_out[9]``
      - clock to output, latest / earliest
-     - +3.2 to +3.5 / +2.8 to +15.8
-     - +2.9 to +3.1 / +3.0 to +9.1
+     - +3.0 to +3.4 / +2.9 to +6.4
+     - +2.8 to +3.1 / +3.1 to +4.6
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - from the APB inputs, latest / earliest
-     - +3.4 to +12.8 / +2.4 to +3.7
-     - +3.2 to +7.7 / +3.0 to +3.4
+     - +3.3 to +10.0 / +3.0 to +15.7
+     - +3.1 to +6.3 / +3.0 to +9.8
    * - scan ports in shift
      - all four
-     - -0.9 to +4.3
-     - +1.2 to +3.6
+     - +2.8 to +4.0
+     - +2.8 to +3.5
 
-The tile's report passes, with all of its 1,684 port figures in the band
-(handoff-8, as in handoff-6 and handoff-7). The top's report fails on eight
-groups:
+No group of either level is more optimistic than sign-off. The tile's
+report passes, with all of its 1,684 port figures in the band, from +2.5 to
++3.9 ps (handoff-9). The top's report fails on four groups at SS, all of
+them on the safe side:
 
-.. list-table:: Groups of the top outside the band, Liberty less sign-off, in ps (handoff-8)
+.. list-table:: Groups of the top outside the band, Liberty less sign-off, in ps (handoff-9)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -296,36 +306,28 @@ groups:
      - SS
      - FF
    * - ``apb_paddr``, hold
-     - +9.2 to +11.7
+     - +10.1 to +11.6
      - in the band
    * - ``apb_pwdata``, hold
-     - +3.3 to +18.6
-     - +2.7 to +10.4
-   * - ``apb_prdata``, clock to output, earliest
-     - +2.8 to +15.8
+     - +3.4 to +16.3
      - in the band
    * - ``apb_prdata`` from ``apb_paddr``, latest
-     - +3.4 to +12.8
+     - +3.3 to +10.0
      - in the band
-   * - ``apb_pwdata``, setup
-     - -0.5 to +1.9
-     - in the band
-   * - ``scan_in[9]``, setup, in function and in shift
-     - -0.9
+   * - ``apb_pslverr`` from ``apb_pwrite``, earliest
+     - +15.7
      - in the band
 
-Five groups lie on the safe side, up to 18.6 ps more pessimistic than
-sign-off. On the APB paths the model's timer takes faster arcs through
-complex gates than sign-off's timer, as was traced in handoff-6 for an
-``AO32x1`` of the write path. These groups ask more hold of the APB master
-and give it earlier read data than sign-off does, and the 4 ns budgets
-absorb that. Three groups are more optimistic than sign-off, by at most
-0.5 ps (five ``apb_pwdata`` ports at SS) and 0.9 ps (``scan_in[9]`` at SS,
-in function and in shift). That is below the report's floor of -0.01 ps and
-against the rule that the Liberty is never more optimistic than sign-off.
-None was traced further, and the item is open (Open items below). ``scan_en``,
-``test_mode``, the 24 unread APB inputs and the 8 ``apb_prdata`` bits that
-read as zero have no path of their own and were not compared.
+The latest path to ``apb_prdata`` leaves the band at one port, by less than
+0.05 ps, since the report prints +10.0 ps for it. On these APB paths the
+model's timer takes faster arcs through complex gates than sign-off's timer,
+as was traced for an ``AO32x1`` of the write path (``runs/handoff.rst``,
+handoff-6). The input checks are measured in the model's timer and carry
+that difference whole. These groups ask more hold of the APB master than
+sign-off does and widen the window in which the read data and the response
+may change, which the 4 ns budgets absorb. ``scan_en``, ``test_mode``, the
+24 unread APB inputs and the 8 ``apb_prdata`` bits that read as zero have no
+path of their own and were not compared.
 
 Resets
 ------
@@ -340,27 +342,32 @@ effect. They may be asserted at any time, for any length and in any order
   with no end event, marks all banks empty, and holds ``act_in_ready``,
   ``wgt_in_ready`` and ``res_out_valid`` low from the assertion until the
   synchronizer releases. APB keeps answering and the registers keep their
-  values. ``STATUS.CORE_RESET`` changes only at ``pclk`` edges: it rises at
-  the second ``pclk`` edge after ``rst_n`` falls and falls at the fifth
-  after ``rst_n`` rises (the third and the sixth when its synchronizer
-  resolves late), however short the pulse. A start write that completes
-  before it rises can still be accepted, and is then dropped with no
-  ``DONE``; once it reads 1 every start is refused. The core reset reaches
-  the APB outputs only through ``CORE_RESET``, so ``apb_pready``,
-  ``apb_pslverr`` and ``apb_prdata`` change only after a rising ``pclk``
-  edge or together with the APB inputs.
+  values. Every start is refused while ``STATUS.CORE_RESET`` reads 1, and a
+  start write that completes before it rises can still be accepted and is
+  then dropped with no ``DONE`` (Interface, sections Status bits and
+  Resets, which give the ``pclk`` edges). The core reset reaches the APB
+  outputs only through ``CORE_RESET``, so ``apb_pready``, ``apb_pslverr``
+  and ``apb_prdata`` change only after a rising ``pclk`` edge or together
+  with the APB inputs.
 - ``presetn`` alone drops ``apb_pready`` at once, holds it low until its
-  synchronizer releases and returns the registers to their reset values. A
-  running job continues, and its end still sets ``DONE``, after the release
-  when the end falls during the reset. A running self-test also continues,
-  but its end sets neither ``DONE`` nor ``SELFTEST_VALID``.
+  synchronizer releases and returns the registers to their reset values.
+  The running and the pending job continue, and their ends still set
+  ``DONE``, after the release when an end falls during the reset. A running
+  self-test also continues, but its end sets neither ``DONE`` nor
+  ``SELFTEST_VALID``. While the core finishes such work, ``BUSY`` reads 1
+  and every start is refused. ``BUSY`` falls at the third or fourth ``pclk``
+  edge after the core's end count moves (the fifth when a synchronizer
+  resolves late), and a start accepted from then on is counted after that
+  end (Interface, section Resets, APB reset alone).
 
 Both resets carry recovery and removal in the Liberty, measured against
 each clock whose registers they clear. Sign-off bounds the reset wires by a
 600 ps maximum delay and times no removal, since the synchronizers take the
 release, so these arcs only keep the chip's release away from the edge.
+The table reads recovery at the early clock slew and removal at the late
+one (Clocks above).
 
-.. list-table:: Reset arcs of the top's Liberty at sign-off's clock pin slews, in ps (handoff-8)
+.. list-table:: Reset arcs of the top's Liberty at sign-off's clock slews, in ps (handoff-9)
    :header-rows: 1
 
    * - reset
@@ -369,20 +376,20 @@ release, so these arcs only keep the chip's release away from the edge.
      - removal, SS / FF
    * - ``rst_n``
      - ``clk``
-     - -28.8 / -55.9
-     - 145.8 / 125.6
+     - 49.4 / -13.1
+     - 78.6 / 89.1
    * - ``rst_n``
      - ``pclk``
-     - -37.8 / -22.3
-     - 65.7 / 43.1
+     - -53.0 / -26.1
+     - 79.8 / 47.0
    * - ``presetn``
      - ``pclk``
-     - -35.1 / -21.6
-     - 68.2 / 43.5
+     - -46.7 / -27.1
+     - 73.6 / 45.9
 
-The recovery of ``rst_n`` against ``clk`` fell from +35.7 to -32.7 ps at SS
-between top-34 and top-35, since nine buffers of its wire became LVT
-(``runs/handoff.rst``, section Views that agree with sign-off).
+Only the recovery of ``rst_n`` against ``clk`` at SS is positive, so there
+the release must reach the pin at least 49.4 ps before a ``clk`` edge at
+the pin to keep clear of it.
 
 At power-up both must be asserted with both clocks running, and may be
 released in either order. ``rst_n`` is needed there for the APB side as
@@ -403,7 +410,7 @@ exponent SRAMs. Over each tile column, M7 landing straps meet the M8 mesh and
 carry the via stacks down to the tiles' M6 straps (Physical design flow,
 section Power grid plan). M8 and M9 carry the mesh only.
 
-.. list-table:: Grid of top-37 and the bump model of its sign-off run
+.. list-table:: Grid of top-38 and the bump model of its sign-off run
    :header-rows: 1
    :widths: 40 60
 
@@ -426,15 +433,16 @@ section Power grid plan). M8 and M9 carry the mesh only.
        it at points 2 um apart, 1,113 points a rail
        (``scripts/bump_sources.py``)
    * - static drop at the top, limit 2.5 % (estimate)
-     - 2.242 % on ``VDD``, 2.251 % on ``VSS``
+     - 2.236 % on ``VDD``, 2.241 % on ``VSS``
    * - summed with the tile (0.260 %), limit 3 % (estimate)
-     - 2.502 % on ``VDD``
+     - 2.496 % on ``VDD``
 
 No pad size was given for the bumps, so the model takes a 20 um pad, a usual
 micro-bump pad at a 50 um pitch. The chip's bump pads must join at least the
 M9 straps of their net that such a pad covers, three for each bump. Fed at
 one point a bump instead, the same grid read 3.9 % (ir-18, Physical design
-flow, section Static drop). The worst points are the accumulator SRAMs at the two ends of the spine.
+flow, section Static drop). The worst points are the accumulator SRAMs at
+the two ends of the spine.
 
 Halos and keep-outs
 -------------------
@@ -460,10 +468,10 @@ The function model gives ``scan_en`` arcs, since it is written with it free,
 and ``test_mode`` none. For shift the chip times the block with
 ``gemm_unit_shift_slow.lib``, ``gemm_unit_shift_fast.lib`` and
 ``gemm_unit_shift.sdc``, in which both are held high. Their scan port figures
-lie 1.2 to 4.3 ps on the safe side of sign-off's shift mode, but for the setup
-of ``scan_in[9]`` at SS, which is 0.9 ps on the optimistic side (handoff-8).
+lie 2.8 to 4.0 ps on the safe side of sign-off's shift mode at SS and 2.8 to
+3.5 ps at FF (handoff-9).
 
-.. list-table:: Chains of top-37 (``make check-scan``, traced at ``7_stitch`` in clean-6)
+.. list-table:: Chains of top-38 (``make check-scan``, traced at ``7_stitch`` in clean-7)
    :header-rows: 1
    :widths: 20 15 20 45
 
@@ -482,7 +490,7 @@ of ``scan_in[9]`` at SS, which is 0.9 ps on the optimistic side (handoff-8).
      - the rest of the top's core flops
    * - 9
      - ``pclk``
-     - 68
+     - 69
      - the APB registers
 
 The tile chains come first, so each tile's ``scan_in[0]`` keeps the driver
@@ -490,11 +498,12 @@ that synthesis gave it. The top flops next to the scan ports are ungated
 flops, since the flops at a port count as port registers, which sign-off
 holds near the mean clock arrival.
 
-Every scan flop inverts, since its link leaves at ``QN``. Chain 8 has an odd
-count of inversions and gives out the shifted bit inverted, and the others
-keep its polarity. The shift simulation on the routed netlist passed on all
-ten chains. No chain mixes clocks, so no lockup latch is needed, and the
-synchronizer flops are on no chain.
+Every scan flop inverts, since its link leaves at ``QN``. Chains 8 and 9
+have an odd count of inversions and give out the shifted bit inverted, and
+the others keep its polarity. The shift simulation of the netlist at
+``7_stitch`` passed on all ten chains (``make check-scan``, clean-7). No
+chain mixes clocks, so no lockup latch is needed, and the synchronizer flops
+are on no chain.
 
 Shift runs at 200 MHz (5 ns) on both clocks. The unload of one pattern
 overlaps the load of the next, and ``scan_en`` must change with the clocks
@@ -506,7 +515,7 @@ of N patterns takes N x 2,594 + 2,591 cycles.
    :header-rows: 1
    :widths: 60 40
 
-   * - figure, top-37
+   * - figure, top-38
      - value
    * - longest chain
      - 2,591 flops
@@ -528,7 +537,7 @@ each of eight data backgrounds (Interface, section Self-test):
 3. Wait for ``STATUS.DONE``, or for the ``done`` pin. The engine takes
    20,492 ``clk`` cycles, 13.93 us at 680 ps, and the ``done`` pin rises
    20,544 or 20,545 cycles after the start write (bench ``+test=selftest``,
-   top-37 sign-off run).
+   top-38 sign-off run).
 4. Read ``STATUS.SELFTEST_VALID`` and ``SELFTEST_FAIL``, and
    ``SELFTEST_RESULT`` for the failing macros, one bit each in the order of
    the memory table (Specification, section Memories). Write 1 to ``DONE``
@@ -540,9 +549,11 @@ after it. A core reset during the test aborts it without an end event.
 Open items
 ----------
 
-The top has one open item, the port timing of its Liberty. The placed
-utilization, open in release 1.0.1, is within its band in top-37, and
-``signoff/pending`` is empty. The outline (369.792 x 240.57 um) is locked.
+The top has one open item, the port timing of its Liberty. The placed top
+fills 63.3 % of its rows (7,702 um2 of cells over 12,169 um2) against 62 %
+and a band of 58 % to 66 % (``make check-floorplan``, top-38),
+``signoff/pending`` is empty, and the outline (369.792 x 240.57 um) is
+locked.
 
 .. list-table::
    :header-rows: 1
@@ -552,21 +563,13 @@ utilization, open in release 1.0.1, is within its band in top-37, and
      - state
      - run
    * - port timing of the Liberty
-     - ``make report-port-timing`` fails on eight groups of the top. Five
-       lie more than 10 ps on the safe side of sign-off, up to +18.6 ps, all
-       on APB ports. Three are optimistic, the setup of ``apb_pwdata`` at SS
-       by 0.5 ps and of ``scan_in[9]`` at SS by 0.9 ps in function and in
-       shift, against the rule that the Liberty is never more optimistic
-       than sign-off (Port budgets above). The tile's report passes.
-     - handoff-8
-   * - utilization, closed
-     - the placed top fills 64.0 % of its rows (7,783 um2 of cells over
-       12,169 um2) against 62 % and a band of 58 % to 66 %
-     - top-37 (``make check-floorplan``)
-
-The structure check on ``scan_out[0]`` and ``scan_out[1]``, open in top-33,
-passes in top-37, and so does the flat skew of ``clk`` (116.8 ps against
-120 ps with the SRAM clock pins, Clocks above).
+     - No group of either level is more optimistic than sign-off, and the
+       tile's report passes. ``make report-port-timing`` fails on four APB
+       groups of the top at SS, each with ports more than 10 ps on the safe
+       side, up to +16.3 ps: ``apb_paddr`` hold, ``apb_pwdata`` hold,
+       ``apb_prdata`` from ``apb_paddr`` at its latest and ``apb_pslverr``
+       from ``apb_pwrite`` at its earliest (Port budgets above).
+     - handoff-9
 
 Further limits of these figures:
 
@@ -575,5 +578,7 @@ Further limits of these figures:
 - Power in self-test and scan shift was not measured.
 - The written SDCs carry sign-off's SS reference register for each clock at
   every corner (Hand-off views above).
+- The input checks of the Liberty match sign-off at the slews of its
+  ``BUFx4_ASAP7_75t_R`` drivers only (Timing model above).
 - The platform has no layout for the SRAMs, so the hand-off GDS holds the
   twenty macros as empty cells, which the chip's GDS must fill.
