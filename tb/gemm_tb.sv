@@ -179,6 +179,7 @@ module gemm_tb;
         "apb_reset_end":     watchdog_us = 20.0;
         "core_reset_apb":    watchdog_us = 40.0;
         "apb_reset_restart": watchdog_us = 40.0;
+        "apb_reset_start":   watchdog_us = 10.0;
         "crossings":         watchdog_us = 90.0;
         "selftest":          watchdog_us = 80.0;
         "selftest_faults":   watchdog_us = 130.0;

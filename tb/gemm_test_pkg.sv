@@ -1552,6 +1552,90 @@ package gemm_test_pkg;
       phase_end();
     endtask
 
+    // APB RESET RIGHT AFTER A START
+    // A start completes at a pclk edge P0 and presetn falls fall_ns after P0 and
+    // rises width_ns later, inside the same pclk cycle. The core captures the
+    // start before P1, so from the first access after the release, a STATUS read
+    // whose setup phase begins at P1 and which completes at P3, BUSY must read 1
+    // for as long as the core holds the work. A job then runs to its end against
+    // the model and sets DONE. A self-test is ended by a core reset once its
+    // reads are checked, since its end sets nothing here (apb_reset_selftest).
+    task start_then_reset(input bit selftest, input realtime fall_ns, input realtime width_ns);
+      Job          job;
+      logic [31:0] status;
+      realtime     started_at;
+      string       what;
+      int          reads;
+
+      what = $sformatf("%s start, presetn low from %0.1f to %0.1f ns after the completing edge",
+                       selftest ? "self-test" : "job", fall_ns, fall_ns + width_ns);
+      // SELFTEST_VALID and SELFTEST_FAIL may stand from an earlier self-test.
+      read_status(status);
+      if (status[5:0] !== 6'd0)
+        fail($sformatf("%s: STATUS %h before the start", what, status));
+      if (selftest) begin
+        write_selftest(1);
+      end else begin
+        job = new(6, 1, 0, 0);
+        job.fill(DATA_GROUPED);
+        job.predict();
+        start_job(job);
+      end
+      started_at = apb_completed_at;
+      #(started_at + fall_ns - $realtime);
+      inputs.presetn = 0;
+      #(width_ns);
+      inputs.presetn = 1;
+
+      read_status(status);
+      if (apb_completed_at < started_at + 29.9 || apb_completed_at > started_at + 30.1)
+        fail($sformatf("%s: the first read completed %0.1f ns after the start, expected 30 ns", what,
+                       apb_completed_at - started_at));
+      if (status !== 32'h1)
+        fail($sformatf("%s: STATUS %h at the first access after the APB reset, expected 00000001", what, status));
+
+      if (selftest) begin
+        for (reads = 0; reads < 20; reads++) begin
+          read_status(status);
+          if (status !== 32'h1)
+            fail($sformatf("%s: STATUS %h at read %0d while the self-test runs", what, status, reads + 2));
+        end
+        job = new(2, 1, 0, 0);
+        write_start(job, 0);
+        write_selftest(0);
+        #0.29;
+        inputs.rst_n = 0;
+        #5.0;
+        release_core();
+        after_core_reset_access(what, 0, 0);
+      end else begin
+        watch_job(job, 1);
+        wait_results();
+        wait_status(DONE, 1, 20, status);
+        if (status[BUSY] !== 1'b0 || status[PENDING] !== 1'b0 || status[SELFTEST_RUN] !== 1'b0
+            || outputs.done !== 1'b1)
+          fail($sformatf("%s: STATUS %h (done %b) at the end of the job", what, status, outputs.done));
+        write_register(ADDR_STATUS, 32'h4);
+        expect_register(ADDR_STATUS, 0);
+      end
+    endtask
+
+    // presetn falls 0.2, 1.0 or 3.2 ns after the completing edge and lasts
+    // 0.2, 3.0 or 3.2 ns.
+    task test_apb_reset_start();
+      phase_begin("apb_reset_start_job");
+      start_then_reset(0, 1.0, 3.0);
+      start_then_reset(0, 0.2, 0.2);
+      start_then_reset(0, 3.2, 3.2);
+      phase_end();
+
+      phase_begin("apb_reset_start_selftest");
+      start_then_reset(1, 1.0, 3.0);
+      start_then_reset(1, 0.2, 0.2);
+      start_then_reset(1, 3.2, 3.2);
+      phase_end();
+    endtask
+
     task expect_refused_start(input int rows, input int blocks);
       Job probe;
 
@@ -1884,10 +1968,12 @@ package gemm_test_pkg;
         "apb_reset_end":  test_apb_reset_end();
         "core_reset_apb": test_core_reset_apb();
         "apb_reset_restart": test_apb_reset_restart();
+        "apb_reset_start": test_apb_reset_start();
         "crossings": begin
           test_apb_reset_end();
           test_core_reset_apb();
           test_apb_reset_restart();
+          test_apb_reset_start();
         end
         "starts":     test_starts();
         "selftest":   test_selftest();
