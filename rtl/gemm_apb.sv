@@ -91,13 +91,17 @@ module gemm_apb
   assign read_only = word == ADDR_ID || word == ADDR_SELFTEST_RESULT;
 
   // START RULES
-  // The core's activity is read through as many pclk stages as its end count (the
-  // synchronizer and then active_q beside count_q, END EVENTS). The core drops
-  // core_active one clk cycle after its count moves, so with equal lengths this side
+  // The core counts as active while the synchronizer's output or active_q, the stage
+  // beside count_q (END EVENTS), is high. The level thus rises after the two
+  // synchronizer stages: a start accepted just before an APB reset, which the core
+  // captures before the next pclk edge, reads BUSY at the first access after the
+  // release. It falls only after the third stage, as many as the end count takes.
+  // The core drops core_active one clk cycle after its count moves, so this side
   // sees the core idle at the edge at which it sees the end, or later, and never
   // before: a start accepted while the core finishes work that outlived an APB reset
   // is then counted after that end, not retired by it.
   logic       active_q;
+  logic       active;
   logic [9:0] job_rows_q;
   logic [6:0] job_blocks_q;
   logic [1:0] job_format_q;
@@ -113,10 +117,11 @@ module gemm_apb
 
   assign rows_legal = !job_rows_q[0] && job_rows_q != 10'd0 && job_rows_q <= 10'd512;
   assign blocks_legal = job_blocks_q != 7'd0 && job_blocks_q <= 7'd64;
-  assign busy = inflight_q != 2'd0 || active_q;
+  assign active = active_sync || active_q;
+  assign busy = inflight_q != 2'd0 || active;
 
   assign job_allowed = !core_reset && !selftest_run_q && rows_legal && blocks_legal
-                       && ((inflight_q == 2'd0 && !active_q) || inflight_q == 2'd1);
+                       && ((inflight_q == 2'd0 && !active) || inflight_q == 2'd1);
   assign test_allowed = !core_reset && !busy;
 
   assign accept_job = complete && start_job && job_allowed;

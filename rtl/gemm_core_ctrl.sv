@@ -171,8 +171,8 @@ module gemm_core_ctrl (
 
   // CORE ACTIVE
   // Rises with the acknowledge and falls one cycle after the count moves. The APB side
-  // reads both through the same number of pclk stages, so it never sees the core idle
-  // before it has seen the end.
+  // reads its fall through as many pclk stages as the count, so it never sees the core
+  // idle before it has seen the end.
   logic active_q;
 
   always_ff @(posedge clk) begin
