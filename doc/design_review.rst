@@ -120,14 +120,17 @@ are named by their plusargs (see ``tb/README.rst``).
        self-test was accepted while A still ran and overwrote its
        configuration or its sums.
      - serious
-     - ``BUSY`` also follows the core-active level, which crosses through
-       the same ``pclk`` stages as the end count, and starts are refused while
-       the core reports work. The end of a job that survived an APB reset sets
-       ``DONE``.
+     - ``BUSY`` also follows the core-active level, which the APB side sees
+       two ``pclk`` stages after it rises and three after it falls, the
+       stages of the end count, and starts are refused while the core reports
+       work. The end of a job that survived an APB reset sets ``DONE``.
      - bench run with an APB reset mid-job and starts during it;
        ``+test=crossings``, phases ``apb_reset_restart_job`` and
        ``apb_reset_restart_release``: starts written back to back across the
-       end of such a job
+       end of such a job; phases ``apb_reset_start_job`` and
+       ``apb_reset_start_selftest``: an APB reset inside the ``pclk`` cycle
+       after an accepted start, and ``BUSY`` 1 from the first access after
+       the release
    * - R2
      - A short core reset between two ``pclk`` edges restarted a job whose
        request was still high, or was never seen by the APB side, which left

@@ -332,14 +332,20 @@ are in the Interface document. Starts and ends cross between the domains as foll
   its event after the release, and follows the end count while
   ``CORE_RESET`` is 1, which drops those ends.
 - Core active: a level from the core, high while it holds a running or
-  pending job or a self-test. It falls one ``clk`` cycle after the end count
-  moves and crosses through the same stages as the count (a two-stage
-  synchronizer and one more ``pclk`` register), so the APB side never reads
-  the core idle before it has seen the end. The crossing's 600 ps bound on
-  each path keeps the two changes in order at the synchronizer, since they
-  leave the core 680 ps apart. ``BUSY`` and the start rules read it, which
-  matters after an APB reset, when the APB side counts no work in flight
-  while the core may still hold some.
+  pending job or a self-test. It rises at the ``clk`` edge at which the core
+  captures a start and falls one ``clk`` cycle after the end count moves. It
+  crosses through the same stages as the count (a two-stage synchronizer and
+  one more ``pclk`` register), and the APB side counts the core as active
+  while the synchronizer's output or that register is high. The level is
+  therefore seen after two stages when it rises, so a start that the core
+  captures before the next ``pclk`` edge reads ``BUSY`` 1 from the first
+  access after an APB reset in that cycle, and after three when it falls, so
+  the APB side never reads the core idle before it has seen the end. The
+  crossing's 600 ps bound on each path keeps the two falling changes in
+  order at the synchronizer, since they leave the core 680 ps apart.
+  ``BUSY`` and the start rules read it, which matters after an APB reset,
+  when the APB side counts no work in flight while the core may still hold
+  some.
 - Core in reset: ``CORE_RESET`` comes from a three-stage reset synchronizer
   clocked by ``pclk`` and cleared asynchronously by ``rst_n``, so even a
   short pulse between two ``pclk`` edges is caught, followed by two plain
