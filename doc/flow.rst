@@ -624,7 +624,8 @@ away and the north ones about 170 um (top-18, ``runs/top_f2.rst``).
        extracted parasitics
    * - 13_eco
      - top only: constraints read again on extracted wires, a buffer behind
-       each hold cell near the slew limit, hold cells taken off late paths
+       each hold cell near the slew limit, a buffer halfway along each net
+       with an input over 90 % of the slew limit, hold cells taken off late paths
        where extracted hold allows, rounds of repair on extracted wires with
        routing of what changed, the clock nets left as built, fill
    * - views

@@ -98,6 +98,74 @@ foreach inst $slow_holds {
     incr index
 }
 puts "hold cells given a slew buffer: $index"
+
+# SLEW ON LONG WIRES
+# The repair after the tree may fold a long wire's repeater into a new gate, and the
+# routed repair below leaves slew alone. A net with an input over 90 % of the 320 ps
+# slew limit gets a buffer halfway to its farthest input, which drives every input in
+# the far half of the span.
+proc pin_of {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+proc iterm_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set slow_nets {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        if {[get_property [pin_of $iterm] slew_max] > 288 && [lsearch -exact $slow_nets $net] < 0} {
+            lappend slow_nets $net
+        }
+    }
+}
+set index 0
+foreach net $slow_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq ""} {
+        error "net [$net getName] has an input over the slew limit and no driving cell"
+    }
+    lassign [iterm_point $driver] dx dy
+    set span 0
+    foreach iterm $loads {
+        lassign [iterm_point $iterm] x y
+        set span [expr {max($span, abs($x - $dx) + abs($y - $dy))}]
+        set far_x $x
+        set far_y $y
+    }
+    set far {}
+    foreach iterm $loads {
+        lassign [iterm_point $iterm] x y
+        if {abs($x - $dx) + abs($y - $dy) > $span / 2} {
+            lappend far [pin_of $iterm]
+            if {abs($x - $dx) + abs($y - $dy) == $span} {
+                set far_x $x
+                set far_y $y
+            }
+        }
+    }
+    set location [list [expr {($dx + $far_x) / 2.0 / $micron}] [expr {($dy + $far_y) / 2.0 / $micron}]]
+    puts "net [$net getName]: [llength $far] of [llength $loads] inputs behind a buffer at $location,\
+          span [format %.1f [expr {double($span) / $micron}]] um"
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $far -location $location \
+        -buffer_name wire_buffer_$index -net_name wire_net_$index
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr index
+}
+puts "long nets given a buffer for slew: $index"
 detailed_placement
 
 # HOLD CELLS ON LATE PATHS
