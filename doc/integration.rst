@@ -4,9 +4,9 @@ Integration notes
 ``gemm_unit`` is placed on the chip as one hard macro with two clocks,
 ``clk`` for the datapath and ``pclk`` for APB, and a supply mesh that ends in
 M9 straps. These notes give what the chip's floorplan, clock tree, power grid
-and timing must provide. The figures are those of release 1.3, the sign-off
-run of both levels, top-38 on tile-14 (clean-7), and the hand-off views
-written from their databases (handoff-9, ``runs/handoff.rst``). Each table
+and timing must provide. The figures are those of release 1.4, the sign-off
+run of both levels, top-40 on tile-14 (clean-8), and the hand-off views
+written from their databases (handoff-10, ``runs/handoff.rst``). Each table
 names its run.
 
 Hand-off views
@@ -71,8 +71,8 @@ with them as they are:
   compared with sign-off.
 - Sign-off's timer folds the wire from an input pin to its first load into
   the driver's delay. The delay arcs, the clock tree paths and the reset
-  arcs leave that wire out to count the same way, 5.4 ps late and 4.3 ps
-  early at the top's ``clk`` pin at SS (handoff-9). A chip timer that puts
+  arcs leave that wire out to count the same way, 5.2 ps late and 4.2 ps
+  early at the top's ``clk`` pin at SS (handoff-10). A chip timer that puts
   the wire after the pin instead sees the block's clock to output up to
   that much later than sign-off.
 - ``scan_en`` and ``test_mode`` are free in the function model, so that the
@@ -81,14 +81,14 @@ with them as they are:
 
 Each mode's SDC is the sign-off run's own constraints at SS, written out
 with ``write_sdc``. Its port budgets name sign-off's reference registers,
-``u_accumulator.g_group[4].g_lane[3].a1_part_q[3]`` for ``clk`` and
-``u_control.u_apb.job_format_q[0]`` for ``pclk`` (top-38), so the file reads
-without the sign-off procedures. Sign-off picks the register nearest the
-mean arrival at each corner, and at FF it takes
-``u_accumulator.g_group[4].g_lane[1].a1_old_q[13]`` and
-``u_control.u_apb.nan_seen_q``. In the sign-off run at FF, the SS register
-of ``clk`` is clocked 0.65 ps after the FF register (276.80 against
-276.15 ps), and the two ``pclk`` registers lie within 0.01 ps of each other.
+``u_drain.d2_sums_q[155]`` for ``clk`` and ``u_control.u_apb.inflight_q[1]``
+for ``pclk`` (top-40), so the file reads without the sign-off procedures.
+Sign-off picks the register nearest the mean arrival at each corner, and at
+FF it takes ``u_sequencer.issue_next_row_q[1]`` and
+``u_control.u_apb.selftest_result_q[4]``. In the sign-off run at FF, the SS
+register of ``clk`` is clocked 6.13 ps before the FF register (270.78
+against 276.91 ps), and the SS register of ``pclk`` 0.17 ps before the FF
+one (38.78 against 38.94 ps).
 Times are in ps and loads in fF, the units of the ASAP7 libraries, and the
 file carries no ``set_units`` line.
 
@@ -99,7 +99,7 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
 ``clk``, which is 0.4 um deep. The ports are given in the Interface document
 (section Top ports).
 
-.. list-table:: Pins in the handoff-9 LEF of top-38
+.. list-table:: Pins in the handoff-10 LEF of top-40
    :header-rows: 1
    :widths: 26 10 8 56
 
@@ -110,15 +110,16 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
    * - ``act_in_*``
      - south
      - M7
-     - x 137.41 to 185.06
+     - x 138.30 to 185.18
    * - ``wgt_in_*``
      - south
      - M7
-     - x 208.58 to 225.63
+     - x 209.47 to 225.76, with ``wgt_in_ready`` and ``wgt_in_valid`` at
+       x 168.26 to 169.82 among the ``act_in_*`` pins
    * - ``res_out_*``
      - north
      - M7
-     - x 182.34 to 224.86
+     - x 182.21 to 224.86
    * - ``clk``
      - north
      - M7
@@ -126,7 +127,7 @@ All signal pins are on the die edge, 32 nm wide and 69 nm deep, except
    * - APB, ``done``, ``pclk``, ``rst_n``, ``presetn``
      - west
      - M6
-     - y 69.70 to 172.00
+     - y 69.82 to 172.00
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - west
      - M6
@@ -159,44 +160,44 @@ the APB registers of the control block.
      - SS
      - TT
      - FF
-   * - ``clk``, mean register clock arrival, top-38 sign-off run
-     - 445.5
-     - 336.6
-     - 276.2
-   * - ``clk``, clock tree path in the Liberty, early / late, handoff-9
-     - 355.6 / 525.2
+   * - ``clk``, mean register clock arrival, top-40 sign-off run
+     - 443.7
+     - 336.3
+     - 276.9
+   * - ``clk``, clock tree path in the Liberty, early / late, handoff-10
+     - 361.3 / 531.5
      -
-     - 223.4 / 338.9
-   * - ``clk``, port skew, top-38 sign-off run (limit 34)
-     - 30.6
-     - 20.8
-     - 15.9
-   * - ``pclk``, mean register clock arrival, top-38 sign-off run
-     - 74.5
-     - 53.4
-     - 42.2
-   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-9
-     - 50.9 / 67.3
+     - 228.9 / 344.3
+   * - ``clk``, port skew, top-40 sign-off run (limit 34)
+     - 25.3
+     - 16.5
+     - 16.1
+   * - ``pclk``, mean register clock arrival, top-40 sign-off run
+     - 67.8
+     - 49.1
+     - 38.9
+   * - ``pclk``, clock tree path in the Liberty, early / late, handoff-10
+     - 49.2 / 65.3
      -
-     - 27.9 / 40.4
+     - 27.4 / 39.6
 
 The Liberty figures are the rising edge, with the derates, the pin wire and
 the guard of the models. The early path is read at the slew of the clock's
 early arrival at its pin in sign-off and the late path at that of its late
-arrival (``clk`` 42.9 and 45.6 ps, ``pclk`` 35.3 and 37.7 ps at SS, 20.4
-and 21.7 ps, 17.2 and 18.4 ps at FF). None of the 696 port registers of
+arrival (``clk`` 42.3 and 45.0 ps, ``pclk`` 27.7 and 29.8 ps at SS, 20.2
+and 21.4 ps, 13.6 and 14.5 ps at FF). None of the 697 port registers of
 ``clk`` lies outside the port skew limit at any corner. Timed flat over
-both levels (``make check-flat-clock`` on top-38 and tile-14), the
+both levels (``make check-flat-clock`` on top-40 and tile-14), the
 insertion of ``clk`` at its registers and the 20 SRAM clock pins is
-544.3 ps and the skew 113.0 ps at SS, against limits of 640 and 120 ps.
+545.1 ps and the skew 110.7 ps at SS, against limits of 640 and 120 ps.
 
 The port budgets below count from the mean clock arrival of the block's
 registers. The chip's tree must therefore balance the ``clk`` pin of the
 block against its neighbours' registers by the insertion of the block: a
 neighbour register is meant to be clocked together with the registers
-inside, about 446 ps after the edge at the ``clk`` pin at SS (top-38). We
+inside, about 444 ps after the edge at the ``clk`` pin at SS (top-40). We
 recommend balancing to the Liberty's clock tree path, which the chip's
-timing reads from the model. ``pclk`` needs the same at about 75 ps, and
+timing reads from the model. ``pclk`` needs the same at about 68 ps, and
 with the 4 ns APB budgets it is not critical.
 
 Port budgets
@@ -241,9 +242,9 @@ the block against them.
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` follow ``apb_paddr``
 within the cycle, so the APB master sees a path through the block from its
-address to the read data and the response: up to 611.3 ps in the Liberty at
-SS (``apb_pready``, handoff-9). With 4 ns each way, sign-off reads 1.38 ns
-of slack on the worst of them (``apb_paddr[11]`` to ``apb_pready``, top-38).
+address to the read data and the response: up to 546.6 ps in the Liberty at
+SS (``apb_pready``, handoff-10). With 4 ns each way, sign-off reads 1.44 ns
+of slack on the worst of them (``apb_paddr[11]`` to ``apb_pready``, top-40).
 
 The chip integration times the block against its Liberty.
 ``make report-port-timing`` compares the models of both levels with the
@@ -259,7 +260,7 @@ on sign-off's extraction and constraints, and their slacks equal the
 sign-off run's. A port fails where the Liberty is more optimistic than
 sign-off or more than 10 ps more pessimistic.
 
-.. list-table:: Pessimism of the top's Liberty against sign-off, in ps (handoff-9 on top-38)
+.. list-table:: Pessimism of the top's Liberty against sign-off, in ps (handoff-10 on top-40)
    :header-rows: 1
    :widths: 34 34 16 16
 
@@ -270,35 +271,35 @@ sign-off or more than 10 ps more pessimistic.
    * - ``clk`` inputs (``act_in_*``, ``wgt_in_*``, ``res_out_ready``,
        ``scan_in[0]`` to ``[8]``)
      - setup / hold
-     - +2.9 to +6.5 / +2.8 to +8.6
-     - +2.9 to +5.1 / +2.9 to +6.4
+     - +3.0 to +6.4 / +2.7 to +7.6
+     - +2.9 to +6.1 / +2.9 to +7.5
    * - ``clk`` outputs
      - clock to output, latest / earliest
-     - +3.1 to +4.0 / +3.0 to +3.6
-     - +2.9 to +3.3 / +3.2 to +3.5
+     - +3.0 to +4.3 / +3.0 to +3.7
+     - +3.0 to +3.5 / +3.2 to +3.6
    * - APB inputs, ``scan_in[9]``
      - setup / hold
-     - +3.0 to +9.9 / +3.0 to +16.3
-     - +3.0 to +6.2 / +3.0 to +8.5
+     - +3.0 to +6.4 / +3.0 to +18.7
+     - +3.0 to +5.8 / +3.0 to +10.9
    * - APB outputs, ``done``, ``scan_out[9]``
      - clock to output, latest / earliest
-     - +3.0 to +3.4 / +2.9 to +6.4
-     - +2.8 to +3.1 / +3.1 to +4.6
+     - +3.3 / +2.9
+     - +3.0 to +3.2 / +2.9 to +3.1
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - from the APB inputs, latest / earliest
-     - +3.3 to +10.0 / +3.0 to +15.7
-     - +3.1 to +6.3 / +3.0 to +9.8
+     - +3.3 to +8.3 / +2.9 to +4.2
+     - +3.0 to +5.6 / +2.9 to +3.5
    * - scan ports in shift
      - all four
-     - +2.8 to +4.0
-     - +2.8 to +3.5
+     - +2.8 to +4.3
+     - +2.9 to +3.5
 
 No group of either level is more optimistic than sign-off. The tile's
 report passes, with all of its 1,684 port figures in the band, from +2.5 to
-+3.9 ps (handoff-9). The top's report fails on four groups at SS, all of
-them on the safe side:
++3.9 ps (handoff-10). The top's report fails on six groups, five at SS and
+one at FF. All six are holds of APB inputs and lie on the safe side:
 
-.. list-table:: Groups of the top outside the band, Liberty less sign-off, in ps (handoff-9)
+.. list-table:: Groups of the top outside the band, Liberty less sign-off, in ps (handoff-10)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -306,28 +307,30 @@ them on the safe side:
      - SS
      - FF
    * - ``apb_paddr``, hold
-     - +10.1 to +11.6
+     - +3.4 to +11.5
+     - in the band
+   * - ``apb_psel``, hold
+     - +11.2
+     - in the band
+   * - ``apb_penable``, hold
+     - +11.2
+     - in the band
+   * - ``apb_pwrite``, hold
+     - +11.2
      - in the band
    * - ``apb_pwdata``, hold
-     - +3.4 to +16.3
-     - in the band
-   * - ``apb_prdata`` from ``apb_paddr``, latest
-     - +3.3 to +10.0
-     - in the band
-   * - ``apb_pslverr`` from ``apb_pwrite``, earliest
-     - +15.7
-     - in the band
+     - +3.4 to +18.7
+     - +3.1 to +10.9
 
-The latest path to ``apb_prdata`` leaves the band at one port, by less than
-0.05 ps, since the report prints +10.0 ps for it. On these APB paths the
-model's timer takes faster arcs through complex gates than sign-off's timer,
-as was traced for an ``AO32x1`` of the write path (``runs/handoff.rst``,
-handoff-6). The input checks are measured in the model's timer and carry
-that difference whole. These groups ask more hold of the APB master than
-sign-off does and widen the window in which the read data and the response
-may change, which the 4 ns budgets absorb. ``scan_en``, ``test_mode``, the
-24 unread APB inputs and the 8 ``apb_prdata`` bits that read as zero have no
-path of their own and were not compared.
+On APB paths the model's timer takes faster arcs through some complex gates
+than sign-off's timer, as was traced for an ``AO32x1`` of the write path
+(``runs/handoff.rst``, handoff-6). The input checks are measured in the
+model's timer and carry that difference whole. The six groups of handoff-10
+were not traced to their gates. They ask more hold of the APB master than
+sign-off does, and the largest hold in the Liberty is 13.4 ps
+(``apb_pwdata`` at FF). ``scan_en``, ``test_mode``, the 24 unread APB inputs
+and the 8 ``apb_prdata`` bits that read as zero have no path of their own
+and were not compared.
 
 Resets
 ------
@@ -354,11 +357,13 @@ effect. They may be asserted at any time, for any length and in any order
   The running and the pending job continue, and their ends still set
   ``DONE``, after the release when an end falls during the reset. A running
   self-test also continues, but its end sets neither ``DONE`` nor
-  ``SELFTEST_VALID``. While the core finishes such work, ``BUSY`` reads 1
-  and every start is refused. ``BUSY`` falls at the third or fourth ``pclk``
-  edge after the core's end count moves (the fifth when a synchronizer
-  resolves late), and a start accepted from then on is counted after that
-  end (Interface, section Resets, APB reset alone).
+  ``SELFTEST_VALID``. While the core holds such work, ``BUSY`` reads 1 from
+  the first access after the release, also when the reset came within one
+  ``pclk`` cycle of the accepted start, and every start is refused.
+  ``BUSY`` falls at the third or fourth ``pclk`` edge after the core's end
+  count moves (the fifth when a synchronizer resolves late), and a start
+  accepted from then on is counted after that end (Interface, section
+  Resets, APB reset alone).
 
 Both resets carry recovery and removal in the Liberty, measured against
 each clock whose registers they clear. Sign-off bounds the reset wires by a
@@ -367,7 +372,7 @@ release, so these arcs only keep the chip's release away from the edge.
 The table reads recovery at the early clock slew and removal at the late
 one (Clocks above).
 
-.. list-table:: Reset arcs of the top's Liberty at sign-off's clock slews, in ps (handoff-9)
+.. list-table:: Reset arcs of the top's Liberty at sign-off's clock slews, in ps (handoff-10)
    :header-rows: 1
 
    * - reset
@@ -376,19 +381,19 @@ one (Clocks above).
      - removal, SS / FF
    * - ``rst_n``
      - ``clk``
-     - 49.4 / -13.1
-     - 78.6 / 89.1
+     - 27.2 / -29.3
+     - 110.0 / 110.4
    * - ``rst_n``
      - ``pclk``
-     - -53.0 / -26.1
-     - 79.8 / 47.0
+     - -45.9 / -23.4
+     - 73.5 / 45.0
    * - ``presetn``
      - ``pclk``
-     - -46.7 / -27.1
-     - 73.6 / 45.9
+     - -44.5 / -25.8
+     - 71.5 / 44.5
 
 Only the recovery of ``rst_n`` against ``clk`` at SS is positive, so there
-the release must reach the pin at least 49.4 ps before a ``clk`` edge at
+the release must reach the pin at least 27.2 ps before a ``clk`` edge at
 the pin to keep clear of it.
 
 At power-up both must be asserted with both clocks running, and may be
@@ -410,7 +415,7 @@ exponent SRAMs. Over each tile column, M7 landing straps meet the M8 mesh and
 carry the via stacks down to the tiles' M6 straps (Physical design flow,
 section Power grid plan). M8 and M9 carry the mesh only.
 
-.. list-table:: Grid of top-38 and the bump model of its sign-off run
+.. list-table:: Grid of top-40 and the bump model of its sign-off run
    :header-rows: 1
    :widths: 40 60
 
@@ -433,9 +438,9 @@ section Power grid plan). M8 and M9 carry the mesh only.
        it at points 2 um apart, 1,113 points a rail
        (``scripts/bump_sources.py``)
    * - static drop at the top, limit 2.5 % (estimate)
-     - 2.236 % on ``VDD``, 2.241 % on ``VSS``
+     - 2.246 % on ``VDD``, 2.248 % on ``VSS``
    * - summed with the tile (0.260 %), limit 3 % (estimate)
-     - 2.496 % on ``VDD``
+     - 2.505 % on ``VDD``
 
 No pad size was given for the bumps, so the model takes a 20 um pad, a usual
 micro-bump pad at a 50 um pitch. The chip's bump pads must join at least the
@@ -468,10 +473,10 @@ The function model gives ``scan_en`` arcs, since it is written with it free,
 and ``test_mode`` none. For shift the chip times the block with
 ``gemm_unit_shift_slow.lib``, ``gemm_unit_shift_fast.lib`` and
 ``gemm_unit_shift.sdc``, in which both are held high. Their scan port figures
-lie 2.8 to 4.0 ps on the safe side of sign-off's shift mode at SS and 2.8 to
-3.5 ps at FF (handoff-9).
+lie 2.8 to 4.3 ps on the safe side of sign-off's shift mode at SS and 2.9 to
+3.5 ps at FF (handoff-10).
 
-.. list-table:: Chains of top-38 (``make check-scan``, traced at ``7_stitch`` in clean-7)
+.. list-table:: Chains of top-40 (``make check-scan``, traced at ``7_stitch`` in clean-8)
    :header-rows: 1
    :widths: 20 15 20 45
 
@@ -501,7 +506,7 @@ holds near the mean clock arrival.
 Every scan flop inverts, since its link leaves at ``QN``. Chains 8 and 9
 have an odd count of inversions and give out the shifted bit inverted, and
 the others keep its polarity. The shift simulation of the netlist at
-``7_stitch`` passed on all ten chains (``make check-scan``, clean-7). No
+``7_stitch`` passed on all ten chains (``make check-scan``, clean-8). No
 chain mixes clocks, so no lockup latch is needed, and the synchronizer flops
 are on no chain.
 
@@ -515,7 +520,7 @@ of N patterns takes N x 2,594 + 2,591 cycles.
    :header-rows: 1
    :widths: 60 40
 
-   * - figure, top-38
+   * - figure, top-40
      - value
    * - longest chain
      - 2,591 flops
@@ -537,7 +542,7 @@ each of eight data backgrounds (Interface, section Self-test):
 3. Wait for ``STATUS.DONE``, or for the ``done`` pin. The engine takes
    20,492 ``clk`` cycles, 13.93 us at 680 ps, and the ``done`` pin rises
    20,544 or 20,545 cycles after the start write (bench ``+test=selftest``,
-   top-38 sign-off run).
+   top-40 sign-off run).
 4. Read ``STATUS.SELFTEST_VALID`` and ``SELFTEST_FAIL``, and
    ``SELFTEST_RESULT`` for the failing macros, one bit each in the order of
    the memory table (Specification, section Memories). Write 1 to ``DONE``
@@ -550,8 +555,8 @@ Open items
 ----------
 
 The top has one open item, the port timing of its Liberty. The placed top
-fills 63.3 % of its rows (7,702 um2 of cells over 12,169 um2) against 62 %
-and a band of 58 % to 66 % (``make check-floorplan``, top-38),
+fills 63.7 % of its rows (7,751 um2 of cells over 12,169 um2) against 62 %
+and a band of 58 % to 66 % (``make check-floorplan``, top-40),
 ``signoff/pending`` is empty, and the outline (369.792 x 240.57 um) is
 locked.
 
@@ -564,12 +569,12 @@ locked.
      - run
    * - port timing of the Liberty
      - No group of either level is more optimistic than sign-off, and the
-       tile's report passes. ``make report-port-timing`` fails on four APB
-       groups of the top at SS, each with ports more than 10 ps on the safe
-       side, up to +16.3 ps: ``apb_paddr`` hold, ``apb_pwdata`` hold,
-       ``apb_prdata`` from ``apb_paddr`` at its latest and ``apb_pslverr``
-       from ``apb_pwrite`` at its earliest (Port budgets above).
-     - handoff-9
+       tile's report passes. ``make report-port-timing`` fails on six hold
+       groups of the top's APB inputs, each with ports more than 10 ps on
+       the safe side, up to +18.7 ps: ``apb_paddr``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite`` and ``apb_pwdata`` at SS and
+       ``apb_pwdata`` at FF (Port budgets above).
+     - handoff-10
 
 Further limits of these figures:
 
