@@ -546,6 +546,24 @@ figures after detailed routing, on extracted parasitics at the slow corner;
      - 0.10
      - 0
      - 70.6 % (63.3 % placed)
+   * - top-39
+     - top
+     - 13_eco, sign-off's electrical check failed
+     - +2.5
+     - 0
+     - +10.1
+     - 0.10
+     - 0
+     - 72.2 % (63.7 % placed)
+   * - top-40
+     - top
+     - 13_eco, sign-off's slack
+     - +4.1
+     - 0
+     - +10.1
+     - 0.10
+     - 0
+     - 72.2 % (63.7 % placed)
 
 Top-28 to top-34 (``top_grid_closure.rst``) take the bump-fed power grid,
 the scan segments after the tiles and the port registers clocked near the
@@ -565,7 +583,10 @@ and with 0.54 um macro halos. Top-37 (``apb_crossings.rst``) takes the
 mended APB side of the crossings and the flat window over the SRAM clock
 pins, and is release 1.2. Top-38 (``apb_restart.rst``) reads the core's
 activity through the same ``pclk`` stages as the end count, and is release
-1.3.
+1.3. Top-39 (``apb_start.rst``) sees that activity rise after two stages,
+and failed sign-off's slew limit on one long net that the repair after the
+tree had left. Top-40 is top-39's ECO stage again, with that net buffered
+halfway along, and is release 1.4.
 
 Tile-14 is the tile with its short SLVT clock tree (``tile_clock.rst``),
 built at eight threads. Top-22 to top-27 (``top_clock_design.rst``) build
@@ -754,12 +775,15 @@ Records of the runs that decided something:
   clock pins in the flat skew;
 - ``apb_restart.rst``: top-38, starts written across the end of work that
   outlived an APB reset;
+- ``apb_start.rst``: top-39 and top-40, ``BUSY`` at the first access after
+  an APB reset right after a start, and the slew of a long net after the
+  tree's repair;
 - ``view_residue.rst``: views-1 to views-3, the hand-off Liberty's residue
   against sign-off at the ``pclk`` inputs and the pin wires under its checks;
-- ``release.rst``: clean-1 to clean-7, the builds and sign-off from clean
+- ``release.rst``: clean-1 to clean-8, the builds and sign-off from clean
   checkouts, and release-1, the sign-off command's release bars on release
   1.0.
 
 The layout pictures ``gemm_tile.png`` and ``gemm_unit.png`` show the routed
-levels of tile-14 and top-38 (``make pictures PICTURE_STAGE=routed`` on
-clean-7's build).
+levels of tile-14 and top-40 (``make pictures PICTURE_STAGE=routed`` on
+clean-8's build).

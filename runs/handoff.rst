@@ -1,5 +1,5 @@
-Hand-off views, port timing and the first-beat latency (handoff-1 to handoff-9, latency-1, latency-2)
-=====================================================================================================
+Hand-off views, port timing and the first-beat latency (handoff-1 to handoff-10, latency-1, latency-2)
+======================================================================================================
 
 Handoff-1 is ``make handoff`` on the current databases, which are those of
 top-21 and tile-13. The top's ``13_eco.def`` and GDS and the tile's GDS, LEF
@@ -1124,3 +1124,76 @@ tables at driver slews other than the constraints' driving cells, the GDS
 beyond its header and top cell, and the hand-off netlists against the GDS,
 as before.
 
+Handoff-10: release 1.4
+-----------------------
+
+Handoff-10 is ``make handoff`` on clean-8's build (top-40 on tile-14), with
+unchanged view scripts. It took 8 min 18 s and exited 2. The views of both
+levels read back clean (``gemm_tile views: 0 failed``, ``gemm_unit views:
+0 failed``), and each sign-off run had read the DEF and GDS handed off::
+
+    PASS  port_timing gemm_tile: 1684 port figures within -0.01 to +10 ps of sign-off
+    FAIL  port_timing gemm_unit: 6 groups outside the band or unread: func SS apb_paddr hold, func SS apb_penable hold, func SS apb_psel hold, func SS apb_pwdata hold, func SS apb_pwrite hold, func FF apb_pwdata hold
+
+No group of either level is optimistic. Every figure lies at least 2.5 ps
+(tile) and 2.7 ps (top, the hold of ``act_in_data`` at SS) on the safe
+side. The six groups outside the band are holds of APB inputs, all on the
+safe side:
+
+.. list-table:: Groups of the top outside the band, Liberty less sign-off (ps)
+   :header-rows: 1
+
+   * - group
+     - handoff-9
+     - handoff-10
+   * - ``apb_paddr`` hold, SS
+     - +10.1 to +11.6
+     - +3.4 to +11.5
+   * - ``apb_penable``, ``apb_psel`` and ``apb_pwrite`` hold, SS
+     - within
+     - +11.2 each
+   * - ``apb_pwdata`` hold, SS
+     - +3.4 to +16.3
+     - +3.4 to +18.7
+   * - ``apb_pwdata`` hold, FF
+     - within
+     - +3.1 to +10.9
+   * - ``apb_prdata`` from ``apb_paddr``, latest, SS
+     - +3.3 to +10.0
+     - +3.3 to +8.3
+   * - ``apb_pslverr`` earliest, SS
+     - +15.7 (from ``apb_pwrite``)
+     - +3.0 (from ``apb_penable``)
+
+The single-bit controls ``apb_penable``, ``apb_psel`` and ``apb_pwrite``
+all lie 11.2 ps on the safe side at SS, which points at a common part of
+their hold paths in the new layout. Neither they nor the other groups were
+traced. The models as the timing tool wrote them fail at both levels, as
+they must.
+
+The reset arcs at zero slews, from the Liberty log, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - FF
+   * - ``rst_n`` recovery / removal against ``clk``
+     - +25.4 / 104.7
+     - -35.2 / 110.8
+   * - ``rst_n`` recovery / removal against ``pclk``
+     - -46.9 / 66.8
+     - -26.3 / 41.9
+   * - ``presetn`` recovery / removal against ``pclk``
+     - -48.5 / 66.9
+     - -30.0 / 42.2
+
+Against handoff-9, ``rst_n`` reaches the core reset synchronizer about 23 ps
+earlier against ``clk`` at SS (recovery +48.3 before). The wire still meets
+its 600 ps maximum delay in sign-off, and the move was not traced.
+
+Not checked in handoff-10: the ports without a path of their own, the check
+tables at driver slews other than the constraints' driving cells, the GDS
+beyond its header and top cell, and the hand-off netlists against the GDS,
+as before.

@@ -1,4 +1,4 @@
-Release sign-off (clean-1 to clean-7, release-1)
+Release sign-off (clean-1 to clean-8, release-1)
 ================================================
 
 Both levels were built and signed off from clean checkouts: a fresh clone of
@@ -312,11 +312,63 @@ The ``make handoff`` that followed is handoff-9 (``handoff.rst``), run on
 the same clone once it had been brought to bd5f61c, whose view scripts count
 each input's checks with the driving cells (``view_residue.rst``).
 
+Clean-8: release 1.4 (1b80dd3)
+------------------------------
+
+Clean-8 is ``make signoff`` on a clone of 1b80dd3, which reads the core's
+activity as high while either of its last two ``pclk`` stages is high, adds
+the bench test ``apb_reset_start`` and buffers long nets near the slew limit
+in the top's ECO stage (top-40, ``apb_start.rst``). It took 39 min 14 s and
+exited 0, while a bench run shared the machine for its first minutes. The
+clone stood beside the work tree, so the sign-off command found the locked
+limits and its lock check passed at both levels. The tile's GDS and routed
+DEF have the SHA-256 of release 1.0.1, and the top's routed DEF is top-40's::
+
+    SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gemm_unit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    gemm_unit: setup_slack_ns=0.000659 hold_slack_ns=0.005815 power_mw=309.06 synth_cells=41300 cell_area_um2=8784.6
+
+The project's checks on the same databases, as ``make signoff`` printed
+them::
+
+    PASS route_gate gemm_unit: 0 router violations, 0 unrouted nets, setup WNS 4.1 ps, hold WNS 10.1 ps
+    PASS equiv gemm_unit 13_eco: equivalent (4 s)
+    PASS slvt_share gemm_unit 13_eco: SLVT 20791 of 63107 cells, share 0.329, limit 0.35
+    PASS stage_balance: spread 58.4 ps between F2 (slack 7.1) and F1 (slack 65.5), limit 100 ps
+    PASS clone_slack gemm_unit 13_eco: 24 groups of 6 families, 280 copies, extracted wires; every copy meets setup and is faster than the single register
+    PASS flat_timing: setup and hold slack not negative at slow, fast
+    PASS flat_clock: insertion 545.1 ps (limit 640), skew 110.7 ps (limit 120) at slow, SRAM clock pins included
+    PASS ir_sum: VDD 0.260 % (gemm_tile) + 2.246 % (gemm_unit) = 2.505 %, limit 3 %
+    pass  utilization 0.637 (cells 7751 um2 over rows 12169 um2) within 0.04 of the 0.62 target (0.58 to 0.66)
+
+Every project check passed, and ``signoff/pending`` stays empty. The SRAM
+hold report gave 190 hold cells behind 132 of the 2,568 SRAM inputs and
++10.4 ps at FF. The top's coverage is 100 % of 925 lines and 359 branches,
+and its mutants 28 of 30 (18 of 20 in control logic), with the survivors of
+clean-7. The bench step noted 41 s for its twelve runs, above the 40 s after
+which gate-level and mutant runs slow down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256, first 16 digits, clean-8
+   * - ``build/flow/gemm_tile/12_droute.def``
+     - ``13b4c29104b04f4d`` (as release 1.0.1)
+   * - ``build/flow/gemm_tile/gemm_tile.gds``
+     - ``6e69e005bdb8c8ea`` (as release 1.0.1)
+   * - ``build/flow/gemm_unit/13_eco.def``
+     - ``b0648b8ac8b22269`` (top-40)
+   * - ``build/flow/gemm_unit/gemm_unit.gds``
+     - ``f4aca908e0dfcbe7``
+
+The ``make handoff`` that followed on the same clone is handoff-10
+(``handoff.rst``).
+
 Not run
 -------
 
-- No clean ``make signoff`` was run on the commits after 2710323. They
-  change the view scripts, which sign-off does not read, documents and run
-  records.
+- No clean ``make signoff`` was run on the commits after 1b80dd3. They
+  change documents and run records.
 - The sign-off command samples the top's DRC windows (185 of 925 in
   clean-2), and the kit has no LVS deck.

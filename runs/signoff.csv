@@ -25,18 +25,18 @@ gemm_unit,bench_macs_per_cycle,512
 gemm_unit,bench_selftest_cycles,20544
 gemm_unit,bench_steady_end_ns,2084.5
 gemm_unit,bench_steady_start_ns,691.9
-gemm_unit,cell_area_um2,8588.66
+gemm_unit,cell_area_um2,8784.6
 gemm_unit,core_area_um2,88302.8
 gemm_unit,die_area_um2,88960.9
-gemm_unit,excepted_endpoints,468
+gemm_unit,excepted_endpoints,474
 gemm_unit,exceptions,12
-gemm_unit,hold_slack_ns,0.008931
+gemm_unit,hold_slack_ns,0.005815
 gemm_unit,mac_rate_ratio,1
 gemm_unit,max_delays_ns,0.6
 gemm_unit,multicycles,3
 gemm_unit,period_ns,0.68
-gemm_unit,power_mw,308.546
-gemm_unit,setup_slack_ns,0.007294
-gemm_unit,synth_cells,41443
+gemm_unit,power_mw,309.057
+gemm_unit,setup_slack_ns,0.000659
+gemm_unit,synth_cells,41300
 gemm_unit,timed_endpoints,55311
-gemm_unit,wire_length_um,1.1415e+06
+gemm_unit,wire_length_um,1.18156e+06
